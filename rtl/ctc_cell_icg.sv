@@ -1,0 +1,7 @@
+module ctc_cell_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+endmodule

@@ -1,0 +1,7 @@
+module ctc_cell_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+endmodule

@@ -1,0 +1,27 @@
+module ctc_ingress (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        core_clear,
+  input  logic        scan_en,
+  input  logic        ctrl_enable,
+  input  logic [9:0]  cfg_range_blocks,
+  input  logic [12:0] cfg_pulse_groups,
+  input  logic        cfg_rate_lo,
+  input  logic        in_tvalid,
+  output logic        in_tready,
+  input  logic [31:0] in_tdata,
+  input  logic        in_tuser,
+  output logic        wb_wr_en,
+  output logic        wb_wr_half,
+  output logic        wb_wr_odd,
+  output logic [8:0]  wb_wr_addr,
+  output logic [31:0] wb_wr_data,
+  output logic [1:0]  wb_full_tgl,
+  input  logic [1:0]  wb_free_tgl,
+  input  logic        egress_idle,
+  output logic        core_rate_lo,
+  output logic        core_run,
+  output logic        core_idle,
+  output logic [3:0]  line_err_gray
+);
+endmodule

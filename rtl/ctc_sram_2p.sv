@@ -1,0 +1,16 @@
+module ctc_sram_2p (
+  input  logic        test_mode,
+  input  logic        a_clk,
+  input  logic        a_enable,
+  input  logic        a_write,
+  input  logic [8:0]  a_addr,
+  input  logic [31:0] a_wdata,
+  output logic [31:0] a_rdata,
+  input  logic        b_clk,
+  input  logic        b_enable,
+  input  logic        b_write,
+  input  logic [8:0]  b_addr,
+  input  logic [31:0] b_wdata,
+  output logic [31:0] b_rdata
+);
+endmodule

@@ -1,0 +1,17 @@
+module ctc_wbuf (
+  input  logic        test_mode,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        wr_en,
+  input  logic        wr_half,
+  input  logic        wr_odd,
+  input  logic [8:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        mem_clk,
+  input  logic        mem_rst_n,
+  input  logic        rd_en,
+  input  logic        rd_half,
+  input  logic [8:0]  rd_addr,
+  output logic [63:0] rd_data
+);
+endmodule
