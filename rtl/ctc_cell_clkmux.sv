@@ -4,4 +4,12 @@ module ctc_cell_clkmux (
   input  logic select,
   output logic clk
 );
+
+  sg13g2_mux2_1 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk)
+  );
+
 endmodule

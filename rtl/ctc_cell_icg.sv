@@ -4,4 +4,12 @@ module ctc_cell_icg (
   input  logic test_enable,
   output logic gated_clk
 );
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_enable),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
 endmodule
