@@ -270,7 +270,8 @@ North port (AHB-Lite)
 An AHB-Lite slave on ``hclk``. A transfer is taken in an address phase with
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high. Only word transfers
 (``ahb_hsize`` = 2) at word addresses are supported. Reads and writes complete
-with no wait state, except reads of EDAC, which take wait states until the
+with no wait state, with two exceptions. A write to GEOMETRY takes one wait
+state, in which its range is checked. A read of EDAC takes wait states until the
 memory domain answers (eight ``hclk`` cycles or fewer while ``clk_mem`` runs).
 An ERROR response is the usual two cycles: ``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high. A write that gets ERROR changes nothing.

@@ -115,6 +115,18 @@ each finished burst with a one-cycle ``wr_done`` or ``rd_done`` and the half or
 slot, when the last word of a write burst has been read from the write buffer,
 or the last word of a read burst has been written into the read buffer.
 
+Core-domain latencies. A sample taken at edge ``e`` is in the ingress write
+registers at ``e``, in the write buffer's input registers at ``e + 1`` and
+written by the SRAM at ``e + 2``, so ingress takes one sample per cycle. The
+full toggle of a half flips one edge after the SRAM write of its last sample.
+Egress reads with up to five samples in flight or queued ahead of its output
+register. A strobe taken in cycle ``k`` gives ``out_block_ready`` low from
+``k + 1`` and ``out_tvalid`` with ``out_tuser`` from ``k + 2``. The free toggle
+of a slot flips one edge after the capture of its last read.
+``in_tready``, ``out_tvalid`` and ``out_block_ready`` are registers and fall at
+the first core-domain edge that samples the clear high; a transfer completed
+at that edge is discarded with the rest of the datapath.
+
 Buffer access latencies. Each SRAM input is driven by a register in the channel
 beside the SRAM, and each read port is captured by a register there, with no
 logic in between. A request sampled by the input registers at edge ``e`` is
@@ -129,6 +141,32 @@ encoded and leaves in the output register at ``C + 4``. Every command is
 therefore delayed by four edges between the command register and the port, so
 the WRITE leaves with its first word (DR-2). The read latency counts from the
 edge at which the READ leaves the port.
+
+.. list-table:: Memory-domain pipeline (edge ``C`` registers the command)
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - command on the pins (with ``phy_cke``, bank and address)
+     - ``C + 4``
+   * - write word ``k``: request sampled, SRAM read, capture, on the pins
+     - ``C + 1 + k``, ``C + 2 + k``, ``C + 3 + k``, ``C + 4 + k``
+   * - ``wr_done`` (``C`` the burst's second WRITE)
+     - high in the cycle after ``C + 10``
+   * - read word ``k`` in the pin register (``L`` = RD_LATENCY)
+     - ``C + 4 + L + k``
+   * - read word ``k`` corrected and registered towards the read buffer
+     - ``C + 5 + L + k``
+   * - ``rd_done`` (``C`` the burst's second READ)
+     - high in the cycle after ``C + L + 14``, the edge at which the read
+       buffer writes the burst's last word
+
+A10 is driven low for READ, WRITE and PRECHARGE and high for PRECHARGE ALL.
+After ``rst_mem_n`` the command pins show NOP with ``phy_cke`` low. A burst
+reports completion only if the memory domain's clear was low in every cycle
+from its first column command to its completion. The write data already in the
+pipeline still leaves, and a read stops writing the read buffer from the cycle
+after the clear.
 
 Scheduler
 ---------
@@ -217,8 +255,25 @@ The rate select of each domain is the domain's own copy of RATE, taken at start
 slow legs' enable registers, which show which rate the next domain edge
 belongs to. The memory-domain timers use ``mem_slow`` to choose their step.
 
+The rate select is taken into a register of the test-muxed pad clock only
+while one leg runs and the other has stopped, so a change during a switch waits
+until that switch is complete and both legs can never run together. The two
+gated legs are joined by a clock mux whose select register, in the pad clock,
+changes one pad-clock cycle after the fast leg's last pulse and one cycle
+before its first, while both legs are low; ``test_mode`` holds the select on
+the fast leg. The fast leg's clock gate takes ``test_mode`` as its test enable
+and the slow leg's gate has none; these are the only clock gates that do not
+take ``scan_en``. A switch completes within 4 cycles of the slower clock, and
+within 7 when the rate changes again during a switch, against the limit of 8.
+No pulse of a domain clock is shorter than half a pad-clock period. The
+dividers are reset synchronously, so a reset never shortens a pulse of the
+divided clock.
+
 The ``*_clk_en`` outputs are registered on the test-muxed pad clock and are high
-in each pad-clock cycle that ends with an active edge of the domain clock.
+in each pad-clock cycle that ends with an active edge of the domain clock. Each
+takes the fast leg's next enable or, in the cycle before a rising edge of the
+divided clock, the slow leg's enable. ``in_clk_en`` and ``out_clk_en`` are two
+registers, one beside each pin.
 
 Resets
 ------
@@ -240,7 +295,8 @@ Resets
      - every core-domain register
    * - ``core_clear``
      - ``rst_mem_n``, through a synchronizer in the core clock
-     - through the same synchronizer
+     - through the same synchronizer, and two core-clock cycles after
+       ``core_rst_n`` is released
      - core side of every core-memory crossing: ingress framing and buffer
        state, egress, run state (a synchronous clear)
    * - ``mem_rst_n``
@@ -249,7 +305,8 @@ Resets
      - every memory-domain register
    * - ``mem_clear``
      - ``rst_core_n``, through a synchronizer in the memory clock
-     - through the same synchronizer
+     - through the same synchronizer, and two memory-clock cycles after
+       ``mem_rst_n`` is released
      - queues, address generator, frame regions, hand-off state, read capture
        and completion tracking, run state (a synchronous clear that also blocks
        new burst commands)
@@ -286,13 +343,31 @@ domain. On its rising edge a domain loads its copy of the configuration
 memory domain: geometry, rate, SDRAM timing, read latency, mode and
 initialization wait) and sets its run flag (``core_run``, ``mem_run``). The
 copies are under the domain's own reset, not ``hresetn``. The register file
-holds ``ctrl_enable`` high after a start until both run flags have been seen,
-so that a short ENABLE pulse cannot start one domain only. The memory domain
-loads its copy only when the scheduler is not in a refresh, and the scheduler
-starts initialization the first time ``act_valid`` rises after ``rst_mem_n``.
+drives ``ctrl_enable`` from one register, held high after a start until both
+run flags have been seen, so that a short ENABLE pulse cannot start one domain
+only. The memory domain loads its copy in its own clock from register-file
+values that cannot change from the moment ENABLE is set, and the scheduler
+takes each timing value at the start of the interval that it times, so a new
+value takes effect with the next interval. The scheduler starts
+initialization the first time ``act_valid`` rises after ``rst_mem_n``. A start
+seen while the domain's clear is high loads the configuration but does not set
+the run flag.
+
+In the core domain a rising edge of the synchronized ENABLE is held as a
+pending start until the domain has stopped, so ENABLE cleared and set again
+inside a frame stops the west port at the frame end and then restarts it,
+waiting for a new line start. While ingress waits for the first line start,
+``in_tready`` is high only while ENABLE is set and the current write-buffer
+half is free; a line start taken in the cycle in which ENABLE is seen low
+starts a frame, which is then completed. Write-buffer halves, read-buffer
+slots and frame regions are used strictly in turn across frames, stops and
+starts, and only a reset of either datapath domain returns them to half 0,
+slot 0 and region 0.
 
 ``core_idle`` and ``mem_idle`` are registered in their domains and synchronized
-into ``hclk``. ``core_idle`` is high when the core domain is not running, both
+into ``hclk``. A read-buffer slot counts as busy for ``mem_idle`` until egress
+has handed it back, so STATUS.IDLE cannot rise while a last tile is still
+crossing to the core domain. ``core_idle`` is high when the core domain is not running, both
 write-buffer halves are owned by ingress and empty, both read-buffer slots are
 owned by the memory side, and egress holds nothing. ``mem_idle`` is high when
 the memory domain is not running, every half and slot is owned by the other
@@ -300,6 +375,9 @@ side or empty, both frame regions are read out, the queues are empty and no
 burst is in flight. STATUS.IDLE is CTRL.ENABLE low, no start pending, and both
 synchronized idles high.
 
+The Gray event counters are reset by ``rst_core_n`` (underruns, line errors)
+and ``rst_mem_n`` (uncorrectable words) only, and the register file ignores
+their changes while either datapath reset is seen, so a reset adds no count.
 Events that software counts cross as four-bit Gray counters
 (``uncorr_gray``, ``underrun_gray``, ``line_err_gray``), each bit through a
 synchronizer. The register file adds the difference between successive
@@ -307,4 +385,269 @@ synchronized values to its counter and sets the IRQ_STATUS bit on any change.
 EDAC reads use a toggle request (``edac_req_tgl``) and acknowledge
 (``edac_ack_tgl``). The memory domain captures and clears both counters in one
 cycle and holds ``edac_data`` stable from the acknowledge until the next
-request.
+request. An error in the capture cycle is counted in the next read. The
+register file loads ``edac_data`` into a capture register of its own on the
+synchronized acknowledge and answers the read from it in the next cycle. The
+request has no reset and is cleared while the memory reset is seen, as is the
+memory side's copy, so ``hresetn`` alone never makes the memory domain capture
+and clear its counters.
+
+Throughput and latency budget
+-----------------------------
+
+At full rate the block moves 60 Msamples/s in and 60 Msamples/s out, 480 MB/s
+of payload on an SDRAM bus of 800 MB/s (64 bits at 100 MHz), so 60% of the bus
+cycles carry data. Each segment is one 16-word burst. A write half of 32
+segments rotates over the four banks, and a row miss in one bank (PRECHARGE and
+ACTIVATE, 40 ns with the reset timing) hides behind the bursts of the other
+three. A tile read is 32 bursts to one row, all row hits after the first
+ACTIVATE. A change of direction costs T_RTW minus 8 cycles (4 with CAS latency
+3) from read to write and nothing from write to read at T_WTR = 8, and the
+scheduler keeps its direction while it has ready entries, so the turnaround
+cost is spread over several bursts. Refresh takes PRECHARGE ALL, tRP and tRFC,
+about 12 cycles in 780, under 2%. About 80% of the cycles are then occupied,
+which leaves 20% margin. At half rate both clocks halve and the ratio is the
+same; the nanosecond timings take fewer cycles, so the margin grows.
+
+The write buffer's two halves of 1,024 samples give the memory side 1,024 input
+samples, 17 us at full rate, to drain a half while the other fills. Egress keeps
+the next tile's first sample in its output register before the strobe, so the
+first sample follows ``out_block_start`` by two core cycles against the limit
+of six.
+
+Timing budget of the SRAM paths
+-------------------------------
+
+At the slow corner the kit's Liberty gives the SRAM a clock-to-output of 6.6 to
+6.8 ns, 7.0 to 7.2 ns with the 5% derate. In the core domain (8.333 ns, 0.25 ns
+uncertainty) about 0.8 ns is left for wire, the scan flip-flop's setup and clock
+skew, so every read port is captured by a register in the channel at the SRAM
+pins with no logic in between. The same rule holds for the memory-domain reads
+of the write buffer (10 ns, 0.3 ns). Every SRAM input is driven by a register
+in the channel. Those inputs need 1.0 to 1.1 ns of hold on data and 0.85 to
+1.0 ns on address at the slow corner and about 0.35 ns at the fast corner
+(DR-5), so the flow budgets two delay cells for each of about 450 active input
+pins, about 900 cells and 15,000 um2.
+
+Clock tree and insertion budget
+-------------------------------
+
+Insertion delay is measured from the clock port through test mux, divider and
+rate mux to each sink, and must stay within 3.0 ns at every corner and in every
+mode. The budget by stage (DR-12) is 1.2 ns for the front end (test mux,
+divider, rate mux), 0.9 ns for the trunk on Metal5 and TopMetal1 and 0.8 ns for
+the leaf buffers and clock gates. The clock unit sits beside the clock pins in
+the middle of the north edge and each clock gate drives at most one leaf
+cluster.
+
+Skew is measured over every register and SRAM clock pin of a clock, in each
+mode, and must stay within 0.6 ns. The divider registers and the rate-mux
+enable registers are part of the clock network and are excluded from the skew
+and insertion sinks. In ``scan_shift`` every register of the block is on
+``scan_clk``, so the ``hclk``, core and memory trees get one common insertion
+target (DR-11). Each ``*_clk_en`` register sits beside its pin on a branch of
+the test-muxed pad clock whose delay is balanced to the leaves of its domain
+(DR-10).
+
+Test
+----
+
+The block has full scan with muxed-D flip-flops in eight chains, balanced within
+10% and stitched by placement. A chain that crosses clock domains has a lockup
+latch at the crossing. No chain ends on the first stage of a synchronizer. In
+``test_mode`` every clock is ``scan_clk``, the reset synchronizers are
+bypassed, the synchronous clears are held inactive and the SRAMs are disabled.
+Clock gates take ``scan_en`` as their test enable, so every register shifts.
+The scan ports are declared in the RTL with ``scan_out`` tied low, and the
+chains are stitched after global placement.
+
+Constraints
+-----------
+
+Each sign-off mode has its own constraints file (``func_hi.sdc``,
+``func_lo.sdc``, ``scan_shift.sdc``), which synthesis, the layout flow and
+sign-off read alike. The files name only ports and leaf pins of the flat
+netlist and may be read before or after the clock tree is built. After the
+tree, each port delay counts from the register of its clock whose arrival is
+nearest the mean arrival of that clock's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clock gates held closed
+     - clocks of the domains
+   * - ``func_hi``
+     - 0
+     - 0
+     - ``u_core_slow_gate``, ``u_mem_slow_gate``
+     - ``clk_core``, ``clk_mem``, ``hclk``
+   * - ``func_lo``
+     - 0
+     - 0
+     - ``u_core_fast_gate``, ``u_mem_fast_gate``
+     - ``clk_core_d2``, ``clk_mem_d2``, ``hclk``
+   * - ``scan_shift``
+     - 1
+     - 1
+     - both slow gates, through ``test_mode``
+     - ``scan_clk`` on every register
+
+The pad clocks are defined in every mode, and the test muxes keep the unused
+ones away from the registers. ``clk_core_d2`` and ``clk_mem_d2`` are generated
+clocks on ``u_clock/u_core_d2_mux/u_cell/X`` and ``u_clock/u_mem_d2_mux/u_cell/X``,
+defined in both functional modes because the slow legs' enable synchronizers
+also run in ``func_hi``. They start at the mux and not at the divider register,
+because the tree builder fails on a clock defined on a register output. Setup
+uncertainty is 3% of each period and hold uncertainty 0.05 ns. Cell and net
+delays are derated by 5%, early and late. Inputs are driven by
+``sg13g2_buf_2``, the clock ports by ``sg13g2_buf_8``, and every output
+carries 20 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - ``func_hi``
+     - ``func_lo``
+   * - ``in_`` data and handshake
+     - 3.3 ns, ``clk_core``
+     - 6.6 ns, ``clk_core_d2``
+   * - ``out_`` data and handshake
+     - 3.8 ns, ``clk_core``
+     - 7.6 ns, ``clk_core_d2``
+   * - ``phy_rdata``
+     - 5.0 ns, ``clk_mem``
+     - 10.0 ns, ``clk_mem_d2``
+   * - other ``phy_`` outputs
+     - 4.5 ns, ``clk_mem``
+     - 9.0 ns, ``clk_mem_d2``
+   * - ``in_clk_en``, ``out_clk_en``
+     - 3.3 ns and 3.8 ns, ``clk_core``
+     - 3.3 ns and 3.8 ns, ``clk_core``
+   * - ``phy_clk_en``
+     - 4.5 ns, ``clk_mem``
+     - 4.5 ns, ``clk_mem``
+   * - ``ahb_`` ports
+     - 9.2 ns, ``hclk``
+     - 9.2 ns, ``hclk``
+
+Minimum delays are 0 ns. In ``scan_shift`` every port but the clocks,
+``test_mode`` and ``scan_en`` has 10 ns against ``scan_clk``. The clock
+enables are launched on the pad clock and the neighbours sample them at every
+pad-clock edge, so they keep the pad-clock budget in ``func_lo``. The north
+budgets add up to more than the ``hclk`` period, so no path may run from an
+``ahb_`` input to an ``ahb_`` output within one cycle. This is why a GEOMETRY
+write takes a wait state and an EDAC read is answered from a register of
+``hclk``.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - case analysis, ``test_mode`` and ``scan_en`` at 0, ``scan_in`` at 0
+     - ``func_hi``, ``func_lo``
+     - Scan test is off. The test muxes select the pad clocks, the reset
+       synchronizers are in use and the flip-flops take their functional
+       input. Shift timing is checked in ``scan_shift``.
+   * - case analysis, ``test_mode`` and ``scan_en`` at 1
+     - ``scan_shift``
+     - The test muxes put ``scan_clk`` on every register, the reset
+       synchronizers are bypassed and the SRAMs are disabled.
+   * - case analysis, ``GATE`` of the slow-leg clock gates at 0
+     - ``func_hi``
+     - The domains' copy of RATE selects full rate for the whole mode.
+   * - case analysis, ``GATE`` of the fast-leg clock gates at 0
+     - ``func_lo``
+     - The domains' copy of RATE selects half rate for the whole mode.
+   * - false path to ``scan_out``
+     - ``func_hi``, ``func_lo``
+     - The scan outputs carry no functional data.
+   * - 8.0 ns maximum delay without clock latency from the three reset pins,
+       hold not checked
+     - ``func_hi``, ``func_lo``
+     - The resets act asynchronously and are released through synchronizers.
+       The register file also samples the datapath resets for status.
+   * - 8.0 ns maximum delay without clock latency between the core, memory
+       and ``hclk`` groups, both directions, hold not checked
+     - ``func_hi``, ``func_lo``
+     - The groups are asynchronous and every signal between them is
+       synchronized or loaded on a synchronized enable. The bound lies below
+       the shortest destination period, so a bus loaded on a synchronized
+       enable has settled before the enable arrives.
+
+No clock groups and no full false paths between clocks are used, so every
+crossing keeps a bound.
+
+Crossings
+---------
+
+The SRAMs carry the buffer data between the core and memory domains, and the
+hand-off toggles keep the two sides off the same half or slot. No timing path
+runs through a macro from one port to the other. The rate-mux leg
+synchronizers lie between a pad clock and its own divided clock, which share a
+source, so they are timed as ordinary paths and are not crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+     - reason
+   * - ``rst_core_n``, ``rst_mem_n``, ``hresetn``
+     - reset synchronizers in each clock that they clear
+     - reset
+     - asserted asynchronously, released through two stages
+   * - ``rst_mem_n``, ``rst_core_n``
+     - the other datapath domain's clear synchronizer
+     - synchroniser
+     - synchronous clear of the other domain's side of every crossing
+   * - ``rst_core_n``, ``rst_mem_n``
+     - status synchronizers in ``hclk``
+     - synchroniser
+     - STATUS.CORE_RESET, STATUS.MEM_RESET and the datapath-reset event
+   * - ``wb_full_tgl``, ``rb_free_tgl`` (core)
+     - hand-off synchronizers in ``ctc_addrgen``
+     - synchroniser
+     - hand-off toggles, each held until the other side answers
+   * - ``wb_free_tgl``, ``rb_full_tgl`` (memory)
+     - hand-off synchronizers in ``ctc_ingress`` and ``ctc_egress``
+     - synchroniser
+     - hand-off toggles, each held until the other side answers
+   * - ``ctrl_enable`` (``hclk``, one register)
+     - enable synchronizers in ``ctc_ingress`` and ``ctc_addrgen``
+     - synchroniser
+     - run enable, held until both domains report that they run
+   * - ``core_run``, ``core_idle``, ``mem_run``, ``mem_idle``, ``init_done``,
+       the core slow-leg enable
+     - status synchronizers in ``ctc_ahb``
+     - synchroniser
+     - level status, used only after it has settled
+   * - ``line_err_gray``, ``underrun_gray``, ``uncorr_gray``
+     - Gray synchronizers in ``ctc_ahb``
+     - synchroniser
+     - one bit changes per event, so each synchronized value was held
+   * - ``edac_req_tgl``, ``edac_ack_tgl``
+     - request and acknowledge synchronizers
+     - synchroniser
+     - EDAC read handshake
+   * - ``cfg_*`` (``hclk``)
+     - configuration copies in ``ctc_ingress`` and ``ctc_addrgen``
+     - qualified
+     - written only while idle, loaded on the synchronized rising edge of the
+       run enable
+   * - ``edac_data`` (memory)
+     - EDAC capture register in ``ctc_ahb``
+     - qualified
+     - held from the acknowledge until the next request, loaded only on the
+       synchronized acknowledge
+   * - the three reset pins
+     - every register, through the synchronizer bypass
+     - other
+     - ``scan_shift`` only, where the tester drives the resets against
+       ``scan_clk``

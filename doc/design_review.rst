@@ -1,0 +1,182 @@
+Uvite-CTC design review
+=======================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second review of the plan followed, also by
+reading alone, and its cases are listed as R2-1 to R2-6. Each finding below
+gives the failing case, its severity, the fix, and the test or run that covers
+it. Bench runs are named by their ``+test`` value. For findings that only a
+layout can show, the last column names the script or sign-off check of the
+first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A READ one cycle after another READ to an open row passes every bank
+       counter but cuts the first burst after one word. A WRITE after a READ
+       collides with the returning data, and a precharge between a burst's two
+       column commands truncates it. Bus occupancy is about 80%, not 60%.
+     - Data-bus timer (column commands eight cycles apart, T_RTW, T_WTR) and a
+       per-bank earliest precharge, also before refresh. The scheduler keeps
+       its direction while it has ready entries.
+     - Murphi bank model (interrupted burst is an error); bench SDRAM model
+       flags an interrupted burst in every run; ``workload`` throughput
+       figures
+   * - DR-2
+     - high
+     - A WRITE registered at edge C leaves at C+1, but its first word needs the
+       SRAM read, capture and encode, so words 0 and 1 are stale.
+     - ``ctc_phy_if`` delays every command by the four edges of the write-data
+       pipeline, and read latency counts from the delayed command.
+     - bench SDRAM model checks that each write word arrives with its command;
+       ``exit`` and ``workload`` bit-exact frames
+   * - DR-3
+     - high
+     - With the east port stalled for more than a frame time, writes continue
+       and frame N+1 overwrites unread tiles of frame N-1.
+     - A frame starts in a region only after the frame stored there has been
+       read completely. Until then the write buffer fills and ``in_tready``
+       falls.
+     - Murphi scheduler model (no tile overwritten before it is read);
+       ``review`` (long east back-pressure, every tile bit-exact)
+   * - DR-4
+     - medium
+     - With tile index ``gR/32 + r`` and row = index div 4, a 64 x 64 frame
+       puts two tiles in bank 1, row 0.
+     - Row ``4096 f + g x ceil(B/4) + floor(r/4)``, unique because ``r mod 4``
+       follows from bank and ``g``. GEOMETRY refuses ``G x ceil(B/4)`` above
+       4096.
+     - reference model uniqueness check over the legal geometries; ``review``
+       with ``B mod 4`` equal to 1, 2 and 3
+   * - DR-5
+     - low
+     - Slow-corner hold on SRAM data inputs is 1.0 to 1.2 ns, so one delay cell
+       per pin is not enough.
+     - Two delay cells per active pin budgeted (about 900 cells).
+     - hold at both corners in the first full pass (sign-off slack check)
+   * - DR-6
+     - high
+     - ``rst_mem_n`` pulses between a half's toggle and its sampling; the half
+       is never drained and later overwritten, with no flag.
+     - Either datapath reset empties both sides of every core-memory crossing
+       (the other side through a synchronous clear), and the ports stay closed
+       until both domains are out of reset.
+     - ``reset_alone``, ``reset_handoff`` (each reset in each cycle around a
+       hand-off), ``reset_all``
+   * - DR-7
+     - high
+     - Full-rate timing values give a 15.6 us refresh at half rate; half-rate
+       values give a 10 ns tRCD after switching back.
+     - Timing registers count full-rate cycles; at half rate the timers step by
+       two.
+     - bench SDRAM model checks tRCD, tRP, tRAS, tRC, tRRD, tWR and the refresh
+       interval in nanoseconds; ``workload`` and ``exit`` switch rate with
+       traffic
+   * - DR-8
+     - high
+     - In ``scan_shift`` the divided leg carries ``scan_clk``/2 or chain data,
+       and a select forced before the synchronizers can stop a domain clock.
+     - The divided leg carries the test clock in ``test_mode``; the mux enables
+       are forced after their synchronizers.
+     - clock bench (``test_mode`` puts ``scan_clk`` on every clock); scan shift
+       simulation on the routed netlist and ``scan_shift`` timing in the first
+       full pass
+   * - DR-9
+     - medium
+     - Software clears the enable and writes geometry 33 ns later, before the
+       memory domain has stopped.
+     - Configuration writes are accepted only while STATUS.IDLE is high; any
+       other gets ERROR. The domains work from their own copies.
+     - ``regs``, ``review`` (configuration write while running gets ERROR and
+       changes nothing)
+   * - DR-10
+     - medium
+     - The ``*_clk_en`` registers on the pad clock ahead of the rate mux sit
+       about 1.6 to 2.25 ns earlier than the port registers.
+     - Each ``*_clk_en`` register sits beside its pin on a pad-clock branch
+       balanced to its domain's leaves.
+     - skew script in each mode at both corners (first full pass)
+   * - DR-11
+     - medium
+     - In ``scan_shift`` the short ``hclk`` tree and the long core and memory
+       trees share ``scan_clk``: 1.1 to 2.1 ns of skew.
+     - One insertion target for the three trees.
+     - skew script in ``scan_shift`` at both corners (first full pass)
+   * - DR-12
+     - medium
+     - The farthest sink in ``func_lo`` at the slow corner sees 2.4 to 3.2 ns of
+       insertion against 3.0 ns.
+     - Stage budget (1.2, 0.9 and 0.8 ns), clock unit beside the clock pins,
+       trunk on upper metals, small clock-gate loads.
+     - insertion script in each mode at both corners (first full pass)
+   * - DR-13
+     - low
+     - Treating the TopMetal2 crossings as ideal sources leaves no share of the
+       IR limit for the chip grid.
+     - No change: the block has 3% per rail and is one level. The integration
+       notes state the feed assumption.
+     - IR drop in sign-off with the crossings as sources (first full pass)
+   * - R2-1
+     - high
+     - After a refresh the write queue holds bursts for banks 0 to 3; two
+       ACTIVATEs to different banks pass every per-bank check one cycle apart,
+       10 ns against a tRRD of 14 to 20 ns.
+     - A tRRD register (TIMING0.T_RRD) and one timer shared by all banks that
+       holds back ACTIVATE, stepping by two at half rate. The SDRAM and Murphi
+       models check it.
+     - bench SDRAM model tRRD check in every run; ``cases_1``; Murphi bank and
+       scheduler models
+   * - R2-2
+     - high
+     - ``rst_core_n`` clears the queues asynchronously near a memory clock edge,
+       and the live command register captures a mixture of two commands (000,
+       LOAD MODE REGISTER), which changes the SDRAM's mode for good.
+     - The other domain's reset arrives as a synchronous clear, asserted and
+       released through a synchronizer, which also holds back new commands.
+       The command path and its pipeline are under ``rst_mem_n`` alone.
+     - ``reset_alone``, ``reset_handoff`` and ``cases_1``, with the SDRAM model
+       checking every command and the mode register
+   * - R2-3
+     - high
+     - ``hresetn`` alone during a half-rate frame clears geometry, read latency,
+       timing and rate under a running datapath. A permitted idle write can
+       change tREFI under a running refresh.
+     - Each domain takes its own copy of the configuration at start and keeps
+       it outside the ``hclk`` reset. ``hresetn`` clears ENABLE, which stops
+       the datapath at a frame boundary.
+     - ``cases_1`` (``hresetn`` during a half-rate frame; the frame completes
+       bit-exactly at the same rate)
+   * - R2-4
+     - medium
+     - With a frame fully written and the east port paused, both domains stop
+       with every queue empty, idle is reported, and a GEOMETRY write is
+       accepted while a frame is still stored in SDRAM.
+     - STATUS.IDLE needs every stored frame sent out and every buffer and queue
+       empty. Stopping accepts no new frame while stored frames drain.
+     - ``cases_2`` (IDLE stays low and GEOMETRY gets ERROR until the last tile
+       has left)
+   * - R2-5
+     - medium
+     - ``rst_mem_n`` alone after 22 segments of a pulse: ingress keeps its
+       framing, the enable stays set, and later frames mix two real frames.
+     - Either datapath reset clears ingress and egress framing and CTRL.ENABLE,
+       and the range compressor restarts at pulse 0 after software enables the
+       block again.
+     - ``reset_alone``, ``cases_2``
+   * - R2-6
+     - medium
+     - ``out_block_ready`` high while tile A still streams invites a strobe for
+       tile B that cannot be served within six cycles.
+     - ``out_block_ready`` rises only when the previous tile's last sample has
+       been accepted and the next tile's first sample is in the output
+       register. It falls on an accepted strobe. A strobe without it is
+       ignored and counted.
+     - ``cases_2``, ``workload`` (worst strobe-to-first-sample latency)

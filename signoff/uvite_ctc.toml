@@ -1,0 +1,92 @@
+include = "signoff/uvite_ctc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/uvite_ctc.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func_hi"
+sdc = ["constraints/func_hi.sdc"]
+
+[[mode]]
+name = "func_lo"
+sdc = ["constraints/func_lo.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are put in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another, so that shift data is held for half a cycle across the skew between the trees"
+
+[power]
+workload = "test=workload"
+
+[[crossing]]
+scheme = "other"
+modes = ["scan_shift"]
+from = ["rst_core_n", "rst_mem_n", "hresetn"]
+reason = "in shift the reset synchronizers are bypassed and the tester drives the resets against scan_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func_hi", "func_lo"]
+from = ["rst_core_n", "rst_mem_n", "hresetn"]
+to = ["u_reset.u_core_src_rstsync.*", "u_reset.u_mem_src_rstsync.*", "u_reset.u_core_rstsync.*", "u_reset.u_mem_rstsync.*", "u_reset.u_ahb_rstsync.*"]
+reason = "asserted asynchronously at the pin and released through a two-stage synchronizer in each clock that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func_hi", "func_lo"]
+from = ["rst_core_n", "rst_mem_n"]
+to = ["u_reset.u_core_clear_sync.sync_stage1", "u_reset.u_mem_clear_sync.sync_stage1", "u_ahb.u_core_reset_sync.sync_stage1", "u_ahb.u_mem_reset_sync.sync_stage1"]
+reason = "each datapath reset is sampled as data by the other datapath domain, for its synchronous clear, and by hclk for the reset status bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.wb_full_tgl", "u_addrgen.wb_free_tgl", "u_addrgen.rb_full_tgl", "u_egress.rb_free_tgl"]
+reason = "buffer hand-off toggles, one per write-buffer half and read-buffer slot, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ctrl_enable"]
+to = ["u_ingress.u_enable_sync.sync_stage1", "u_addrgen.u_enable_sync.sync_stage1"]
+reason = "run enable, held high until both domains report that they run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.core_run", "u_ingress.core_idle", "u_addrgen.mem_run", "u_addrgen.mem_idle", "u_sched.init_done", "u_clock.core_slow_enable"]
+reason = "level status read by the register file, which acts on it only after it has settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.line_err_gray", "u_egress.underrun_gray", "u_phy_if.uncorr_gray"]
+reason = "event counts in Gray code, one bit changing per event, so each synchronized value is a count that was held"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.edac_req_tgl", "u_phy_if.edac_ack_tgl"]
+reason = "EDAC read request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cfg_*"]
+reason = "configuration, written only while the datapath is idle and loaded into each domain's own copy on the synchronized rising edge of the run enable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_phy_if.edac_data"]
+reason = "EDAC counts, held from the acknowledge until the next request and loaded into the register file's capture register only on the synchronized acknowledge"
