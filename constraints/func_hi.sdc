@@ -87,6 +87,9 @@ set_output_delay {*}$outside -max 9.2 $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
 
 # The scan outputs carry nothing outside scan test, and the chip ignores them.
+# They get a delay so that every output is constrained, and the false path
+# then takes them out of this mode's timing.
+set_output_delay 0.0 -clock clk_core [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # The resets act asynchronously and are released through a synchronizer in

@@ -261,8 +261,11 @@ start (CTRL.ENABLE set), takes its configuration, raises ``phy_cke``, waits
 INIT_WAIT full-rate cycles, then issues PRECHARGE ALL, two AUTO REFRESH
 commands and LOAD MODE REGISTER with MODE, each separated by its timing
 parameter. Later starts do not initialize again. From the end of
-initialization AUTO REFRESH is issued every T_REFI or sooner, whatever the
-state of the datapath, until the next ``rst_mem_n``.
+initialization a refresh is requested every T_REFI, whatever the state of the
+datapath, until the next ``rst_mem_n``. Each AUTO REFRESH follows its request
+by at most 16 memory-domain cycles plus T_WR and T_RP, the time to let a
+running burst finish and close the banks, so one interval can exceed T_REFI by
+that amount while the average interval stays T_REFI.
 
 North port (AHB-Lite)
 ---------------------

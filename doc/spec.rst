@@ -204,6 +204,63 @@ The command is registered, and the bank table is updated from the command
 register. The check in the next cycle must see that command, so the table
 outputs used by the check come through a bypass from the command register.
 
+The queues are collapsing shift registers with entry 0 the oldest. Each entry
+keeps a registered row-hit flag, updated when its bank's row changes and
+corrected in the check cycle by the command register (cleared by PRECHARGE and
+PRECHARGE ALL, set by an ACTIVATE of its bank and row). Each counter's next
+value and the check against it share one multiplexer, so the bypass adds no
+stage. A burst whose first column command has issued is held in a burst
+register apart from its queue entry, and its second column command comes from
+there exactly eight cycles later, also across a clear. The entry leaves the
+queue one cycle after its second column command. After reset the current
+direction is write. ACTIVATE and PRECHARGE take the oldest candidate of the
+current direction's queue first, then of the other queue, because age is not
+kept across the two queues.
+
+Each ns-based timer lets a command be registered at the first edge at which
+its count of full-rate cycles has elapsed, counting 10 ns for each cycle with
+``mem_slow`` low and 20 ns for each with it high; every counter is loaded when
+its command issues, so a configuration loaded between two commands takes
+effect with the next one. While a refresh is due, and while the clear is high,
+no ACTIVATE, PRECHARGE or first column command is selected. AUTO REFRESH also
+waits for tRC after every bank's last ACTIVATE. The refresh interval timer runs
+freely from the end of initialization, and a request that arrives while one is
+still pending is merged with it, which happens only when T_REFI is shorter
+than the refresh latency. Initialization starts the first time ``act_valid``
+is seen high after ``rst_mem_n``; ``init_done`` rises once tMRD has passed
+after LOAD MODE REGISTER, and bursts are accepted from the next cycle.
+
+The direction rule and the row-hit rule let one direction, or a row miss, wait
+as long as the other side has ready row hits. This is bounded in use: the
+address generator pushes at most 32 bursts per half or tile and waits for their
+completion, and the west port fills the write queue at no more than 30% of the
+bus cycles, so the write queue runs out of ready entries. No hold limit is
+built in, and a proof of liveness needs that fairness of the pushes.
+
+.. list-table:: Scheduler size and one-cycle check at the slow corner
+   :header-rows: 1
+
+   * - QUEUE_DEPTH
+     - cells
+     - registers
+     - slack at synthesis, 10 ns clock
+   * - 8
+     - 4,950
+     - 753
+     - +1.60 ns
+   * - 16
+     - 8,703
+     - 1,249
+     - +1.14 ns
+   * - 24
+     - 12,387
+     - 1,745
+     - +1.33 ns
+
+These figures come from synthesis of ``ctc_sched`` alone at an 8.5 ns target,
+timed against 10 ns with 0.3 ns uncertainty, ideal clocks and assumed port
+delays of 1.0 ns in and 2.0 ns out.
+
 Clocks
 ------
 

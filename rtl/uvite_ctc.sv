@@ -1,5 +1,5 @@
 module uvite_ctc #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic        clk_core,
   input  logic        clk_mem,
