@@ -1,0 +1,192 @@
+include tools/tools.mk
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD ?= build
+QUEUE_DEPTH ?= 24
+RTL_DIR ?= rtl
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FUNC_HI ?= constraints/func_hi.sdc
+SDC_FUNC_LO ?= constraints/func_lo.sdc
+SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
+SETTINGS := flow/settings.tcl flow/libraries.tcl
+SIGNOFF := signoff/uvite_ctc.toml
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/uvite_ctc.v
+FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
+SCAN_SWAP := $(BUILD)/scan_swap/scan.odb
+PDN := $(BUILD)/pdn/pdn.odb
+PLACE_GLOBAL := $(BUILD)/place_global/global.odb
+SCAN_STITCH := $(BUILD)/scan_stitch/stitched.odb
+PLACE_DETAIL := $(BUILD)/place_detail/placed.odb
+PLACED_DEF := $(BUILD)/place_detail/placed.def
+PICTURE := $(BUILD)/picture/uvite_ctc.png
+
+STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
+
+.PHONY: all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+        ci-flow equiv equiv-stitched early signoff-function bench clock-bench model model-check clean FORCE
+
+all: place
+
+# A stage runs again only when the content of its inputs changes: each stamp
+# holds the checksums of the inputs and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; md5sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.md5: $(RTL) tools/synth.tcl $(SDC_FUNC_HI) FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(SDC_FUNC_HI),QUEUE_DEPTH=$(QUEUE_DEPTH))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.md5
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH) THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) SYNTH_SDC=$(SDC_FUNC_HI) \
+	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_DIR=$(SYNTH_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH) THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) SYNTH_SDC=$(SDC_FUNC_HI) SYNTH_BY_UNIT=1 \
+	  $(SYNTH) > $(SYNTH_DIR)/synth_by_unit.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth_by_unit.log; exit 1; }
+	@cat $(SYNTH_DIR)/cell_counts_by_unit.rpt
+	@grep '^total' $(SYNTH_DIR)/cell_counts.rpt | sed 's/^total/flat netlist/'
+
+synth: $(NETLIST)
+
+$(BUILD)/floorplan/inputs.md5: $(NETLIST) flow/floorplan.tcl $(SETTINGS) FORCE
+	$(call stamp,$(NETLIST) flow/floorplan.tcl $(SETTINGS))
+
+$(FLOORPLAN): $(BUILD)/floorplan/inputs.md5
+	$(STAGE_ENV) NETLIST=$(NETLIST) $(PNR) flow/floorplan.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep '^floorplan:' $(@D)/log
+
+$(BUILD)/scan_swap/inputs.md5: $(FLOORPLAN) flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(call stamp,$(FLOORPLAN) flow/scan_swap.tcl $(SETTINGS))
+
+$(SCAN_SWAP): $(BUILD)/scan_swap/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(FLOORPLAN) $(PNR) flow/scan_swap.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep '^scan_swap:' $(@D)/log
+
+$(BUILD)/pdn/inputs.md5: $(SCAN_SWAP) flow/pdn.tcl $(SETTINGS) FORCE
+	$(call stamp,$(SCAN_SWAP) flow/pdn.tcl $(SETTINGS))
+
+$(PDN): $(BUILD)/pdn/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(SCAN_SWAP) $(PNR) flow/pdn.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+
+$(BUILD)/place_global/inputs.md5: $(PDN) flow/place_global.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
+	$(call stamp,$(PDN) flow/place_global.tcl $(SETTINGS) $(SDC_FUNC_HI))
+
+$(PLACE_GLOBAL): $(BUILD)/place_global/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(PDN) $(PNR) flow/place_global.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep '^place_global:' $(@D)/log
+
+$(BUILD)/scan_stitch/inputs.md5: $(PLACE_GLOBAL) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
+	$(call stamp,$(PLACE_GLOBAL) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI))
+
+$(SCAN_STITCH): $(BUILD)/scan_stitch/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(PLACE_GLOBAL) $(PNR) flow/scan_stitch.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep '^scan_stitch:' $(@D)/log
+
+$(BUILD)/place_detail/inputs.md5: $(SCAN_STITCH) flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
+	$(call stamp,$(SCAN_STITCH) flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC_HI))
+
+$(PLACE_DETAIL): $(BUILD)/place_detail/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(SCAN_STITCH) $(PNR) flow/place_detail.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+
+$(PLACED_DEF): $(PLACE_DETAIL)
+
+# timing of the placed design in each functional mode
+SDC_func_hi = $(SDC_FUNC_HI)
+SDC_func_lo = $(SDC_FUNC_LO)
+
+$(BUILD)/timing/%.md5: $(PLACE_DETAIL) flow/report_timing.tcl $(SETTINGS) FORCE
+	$(call stamp,$(PLACE_DETAIL) flow/report_timing.tcl $(SETTINGS) $(SDC_$*),$*)
+
+$(BUILD)/timing/timing_%.rpt: $(BUILD)/timing/%.md5
+	$(STAGE_ENV) STAGE_IN=$(PLACE_DETAIL) MODE=$* SDC_MODE=$(SDC_$*) \
+	  $(PNR) flow/report_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@sed -n '1,/^Startpoint/p' $@ | grep -v '^Startpoint'
+
+timing: $(BUILD)/timing/timing_func_hi.rpt $(BUILD)/timing/timing_func_lo.rpt
+
+place: $(PLACED_DEF) timing
+
+floorplan: $(FLOORPLAN)
+
+$(PICTURE): $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=3 \
+	  openroad -no_init -exit flow/picture.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+
+picture: $(PICTURE)
+
+# floorplan and scan targets held against the floorplan and the placed design
+CHECK = SETTINGS=flow/settings.tcl CHAINS=$(BUILD)/scan_stitch/chains.txt openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/floorplan.def $(CHECK)
+	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) $(CHECK)
+
+check-floorplan-bad: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/bad
+	sed -f tests/cases/pin_wrong_edge.sed $(PLACED_DEF) > $(BUILD)/bad/placed.def
+	@if CHECK_STAGE=placed CHECK_DEF=$(BUILD)/bad/placed.def $(CHECK) > $(BUILD)/bad/check.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a pin on the wrong edge"; exit 1; \
+	fi
+	@grep 'FAIL' $(BUILD)/bad/check.log
+	@echo "check-floorplan-bad: the check fails on the moved pin, as it must"
+
+# flow through global placement and scan stitching, with its checks in each mode
+$(BUILD)/check_flow.ok: $(SCAN_STITCH) flow/check_flow.tcl $(SDC_FUNC_HI) $(SDC_FUNC_LO) $(SDC_SCAN_SHIFT)
+	@rm -f $@
+	for mode in func_hi=$(SDC_FUNC_HI) func_lo=$(SDC_FUNC_LO) scan_shift=$(SDC_SCAN_SHIFT); do \
+	  FLOW_DIR=flow STAGE_IN=$(SCAN_STITCH) CHECK_MODE=$${mode%%=*} CHECK_SDC=$${mode#*=} \
+	    $(PNR) flow/check_flow.tcl > $(BUILD)/check_flow_$${mode%%=*}.log 2>&1; \
+	  grep '^check_flow:' $(BUILD)/check_flow_$${mode%%=*}.log | head -40; \
+	  grep -q '^check_flow: pass$$' $(BUILD)/check_flow_$${mode%%=*}.log || exit 1; \
+	done
+	@touch $@
+
+ci-flow: $(BUILD)/check_flow.ok
+
+check-flow-bad: $(SCAN_STITCH)
+	@mkdir -p $(BUILD)/bad
+	cat $(SDC_FUNC_HI) tests/cases/sdc_unmatched.sdc > $(BUILD)/bad/func_hi.sdc
+	@if FLOW_DIR=flow STAGE_IN=$(SCAN_STITCH) CHECK_MODE=func_hi CHECK_SDC=$(BUILD)/bad/func_hi.sdc \
+	  $(PNR) flow/check_flow.tcl > $(BUILD)/bad/check_flow.log 2>&1; then \
+	  echo "check-flow-bad: the check passed a constraint that matches nothing"; exit 1; \
+	fi
+	@grep 'FAIL func_hi constraints' $(BUILD)/bad/check_flow.log
+	@echo "check-flow-bad: the check fails on the unmatched constraint, as it must"
+
+equiv: $(NETLIST)
+	BUILD=$(BUILD) QUEUE_DEPTH=$(QUEUE_DEPTH) THREADS=$(THREADS) $(EQUIV) synthesized
+
+equiv-stitched: $(SCAN_STITCH)
+	BUILD=$(BUILD) QUEUE_DEPTH=$(QUEUE_DEPTH) THREADS=$(THREADS) $(EQUIV) stitched
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+signoff-function:
+	signoff run $(SIGNOFF) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+bench:
+	tools/bench.sh
+
+clock-bench:
+	tools/clock_bench.sh
+
+model:
+	model/run_models.sh
+
+model-check:
+	python3 model/ctc_ref.py --check
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
+
+.SECONDARY:

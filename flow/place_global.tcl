@@ -1,0 +1,153 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $threads
+
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FUNC_HI)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_dont_use $dont_use
+
+# The registers beside each SRAM's pins, as the specification puts them, are
+# held in the channel that the pins of their SRAM pair face.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_flops [dict values $scan_flop_map]
+
+proc neighbour_registers {iterm depth} {
+  global scan_flops
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm || [$other isInputSignal] == [$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$other getInst]
+    if {[[$inst getMaster] getName] in $scan_flops} {
+      lappend found $inst
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach next [$inst getITerms] {
+        if {[$next isInputSignal] != [$other isInputSignal] && [[$next getMTerm] getSigType] eq "SIGNAL"} {
+          lappend found {*}[neighbour_registers $next [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set owner {}
+foreach unit {u_wbuf u_rbuf} {
+  set srams {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $sram_master && [string match $unit/* $name]} {
+      lappend srams [list $name $inst]
+    }
+  }
+  set srams [lsort -dictionary -index 0 $srams]
+  foreach pair {0 1} {
+    set lower [lindex $srams [expr {2 * $pair}] 1]
+    set upper [lindex $srams [expr {2 * $pair + 1}] 1]
+    set bottom [expr {[[$lower getBBox] yMax] + round($sram_halo_y * $dbu)}]
+    set top [expr {[[$upper getBBox] yMin] - round($sram_halo_y * $dbu)}]
+    set region [odb::dbRegion_create $block ${unit}_channel$pair]
+    odb::dbBox_create $region [[$lower getBBox] xMin] $bottom [[$lower getBBox] xMax] $top
+    set group [odb::dbGroup_create $region ${unit}_channel$pair]
+    foreach sram [list $lower $upper] {
+      foreach iterm [$sram getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach register [neighbour_registers $iterm 3] {
+          dict lappend owner $register $group
+        }
+      }
+    }
+  }
+}
+set held 0
+set shared 0
+dict for {register groups} $owner {
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1} {
+    [lindex $groups 0] addInst $register
+    incr held
+  } else {
+    incr shared
+  }
+}
+puts "place_global: $held SRAM registers held in their channels, $shared serve two channels and stay free"
+
+# Ingress and egress keep to their strips on the west and east edges, beside
+# their pins and the SRAM columns that they fill and drain.
+set core [$block getCoreArea]
+set column_left {}
+set column_right {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend column_left [[$inst getBBox] xMin]
+    lappend column_right [[$inst getBBox] xMax]
+  }
+}
+set halo [expr {round($sram_halo_x * $dbu)}]
+set strips [dict create \
+  u_ingress [list [$core xMin] [expr {[tcl::mathfunc::min {*}$column_left] - $halo}]] \
+  u_egress [list [expr {[tcl::mathfunc::max {*}$column_right] + $halo}] [$core xMax]]]
+dict for {unit span} $strips {
+  set region [odb::dbRegion_create $block ${unit}_strip]
+  odb::dbBox_create $region [lindex $span 0] [$core yMin] [lindex $span 1] [$core yMax]
+  set group [odb::dbGroup_create $region ${unit}_strip]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $unit/* [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "place_global: $members cells of $unit held in their strip"
+}
+
+# scan_en gets its tree by place when the chains are stitched, not from the
+# placer's repair
+set_dont_touch [get_nets scan_en]
+
+global_placement -timing_driven -density $place_density -random_seed 1
+
+# cells that the placer left over a halo or a macro, before legalization
+set in_halo 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - round($sram_halo_x * $dbu)}]
+  set right [expr {[$box xMax] + round($sram_halo_x * $dbu)}]
+  set bottom [expr {[$box yMin] - round($sram_halo_y * $dbu)}]
+  set top [expr {[$box yMax] + round($sram_halo_y * $dbu)}]
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock]} {
+      continue
+    }
+    set location [$cell getLocation]
+    set x [lindex $location 0]
+    set y [lindex $location 1]
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      incr in_halo
+    }
+  }
+}
+puts "place_global: $in_halo cells over SRAMs or their halos before legalization"
+
+# supplies of the cells added here
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(STAGE_DIR)/global.odb
+write_def $::env(STAGE_DIR)/global.def

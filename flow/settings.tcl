@@ -1,0 +1,61 @@
+set threads 4
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# floorplan
+set utilization 0.53
+set aspect_ratio 2.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set ingress_strip 100.0
+set egress_strip 100.0
+set sram_channel 90.0
+set sram_pair_gap 30.0
+set sram_halo_y 5.0
+set sram_halo_x 10.0
+set channel_density 60
+
+# pins, as fractions of the edge from its left or lower end
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_groups {
+  ingress     left   0.44 0.56 {in_*}
+  egress      right  0.43 0.57 {out_*}
+  phy_write   bottom 0.30 0.45 {phy_wdata*}
+  phy_command bottom 0.45 0.55 {phy_cs_n phy_ras_n phy_cas_n phy_we_n phy_cke phy_ba* phy_addr* phy_clk_en}
+  phy_read    bottom 0.55 0.72 {phy_rdata*}
+  ahb         top    0.36 0.48 {ahb_*}
+  clocks      top    0.48 0.52 {clk_core clk_mem hclk scan_clk rst_core_n rst_mem_n hresetn}
+  test        top    0.52 0.58 {test_mode scan_en scan_in* scan_out*}
+}
+
+# routing
+set signal_layer_bottom Metal2
+set signal_layer_top TopMetal1
+
+# power grid
+set rail_width 0.44
+set top_stripe_width 2.2
+set top_stripe_pitch 75.6
+set top_stripe_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# placement
+set place_density 0.60
+set dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# scan
+set scan_chains 8
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_lockup_latch sg13g2_dllrq_1
+set scan_tie_high {sg13g2_tiehi L_HI}
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+set synchronizer_first_stage {*sync_stage1*}
+set scan_band_height 37.8
