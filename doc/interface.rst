@@ -434,8 +434,12 @@ once with 0 and sets STATUS.EDAC_STALE.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``in_tready``, ``out_tvalid`` and ``out_block_ready`` are low until both
-datapath domains are out of reset, and the AHB port is in reset with
-``hresetn``.
+datapath domains are out of reset, and ``ahb_hreadyout`` is low from
+``hresetn`` until the register file has left reset, two ``hclk`` cycles after
+``hresetn`` rises. A transfer that the master starts in the first cycle after
+``hresetn`` therefore waits and then completes normally. A master that is not
+itself in reset during ``hresetn`` sees ``ahb_hreadyout`` low, where AHB-Lite
+would have it high.
 
 Requests that meet
 ------------------

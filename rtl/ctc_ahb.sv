@@ -262,7 +262,20 @@ module ctc_ahb (
   // only the response and GEOMETRY itself depend on.
   assign write_allowed = data_phase && data_write && !data_fault && !geometry_wait && (!index_cfg || status_idle);
 
-  assign ahb_hreadyout = !(data_error || edac_wait || geometry_wait);
+  // The register file leaves reset two cycles after hresetn through its
+  // synchronizer. HREADYOUT stays low until then, so a transfer started in
+  // the first cycle after hresetn waits instead of being lost.
+  logic bus_ready;
+
+  always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
+    if (!ahb_rst_n) begin
+      bus_ready <= 1'b0;
+    end else begin
+      bus_ready <= 1'b1;
+    end
+  end
+
+  assign ahb_hreadyout = bus_ready && !(data_error || edac_wait || geometry_wait);
   assign ahb_hresp     = data_error || error_tail;
 
   // transfer pipeline
@@ -413,7 +426,9 @@ module ctc_ahb (
   logic cfg_window;
   logic cfg_clk;
 
-  assign cfg_window = data_phase && data_write && index_cfg;
+  // The gate also runs while the register file is in reset, so the bank takes
+  // its reset values on the clock even where the reset was low from the start.
+  assign cfg_window = (data_phase && data_write && index_cfg) || !bus_ready;
 
   ctc_cell_icg u_cfg_gate (
     .clk         (ahb_clk),
@@ -520,11 +535,11 @@ module ctc_ahb (
     else $error("ERROR response without its second cycle");
   assert property (ahb_hresp && ahb_hreadyout |-> $past(ahb_hresp && !ahb_hreadyout))
     else $error("ERROR second cycle without its first");
-  assert property (!ahb_hreadyout && !ahb_hresp |-> edac_read || geometry_wait)
+  assert property (!ahb_hreadyout && !ahb_hresp |-> edac_read || geometry_wait || !bus_ready)
     else $error("wait state outside an EDAC read or a GEOMETRY write");
   assert property (accept && !address_fault && !(ahb_haddr[5:2] == (ahb_hwrite ? RegGeometry : RegEdac)) |=> ahb_hreadyout || ahb_hresp)
     else $error("wait state on a transfer that has none");
-  assert property (!data_phase |-> ahb_hreadyout)
+  assert property (!data_phase |-> ahb_hreadyout || !bus_ready)
     else $error("hreadyout low outside a data phase");
 `endif
 

@@ -64,6 +64,7 @@ module ctc_ingress (
   logic        line_end;
   logic        group_end;
   logic        frame_end;
+  logic        frame_start;
   logic        line_error;
   logic [2:0]  handoff_valid;
   logic [2:0]  handoff_half;
@@ -146,6 +147,7 @@ module ctc_ingress (
   assign line_end    = segment_end && block == range_blocks;
   assign group_end   = line_end && pulse == 5'd31;
   assign frame_end   = group_end && group == pulse_groups;
+  assign frame_start = bin == 5'd0 && block == 10'd1 && pulse == 5'd0 && group == 13'd1;
   assign half_next   = half ^ (store && half_end);
 
   // next run state, worked out for a cycle without and with a stored sample, so that the
@@ -155,10 +157,12 @@ module ctc_ingress (
     frame_hold  = in_frame;
     run_store   = core_run;
     frame_store = 1'b1;
+    // a stop seen between frames, before any sample of the next one, takes effect at once
     if (start) begin
       run_hold = 1'b1;
-    end else if (core_run && !in_frame) begin
-      run_hold = !stop_request;
+    end else if (core_run && (!in_frame || frame_start) && stop_request) begin
+      run_hold   = 1'b0;
+      frame_hold = 1'b0;
     end
     if (in_frame && frame_end && stop_request) begin
       run_store   = 1'b0;
