@@ -263,9 +263,10 @@ commands and LOAD MODE REGISTER with MODE, each separated by its timing
 parameter. Later starts do not initialize again. From the end of
 initialization a refresh is requested every T_REFI, whatever the state of the
 datapath, until the next ``rst_mem_n``. Each AUTO REFRESH follows its request
-by at most 16 memory-domain cycles plus T_WR and T_RP, the time to let a
-running burst finish and close the banks, so one interval can exceed T_REFI by
-that amount while the average interval stays T_REFI.
+within ``W = max(30 + T_WR + T_RP, T_RAS + T_RP, T_RC, T_RFC) + 2`` full-rate
+cycles at either rate (36 cycles, 360 ns, with the reset values), the time to
+let a running burst finish and close the banks. The average interval is T_REFI,
+and no interval exceeds T_REFI + W.
 
 North port (AHB-Lite)
 ---------------------

@@ -173,30 +173,38 @@ Scheduler
 
 Each direction has ``QUEUE_DEPTH`` entries, kept in age order. An entry holds
 bank, row, column group, tag, and how many of its two column commands have been
-issued. The bank table holds each bank's open row and valid flag, and counters
+issued. A ready entry is one whose column command is legal in this cycle (row
+hit, tRCD, bus timer and turnaround), and within a queue the oldest ready entry
+is taken. The bank table holds each bank's open row and valid flag, and counters
 for tRCD, tRP, tRAS, tRC and the earliest precharge. One counter shared by all
-banks holds tRRD. A data-bus timer keeps column commands eight cycles apart and
-adds T_RTW from a READ to a WRITE and T_WTR from a WRITE to a READ.
+banks holds tRRD. A data-bus timer keeps column commands eight cycles apart,
+READ to WRITE at least max(8, T_RTW) cycles apart and WRITE to READ at least
+max(8, T_WTR) cycles apart. An AUTO REFRESH loads a tRFC counter, and no
+ACTIVATE and no further AUTO REFRESH is selected until T_RFC full-rate cycles
+have passed. PRECHARGE ALL loads tRP of every bank.
 
 The ns-based counters (tRCD, tRP, tRRD, tRAS, tRC, tRFC, tMRD, write recovery,
 refresh interval and the initialization wait) are loaded with full-rate cycle
 counts and step down by one per cycle at full rate and by two at half rate, as
 shown by ``mem_slow``. The data-bus timer and the column spacing count
 memory-domain cycles, because a burst takes eight SDRAM clocks at either rate.
-The earliest precharge of a bank is eight cycles after a READ, and after a
-WRITE the seven cycles of its remaining data plus T_WR.
+The earliest precharge of a bank is two counts: the rest of the burst in
+memory-domain cycles (8 after a READ, 7 after a WRITE), then, after a WRITE,
+T_WR full-rate cycles stepped by ``mem_slow``. A single counter of 7 + T_WR
+stepping by two at half rate would let PRECHARGE cut a write burst.
 
 In each cycle the scheduler checks every entry against the bank table and the
 bus timer and picks one command, in this priority:
 
 1. initialization, then a due refresh: PRECHARGE ALL once every bank's earliest
-   precharge and tRAS have passed, then AUTO REFRESH after tRP;
+   precharge and tRAS have passed and no burst has issued only its first column
+   command, then AUTO REFRESH after tRP;
 2. the second column command of a burst whose first one has issued, exactly
    eight cycles after it;
 3. a column command of the oldest entry whose row is open, in the current
    direction while it has a ready entry, then in the other;
-4. an ACTIVATE for the oldest entry whose bank is closed, once tRP, tRC and
-   tRRD allow;
+4. an ACTIVATE for the oldest entry whose bank is closed, once tRP, tRC, tRRD
+   and tRFC allow;
 5. a PRECHARGE for the oldest entry whose bank holds another row, once tRAS
    and the earliest precharge allow and no entry waits on the open row.
 
@@ -708,3 +716,56 @@ source, so they are timed as ordinary paths and are not crossings.
      - other
      - ``scan_shift`` only, where the tester drives the resets against
        ``scan_clk``
+
+Model checking
+--------------
+
+The SDRAM protocol and the scheduler pipeline were model-checked with two
+Murphi models before the scheduler RTL was written (``make model``, outside CI).
+``bank.m`` is the command model: the scheduler's table and timers choose
+commands, and a command that a bank state does not expect is an error. It runs
+at four banks, burst length 2 and timings of 2 to 5 cycles (46,066 states,
+2 s), and again at burst length 8, CAS latency 3 and the reset timing values
+(481,427 states, 15 s). ``sched.m`` is the check, arbitration and command
+register cycle by cycle, with the bank table and its bypass, the data-bus
+timer, refresh, the address generator, ingress and an east port that may stall
+for ever, at two banks, two regions of one row, B = 2, G = 1, two segments a
+tile, queue depth 3 and burst length 2 (1,808,226 states, about 50 s). Two banks
+suffice because reads of one region and writes of the other always meet on a
+bank with different rows, and the two banks meet on every shared resource (tRRD,
+the data bus, refresh and queue order). Refresh requests and rate changes may
+come in any cycle. Both models check command legality (an interrupted burst and
+a short tRRD are errors), that no tile is read before all its segments are
+written or overwritten before it is read, that the data read is the data
+written, the ownership of halves and slots, that every refresh follows its
+request within a bound, and that from every reachable state a tile can still
+leave the east port. Each model catches fifteen known faults
+(``model/run_models.sh mutants``).
+
+The models found five faults in the first text of this section, each now fixed
+above: ACTIVATE was not held back by tRFC; a due refresh could take the slot of
+a burst's second column command; a stream of writes could postpone refresh for
+ever unless a due refresh holds back new bursts; a single earliest-precharge
+counter mixing cycles and nanoseconds let PRECHARGE cut a write burst at half
+rate; and at a small queue depth the address generator could request a half
+again after ingress had taken it back. The address generator therefore
+requests each half and slot once per hand-off, with a flag set at its first
+request and cleared at its hand-back. A region becomes readable when every
+write burst of its frame has reported completion, and is written again only
+after every read burst of the frame stored there has, because the scheduler
+reorders bursts within a direction. Every table output, the tRRD timer, the
+bus timer and the current direction need the bypass, and liveness relies on
+ACTIVATE and PRECHARGE trying both queues.
+
+The models leave out the four-edge command pipeline and the read latency (data
+moves with the column command), the synchronizer delay of the hand-offs,
+resets and the clears, INIT_WAIT and CKE, and geometries with G above 1.
+Liveness is shown as "a path to progress exists", which matches the fairness
+of pushes that the scheduler's liveness needs.
+
+Each counterexample is a testbench case: tRFC before ACTIVATE, refresh under a
+stream of writes with the east port stalled, a refresh request at every phase
+of a burst pair, write recovery at half rate with a small T_WR, the bypass with
+every timing at its minimum, tRRD at several values, a half requested once
+under long row timings, long east back-pressure, and an ACTIVATE from the other
+direction after a refresh.
