@@ -100,7 +100,8 @@ whose ``in_tuser`` disagrees with the bin count (high at a bin other than 0, or
 low at bin 0) is stored where the count puts it, and adds one to LINE_ERRORS.
 
 When CTRL.ENABLE is cleared the frame in progress is completed, and
-``in_tready`` then stays low. The range compressor must therefore restart at a
+``in_tready`` then stays low. If no sample of a frame has been taken when
+ENABLE is seen low, the west port stops at once. The range compressor must therefore restart at a
 frame boundary with pulse 0 on its first line start.
 
 East port (transposed tiles out)
@@ -266,7 +267,8 @@ datapath, until the next ``rst_mem_n``. Each AUTO REFRESH follows its request
 within ``W = max(30 + T_WR + T_RP, T_RAS + T_RP, T_RC, T_RFC) + 2`` full-rate
 cycles at either rate (36 cycles, 360 ns, with the reset values), the time to
 let a running burst finish and close the banks. The average interval is T_REFI,
-and no interval exceeds T_REFI + W.
+and no interval exceeds T_REFI + W. The interval timer does not count while the
+memory clock pauses during a rate switch (at most 80 ns).
 
 North port (AHB-Lite)
 ---------------------
@@ -406,7 +408,8 @@ of 0 is taken as 1.
 
 STATUS. IDLE is high when CTRL.ENABLE is low, both domains have stopped, every
 stored frame has been sent out on the east port, and every buffer and queue is
-empty. It is the condition for writing a *cfg* register. CORE_RUN and MEM_RUN
+empty. It is the condition for writing a *cfg* register. IDLE does not wait for
+the SDRAM initialization, whose end INIT_DONE shows. CORE_RUN and MEM_RUN
 show that each domain has taken its configuration and is running. INIT_DONE
 shows that the SDRAM is initialized. RATE_LO is the rate the core clock runs
 at. CORE_RESET and MEM_RESET are high while ``rst_core_n`` or ``rst_mem_n`` is
@@ -430,12 +433,19 @@ the queues and the frame regions) and stops it. CTRL.ENABLE is then cleared and
 IRQ_STATUS.DATAPATH_RESET set, so software must set ENABLE again to restart,
 and the range compressor restarts at pulse 0. ``rst_core_n`` leaves the SDRAM
 initialization and refresh running. ``rst_mem_n`` initializes the SDRAM again
-at the next start. An EDAC read while ``rst_mem_n`` is asserted is answered at
-once with 0 and sets STATUS.EDAC_STALE.
+at the next start. An EDAC read while ``rst_mem_n`` is asserted is answered
+with 0 and at most two wait states, and sets STATUS.EDAC_STALE. A strobe on
+``out_block_start`` during a datapath reset, and up to four ``hclk`` cycles
+after it, is ignored and is not counted in UNDERRUNS. From ``rst_mem_n``
+until the first PRECHARGE ALL the command pins carry NOP with ``phy_cke`` low.
+IRQ_STATUS.DATAPATH_RESET is set by a datapath reset seen while the register
+file is out of reset, so a power-on reset that releases ``hresetn`` last does
+not set it.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``in_tready``, ``out_tvalid`` and ``out_block_ready`` are low until both
-datapath domains are out of reset, and ``ahb_hreadyout`` is low from
+datapath domains are out of reset (after ``rst_mem_n`` falls they fall within
+four core-domain cycles, the time of the synchronizer that carries it), and ``ahb_hreadyout`` is low from
 ``hresetn`` until the register file has left reset, two ``hclk`` cycles after
 ``hresetn`` rises. A transfer that the master starts in the first cycle after
 ``hresetn`` therefore waits and then completes normally. A master that is not

@@ -105,9 +105,12 @@ module ctc_ahb (
   ctc_cell_sync u_core_slow_sync  (.clk(ahb_clk), .rst_n(ahb_rst_n), .d(core_slow),    .q(core_slow_sync));
 
   // The datapath resets cross inverted, so that the synchronizers' reset
-  // value reads as "not in reset" and an hresetn alone raises no event.
+  // value reads as "not in reset" and an hresetn alone raises no event. The
+  // memory reset's synchronizer is not cleared by hresetn, because it also
+  // clears the EDAC request: with hresetn released last at power-on, the
+  // request would otherwise never be cleared.
   ctc_cell_sync u_core_reset_sync (.clk(ahb_clk), .rst_n(ahb_rst_n), .d(!rst_core_n),  .q(core_reset_sync));
-  ctc_cell_sync u_mem_reset_sync  (.clk(ahb_clk), .rst_n(ahb_rst_n), .d(!rst_mem_n),   .q(mem_reset_sync));
+  ctc_cell_sync u_mem_reset_sync  (.clk(ahb_clk), .rst_n(1'b1),      .d(!rst_mem_n),   .q(mem_reset_sync));
 
   assign datapath_reset = core_reset_sync || mem_reset_sync;
 
