@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack
+over the clocks of the mode at the slow corner (1.08 V, 125 C) with 5% derates
+and the specification's uncertainty. Before the clock tree the clocks are
+ideal, so hold is not yet judged. Area is the standard-cell area at the
+floorplan with scan flip-flops in, utilization is cells and macros over the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS ``func_hi``
+     - WNS ``func_lo``
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - r01
+     - 0782ca5
+     - synthesis at QUEUE_DEPTH 8, 16, 24
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 224,746 / 277,420 / 329,552 um2
+     - 12,364 / 15,943 / 19,428
+   * - r02
+     - 964e520
+     - detailed placement, QUEUE_DEPTH 24
+     - +0.841 ns (``clk_core``)
+     - +2.220 ns (``hclk``)
+     - 0
+     - not judged (ideal clocks)
+     - not routed
+     - not routed
+     - 385,446 um2, 53.0% at the floorplan, 54.9% placed
+     - 19,506 synthesized, 24,371 placed
+
+Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``. The layout
+picture of r02 is ``r02_placed.png``.
