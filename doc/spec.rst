@@ -769,3 +769,94 @@ of a burst pair, write recovery at half rate with a small T_WR, the bypass with
 every timing at its minimum, tRRD at several values, a half requested once
 under long row timings, long east back-pressure, and an ACTIVATE from the other
 direction after a refresh.
+
+Size
+----
+
+The plan was about 31,000 cells with 16 entries per scheduler direction, and 8
+to 24 entries are accepted. Synthesis at the slow corner gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - QUEUE_DEPTH
+     - cells
+     - area
+   * - 8
+     - 12,364
+     - 224,746 um2
+   * - 16
+     - 15,943
+     - 277,420 um2
+   * - 24
+     - 19,428
+     - 329,552 um2
+
+No depth in the accepted range comes within 15% of 31,000, so QUEUE_DEPTH is
+24, the nearest, and the block is smaller than planned. Padding or cutting
+function to reach the figure is not done. The count by unit at depth 24, from a
+synthesis that keeps the units apart, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``ctc_sched``
+     - 12,147
+   * - ``ctc_phy_if``
+     - 1,459
+   * - ``ctc_ahb``
+     - 1,363
+   * - ``ctc_addrgen``
+     - 1,289
+   * - ``ctc_egress``
+     - 1,066
+   * - ``ctc_rbuf``
+     - 985
+   * - ``ctc_wbuf``
+     - 792
+   * - ``ctc_ingress``
+     - 566
+   * - ``ctc_clock``
+     - 56
+   * - ``ctc_reset``
+     - 25
+   * - top-level ties and buffers
+     - 133
+
+The scheduler is the only unit that grows with the depth, at about 450 cells
+per entry in each direction. The plan's estimate assumed more logic per entry
+than the registered row-hit flags and shared bypass need.
+
+Floorplan
+---------
+
+The outline is computed at the floorplan from the synthesized cell area with
+scan flip-flops in, the eight SRAMs (8 x 685.49 x 219.77 um, 1.205 mm2) and a
+starting utilization of 53%, measured as cells and macros over the core. At
+QUEUE_DEPTH 24 the cells take 385,446 um2, so the core needs
+(385,446 + 1,205,201) / 0.53 = 3.00 mm2, which is 324 rows of 5,105 sites,
+2,450.4 x 1,224.7 um, two to one. The die adds a margin of about 10 um on each
+side for the supply ring and pins.
+
+The write-buffer SRAMs stand in a column on the west, the read-buffer SRAMs in
+a column on the east, 685.5 um wide each. In each column the SRAMs are stacked
+in two pairs. The lower SRAM of a pair is mirrored, so both face their pins into
+a shared channel of 90.2 um, which holds the input and capture registers of
+both (532 registers in all, kept there by placement regions). The pairs are
+29.7 um apart, and each column leaves about 64 um at the south edge and 71 um at
+the north edge. The 1,079 um between the columns holds the address generator,
+the scheduler and the PHY interface, with the PHY pins on the south edge, the
+ingress strip on the west edge with the ``in_`` pins at mid-height, the egress
+strip on the east edge, and the AHB, clock, reset and test pins in the middle
+of the north edge. The SRAMs block Metal1 to Metal4, so signals cross them on
+Metal5 and TopMetal1. Signal routing uses Metal2 to TopMetal1; Metal1 carries
+the cells' pins and rails.
+
+The supply grid has Metal1 rails tied to TopMetal1 stripes of 2.2 um at a
+75.6 um pitch, which are the block's supply pins, and Metal5 straps of 2 um at
+a 20 um pitch across the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``).
+
+These figures are from run r02 and will move with the RTL until it is frozen.
