@@ -846,7 +846,7 @@ in two pairs. The lower SRAM of a pair is mirrored, so both face their pins into
 a shared channel of 90.2 um, which holds the input and capture registers of
 both (532 registers in all, kept there by placement regions). The pairs are
 29.7 um apart, and each column leaves about 64 um at the south edge and 71 um at
-the north edge. The 1,079 um between the columns holds the address generator,
+the north edge. The 878 um between the columns holds the address generator,
 the scheduler and the PHY interface, with the PHY pins on the south edge, the
 ingress strip on the west edge with the ``in_`` pins at mid-height, the egress
 strip on the east edge, and the AHB, clock, reset and test pins in the middle
