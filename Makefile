@@ -27,7 +27,7 @@ PICTURE := $(BUILD)/picture/uvite_ctc.png
 
 STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
-.PHONY: all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench clock-bench model model-check clean FORCE
 
 all: place
@@ -183,6 +183,10 @@ model:
 
 model-check:
 	python3 model/ctc_ref.py --check
+
+# the test command that CI runs
+check:
+	scripts/check.sh
 
 clean:
 	rm -rf $(BUILD)/*

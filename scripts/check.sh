@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# the project's test command: every step that CI holds the design to
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step "reference model" make model-check
+step "sign-off: lock, design, bench" make signoff-function
+step "flow through global placement" make ci-flow
+step "equivalence of the synthesized netlist" make equiv
+step "equivalence of the stitched netlist" make equiv-stitched
+step "early sign-off on the placed design" make early
+step "floorplan and scan check" make check-floorplan
+step "floorplan check fails on a bad input" make check-floorplan-bad
+step "flow check fails on an unmatched constraint" make check-flow-bad
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
