@@ -246,7 +246,7 @@ module ctc_ahb (
   // data phase, so a GEOMETRY write takes one wait state and answers from the
   // registered result. No port-to-port path is left through the register file.
   assign geometry_wait = data_phase && data_write && !data_fault && (data_index == RegGeometry)
-                      && status_idle && !geometry_checked;
+                      && !geometry_checked;
 
   // A configuration write is checked against the state of its data phase,
   // so it is refused even right behind the write that sets ENABLE.
