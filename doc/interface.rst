@@ -267,7 +267,10 @@ datapath, until the next ``rst_mem_n``. Each AUTO REFRESH follows its request
 within ``W = max(30 + T_WR + T_RP, T_RAS + T_RP, T_RC, T_RFC) + 2`` full-rate
 cycles at either rate (36 cycles, 360 ns, with the reset values), the time to
 let a running burst finish and close the banks. The average interval is T_REFI,
-and no interval exceeds T_REFI + W. The interval timer does not count while the
+and no interval exceeds T_REFI + W. When T_REFI is shorter than W, a request
+that arrives while the previous one waits is merged with it, and the average
+interval can exceed T_REFI. The first request comes T_REFI after the end of
+initialization (LOAD MODE REGISTER and tMRD). The interval timer does not count while the
 memory clock pauses during a rate switch (at most 80 ns).
 
 North port (AHB-Lite)
@@ -435,8 +438,9 @@ and the range compressor restarts at pulse 0. ``rst_core_n`` leaves the SDRAM
 initialization and refresh running. ``rst_mem_n`` initializes the SDRAM again
 at the next start. An EDAC read while ``rst_mem_n`` is asserted is answered
 with 0 and at most two wait states, and sets STATUS.EDAC_STALE. A strobe on
-``out_block_start`` during a datapath reset, and up to four ``hclk`` cycles
-after it, is ignored and is not counted in UNDERRUNS. From ``rst_mem_n``
+``out_block_start`` while a datapath reset is asserted, and until the core
+domain has left it (within four core-domain cycles of the reset pin rising), is
+ignored and is not counted in UNDERRUNS. From ``rst_mem_n``
 until the first PRECHARGE ALL the command pins carry NOP with ``phy_cke`` low.
 IRQ_STATUS.DATAPATH_RESET is set by a datapath reset seen while the register
 file is out of reset, so a power-on reset that releases ``hresetn`` last does
@@ -445,9 +449,9 @@ not set it.
 No port accepts a transfer while the logic behind it is in reset:
 ``in_tready``, ``out_tvalid`` and ``out_block_ready`` are low until both
 datapath domains are out of reset (after ``rst_mem_n`` falls they fall within
-four core-domain cycles, the time of the synchronizer that carries it), and ``ahb_hreadyout`` is low from
-``hresetn`` until the register file has left reset, two ``hclk`` cycles after
-``hresetn`` rises. A transfer that the master starts in the first cycle after
+four core-domain cycles, the time of the synchronizer that carries it), and
+``ahb_hreadyout`` is low from ``hresetn`` until the register file has left
+reset: it rises at the third ``hclk`` edge after ``hresetn`` rises. A transfer that the master starts in the first cycle after
 ``hresetn`` therefore waits and then completes normally. A master that is not
 itself in reset during ``hresetn`` sees ``ahb_hreadyout`` low, where AHB-Lite
 would have it high.

@@ -225,7 +225,9 @@ module ctc_egress (
   end
 
   // underruns
-  assign underrun      = out_block_start && !out_block_ready;
+  // A strobe while the clear from a memory-domain reset is high meets a port
+  // in reset, so it is ignored and not counted.
+  assign underrun      = out_block_start && !out_block_ready && !core_clear;
   assign underrun_next = underrun_count + 4'd1;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
