@@ -84,7 +84,8 @@
       "+test=edac",
       "+test=review",
       "+test=cases_1",
-      "+test=cases_2"
+      "+test=cases_2",
+      "+test=model_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,159 @@
+  // run state
+  string test_name;
+  config_t active;
+  bit checks_armed;
+  bit ports_closed;
+  real core_reset_fall;
+  real mem_reset_fall;
+  real watchdog_ns = 1.0e6;
+  bit run_over;
+
+  // no port may accept while the logic behind it is in reset or stopped by one
+  bit port_error_seen;
+
+  // The core side sees rst_mem_n through its clear synchronizer, so the ports may stay open for four
+  // core-domain edges after it falls. Those edges are the clk_core edges that end a cycle with in_clk_en high.
+  // An edge in the same time step as the fall is not counted.
+  int core_edges_since_mem_reset;
+  real mem_reset_fall_seen;
+
+  always @(negedge rst_mem_n) begin
+    core_edges_since_mem_reset = 0;
+    mem_reset_fall_seen = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    bit closed;
+    closed = ports_closed
+             || (!rst_core_n && $realtime - core_reset_fall > 1.0)
+             || (!rst_mem_n && core_edges_since_mem_reset >= 4 && $realtime > mem_reset_fall
+                 && $realtime != mem_reset_fall_seen);
+    if (checks_armed && closed && (in_tready !== 1'b0 || out_tvalid !== 1'b0 || out_block_ready !== 1'b0)) begin
+      if (!port_error_seen)
+        fail($sformatf("ports open while they must be closed: in_tready %b out_tvalid %b out_block_ready %b (rst_core_n %b fell %0.1f ns ago, rst_mem_n %b fell %0.1f ns and %0d core-domain edges ago)",
+                       in_tready, out_tvalid, out_block_ready, rst_core_n, $realtime - core_reset_fall, rst_mem_n,
+                       $realtime - mem_reset_fall, core_edges_since_mem_reset));
+      port_error_seen = 1;
+    end else begin
+      port_error_seen = 0;
+    end
+    if (in_clk_en === 1'b1 && core_edges_since_mem_reset < 1000 && !(!rst_mem_n && $realtime == mem_reset_fall_seen))
+      core_edges_since_mem_reset++;
+  end
+
+  // ahb_hreadyout is low during hresetn and at the first two hclk edges after its release, and high from the
+  // fourth, when no data phase can be in progress yet
+  int hclk_edges_since_release;
+
+  always @(posedge hclk) begin
+    if (!hresetn)
+      hclk_edges_since_release = 0;
+    else if (hclk_edges_since_release < 1000)
+      hclk_edges_since_release++;
+    if (checks_armed && (!hresetn || hclk_edges_since_release <= 2) && ahb_hreadyout !== 1'b0)
+      fail($sformatf("ahb_hreadyout %b at hclk edge %0d after hresetn, expected low", ahb_hreadyout,
+                     hclk_edges_since_release));
+    if (checks_armed && hclk_edges_since_release == 4 && ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout %b at the fourth hclk edge after hresetn, expected high", ahb_hreadyout));
+  end
+
+  // From rst_mem_n to the first PRECHARGE ALL the command pins carry NOP. phy_cke stays low until software
+  // has set ENABLE after the reset, and once high it stays high.
+  bit south_before_init;
+  bit south_cke_seen;
+  real south_reset_fall;
+
+  always @(negedge rst_mem_n) begin
+    south_before_init = 1;
+    south_cke_seen = 0;
+    south_reset_fall = $realtime;
+    ahb.enable_written = 0;
+  end
+
+  always @(posedge clk_mem) begin
+    logic [3:0] code;
+    code = {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n};
+    if (checks_armed && south_before_init && $realtime - south_reset_fall > 1.0) begin
+      // at half rate the pins hold a command for two clk_mem cycles, and the SDRAM takes it at the second
+      if (rst_mem_n && code === 4'b0010 && phy_addr[10] === 1'b1) begin
+        if (phy_clk_en === 1'b1)
+          south_before_init = 0;
+      end else begin
+        if (code !== 4'b0111)
+          fail($sformatf("south: command %b before the first PRECHARGE ALL after rst_mem_n, NOP expected", code));
+        if ((!rst_mem_n || !ahb.enable_written) && phy_cke !== 1'b0)
+          fail($sformatf("south: phy_cke %b %s", phy_cke, rst_mem_n ? "before the first start after rst_mem_n"
+                                                                     : "during rst_mem_n"));
+        if (south_cke_seen && phy_cke !== 1'b1)
+          fail("south: phy_cke fell before the first PRECHARGE ALL");
+        if (phy_cke === 1'b1)
+          south_cke_seen = 1;
+      end
+    end
+  end
+
+  // every word written to the SDRAM goes to the scoreboard
+  always @(posedge clk_mem)
+    while (memory.write_log.size() > 0)
+      board.check_write(memory.write_log.pop_front());
+
+  // clock-enable runs, for the rate-switch pause figures
+  int in_clk_en_low_run;
+  int in_clk_en_low_max;
+  int phy_clk_en_low_run;
+  int phy_clk_en_low_max;
+
+  always @(posedge clk_core) begin
+    if (in_clk_en) begin
+      in_clk_en_low_run = 0;
+    end else begin
+      in_clk_en_low_run++;
+      if (in_clk_en_low_run > in_clk_en_low_max)
+        in_clk_en_low_max = in_clk_en_low_run;
+    end
+    if (checks_armed && rst_core_n && in_clk_en !== out_clk_en)
+      fail($sformatf("in_clk_en %b and out_clk_en %b differ", in_clk_en, out_clk_en));
+  end
+
+  always @(posedge clk_mem) begin
+    if (phy_clk_en) begin
+      phy_clk_en_low_run = 0;
+    end else begin
+      phy_clk_en_low_run++;
+      if (phy_clk_en_low_run > phy_clk_en_low_max)
+        phy_clk_en_low_max = phy_clk_en_low_run;
+    end
+  end
+
+  // watchdog and error limit
+  initial begin
+    real started;
+    started = $realtime;
+    forever begin
+      #1000;
+      if (run_over)
+        break;
+      if ($realtime - started > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s passed %0.0f ns", test_name, watchdog_ns));
+        end_run();
+      end
+      if (error_count >= error_limit) begin
+        $display("stopping after %0d check failures", error_count);
+        end_run();
+      end
+    end
+  end
+
+  task automatic end_run();
+    run_over = 1;
+    $display("FIGURE refresh_interval_max_ns %0.1f", memory.refresh_interval_max);
+    $display("errors: %0d", error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $error("run %s failed with %0d check failures", test_name, error_count);
+      $finish;
+    end
+  endtask

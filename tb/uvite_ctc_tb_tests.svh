@@ -1,0 +1,1107 @@
+  int region_base;
+
+  // region that the next frame on the west port is written to
+  function automatic int next_region();
+    return (board.next_frame() - region_base) % 2;
+  endfunction
+
+  task automatic datapath_reset_mark();
+    region_base = board.in_frame;
+  endtask
+
+  // sustained traffic at both rates, with the throughput and latency figures
+  task automatic test_workload();
+    config_t c;
+    real in_hi;
+    real out_hi;
+    real in_lo;
+    real out_lo;
+    watchdog_ns = 3.0e6;
+    power_on();
+    c = default_config();
+    configure(c);
+    sink.stall_percent = 10;
+    start_datapath();
+    check_clock_enables(0);
+    measure_throughput(1, 4, in_hi, out_hi);
+    stop_and_drain(200000);
+
+    ahb.write(REG_RATE, 32'h1);
+    active.rate_lo = 1;
+    in_clk_en_low_max = 0;
+    phy_clk_en_low_max = 0;
+    start_datapath();
+    figure("core_rate_switch_pause_cycles", in_clk_en_low_max);
+    figure("mem_rate_switch_pause_cycles", phy_clk_en_low_max);
+    check_clock_enables(1);
+    measure_throughput(board.frames_in + 1, board.frames_in + 4, in_lo, out_lo);
+    stop_and_drain(400000);
+
+    figure("in_cycles_per_sample_hi", in_hi);
+    figure("out_cycles_per_sample_hi", out_hi);
+    figure("in_cycles_per_sample_lo", in_lo);
+    figure("out_cycles_per_sample_lo", out_lo);
+    figure("out_start_latency_cycles", sink.latency_max);
+    figure("frames", board.frames_out);
+  endtask
+
+  // one 4,096-sample frame at full rate, a rate switch, the next frame at half rate
+  task automatic test_exit();
+    config_t c;
+    watchdog_ns = 1.0e6;
+    power_on();
+    c = default_config();
+    configure(c);
+    sink.stall_percent = 20;
+    source.gap_percent = 10;
+    source.budget = frame_samples(c);
+    start_datapath();
+    check_clock_enables(0);
+    wait_frames_out(1, 300000);
+    stop_and_drain(10000);
+
+    ahb.write(REG_RATE, 32'h1);
+    active.rate_lo = 1;
+    in_clk_en_low_max = 0;
+    phy_clk_en_low_max = 0;
+    source.budget = frame_samples(c);
+    start_datapath();
+    figure("core_rate_switch_pause_cycles", in_clk_en_low_max);
+    figure("mem_rate_switch_pause_cycles", phy_clk_en_low_max);
+    check_clock_enables(1);
+    wait_frames_out(2, 600000);
+    stop_and_drain(10000);
+
+    if (board.frames_out != 2 || board.mismatches != 0)
+      fail($sformatf("exit: %0d frames out with %0d wrong samples", board.frames_out, board.mismatches));
+    ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+    ahb.read_check(REG_LINE_ERRORS, 0, 32'hffff);
+    ahb.read_check(REG_UNDERRUNS, 0, 32'hffff);
+    figure("out_start_latency_cycles", sink.latency_max);
+    figure("frames", board.frames_out);
+  endtask
+
+  // register map, responses, framing, line errors and the stop at a frame boundary
+  task automatic test_regs();
+    config_t c;
+    logic [31:0] value;
+    longint accepted;
+    int frames;
+    watchdog_ns = 1.0e6;
+    power_on();
+
+    // reset values
+    ahb.read_check(REG_ID, ID_VALUE, 32'hffff_ffff);
+    ahb.read_check(REG_CTRL, 0, 32'hffff_ffff);
+    ahb.read_check(REG_STATUS, 32'h01, 32'hffff_ffff);
+    ahb.read_check(REG_IRQ_STATUS, 0, 32'hffff_ffff);
+    ahb.read_check(REG_IRQ_ENABLE, 0, 32'hffff_ffff);
+    ahb.read_check(REG_UNDERRUNS, 0, 32'hffff_ffff);
+    ahb.read_check(REG_LINE_ERRORS, 0, 32'hffff_ffff);
+    ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+    ahb.read_check(REG_RATE, 0, 32'hffff_ffff);
+    ahb.read_check(REG_GEOMETRY, 32'h0004_0020, 32'hffff_ffff);
+    ahb.read_check(REG_TIMING0, 32'h0705_2222, 32'hffff_ffff);
+    ahb.read_check(REG_TIMING1, 32'h030C_0207, 32'hffff_ffff);
+    ahb.read_check(REG_TIMING2, 32'h0005_080C, 32'hffff_ffff);
+    ahb.read_check(REG_MODE, 32'h0033, 32'hffff_ffff);
+    ahb.read_check(REG_INIT_WAIT, 32'h4E20, 32'hffff_ffff);
+    if (ahb_irq)
+      fail("ahb_irq high after reset");
+
+    // unused bits read as zero
+    ahb.write(REG_RATE, 32'hffff_ffff);
+    ahb.read_check(REG_RATE, 32'h1, 32'hffff_ffff);
+    ahb.write(REG_TIMING0, 32'hffff_ffff);
+    ahb.read_check(REG_TIMING0, 32'h1f1f_ffff, 32'hffff_ffff);
+    ahb.write(REG_TIMING1, 32'hffff_ffff);
+    ahb.read_check(REG_TIMING1, 32'h0fff_0f3f, 32'hffff_ffff);
+    ahb.write(REG_TIMING2, 32'hffff_ffff);
+    ahb.read_check(REG_TIMING2, 32'h000f_1f1f, 32'hffff_ffff);
+    ahb.write(REG_MODE, 32'hffff_ffff);
+    ahb.read_check(REG_MODE, 32'h1fff, 32'hffff_ffff);
+    ahb.write(REG_INIT_WAIT, 32'hffff_ffff);
+    ahb.read_check(REG_INIT_WAIT, 32'hffff, 32'hffff_ffff);
+    ahb.write(REG_IRQ_ENABLE, 32'hffff_ffff);
+    ahb.read_check(REG_IRQ_ENABLE, 32'hf, 32'hffff_ffff);
+    ahb.write(REG_IRQ_ENABLE, 32'h0);
+    ahb.write(REG_GEOMETRY, 32'h0020_0200);
+    ahb.read_check(REG_GEOMETRY, 32'h0020_0200, 32'hffff_ffff);
+    ahb.write(REG_GEOMETRY, 32'h0800_0008);
+    ahb.read_check(REG_GEOMETRY, 32'h0800_0008, 32'hffff_ffff);
+
+    // ERROR responses, each changing nothing
+    ahb.expect_error(0, 12'h03C, 0, 3'd2);
+    ahb.expect_error(1, 12'h03C, 32'h1, 3'd2);
+    ahb.expect_error(0, 12'hFFC, 0, 3'd2);
+    ahb.expect_error(0, 12'h006, 0, 3'd2);
+    ahb.expect_error(0, REG_ID, 0, 3'd0);
+    ahb.expect_error(0, REG_ID, 0, 3'd1);
+    ahb.expect_error(1, REG_CTRL, 32'h1, 3'd0);
+    ahb.expect_error(1, REG_ID, 32'h1234_5678, 3'd2);
+    ahb.expect_error(1, REG_STATUS, 32'hffff_ffff, 3'd2);
+    ahb.expect_error(1, REG_EDAC, 32'hffff_ffff, 3'd2);
+    ahb.read_check(REG_ID, ID_VALUE, 32'hffff_ffff);
+    ahb.read_check(REG_CTRL, 0, 32'hffff_ffff);
+    ahb.expect_error(1, REG_GEOMETRY, 32'h0001_0000, 3'd2);
+    ahb.expect_error(1, REG_GEOMETRY, 32'h0001_0201, 3'd2);
+    ahb.expect_error(1, REG_GEOMETRY, 32'h0000_0004, 3'd2);
+    ahb.expect_error(1, REG_GEOMETRY, 32'h1001_0004, 3'd2);
+    ahb.expect_error(1, REG_GEOMETRY, 32'h0801_0008, 3'd2);
+    ahb.expect_error(1, REG_GEOMETRY, 32'h0002_03ff, 3'd2);
+    ahb.read_check(REG_GEOMETRY, 32'h0800_0008, 32'hffff_ffff);
+    ahb.write(REG_UNDERRUNS, 32'hffff_ffff);
+    ahb.write(REG_LINE_ERRORS, 32'hffff_ffff);
+    ahb.read_check(REG_UNDERRUNS, 0, 32'hffff_ffff);
+    ahb.read_check(REG_LINE_ERRORS, 0, 32'hffff_ffff);
+
+    // a short ENABLE pulse starts both domains and stops them again; IDLE does not wait for the long
+    // initialization wait
+    c = default_config();
+    c.range_blocks = 1;
+    c.pulse_groups = 1;
+    c.init_wait = 1500;
+    configure(c);
+    source.running = 0;
+    ports_closed = 0;
+    memory.take_config();
+    ahb.write(REG_CTRL, 32'h1);
+    ahb.write(REG_CTRL, 32'h0);
+    wait_status(ST_IDLE, 1, 5000, "idle after a short ENABLE pulse, before the SDRAM is initialized");
+    read_status(value);
+    if (!value[ST_IDLE] || value[ST_INIT_DONE])
+      fail($sformatf("STATUS 0x%02h after a short ENABLE pulse, expected IDLE high before INIT_DONE", value));
+    wait_status(ST_INIT_DONE, 1, 30000, "SDRAM initialized after a short ENABLE pulse");
+    check_status(ST_CORE_RUN, 0, "core stopped after a short ENABLE pulse");
+    check_status(ST_MEM_RUN, 0, "memory stopped after a short ENABLE pulse");
+
+    // framing: samples before the first line start are dropped, wrong line starts are counted
+    ahb.write(REG_IRQ_ENABLE, 32'hf);
+    source.restart(5);
+    start_datapath();
+    wait (!board.hunting);
+    if (board.dropped_in != 27)
+      fail($sformatf("%0d samples dropped before the first line start, expected 27", board.dropped_in));
+    source.flip_bin = 7;
+    source.flips_pending = 3;
+    wait (source.flips_pending == 0);
+    source.flip_bin = 0;
+    source.flips_pending = 2;
+    wait (source.flips_pending == 0);
+    wait_frames_out(2, 200000);
+
+    // ENABLE cleared inside a frame: the frame is completed, then the west port stays closed
+    wait (board.in_pulse == 10);
+    frames = board.frames_in;
+    ahb.write(REG_CTRL, 32'h0);
+    wait_frames_in(frames + 1, 50000);
+    wait_status(ST_IDLE, 1, 100000, "idle after stop");
+    accepted = board.samples_in;
+    #3000;
+    if (board.samples_in != accepted || board.frames_in != frames + 1 || board.in_pulse != 0 || board.in_bin != 0)
+      fail($sformatf("west port after stop: %0d frames, pulse %0d bin %0d, %0d samples more", board.frames_in,
+                     board.in_pulse, board.in_bin, board.samples_in - accepted));
+    if (!in_tvalid || in_tready)
+      fail("west port not holding off the next frame after stop");
+    if (board.pending_frames() != 0)
+      fail($sformatf("%0d frames not sent after stop", board.pending_frames()));
+
+    // line errors and their interrupt
+    ahb.read_check(REG_LINE_ERRORS, 32'(board.line_errors), 32'hffff_ffff);
+    if (board.line_errors != 5)
+      fail($sformatf("bench counted %0d line errors, 5 injected", board.line_errors));
+    ahb.read_check(REG_IRQ_STATUS, 32'h1 << IRQ_LINE_ERROR, 32'hffff_ffff);
+    if (!ahb_irq)
+      fail("ahb_irq low with IRQ_STATUS.LINE_ERROR enabled");
+    ahb.write(REG_IRQ_ENABLE, 32'h0);
+    #100;
+    if (ahb_irq)
+      fail("ahb_irq high with IRQ_ENABLE clear");
+    ahb.write(REG_IRQ_ENABLE, 32'hf);
+    ahb.write(REG_IRQ_STATUS, 32'h1 << IRQ_LINE_ERROR);
+    ahb.read_check(REG_IRQ_STATUS, 0, 32'hffff_ffff);
+    #100;
+    if (ahb_irq)
+      fail("ahb_irq high after IRQ_STATUS was cleared");
+    ahb.write(REG_LINE_ERRORS, 32'h0);
+    ahb.read_check(REG_LINE_ERRORS, 0, 32'hffff_ffff);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // each reset alone and all together, in mid-traffic, at the minimum length
+  task automatic test_reset_alone();
+    config_t c;
+    logic [31:0] value;
+    int frames;
+    watchdog_ns = 2.0e6;
+    power_on();
+    c = default_config();
+    configure(c);
+    sink.stall_percent = 10;
+    start_datapath();
+    wait_frames_out(1, 200000);
+
+    // core reset; the SDRAM stays initialized
+    wait (board.in_pulse == 16);
+    fork
+      pulse_reset(1, 0, 0, DATAPATH_RESET_NS, 0, 0);
+      begin
+        #100;
+        check_status(ST_CORE_RESET, 1, "CORE_RESET during rst_core_n");
+      end
+    join
+    datapath_reset_mark();
+    probe_after_datapath_reset();
+    check_status(ST_INIT_DONE, 1, "SDRAM initialized after a core reset");
+    wait_status(ST_IDLE, 1, 2000, "idle after a core reset");
+    start_datapath();
+    wait_frames_out(board.frames_out + 2, 400000);
+    if (memory.mode_loads != 1)
+      fail($sformatf("%0d LOAD MODE REGISTER commands after a core reset, expected 1", memory.mode_loads));
+
+    // memory reset; the SDRAM is initialized again at the next start
+    wait (board.in_pulse == 16);
+    fork
+      pulse_reset(0, 1, 0, 0, DATAPATH_RESET_NS, 0);
+      begin
+        #100;
+        check_status(ST_MEM_RESET, 1, "MEM_RESET during rst_mem_n");
+      end
+    join
+    datapath_reset_mark();
+    probe_after_datapath_reset();
+    check_status(ST_INIT_DONE, 0, "SDRAM not initialized after a memory reset");
+    wait_status(ST_IDLE, 1, 2000, "idle after a memory reset");
+    start_datapath();
+    wait_frames_out(board.frames_out + 2, 400000);
+    if (memory.mode_loads != 2)
+      fail($sformatf("%0d LOAD MODE REGISTER commands after a memory reset, expected 2", memory.mode_loads));
+
+    // register-file reset: the datapath completes the frame in progress and drains
+    wait (board.in_pulse == 16);
+    frames = board.frames_in;
+    $display("%0.3f ns: hresetn pulse with %0d frames in, %0d out", $realtime, board.frames_in, board.frames_out);
+    pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+    ahb.start_now = 1;
+    ahb.write(REG_IRQ_ENABLE, 32'h5);
+    ahb.read_check(REG_IRQ_ENABLE, 32'h5, 32'hffff_ffff);
+    ahb.read_check(REG_CTRL, 0, 32'hffff_ffff);
+    ahb.read_check(REG_GEOMETRY, 32'h0004_0020, 32'hffff_ffff);
+    wait_status(ST_IDLE, 1, 200000, "idle after hresetn");
+    $display("%0.3f ns: idle with %0d frames in, %0d out", $realtime, board.frames_in, board.frames_out);
+    if (board.frames_in != frames + 1 || board.in_pulse != 0 || board.in_bin != 0)
+      fail($sformatf("hresetn: %0d frames in (pulse %0d bin %0d), expected the frame in progress completed (%0d)",
+                     board.frames_in, board.in_pulse, board.in_bin, frames + 1));
+    if (board.pending_frames() != 0)
+      fail($sformatf("hresetn: idle with %0d frames not sent", board.pending_frames()));
+    configure(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 2, 400000);
+
+    // all resets together
+    wait (board.in_pulse == 16);
+    pulse_reset(1, 1, 1, DATAPATH_RESET_NS, DATAPATH_RESET_NS, AHB_RESET_NS);
+    datapath_reset_mark();
+    probe_after_datapath_reset();
+    wait_status(ST_IDLE, 1, 2000, "idle after all resets");
+    ahb.read_check(REG_GEOMETRY, 32'h0004_0020, 32'hffff_ffff);
+    configure(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 2, 400000);
+    stop_and_drain(200000);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // a datapath reset alone, swept over the cycles around a half or slot hand-off
+  localparam int SWEEP_POINTS = 9;
+  localparam real SWEEP_STEP_NS = 8.0;
+
+  task automatic wait_handoff(input int kind);
+    longint base;
+    case (kind)
+      0: begin
+        base = board.frames_in;
+        wait (board.frames_in > base);
+      end
+      1: begin
+        base = memory.write_words;
+        wait (memory.write_words >= base + 512);
+      end
+      2: begin
+        base = memory.read_words;
+        wait (memory.read_words >= base + 512);
+      end
+      default: begin
+        base = sink.tiles_done;
+        wait (sink.tiles_done > base);
+      end
+    endcase
+  endtask
+
+  task automatic test_reset_handoff();
+    config_t c;
+    string kinds [4];
+    int unsigned errors;
+    kinds = '{"write half full", "write half free", "read slot full", "read slot free"};
+    watchdog_ns = 5.0e6;
+    power_on();
+    c = default_config();
+    c.range_blocks = 1;
+    c.pulse_groups = 1;
+    configure(c);
+    for (int domain = 0; domain < 2; domain++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int point = 0; point < SWEEP_POINTS; point++) begin
+          // one frame checked, then the reset in the hand-off of the next one
+          source.budget = 1024;
+          start_datapath();
+          wait_frames_out(board.frames_out + 1, 100000);
+          source.budget = 1024;
+          wait_handoff(kind);
+          #(SWEEP_STEP_NS * point);
+          errors = error_count;
+          pulse_reset(domain == 0, domain == 1, 0, DATAPATH_RESET_NS, DATAPATH_RESET_NS, 0);
+          datapath_reset_mark();
+          probe_after_datapath_reset();
+          wait_status(ST_IDLE, 1, 2000, $sformatf("idle after a reset at %s", kinds[kind]));
+          if (error_count != errors) begin
+            $display("reset_handoff: %s reset %0.0f ns after %s", domain == 0 ? "core" : "memory",
+                     SWEEP_STEP_NS * point, kinds[kind]);
+            return;
+          end
+        end
+      end
+    end
+    source.budget = 1024;
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 100000);
+    stop_and_drain(50000);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // every reset together at its minimum length, from whatever state the simulator starts in
+  task automatic test_reset_all();
+    config_t c;
+    rst_core_n = 1;
+    rst_mem_n = 1;
+    hresetn = 1;
+    watchdog_ns = 300000;
+    #300;
+    core_reset_fall = $realtime;
+    mem_reset_fall = $realtime;
+    fork
+      begin
+        #1;
+        $asserton;
+        checks_armed = 1;
+      end
+      begin
+        rst_core_n = 0;
+        #(DATAPATH_RESET_NS);
+        rst_core_n = 1;
+      end
+      begin
+        rst_mem_n = 0;
+        #(DATAPATH_RESET_NS);
+        rst_mem_n = 1;
+      end
+      begin
+        hresetn = 0;
+        #(AHB_RESET_NS);
+        hresetn = 1;
+      end
+    join
+    ports_closed = 1;
+    memory.armed = 1;
+    if (phy_cke !== 0 || phy_wdata_oe !== 0)
+      fail($sformatf("after reset: phy_cke %b phy_wdata_oe %b", phy_cke, phy_wdata_oe));
+    if (ahb_irq !== 0)
+      fail("after reset: ahb_irq high");
+    wait_status(ST_IDLE, 1, 2000, "idle after all resets");
+    ahb.read_check(REG_CTRL, 0, 32'hffff_ffff);
+    ahb.read_check(REG_IRQ_STATUS, 0, 32'hffff_fff7);
+    ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+    c = default_config();
+    c.range_blocks = 1;
+    c.pulse_groups = 1;
+    configure(c);
+    source.budget = 1024;
+    start_datapath();
+    wait_frames_out(1, 100000);
+    stop_and_drain(50000);
+    ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // EDAC: single and double errors in data and check bits
+  task automatic inject(input config_t c, input int frame, input int region, input int pulse, input int bin,
+                        input int first_bit, input int second_bit);
+    int bank;
+    int row;
+    int column;
+    logic [71:0] mask;
+    mask = '0;
+    mask[first_bit] = 1;
+    if (second_bit >= 0) begin
+      mask[second_bit] = 1;
+      board.add_corruption(frame, pulse, bin & ~1, mask[31:0]);
+      board.add_corruption(frame, pulse, bin | 1, mask[63:32]);
+    end
+    sample_address(c.range_blocks, region, pulse, bin, bank, row, column);
+    memory.inject_error(bank, row, column, mask);
+  endtask
+
+  task automatic test_edac();
+    config_t c;
+    logic [31:0] value;
+    int frame;
+    int region;
+    int corrected;
+    int uncorrectable;
+    watchdog_ns = 1.0e6;
+    power_on();
+    c = default_config();
+    configure(c);
+    sink.stall_percent = 10;
+    ahb.write(REG_IRQ_ENABLE, 32'h1 << IRQ_UNCORRECTABLE);
+    source.budget = frame_samples(c);
+    start_datapath();
+    wait_frames_out(1, 200000);
+    stop_and_drain(20000);
+    ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+
+    // six single and three double errors in one frame
+    frame = board.next_frame();
+    region = next_region();
+    inject(c, frame, region, 0, 0, 0, -1);
+    inject(c, frame, region, 3, 10, 63, -1);
+    inject(c, frame, region, 31, 126, 40, -1);
+    inject(c, frame, region, 7, 64, 64, -1);
+    inject(c, frame, region, 20, 100, 71, -1);
+    inject(c, frame, region, 12, 33, 17, -1);
+    inject(c, frame, region, 5, 2, 3, 35);
+    inject(c, frame, region, 9, 70, 66, 69);
+    inject(c, frame, region, 30, 96, 12, 68);
+    source.budget = frame_samples(c);
+    start_datapath();
+    wait_frames_out(2, 200000);
+    stop_and_drain(20000);
+    if (memory.injected_single != 6 || memory.injected_double != 3)
+      fail($sformatf("%0d single and %0d double errors reached the block, 6 and 3 injected",
+                     memory.injected_single, memory.injected_double));
+    ahb.read_check(REG_EDAC, {16'd3, 16'd6}, 32'hffff_ffff);
+    ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+    if (!ahb_irq)
+      fail("ahb_irq low after an uncorrectable error");
+    ahb.read_check(REG_IRQ_STATUS, 32'h1 << IRQ_UNCORRECTABLE, 32'hffff_ffff);
+    ahb.write(REG_IRQ_STATUS, 32'h1 << IRQ_UNCORRECTABLE);
+    #100;
+    if (ahb_irq)
+      fail("ahb_irq high after IRQ_STATUS.UNCORRECTABLE was cleared");
+
+    // EDAC read while errors arrive: every error is counted by one read
+    frame = board.next_frame();
+    region = next_region();
+    for (int i = 0; i < 12; i++)
+      inject(c, frame, region, (i * 7) % 32, (i * 29) % 128, (i * 13) % 72, -1);
+    corrected = 0;
+    uncorrectable = 0;
+    source.budget = frame_samples(c);
+    start_datapath();
+    while (board.frames_out < 3) begin
+      ahb.read(REG_EDAC, value);
+      corrected += int'(value[15:0]);
+      uncorrectable += int'(value[31:16]);
+      #1500;
+    end
+    stop_and_drain(20000);
+    ahb.read(REG_EDAC, value);
+    corrected += int'(value[15:0]);
+    uncorrectable += int'(value[31:16]);
+    if (corrected != 12 || uncorrectable != 0)
+      fail($sformatf("EDAC reads during traffic summed to %0d corrected and %0d uncorrectable, 12 and 0 injected",
+                     corrected, uncorrectable));
+
+    // EDAC read during a memory reset is answered at once
+    fork
+      pulse_reset(0, 1, 0, 0, DATAPATH_RESET_NS, 0);
+      begin
+        #80;
+        ahb.read(REG_EDAC, value);
+        if (value != 0)
+          fail($sformatf("EDAC read during rst_mem_n returned 0x%08h", value));
+        if (ahb.last_wait_states > 2)
+          fail($sformatf("EDAC read during rst_mem_n took %0d wait states", ahb.last_wait_states));
+        check_status(ST_EDAC_STALE, 1, "EDAC_STALE after an EDAC read during rst_mem_n");
+      end
+    join
+    datapath_reset_mark();
+    probe_after_datapath_reset();
+    wait_status(ST_IDLE, 1, 2000, "idle after a memory reset");
+    check_status(ST_EDAC_STALE, 1, "EDAC_STALE held until the next answered read");
+    ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+    check_status(ST_EDAC_STALE, 0, "EDAC_STALE cleared by an answered read");
+    ahb.write(REG_IRQ_STATUS, 32'hf);
+    source.budget = frame_samples(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 200000);
+    stop_and_drain(20000);
+    ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // configuration writes while running are refused
+  task automatic check_config_locked();
+    logic [31:0] saved [7];
+    logic [11:0] registers [7];
+    registers = '{REG_RATE, REG_GEOMETRY, REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_MODE, REG_INIT_WAIT};
+    foreach (registers[i])
+      ahb.read(registers[i], saved[i]);
+    ahb.expect_error(1, REG_RATE, ~saved[0], 3'd2);
+    ahb.expect_error(1, REG_GEOMETRY, 32'h0001_0001, 3'd2);
+    ahb.expect_error(1, REG_TIMING0, ~saved[2], 3'd2);
+    ahb.expect_error(1, REG_TIMING1, ~saved[3], 3'd2);
+    ahb.expect_error(1, REG_TIMING2, ~saved[4], 3'd2);
+    ahb.expect_error(1, REG_MODE, ~saved[5], 3'd2);
+    ahb.expect_error(1, REG_INIT_WAIT, ~saved[6], 3'd2);
+    foreach (registers[i])
+      ahb.read_check(registers[i], saved[i], 32'hffff_ffff);
+  endtask
+
+  // design review cases: DR-1, DR-2 and DR-7 through rate switches, DR-3, DR-4 and DR-9
+  task automatic test_review();
+    config_t c;
+    longint stalls;
+    watchdog_ns = 3.0e6;
+    power_on();
+    c = default_config();
+    c.range_blocks = 2;
+    c.pulse_groups = 2;
+    configure(c);
+    sink.stall_percent = 10;
+    start_datapath();
+    check_config_locked();
+    wait_frames_out(2, 300000);
+
+    // DR-9: a configuration write right after ENABLE is cleared
+    ahb.write(REG_CTRL, 32'h0);
+    ahb.expect_error(1, REG_GEOMETRY, geometry_word(3, 2), 3'd2);
+    wait_status(ST_IDLE, 1, 200000, "idle after stop");
+    ahb.read_check(REG_GEOMETRY, geometry_word(2, 2), 32'hffff_ffff);
+
+    // DR-4 and DR-7: B mod 4 = 3 at half rate, then B mod 4 = 1 back at full rate
+    c.range_blocks = 3;
+    c.rate_lo = 1;
+    configure(c);
+    start_datapath();
+    check_clock_enables(1);
+    wait_frames_out(board.frames_out + 2, 800000);
+    stop_and_drain(200000);
+    c.range_blocks = 1;
+    c.pulse_groups = 3;
+    c.rate_lo = 0;
+    configure(c);
+    start_datapath();
+    check_clock_enables(0);
+    wait_frames_out(board.frames_out + 2, 300000);
+    stop_and_drain(200000);
+
+    // DR-3: the east port stalls for longer than a frame time
+    c.range_blocks = 2;
+    c.pulse_groups = 2;
+    configure(c);
+    start_datapath();
+    wait_frames_in(board.frames_in + 1, 200000);
+    sink.paused = 1;
+    stalls = 0;
+    repeat (9000) begin
+      @(posedge clk_core);
+      if (in_clk_en && in_tvalid && !in_tready)
+        stalls++;
+    end
+    if (stalls < 2000)
+      fail($sformatf("west port stalled only %0d cycles while the east port was held", stalls));
+    sink.paused = 0;
+    wait_frames_out(board.frames_in, 300000);
+    stop_and_drain(200000);
+    figure("dr3_west_stall_cycles", stalls);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  task automatic run_frame(input config_t c);
+    c.range_blocks = 2;
+    configure(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 400000);
+    stop_and_drain(200000);
+  endtask
+
+  // second review cases a to c
+  task automatic test_cases_1();
+    config_t c;
+    longint base;
+    int frames;
+    watchdog_ns = 2.0e6;
+    power_on();
+
+    // a: tRRD between ACTIVATEs of different banks just after a refresh
+    c = default_config();
+    c.t_rrd = 4;
+    c.t_refi = 120;
+    configure(c);
+    sink.stall_percent = 10;
+    start_datapath();
+    wait_frames_out(2, 300000);
+    if (memory.bank_pairs_after_refresh == 0)
+      fail("no refresh was followed by ACTIVATEs of two banks at tRRD");
+    figure("refreshes", memory.refreshes);
+    figure("bank_pairs_after_refresh", memory.bank_pairs_after_refresh);
+    stop_and_drain(200000);
+
+    // scheduler corners: every timing at its minimum, then a small T_WR at half rate with long tRRD and tRFC,
+    // then long row timings
+    c = default_config();
+    c.t_rcd = 1;
+    c.t_rp = 1;
+    c.t_rrd = 1;
+    c.t_wr = 1;
+    c.t_ras = 1;
+    c.t_rc = 1;
+    c.t_rfc = 1;
+    c.t_refi = 200;
+    run_frame(c);
+    c = default_config();
+    c.rate_lo = 1;
+    c.t_wr = 1;
+    c.t_rrd = 7;
+    c.t_rfc = 12;
+    c.t_refi = 200;
+    run_frame(c);
+    c = default_config();
+    c.t_rcd = 15;
+    c.t_rp = 15;
+    c.t_ras = 31;
+    c.t_rc = 31;
+    c.t_refi = 300;
+    run_frame(c);
+
+    // b: core resets during write runs leave only legal commands and the mode unchanged
+    c = default_config();
+    configure(c);
+    for (int point = 0; point < 6; point++) begin
+      start_datapath();
+      base = memory.write_words;
+      wait (memory.write_words > base + 16 * point);
+      #(7.0 * point);
+      pulse_reset(1, 0, 0, DATAPATH_RESET_NS, 0, 0);
+      datapath_reset_mark();
+      probe_after_datapath_reset();
+      wait_status(ST_IDLE, 1, 2000, "idle after a core reset");
+    end
+    if (memory.mode_loads != 1)
+      fail($sformatf("%0d LOAD MODE REGISTER commands, expected 1", memory.mode_loads));
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 200000);
+    stop_and_drain(200000);
+
+    // c: hresetn during a half-rate frame with reads in flight
+    c.rate_lo = 1;
+    configure(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 400000);
+    wait (board.in_pulse == 8);
+    base = memory.read_words;
+    wait (memory.read_words > base + 100);
+    frames = board.frames_in;
+    pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+    #100;
+    check_status(ST_RATE_LO, 1, "rate after hresetn");
+    check_clock_enables(1);
+    wait_status(ST_IDLE, 1, 400000, "idle after hresetn at half rate");
+    if (board.frames_in != frames + 1 || board.pending_frames() != 0)
+      fail($sformatf("hresetn at half rate: %0d frames in (expected %0d), %0d not sent", board.frames_in,
+                     frames + 1, board.pending_frames()));
+    check_status(ST_RATE_LO, 1, "rate unchanged until the next start");
+    c.rate_lo = 0;
+    configure(c);
+    start_datapath();
+    check_clock_enables(0);
+    wait_frames_out(board.frames_out + 1, 200000);
+    stop_and_drain(200000);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // second review cases d to f
+  task automatic test_cases_2();
+    config_t c;
+    logic [31:0] status;
+    int region;
+    int bank;
+    int row;
+    int column;
+    watchdog_ns = 2.0e6;
+    power_on();
+
+    // d: not idle while a frame waits in SDRAM
+    c = default_config();
+    configure(c);
+    sink.paused = 1;
+    source.budget = frame_samples(c);
+    start_datapath();
+    wait_frames_in(1, 100000);
+    #5000;
+    ahb.write(REG_CTRL, 32'h0);
+    repeat (20) begin
+      #1500;
+      read_status(status);
+      if (status[ST_IDLE])
+        fail("STATUS.IDLE high while a frame has not been sent");
+    end
+    ahb.expect_error(1, REG_GEOMETRY, geometry_word(2, 1), 3'd2);
+    ahb.read_check(REG_GEOMETRY, geometry_word(4, 1), 32'hffff_ffff);
+    sink.paused = 0;
+    wait_status(ST_IDLE, 1, 100000, "idle once the frame has left");
+    if (board.frames_out != 1)
+      fail($sformatf("%0d frames out, expected 1", board.frames_out));
+    ahb.write(REG_GEOMETRY, geometry_word(2, 2));
+    c.range_blocks = 2;
+    c.pulse_groups = 2;
+    configure(c);
+
+    // e: memory reset inside a frame; later frames start at pulse 0 in region 0
+    sink.stall_percent = 10;
+    source.budget = -1;
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 200000);
+    wait (board.in_pulse == 40);
+    pulse_reset(0, 1, 0, 0, DATAPATH_RESET_NS, 0);
+    datapath_reset_mark();
+    probe_after_datapath_reset();
+    wait_status(ST_IDLE, 1, 2000, "idle after a memory reset");
+    region = next_region();
+    if (region != 0)
+      fail("bench: region after reset not 0");
+    sample_address(c.range_blocks, 0, 0, 0, bank, row, column);
+    memory.inject_error(bank, row, column, 72'h1);
+    sample_address(c.range_blocks, 1, 33, 40, bank, row, column);
+    memory.inject_error(bank, row, column, 72'h2);
+    start_datapath();
+    wait_frames_out(board.frames_out + 3, 400000);
+    if (memory.injected_single != 2)
+      fail($sformatf("frames after a memory reset not in regions 0 and 1 (%0d of 2 marked words read)",
+                     memory.injected_single));
+    stop_and_drain(200000);
+    ahb.read_check(REG_EDAC, 2, 32'hffff_ffff);
+
+    // f: strobes while out_block_ready is low are ignored and counted
+    c = default_config();
+    configure(c);
+    ahb.write(REG_IRQ_STATUS, 32'hf);
+    ahb.write(REG_UNDERRUNS, 0);
+    sink.last_hold_cycles = 40;
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 200000);
+    for (int i = 0; i < 3; i++) begin
+      wait (sink.tile_active && sink.tile_sample > 100 + 200 * i);
+      sink.strobe_request = 1;
+    end
+    wait_frames_out(board.frames_out + 1, 200000);
+    stop_and_drain(200000);
+    sink.strobe_request = 1;
+    #200;
+    if (sink.refused_strobes != 4)
+      fail($sformatf("bench sent %0d refused strobes, 4 planned", sink.refused_strobes));
+    ahb.read_check(REG_UNDERRUNS, 32'(sink.refused_strobes), 32'hffff_ffff);
+    ahb.read_check(REG_IRQ_STATUS, 32'h1 << IRQ_UNDERRUN, 32'hffff_ffff);
+    ahb.write(REG_UNDERRUNS, 0);
+    ahb.read_check(REG_UNDERRUNS, 0, 32'hffff_ffff);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // counterexamples of the scheduler models, each as a directed case judged by the SDRAM model
+  function automatic config_t minimum_timing(int range_blocks, int pulse_groups, bit rate_lo);
+    config_t c;
+    c = default_config();
+    c.range_blocks = range_blocks;
+    c.pulse_groups = pulse_groups;
+    c.rate_lo = rate_lo;
+    c.t_rcd = 1;
+    c.t_rp = 1;
+    c.t_rrd = 1;
+    c.t_wr = 1;
+    c.t_ras = 1;
+    c.t_rc = 1;
+    c.t_rfc = 1;
+    c.t_mrd = 1;
+    return c;
+  endfunction
+
+  // a phase that leaves frames unfinished ends with both datapath resets, which empty the regions
+  task automatic abort_phase();
+    pulse_reset(1, 1, 0, DATAPATH_RESET_NS, DATAPATH_RESET_NS, 0);
+    datapath_reset_mark();
+    probe_after_datapath_reset();
+    wait_status(ST_IDLE, 1, 2000, "idle after the reset that ends a phase");
+  endtask
+
+  task automatic wait_refreshes(input int count, input real timeout_ns, input string what);
+    longint base;
+    real started;
+    base = memory.refreshes;
+    started = $realtime;
+    while (memory.refreshes < base + count) begin
+      #100;
+      if ($realtime - started > timeout_ns) begin
+        fail($sformatf("%0d of %0d refreshes after %0.0f ns: %s", memory.refreshes - base, count, timeout_ns, what));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string rate_name(bit rate_lo);
+    return rate_lo ? "half rate" : "full rate";
+  endfunction
+
+  // waits until the SDRAM has taken count more WRITE (write set) or READ commands
+  task automatic wait_columns(input bit write, input int count, input real timeout_ns, input string what);
+    longint target;
+    real started;
+    target = (write ? memory.write_commands : memory.read_commands) + count;
+    started = $realtime;
+    while ((write ? memory.write_commands : memory.read_commands) < target) begin
+      #100;
+      if ($realtime - started > timeout_ns) begin
+        fail($sformatf("%0d %s commands missing after %0.0f ns: %s",
+                       target - (write ? memory.write_commands : memory.read_commands), write ? "WRITE" : "READ",
+                       timeout_ns, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_model_cases();
+    config_t c;
+    int refresh_intervals [4];
+    int row_timings [3];
+    longint base;
+    longint stalls;
+    int frames;
+    int frames_written;
+    int frames_read;
+    real half_full;
+    real write_start;
+    watchdog_ns = 3.0e6;
+    power_on();
+
+    // tRFC before ACTIVATE, with a refresh every 80 cycles
+    for (int rate = 0; rate < 2; rate++) begin
+      $display("%0.3f ns: tRFC case at %s", $realtime, rate_name(rate));
+      c = minimum_timing(5, 1, rate);
+      c.t_rfc = 63;
+      c.t_refi = 80;
+      configure(c);
+      memory.clear_figures();
+      start_datapath();
+      wait_refreshes(30, 100000, $sformatf("tRFC case at %s", rate_name(rate)));
+      if (memory.refresh_to_activate_min > 10.0 * (c.t_rfc + 10))
+        fail($sformatf("tRFC case at %s: no ACTIVATE within 10 cycles of tRFC after a refresh (closest %0.1f ns)",
+                       rate_name(rate), memory.refresh_to_activate_min));
+      figure($sformatf("refresh_to_activate_min_ns_%s", rate ? "lo" : "hi"), memory.refresh_to_activate_min);
+      figure($sformatf("refresh_gap_min_ns_%s", rate ? "lo" : "hi"), memory.refresh_gap_min);
+      abort_phase();
+    end
+
+    // refresh under a stream of writes, with out_block_start withheld
+    for (int rate = 0; rate < 2; rate++) begin
+      for (int i = 0; i < 2; i++) begin
+        c = default_config();
+        c.range_blocks = 16;
+        c.pulse_groups = 2;
+        c.rate_lo = rate;
+        c.t_wr = 15;
+        c.t_rp = 15;
+        c.t_refi = (i == 0) ? 780 : 64;
+        $display("%0.3f ns: write stream at %s, T_REFI %0d", $realtime, rate_name(rate), c.t_refi);
+        configure(c);
+        sink.auto_strobe = 0;
+        start_datapath();
+        frames = int'(memory.refreshes);
+        wait_columns(1, 64 * ((i == 0) ? 3 : 1), 200000, "write stream");
+        figure($sformatf("write_stream_refreshes_%0d_%s", c.t_refi, rate ? "lo" : "hi"), memory.refreshes - frames);
+        abort_phase();
+        sink.auto_strobe = 1;
+      end
+    end
+
+    // A refresh request at every phase of a burst pair, in the write-only and then the read-only half of a
+    // one-tile frame. T_REFI is prime to the 16 cycles of a pair, so the requests walk over its phases.
+    refresh_intervals = '{17, 19, 23, 29};
+    for (int setting = 0; setting < 3; setting++) begin
+      foreach (refresh_intervals[i]) begin
+        c = minimum_timing(1, 1, setting < 2);
+        c.t_wr = (setting == 1) ? 2 : 1;
+        c.t_refi = refresh_intervals[i];
+        $display("%0.3f ns: burst pairs at %s, T_WR %0d, T_REFI %0d", $realtime, rate_name(c.rate_lo), c.t_wr,
+                 c.t_refi);
+        configure(c);
+        source.budget = frame_samples(c);
+        start_datapath();
+        wait_frames_out(board.frames_out + 1, 200000);
+        stop_and_drain(20000);
+      end
+    end
+    source.budget = -1;
+    sink.stall_percent = 10;
+
+    // write recovery at half rate with a small T_WR, with PRECHARGE after reads once the first frame is read
+    for (int i = 0; i < 2; i++) begin
+      c = default_config();
+      c.range_blocks = 5;
+      c.rate_lo = 1;
+      c.t_ras = 1;
+      c.t_rp = 1;
+      c.t_rcd = 1;
+      c.t_rc = 1;
+      c.t_wr = (i == 0) ? 2 : 15;
+      $display("%0.3f ns: write recovery at half rate, T_WR %0d", $realtime, c.t_wr);
+      configure(c);
+      memory.clear_figures();
+      start_datapath();
+      wait_frames_in(board.frames_in + 1, 300000);
+      wait_columns(0, 3 * 64, 100000, "reads of the first frame");
+      if (memory.tight_write_recoveries == 0 || memory.tight_read_precharges == 0)
+        fail($sformatf("write recovery case, T_WR %0d: %0d PRECHARGE within 2 cycles of tWR, %0d within 3 of a READ",
+                       c.t_wr, memory.tight_write_recoveries, memory.tight_read_precharges));
+      figure($sformatf("tight_write_recoveries_%0d", c.t_wr), memory.tight_write_recoveries);
+      figure($sformatf("tight_read_precharges_%0d", c.t_wr), memory.tight_read_precharges);
+      abort_phase();
+    end
+
+    // the bank table bypass with every timing at its minimum
+    for (int rate = 0; rate < 2; rate++) begin
+      $display("%0.3f ns: bypass at %s", $realtime, rate_name(rate));
+      c = minimum_timing(5, 2, rate);
+      c.t_refi = 200;
+      configure(c);
+      start_datapath();
+      wait_frames_in(board.frames_in + 1, 400000);
+      wait_columns(0, 3 * 64, 100000, "reads of the first frame");
+      abort_phase();
+    end
+
+    // tRRD between the ACTIVATEs that follow each refresh
+    row_timings = '{2, 3, 15};
+    for (int rate = 0; rate < 2; rate++) begin
+      foreach (row_timings[i]) begin
+        c = default_config();
+        c.rate_lo = rate;
+        c.t_rrd = row_timings[i];
+        c.t_rcd = 1;
+        c.t_refi = 50;
+        $display("%0.3f ns: tRRD %0d at %s", $realtime, c.t_rrd, rate_name(rate));
+        configure(c);
+        memory.clear_figures();
+        start_datapath();
+        wait_columns(1, 64, 100000, "writes of the first half");
+        if (memory.bank_pairs_after_refresh == 0)
+          fail($sformatf("tRRD %0d at %s: no refresh followed by ACTIVATEs of two banks at tRRD", c.t_rrd,
+                         rate_name(rate)));
+        abort_phase();
+      end
+    end
+
+    // a half requested once under long row timings, with the east port stalled for three frame times
+    $display("%0.3f ns: long row timings with the east port stalled", $realtime);
+    c = default_config();
+    c.range_blocks = 1;
+    c.t_rcd = 15;
+    c.t_rp = 15;
+    c.t_ras = 31;
+    c.t_rc = 31;
+    configure(c);
+    frames_written = memory.frames_written;
+    frames_read = memory.frames_read;
+    frames = board.frames_in;
+    start_datapath();
+    wait_frames_out(board.frames_out + 2, 100000);
+    sink.paused = 1;
+    #(3.0 * frame_samples(c) * core_period);
+    sink.paused = 0;
+    wait_frames_out(board.frames_out + 1, 100000);
+    stop_and_drain(100000);
+    if (memory.frames_written - frames_written != board.frames_in - frames
+        || memory.frames_read - frames_read != board.frames_in - frames)
+      fail($sformatf("long row timings: %0d frames in, %0d written and %0d read in full", board.frames_in - frames,
+                     memory.frames_written - frames_written, memory.frames_read - frames_read));
+
+    // DR-3 and progress: out_block_start withheld for five frame times
+    $display("%0.3f ns: out_block_start withheld", $realtime);
+    c = default_config();
+    c.range_blocks = 2;
+    configure(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 100000);
+    sink.auto_strobe = 0;
+    stalls = 0;
+    repeat (5 * frame_samples(c)) begin
+      @(posedge clk_core);
+      if (in_clk_en && in_tvalid && !in_tready)
+        stalls++;
+    end
+    sink.auto_strobe = 1;
+    if (stalls < frame_samples(c))
+      fail($sformatf("west port stalled only %0d cycles while out_block_start was withheld", stalls));
+    figure("withheld_west_stall_cycles", stalls);
+    wait_frames_out(board.frames_out + 2, 200000);
+    stop_and_drain(200000);
+
+    // ACTIVATE for a write after a refresh that followed the last READ
+    $display("%0.3f ns: write after a refresh that followed the last READ", $realtime);
+    c = default_config();
+    c.range_blocks = 1;
+    c.t_refi = 100;
+    configure(c);
+    source.budget = 2 * frame_samples(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 2, 100000);
+    #500;
+    if (memory.last_column_write)
+      fail("the last column command before the pause is not a READ");
+    wait_refreshes(1, 5000, "refresh after the last READ");
+    base = board.samples_in + frame_samples(c);
+    source.budget = frame_samples(c);
+    wait (board.samples_in >= base);
+    half_full = $realtime;
+    wait_columns(1, 1, 5000, "first WRITE after the refresh");
+    write_start = $realtime;
+    figure("write_start_after_half_full_ns", write_start - half_full);
+    // the limit adds 24 cycles for the hand-off crossing, the push and the command pipeline
+    if (write_start - half_full > 10.0 * (c.t_rp + c.t_rcd + 24))
+      fail($sformatf("first WRITE %0.1f ns after its half filled, limit %0.1f ns", write_start - half_full,
+                     10.0 * (c.t_rp + c.t_rcd + 24)));
+    wait_frames_out(board.frames_out + 1, 100000);
+    stop_and_drain(20000);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s, clk_core period %0.3f ns", test_name, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "exit": test_exit();
+      "regs": test_regs();
+      "reset_alone": test_reset_alone();
+      "reset_handoff": test_reset_handoff();
+      "reset_all": test_reset_all();
+      "edac": test_edac();
+      "review": test_review();
+      "cases_1": test_cases_1();
+      "cases_2": test_cases_2();
+      "model_cases": test_model_cases();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    end_run();
+  end
