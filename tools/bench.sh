@@ -7,7 +7,7 @@ cd "$root"
 out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
-runs=(workload exit regs reset_alone reset_handoff reset_all edac review cases_1 cases_2)
+runs=(workload exit regs reset_alone reset_handoff reset_all edac review cases_1 cases_2 model_cases)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -39,7 +39,9 @@ for run in "${runs[@]}"; do
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
-  if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  # the simulator closes with report lines of its own, which begin with '- '
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     printf '%-14s pass %6.1f s\n' "$run" "$seconds"
   else
