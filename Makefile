@@ -28,7 +28,7 @@ PICTURE := $(BUILD)/picture/uvite_ctc.png
 STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 .PHONY: check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
-        ci-flow equiv equiv-stitched early signoff-function bench clock-bench model model-check clean FORCE
+        ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
 
@@ -177,6 +177,9 @@ bench:
 
 clock-bench:
 	tools/clock_bench.sh
+
+bench-fourstate:
+	tools/bench_fourstate.sh
 
 model:
 	model/run_models.sh
