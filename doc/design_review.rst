@@ -7,7 +7,10 @@ reading alone, and its cases are listed as R2-1 to R2-6. Each finding below
 gives the failing case, its severity, the fix, and the test or run that covers
 it. Bench runs are named by their ``+test`` value. For findings that only a
 layout can show, the last column names the script or sign-off check of the
-first full pass.
+first full pass. The Murphi models found five more faults in the first text of
+the scheduler rules (tRFC before ACTIVATE, a refresh in a burst pair, refresh
+starved by writes, a mixed-unit precharge counter, a half requested twice);
+they are listed as M-1 to M-5.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,9 @@ first full pass.
        per-bank earliest precharge, also before refresh. The scheduler keeps
        its direction while it has ready entries.
      - Murphi bank model (interrupted burst is an error); bench SDRAM model
-       flags an interrupted burst in every run; ``workload`` throughput
-       figures
+       flags an interrupted burst and a split burst pair in every run;
+       ``model_cases`` (refresh at every phase of a burst pair); ``workload``
+       throughput figures
    * - DR-2
      - high
      - A WRITE registered at edge C leaves at C+1, but its first word needs the
@@ -46,7 +50,9 @@ first full pass.
        read completely. Until then the write buffer fills and ``in_tready``
        falls.
      - Murphi scheduler model (no tile overwritten before it is read);
-       ``review`` (long east back-pressure, every tile bit-exact)
+       ``review`` (long east back-pressure, every tile bit-exact);
+       ``model_cases`` (east port withheld for five frame times); the bench
+       SDRAM model's region-order check in every run
    * - DR-4
      - medium
      - With tile index ``gR/32 + r`` and row = index div 4, a 64 x 64 frame
@@ -132,8 +138,9 @@ first full pass.
      - A tRRD register (TIMING0.T_RRD) and one timer shared by all banks that
        holds back ACTIVATE, stepping by two at half rate. The SDRAM and Murphi
        models check it.
-     - bench SDRAM model tRRD check in every run; ``cases_1``; Murphi bank and
-       scheduler models
+     - bench SDRAM model tRRD check in every run; ``cases_1``;
+       ``model_cases`` (tRRD of 2, 3 and 15 cycles); Murphi bank and scheduler
+       models
    * - R2-2
      - high
      - ``rst_core_n`` clears the queues asynchronously near a memory clock edge,
@@ -180,3 +187,41 @@ first full pass.
        register. It falls on an accepted strobe. A strobe without it is
        ignored and counted.
      - ``cases_2``, ``workload`` (worst strobe-to-first-sample latency)
+   * - M-1
+     - high
+     - PRECHARGE ALL, AUTO REFRESH, then ACTIVATE in the next cycle: tRFC is
+       not applied before ACTIVATE.
+     - AUTO REFRESH loads a tRFC counter that holds back ACTIVATE and the next
+       AUTO REFRESH.
+     - both Murphi models; ``model_cases`` (T_RFC 63 at both rates)
+   * - M-2
+     - high
+     - A due refresh takes the slot of a burst's second column command and
+       splits the burst pair.
+     - PRECHARGE ALL waits while a burst has issued only its first column
+       command.
+     - both Murphi models; ``model_cases`` (T_REFI of 17, 19, 23 and 29 at
+       both rates); the bench's burst-pair check in every run
+   * - M-3
+     - high
+     - A stream of writes keeps each bank's earliest precharge ahead of the
+       next burst slot, so refresh waits for ever.
+     - A due refresh holds back new bursts; each refresh follows its request
+       within the bound W of the interface.
+     - both Murphi models; ``model_cases`` (write stream with the east port
+       withheld, T_WR and T_RP of 15)
+   * - M-4
+     - high
+     - One earliest-precharge counter of 7 + T_WR stepping by two at half rate
+       lets PRECHARGE cut a write burst after five cycles.
+     - Two counts: the rest of the burst in domain cycles, then T_WR in
+       full-rate cycles.
+     - Murphi bank model; ``model_cases`` (half rate, T_WR 2 and 15)
+   * - M-5
+     - medium
+     - At a small queue depth the address generator requests a half again
+       after ingress has taken it back.
+     - Each half and slot is requested once per hand-off, with a flag from its
+       first request to its hand-back.
+     - Murphi scheduler model; ``model_cases`` (long row timings, each column
+       written once per frame)
