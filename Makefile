@@ -12,7 +12,8 @@ SDC_FUNC_LO ?= constraints/func_lo.sdc
 SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 SIGNOFF := signoff/uvite_ctc.toml
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 8
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/uvite_ctc.v
@@ -170,7 +171,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 signoff-function:
-	signoff run $(SIGNOFF) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 bench:
 	tools/bench.sh

@@ -21,7 +21,7 @@ step() {
 }
 
 step "reference model" make model-check
-step "sign-off: lock, design, bench" make signoff-function
+step "sign-off: lock, design, bench, mutants" make signoff-function
 step "flow through global placement" make ci-flow
 step "equivalence of the synthesized netlist" make equiv
 step "equivalence of the stitched netlist" make equiv-stitched
