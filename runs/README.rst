@@ -45,5 +45,18 @@ core.
      - 385,446 um2, 53.0% at the floorplan, 54.9% placed
      - 19,506 synthesized, 24,371 placed
 
-Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``. The layout
-picture of r02 is ``r02_placed.png``.
+   * - r03
+     - 964e520, trial scripts
+     - trial clock tree and global route
+     - +0.918 ns
+     - +0.656 ns
+     - 0
+     - -1.542 ns (``func_hi``), -5.392 ns (``func_lo``), slow
+     - 51 tracks
+     - not routed
+     - 55.7% placed
+     - 24,859 placed
+
+Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
+``r03_trial_clock_tree.rst``. The layout picture of r02 is
+``r02_placed.png``.
