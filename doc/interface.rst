@@ -90,7 +90,9 @@ In ``func_lo`` the neighbour, which runs on ``clk_core``, transfers only on the
      - out
      - High in each ``clk_core`` cycle that ends with an active edge of the
        core-domain clock. Always high in ``func_hi``, every second cycle in
-       ``func_lo``, and low while the core clock changes rate.
+       ``func_lo``, and low while the core clock changes rate. Low from the
+       moment ``rst_core_n`` falls, without waiting for a clock edge, and while
+       it is asserted (``phy_clk_en`` likewise with ``rst_mem_n``).
 
 Framing. After the datapath is started, samples are accepted and dropped until
 the first one with ``in_tuser`` high, which is bin 0 of pulse 0. From then on
@@ -429,7 +431,9 @@ start that came before it, so a short pulse on ENABLE cannot leave a domain
 half started.
 
 Resets. ``hresetn`` resets the register file, so CTRL.ENABLE falls and the
-datapath stops in the orderly way above. The copies of the configuration that
+datapath stops in the orderly way above. It clears UNDERRUNS, LINE_ERRORS and
+IRQ_STATUS; events counted before it are not counted again after it, and
+events in the first four ``hclk`` cycles after it are not counted. The copies of the configuration that
 the domains use are not reset by ``hresetn``. A reset of either datapath domain
 empties the whole datapath (both write-buffer halves, both read-buffer slots,
 the queues and the frame regions) and stops it. CTRL.ENABLE is then cleared and

@@ -168,9 +168,22 @@ module ctc_ahb (
   logic [3:0] underrun_step;
   logic [3:0] line_err_step;
 
-  assign uncorr_event   = (uncorr_late != uncorr_seen) && !datapath_reset;
-  assign underrun_event = (underrun_late != underrun_seen) && !datapath_reset;
-  assign line_err_event = (line_err_late != line_err_seen) && !datapath_reset;
+  // After hresetn the synchronizers and the last seen values fill with the
+  // counts that their sources kept, so changes count only once the chain has
+  // filled; otherwise an hresetn alone would add the whole count again.
+  logic events_trusted;
+
+  always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
+    if (!ahb_rst_n) begin
+      events_trusted <= 1'b0;
+    end else begin
+      events_trusted <= edac_ack_trusted;
+    end
+  end
+
+  assign uncorr_event   = (uncorr_late != uncorr_seen) && !datapath_reset && events_trusted;
+  assign underrun_event = (underrun_late != underrun_seen) && !datapath_reset && events_trusted;
+  assign line_err_event = (line_err_late != line_err_seen) && !datapath_reset && events_trusted;
   assign underrun_step  = underrun_event ? gray_to_binary(underrun_late) - gray_to_binary(underrun_seen) : 4'd0;
   assign line_err_step  = line_err_event ? gray_to_binary(line_err_late) - gray_to_binary(line_err_seen) : 4'd0;
 
