@@ -85,7 +85,8 @@
       "+test=review",
       "+test=cases_1",
       "+test=cases_2",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=deep_queues"
     ],
     "timescale": "1ns/1ps"
   },

@@ -92,6 +92,35 @@
     end
   end
 
+  // The pad-clock enables are registers in the pad-clock reset of their domain, which is asserted
+  // asynchronously, so each enable is low 1 ns after its reset pin falls whatever the clock phase.
+  int enable_resets_high;
+
+  always @(negedge rst_mem_n) begin
+    bit was_high;
+    was_high = phy_clk_en === 1'b1;
+    #1;
+    if (checks_armed && !test_mode && !rst_mem_n) begin
+      if (phy_clk_en !== 1'b0)
+        fail($sformatf("phy_clk_en %b 1 ns after rst_mem_n fell (%s before)", phy_clk_en, was_high ? "high" : "low"));
+      if (was_high)
+        enable_resets_high++;
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    bit was_high;
+    was_high = in_clk_en === 1'b1 && out_clk_en === 1'b1;
+    #1;
+    if (checks_armed && !test_mode && !rst_core_n) begin
+      if (in_clk_en !== 1'b0 || out_clk_en !== 1'b0)
+        fail($sformatf("in_clk_en %b out_clk_en %b 1 ns after rst_core_n fell (%s before)", in_clk_en, out_clk_en,
+                       was_high ? "high" : "low"));
+      if (was_high)
+        enable_resets_high++;
+    end
+  end
+
   // every word written to the SDRAM goes to the scoreboard
   always @(posedge clk_mem)
     while (memory.write_log.size() > 0)

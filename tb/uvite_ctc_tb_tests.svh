@@ -225,7 +225,62 @@
       fail("ahb_irq high after IRQ_STATUS was cleared");
     ahb.write(REG_LINE_ERRORS, 32'h0);
     ahb.read_check(REG_LINE_ERRORS, 0, 32'hffff_ffff);
+    ahb.write(REG_IRQ_ENABLE, 32'h0);
+    check_counters_across_hresetn();
     figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // line errors and refused strobes in a run of two one-tile frames
+  task automatic count_events(input config_t c, input int line_errors, input int strobes);
+    source.budget = 2 * frame_samples(c);
+    start_datapath();
+    source.flip_bin = 9;
+    source.flips_pending = line_errors;
+    wait_frames_out(board.frames_out + 1, 100000);
+    for (int i = 0; i < strobes; i++) begin
+      wait (sink.tile_active && sink.tile_sample > 100 + 300 * i);
+      sink.strobe_request = 1;
+    end
+    wait_frames_out(board.frames_out + 1, 100000);
+    stop_and_drain(50000);
+    if (source.flips_pending != 0)
+      fail($sformatf("%0d line-start errors not sent", source.flips_pending));
+  endtask
+
+  // LINE_ERRORS and UNDERRUNS read 0 after hresetn alone, stay 0 without events, then count new events exactly
+  task automatic check_counters_across_hresetn();
+    config_t c;
+    int line_base;
+    int strobe_base;
+    c = default_config();
+    c.range_blocks = 1;
+    configure(c);
+    line_base = board.line_errors;
+    strobe_base = sink.refused_strobes;
+    count_events(c, 3, 2);
+    ahb.read_check(REG_LINE_ERRORS, 32'(board.line_errors - line_base), 32'hffff_ffff);
+    ahb.read_check(REG_UNDERRUNS, 32'(sink.refused_strobes - strobe_base), 32'hffff_ffff);
+    if (board.line_errors - line_base != 3 || sink.refused_strobes - strobe_base != 2)
+      fail($sformatf("bench made %0d line errors and %0d refused strobes, 3 and 2 planned",
+                     board.line_errors - line_base, sink.refused_strobes - strobe_base));
+
+    pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+    repeat (8) begin
+      ahb.read_check(REG_LINE_ERRORS, 0, 32'hffff_ffff);
+      ahb.read_check(REG_UNDERRUNS, 0, 32'hffff_ffff);
+      #250;
+    end
+    ahb.read_check(REG_IRQ_STATUS, 0, 32'hffff_ffff);
+
+    configure(c);
+    line_base = board.line_errors;
+    strobe_base = sink.refused_strobes;
+    count_events(c, 2, 1);
+    ahb.read_check(REG_LINE_ERRORS, 32'(board.line_errors - line_base), 32'hffff_ffff);
+    ahb.read_check(REG_UNDERRUNS, 32'(sink.refused_strobes - strobe_base), 32'hffff_ffff);
+    if (board.line_errors - line_base != 2 || sink.refused_strobes - strobe_base != 1)
+      fail($sformatf("bench made %0d line errors and %0d refused strobes after hresetn, 2 and 1 planned",
+                     board.line_errors - line_base, sink.refused_strobes - strobe_base));
   endtask
 
   // each reset alone and all together, in mid-traffic, at the minimum length
@@ -1084,6 +1139,74 @@
     figure("out_start_latency_cycles", sink.latency_max);
   endtask
 
+  // Both queues fill with bursts of all four banks and two rows per bank in every half, under long row
+  // timings and with the east port always ready.
+  bit deep_watch;
+  longint deep_base_samples;
+  longint deep_base_writes;
+  longint deep_last_activates;
+  int deep_waiting_max;
+  int deep_busy_activates;
+
+  // write bursts waiting at each ACTIVATE, counted from the halves filled at the west port
+  always @(posedge clk_mem) begin
+    int waiting;
+    if (deep_watch && memory.activates != deep_last_activates) begin
+      waiting = int'(32 * ((board.samples_in - board.dropped_in - deep_base_samples) / 1024)
+                     - (memory.write_commands - deep_base_writes) / 2);
+      if (waiting > deep_waiting_max)
+        deep_waiting_max = waiting;
+      if (waiting >= 20)
+        deep_busy_activates++;
+    end
+    deep_last_activates = memory.activates;
+  end
+
+  task automatic test_deep_queues();
+    config_t c;
+    real in_rate;
+    real out_rate;
+    int frames;
+    watchdog_ns = 3.0e6;
+    power_on();
+    for (int rate = 0; rate < 2; rate++) begin
+      string suffix;
+      suffix = rate ? "lo" : "hi";
+      $display("%0.3f ns: deep queues at %s", $realtime, rate_name(rate));
+      c = default_config();
+      c.range_blocks = 8;
+      c.pulse_groups = 2;
+      c.rate_lo = rate;
+      c.t_rcd = 15;
+      c.t_rp = 15;
+      c.t_ras = 31;
+      c.t_rc = 31;
+      c.t_rrd = 15;
+      configure(c);
+      deep_waiting_max = 0;
+      deep_busy_activates = 0;
+      deep_base_samples = board.samples_in - board.dropped_in;
+      deep_base_writes = memory.write_commands;
+      deep_watch = 1;
+      frames = board.frames_in;
+      start_datapath();
+      measure_throughput(frames + 1, frames + 2, in_rate, out_rate);
+      stop_and_drain(400000);
+      deep_watch = 0;
+      if (board.mismatches != 0)
+        fail($sformatf("deep queues at %s: %0d wrong samples", rate_name(rate), board.mismatches));
+      if (deep_busy_activates == 0)
+        fail($sformatf("deep queues at %s: no ACTIVATE with 20 or more write bursts waiting (most %0d)",
+                       rate_name(rate), deep_waiting_max));
+      figure({"deep_in_cycles_per_sample_", suffix}, in_rate);
+      figure({"deep_out_cycles_per_sample_", suffix}, out_rate);
+      figure({"deep_waiting_bursts_max_", suffix}, deep_waiting_max);
+      figure({"deep_busy_activates_", suffix}, deep_busy_activates);
+    end
+    figure("enable_resets_high", enable_resets_high);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("test=%s", test_name))
@@ -1101,6 +1224,7 @@
       "cases_1": test_cases_1();
       "cases_2": test_cases_2();
       "model_cases": test_model_cases();
+      "deep_queues": test_deep_queues();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
