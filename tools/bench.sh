@@ -7,7 +7,7 @@ cd "$root"
 out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
-runs=(workload exit regs reset_alone reset_handoff reset_all edac review cases_1 cases_2 model_cases)
+runs=(workload exit regs reset_alone reset_handoff reset_all edac review cases_1 cases_2 model_cases deep_queues)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
