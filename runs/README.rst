@@ -57,6 +57,18 @@ core.
      - 55.7% placed
      - 24,859 placed
 
+   * - r04
+     - 8e12790
+     - testbench 12 of 12, mutants 24 of 30, models pass
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - unchanged
+     - unchanged
+
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
-``r03_trial_clock_tree.rst``. The layout picture of r02 is
+``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``. The layout picture of r02 is
 ``r02_placed.png``.
