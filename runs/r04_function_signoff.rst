@@ -70,5 +70,12 @@ inside the sign-off command, which warns above 40 s. The four-state runs
   FIGURE clock_switch_slow_cycles_max 6.44
   CLOCK BENCH PASS
 
-Not run here: coverage (it joins at RTL freeze), gate-level simulation, and a
-different draw of mutants (``--seed``).
+``signoff run signoff/uvite_ctc.toml --only coverage`` at the same commit,
+once, outside CI (coverage joins CI at RTL freeze)::
+
+  PASS  coverage     3 of 3 items passed, 51 s
+        lines 99.644 % (at least 90), 1401 of 1406 covered
+        branches 98.861 % (at least 90), 521 of 527 covered
+
+Not run here: gate-level simulation, and a different draw of mutants
+(``--seed``).

@@ -34,6 +34,7 @@ database.
 | one frame at full rate, rate switch, one frame at half rate, bit-exact | exact | exact | sign-off bench, `exit`, r04 at 8e12790 |
 | testbench | every run passes | 12 of 12 (18 of 18 items) | sign-off `bench`, r04 at 8e12790 |
 | mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), control passes | sign-off `mutants`, r04 at 8e12790 (pending) |
+| line and branch coverage of the bench | 90% | 99.6% lines, 98.9% branches | sign-off `coverage`, r04 at 8e12790 (outside CI until RTL freeze) |
 | Murphi models | no error, each under 5 minutes | pass, 2 s, 16 s, 47 s | `make model`, r04 at 8e12790 |
 | narrowest rate-mux pulse, core / memory | 4.1665 / 5.0 ns | 4.1665 / 5.0 ns | clock bench, `make clock-bench`, r04 at 553ef33 |
 | rate switch time | 8 slow cycles | 6.44 | clock bench, r04 at 553ef33 |
@@ -64,7 +65,9 @@ depth (the specification gives the count by unit; nothing was padded or cut);
 six surviving mutants, which only reorder deep scheduler entries or move an SRAM
 write by half a cycle; the locked cell plan of 62,000, twice the requirements'
 31,000; clock trees, routing, GDS and every sign-off check that needs a
-layout; coverage, which joins CI at RTL freeze.
+layout; the bench's run time inside the sign-off command (56 to 59 s against
+40 s, 30 s in `make bench`); coverage, which passes but joins CI only at RTL
+freeze.
 
 ## Building
 
