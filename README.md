@@ -65,9 +65,7 @@ depth (the specification gives the count by unit; nothing was padded or cut);
 six surviving mutants, which only reorder deep scheduler entries or move an SRAM
 write by half a cycle; the locked cell plan of 62,000, twice the requirements'
 31,000; clock trees, routing, GDS and every sign-off check that needs a
-layout; the bench's run time inside the sign-off command (56 to 59 s against
-40 s, 30 s in `make bench`); coverage, which passes but joins CI only at RTL
-freeze.
+layout; coverage, which passes but joins CI only at RTL freeze.
 
 ## Building
 
