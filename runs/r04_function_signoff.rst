@@ -80,3 +80,12 @@ once, outside CI (coverage joins CI at RTL freeze)::
 
 Not run here: gate-level simulation, and a different draw of mutants
 (``--seed``).
+
+Crossings and structure were also run on the placed and stitched design of
+r02 (a copy of the configuration naming ``build/place_detail/placed.def``, not
+committed). The first run listed four unread AHB input bits and seven crossings
+from chain ends to the ``scan_out`` ports; both now have entries with their
+reasons in the configuration, and the second run gave::
+
+  PASS  structure    7 of 7 items passed, 5 s
+  PASS  crossings    15 of 15 items passed, 11 s

@@ -32,6 +32,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another, so that shift data is held for half a cycle across the skew between the trees"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are handled alike, and no register has bits 29 to 31"
+
 [power]
 workload = "test=workload"
 
@@ -90,3 +95,10 @@ reason = "configuration, written only while the datapath is idle and loaded into
 scheme = "qualified"
 from = ["u_phy_if.edac_data"]
 reason = "EDAC counts, held from the acknowledge until the next request and loaded into the register file's capture register only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func_hi", "func_lo"]
+from = ["u_*"]
+to = ["scan_out*"]
+reason = "each scan output is driven by the last flip-flop of its chain, whatever its domain; outside scan test the outputs carry no functional data and the chip ignores them, so the functional modes take them out of timing by a false path"
