@@ -35,11 +35,11 @@ database.
 | testbench | every run passes | 12 of 12 (18 of 18 items) | sign-off `bench`, r04 at 8e12790 |
 | mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), control passes | sign-off `mutants`, r04 at 8e12790 (pending) |
 | line and branch coverage of the bench | 90% | 99.6% lines, 98.9% branches | sign-off `coverage`, r04 at 8e12790 (outside CI until RTL freeze) |
-| Murphi models | no error, each under 5 minutes | pass, 2 s, 16 s, 47 s | `make model`, r04 at 8e12790 |
+| Murphi models | no error, each under 5 minutes | pass, 2 s, 16 s, 47 s | `make model`, r04 at 553ef33 |
 | narrowest rate-mux pulse, core / memory | 4.1665 / 5.0 ns | 4.1665 / 5.0 ns | clock bench, `make clock-bench`, r04 at 553ef33 |
 | rate switch time | 8 slow cycles | 6.44 | clock bench, r04 at 553ef33 |
 | scheduler check, arbitration and command register | one 10 ns cycle | +1.33 ns at synthesis, depth 24 | `ctc_sched` alone, see the specification |
-| cells | about 31,000 | 19,428 synthesized, 24,371 placed | r01, r02 (off the plan, see below) |
+| cells | about 31,000 | 19,506 synthesized, 24,371 placed | r01, r02 at 964e520 (off the plan, see below) |
 | starting utilization | 53% | 53.00% | r02 at 964e520 |
 | placed setup, `func_hi` | no worse than -5% of each period | +0.841 ns worst (`clk_core`) | r02 at 964e520 |
 | placed setup, `func_lo` | no worse than -5% of each period | +2.220 ns worst (`hclk`) | r02 at 964e520 |
