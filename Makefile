@@ -28,7 +28,9 @@ PICTURE := $(BUILD)/picture/uvite_ctc.png
 
 STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
-.PHONY: check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+.PHONY: layout routed-picture check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -96,6 +98,75 @@ $(PLACE_DETAIL): $(BUILD)/place_detail/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(SCAN_STITCH) $(PNR) flow/place_detail.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 
 $(PLACED_DEF): $(PLACE_DETAIL)
+
+# clock trees, hold in every mode, routing and the repairs on the routed wires
+CTS := $(BUILD)/cts/cts.odb
+HOLD := $(BUILD)/hold/hold.odb
+ROUTE := $(BUILD)/route/route.odb
+ECO := $(BUILD)/eco/eco.odb
+FINAL_DEF := $(BUILD)/layout/final.def
+FINAL_GDS := $(BUILD)/layout/final.gds
+MODES := func_hi func_lo scan_shift
+SDC_MODES := $(SDC_FUNC_HI) $(SDC_FUNC_LO) $(SDC_SCAN_SHIFT)
+ECO_ROUNDS ?= 2
+
+$(BUILD)/cts/inputs.md5: $(PLACE_DETAIL) flow/cts.tcl $(SETTINGS) $(SDC_MODES) FORCE
+	$(call stamp,$(PLACE_DETAIL) flow/cts.tcl $(SETTINGS) $(SDC_MODES))
+
+$(CTS): $(BUILD)/cts/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(PLACE_DETAIL) SDC_CTS=$(SDC_SCAN_SHIFT) $(PNR) flow/cts.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep '^cts:\|CTS-0901' $(@D)/log
+
+$(BUILD)/hold/inputs.md5: $(CTS) flow/hold.tcl flow/corners.tcl $(SETTINGS) $(SDC_MODES) FORCE
+	$(call stamp,$(CTS) flow/hold.tcl flow/corners.tcl $(SETTINGS) $(SDC_MODES))
+
+# each mode in turn, since a session holds the constraints of one
+$(HOLD): $(BUILD)/hold/inputs.md5
+	@previous=$(CTS); for mode in $(MODES); do \
+	  $(STAGE_ENV) STAGE_IN=$$previous MODE=$$mode SDC_MODE=constraints/$$mode.sdc \
+	    $(PNR) flow/hold.tcl > $(@D)/$$mode.log 2>&1 || { tail -20 $(@D)/$$mode.log; exit 1; }; \
+	  grep -A1 '^hold: .* after' $(@D)/$$mode.log | tr '\n' ' '; echo; \
+	  previous=$(@D)/hold_$$mode.odb; \
+	done; cp $$previous $@
+
+$(BUILD)/route/inputs.md5: $(HOLD) flow/route.tcl flow/corners.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
+	$(call stamp,$(HOLD) flow/route.tcl flow/corners.tcl $(SETTINGS) $(SDC_FUNC_HI))
+
+$(ROUTE): $(BUILD)/route/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(HOLD) $(PNR) flow/route.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep 'GRT-9010\|Number of violations\|ANT-000' $(@D)/log | tail -4
+
+$(BUILD)/eco/inputs.md5: $(ROUTE) flow/eco.tcl flow/corners.tcl $(SETTINGS) $(SDC_MODES) FORCE
+	$(call stamp,$(ROUTE) flow/eco.tcl flow/corners.tcl $(SETTINGS) $(SDC_MODES),ECO_ROUNDS=$(ECO_ROUNDS))
+
+# rounds over the modes on the routed database, each repairing what it finds
+$(ECO): $(BUILD)/eco/inputs.md5
+	@previous=$(ROUTE); for round in $$(seq $(ECO_ROUNDS)); do for mode in $(MODES); do \
+	  $(STAGE_ENV) STAGE_IN=$$previous MODE=$$mode SDC_MODE=constraints/$$mode.sdc \
+	    $(PNR) flow/eco.tcl > $(@D)/$${mode}_$$round.log 2>&1 || { tail -20 $(@D)/$${mode}_$$round.log; exit 1; }; \
+	  grep '^eco:' $(@D)/$${mode}_$$round.log; \
+	  mv $(@D)/eco_$$mode.odb $(@D)/eco_$${mode}_$$round.odb; previous=$(@D)/eco_$${mode}_$$round.odb; \
+	done; done; cp $$previous $@
+
+$(BUILD)/layout/inputs.md5: $(ECO) flow/final.tcl scripts/gds_merge.py $(SETTINGS) FORCE
+	$(call stamp,$(ECO) flow/final.tcl scripts/gds_merge.py $(SETTINGS))
+
+$(FINAL_DEF): $(BUILD)/layout/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(ECO) $(PNR) flow/final.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(PYTHON) scripts/gds_merge.py $(FINAL_DEF) $@
+
+layout: $(FINAL_GDS)
+
+ROUTED_PICTURE := $(BUILD)/picture/uvite_ctc_routed.png
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=2 \
+	  openroad -no_init -exit flow/picture.tcl > $(@D)/routed.log 2>&1 || { tail -20 $(@D)/routed.log; exit 1; }
+
+routed-picture: $(ROUTED_PICTURE)
 
 # timing of the placed design in each functional mode
 SDC_func_hi = $(SDC_FUNC_HI)

@@ -1,29 +1,18 @@
-# clock tree and its repair
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_max_skew 0.3
-# The SRAM inputs need about 1 ns of hold at the slow corner, so their clock
-# pins carry this much more hold uncertainty while the repair runs.
-set sram_hold_margin 0.1
-set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
 set_thread_count $threads
 
 read_db $::env(STAGE_IN)
-read_sdc $::env(SDC_MODE)
+read_sdc $::env(SDC_CTS)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 
 # The divider and the rate muxes' enable registers belong to the clock
 # network. Balanced with the leaves they would delay the divided clocks by a
 # whole tree, so they leave the tree builder's view and are clocked from the
 # front end once the trees stand.
-set front_end_registers {*_div_q* *_fast_sync_stage1* *_fast_enable* *_slow_sync_stage1* *_slow_enable* *_leg_slow* *_rate_q*}
 set block [ord::get_db_block]
 set front_end {}
 foreach inst [$block getInsts] {
@@ -41,19 +30,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cts: [expr {[llength $front_end] / 2}] front-end registers held off the trees"
 
-# Liberty's fanout limit of 8 binds the clock nets as well, so the leaf
-# clusters stay at that size.
+# A lockup latch behind a front-end register takes that register's clock.
+set front_end_outputs {}
+foreach {clock_pin driver} $front_end {
+  lappend front_end_outputs [[[$clock_pin getInst] findITerm Q] getNet]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_lockup_latch || [[$inst findITerm D] getNet] ni $front_end_outputs} {
+    continue
+  }
+  set clock_pin [$inst findITerm GATE_N]
+  lappend front_end $clock_pin [[$clock_pin getNet] getFirstOutput]
+  $clock_pin disconnect
+}
+puts "cts: [expr {[llength $front_end] / 2}] front-end registers and lockup latches held off the trees"
+
+# The trees are built in scan_shift, where scan_clk reaches every register
+# through all three test muxes, so the hclk, core and memory trees are
+# balanced to one insertion delay.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
 
 # front-end registers on the pad clock share one buffer beside them
-set front_end_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set front_end_buffer [[ord::get_db] findMaster $front_end_buffer_cell]
+# The dividers hang on the test muxes' outputs themselves, since every buffer
+# ahead of them lengthens the divided clocks' insertion.
 set shared {}
 foreach {clock_pin driver} $front_end {
-  dict lappend shared $driver $clock_pin
+  if {[string match *_div_q* [[$clock_pin getInst] getName]]} {
+    $clock_pin connect [$driver getNet]
+  } else {
+    dict lappend shared $driver $clock_pin
+  }
 }
 set index 0
 dict for {driver pins} $shared {
@@ -82,24 +92,18 @@ dict for {driver pins} $shared {
   incr index
 }
 global_connect
+detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc $::env(SDC_MODE)
+read_sdc $::env(SDC_FUNC_HI)
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
-repair_timing -setup
-
-# The delay cells stay out of setup repair and serve only for hold.
-set sram_clock_pins [get_pins */u_macro/*_CLK]
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0.0
-set_dont_use $hold_cells
-set_clock_uncertainty -hold 0.05 $sram_clock_pins
-
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup
+}
 detailed_placement
 check_placement -verbose
 global_connect

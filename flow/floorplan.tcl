@@ -173,6 +173,14 @@ foreach x [dict values $column_x] {
   }
 }
 
+# The gap between the two pairs of a column faces the west and east pins, and
+# the port nets cross the column through it, so it keeps its tracks for them.
+foreach x [dict values $column_x] {
+  set bottom [expr {[lindex $slot_y 1] + $sram_height + $sram_halo_y}]
+  set top [expr {[lindex $slot_y 2] - $sram_halo_y}]
+  create_blockage -region [list $x $bottom [expr {$x + $sram_width}] $top] -max_density $pair_gap_density
+}
+
 # pins by interface
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]

@@ -117,6 +117,30 @@ set_dont_touch [get_nets scan_en]
 
 global_placement -timing_driven -density $place_density -random_seed 1
 
+# The interface clock enables are registered beside their pins, on a branch
+# that the tree builder balances with the leaves of their domain.
+set core [$block getCoreArea]
+set inset [expr {round(20.0 * $dbu)}]
+foreach port {in_clk_en out_clk_en phy_clk_en} {
+  set register NULL
+  foreach inst [$block getInsts] {
+    if {[string match u_clock/${port}* [string map {\\ {}} [$inst getName]]]} {
+      set register $inst
+    }
+  }
+  if {$register eq "NULL"} {
+    error "place_global: no register drives $port"
+  }
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $register setLocation $x $y
+  puts "place_global: [string map {\\ {}} [$register getName]] beside $port at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+}
+
 # cells that the placer left over a halo or a macro, before legalization
 set in_halo 0
 foreach inst [$block getInsts] {

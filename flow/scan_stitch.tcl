@@ -79,6 +79,14 @@ foreach inst [$block getInsts] {
   if {$domain eq ""} {
     set domain unclocked
   }
+  # The clock unit's front-end registers are clocked ahead of the trees, so
+  # they are a domain of their own, behind a lockup latch from the leaves.
+  foreach pattern $front_end_registers {
+    if {[string match u_clock/$pattern [plain_name $inst]]} {
+      append domain /front_end
+      break
+    }
+  }
   lassign [center $inst] x y
   set row [expr {($y - $core_bottom) / $band}]
   set key [expr {$row % 2 ? -$x : $x}]

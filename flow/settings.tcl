@@ -9,10 +9,11 @@ set core_margin_y 11.34
 set ingress_strip 100.0
 set egress_strip 100.0
 set sram_channel 90.0
-set sram_pair_gap 30.0
+set sram_pair_gap 60.0
 set sram_halo_y 5.0
 set sram_halo_x 10.0
 set channel_density 60
+set pair_gap_density 30
 
 # pins, as fractions of the edge from its left or lower end
 set pin_layer_horizontal Metal3
@@ -59,3 +60,32 @@ set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 set synchronizer_first_stage {*sync_stage1*}
 set scan_band_height 37.8
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.3
+set clock_layer_bottom Metal3
+set clock_wire_layer Metal4
+set front_end_buffer_cell sg13g2_buf_4
+set front_end_registers {*_div_q* *_fast_sync_stage1* *_fast_enable* *_slow_sync_stage1* *_slow_enable* *_leg_slow* *_rate_q*}
+
+# hold repair
+# The SRAM inputs need about 1 ns of hold at the slow corner, so their clock
+# pins carry this much more hold uncertainty while the repair runs.
+set sram_hold_margin 0.4
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Placement parasitics miss the routed wires by up to 0.1 ns on hold, and
+# cells are easier to add now than once the rows are routed.
+set hold_margin_placed 0.1
+set hold_margin 0.03
+set port_hold_cell sg13g2_dlygate4sd1_1
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8

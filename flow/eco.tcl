@@ -1,0 +1,79 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set_thread_count $route_threads
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_MODE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set_dont_use $dont_use
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set mode $::env(MODE)
+set block [ord::get_db_block]
+
+# the extracted wires reach the timer through a SPEF file
+proc extract {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc slacks {mode when} {
+  puts [format "eco: %s %s setup %.3f ns, hold %.3f ns" $mode $when [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}
+}
+
+extract $rules $::env(STAGE_DIR)/eco_$mode.spef
+set failing [slacks $mode extracted]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A round repairs on the extracted wires, legalizes the new cells beside
+# their neighbours and routes only the nets that changed.
+if {$failing} {
+  global_route -start_incremental
+  # A mode's repair may only add to what the others need: a pass with nothing
+  # to mend would resize and strip the other modes' hold cells.
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup
+  }
+  set sram_clock_pins [get_pins */u_macro/*_CLK]
+  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
+  if {[sta::worst_slack_cmd min] < 0} {
+    unset_dont_use $hold_cells
+    # Each mode only adds hold cells: the cells that are there stay as they are,
+    # since they may serve another mode's paths.
+    set standing [get_cells *]
+    set_dont_touch $standing
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_touch $standing
+    # Hold repair leaves output ports whose register launches ahead of the
+    # mean arrival of its clock, so each gets a delay cell ahead of its pin.
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {[llength [get_ports -quiet $endpoint]] == 1} {
+        set port [$block findBTerm $endpoint]
+        set net [$port getNet]
+        insert_buffer -buffer_cell $port_hold_cell -net [$net getName] -buffer_name port_hold -net_name port_hold
+        puts "eco: $port_hold_cell ahead of $endpoint"
+      }
+    }
+    set_dont_use $hold_cells
+  }
+  set_clock_uncertainty -hold 0.05 $sram_clock_pins
+  remove_fillers
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(STAGE_DIR)/eco_drc_$mode.rpt -bottom_routing_layer $signal_layer_bottom \
+    -top_routing_layer $signal_layer_top
+  extract $rules $::env(STAGE_DIR)/eco_$mode.spef
+  slacks $mode repaired
+}
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -group_path_count 1 -slack_max 0 -format full_clock_expanded -fields {fanout cap slew} -digits 3
+check_antennas -report_file $::env(STAGE_DIR)/antenna_$mode.rpt
+write_db $::env(STAGE_DIR)/eco_$mode.odb
