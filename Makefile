@@ -30,7 +30,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: layout routed-picture check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -167,6 +167,13 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(@D)/routed.log 2>&1 || { tail -20 $(@D)/routed.log; exit 1; }
 
 routed-picture: $(ROUTED_PICTURE)
+
+# a shift through every chain of the routed netlist, and the same on broken copies
+scan-shift: $(FINAL_DEF)
+	SCAN_NETLIST=$(BUILD)/layout/final.v SCAN_CHAINS=$(BUILD)/scan_stitch/chains.txt SCAN_OUT=$(BUILD)/scan_shift tools/scan_shift.sh
+
+scan-shift-bad: $(FINAL_DEF)
+	SCAN_BAD=1 SCAN_NETLIST=$(BUILD)/layout/final.v SCAN_CHAINS=$(BUILD)/scan_stitch/chains.txt SCAN_OUT=$(BUILD)/scan_shift tools/scan_shift.sh
 
 # timing of the placed design in each functional mode
 SDC_func_hi = $(SDC_FUNC_HI)
