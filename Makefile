@@ -276,3 +276,4 @@ clean:
 FORCE:
 
 .SECONDARY:
+include flow/views.mk
