@@ -22,7 +22,7 @@ proc extract {rules spef} {
 
 proc slacks {mode when} {
   puts [format "eco: %s %s setup %.3f ns, hold %.3f ns" $mode $when [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-  expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}
+  expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $::hold_margin * 1e-9}
 }
 
 extract $rules $::env(STAGE_DIR)/eco_$mode.spef
@@ -40,7 +40,7 @@ if {$failing} {
   }
   set sram_clock_pins [get_pins */u_macro/*_CLK]
   set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
-  if {[sta::worst_slack_cmd min] < 0} {
+  if {[sta::worst_slack_cmd min] < $hold_margin * 1e-9} {
     unset_dont_use $hold_cells
     # Each mode only adds hold cells: the cells that are there stay as they are,
     # since they may serve another mode's paths.
@@ -48,15 +48,19 @@ if {$failing} {
     set_dont_touch $standing
     repair_timing -hold -hold_margin $hold_margin
     unset_dont_touch $standing
-    # Hold repair leaves output ports whose register launches ahead of the
-    # mean arrival of its clock, so each gets a delay cell ahead of its pin.
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    # Hold repair leaves paths at the ports, where the register launches
+    # ahead of the mean arrival of its clock or captures after it, for want of
+    # room beside them: each gets a delay cell at the register's end.
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
       set endpoint [get_full_name [get_property $path endpoint]]
+      set startpoint [get_full_name [get_property $path startpoint]]
       if {[llength [get_ports -quiet $endpoint]] == 1} {
-        set port [$block findBTerm $endpoint]
-        set net [$port getNet]
+        set net [[$block findBTerm $endpoint] getNet]
         insert_buffer -buffer_cell $port_hold_cell -net [$net getName] -buffer_name port_hold -net_name port_hold
         puts "eco: $port_hold_cell ahead of $endpoint"
+      } elseif {[llength [get_ports -quiet $startpoint]] == 1} {
+        insert_buffer -buffer_cell $port_hold_cell -load_pins [get_pins $endpoint] -buffer_name port_hold -net_name port_hold
+        puts "eco: $port_hold_cell from $startpoint ahead of $endpoint"
       }
     }
     set_dont_use $hold_cells

@@ -63,6 +63,18 @@ proc port_net {name} {
   $bterm getNet
 }
 
+# each scan port meets a buffer beside its pin, as every other port does
+proc port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  place_at $buffer [list $x $y]
+  return $buffer
+}
+
 # scan flops by clock domain, the domain being the clocks that reach the
 # flop in func_hi
 set twins [dict values $scan_flop_map]
@@ -122,13 +134,22 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   set start $end
 }
 
-# A chain may not end on the first stage of a synchronizer: such a flop
-# changes places with the nearest one before it that is not.
+# A chain may not end on the first stage of a synchronizer, nor on the source
+# of a crossing, whose only loads must be its synchronizer: such a flop changes
+# places with the nearest one before it that is neither.
+proc chain_end_excluded {name} {
+  foreach pattern [concat [list $::synchronizer_first_stage] $::crossing_sources] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set ended {}
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]
   set spot $last
-  while {$spot >= 0 && [string match $synchronizer_first_stage [plain_name [lindex $chain $spot 0]]]} {
+  while {$spot >= 0 && [chain_end_excluded [plain_name [lindex $chain $spot 0]]]} {
     incr spot -1
   }
   if {$spot < 0} {
@@ -151,7 +172,10 @@ set report [open $::env(STAGE_DIR)/chains.txt w]
 set lengths {}
 for {set i 0} {$i < $scan_chains} {incr i} {
   set chain [lindex $chains $i]
-  set previous [port_net "scan_in\[$i\]"]
+  set input_buffer [port_buffer [$block findBTerm "scan_in\[$i\]"] scan_in_buffer_$i]
+  [$input_buffer findITerm A] connect [port_net "scan_in\[$i\]"]
+  set previous [odb::dbNet_create $block scan_in_buffered_$i]
+  [$input_buffer findITerm X] connect $previous
   set previous_domain ""
   set previous_flop ""
   puts $report "chain $i: [llength $chain] flops"
@@ -191,7 +215,14 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   if {$old ne "NULL"} {
     remove_unread $old
   }
-  $bterm connect $previous
+  set output_buffer [port_buffer $bterm scan_out_buffer_$i]
+  [$output_buffer findITerm A] connect $previous
+  set buffered [odb::dbNet_create $block scan_out_buffered_$i]
+  [$output_buffer findITerm X] connect $buffered
+  $bterm connect $buffered
+  # timing repair would take the port buffers out again as gaining nothing
+  $input_buffer setDoNotTouch 1
+  $output_buffer setDoNotTouch 1
   puts $report "  scan_out\[$i\]"
   lappend lengths [llength $chain]
 }

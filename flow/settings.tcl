@@ -44,6 +44,7 @@ set sram_strap_offset 5.0
 
 # placement
 set place_density 0.60
+set port_buffer sg13g2_buf_2
 set dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # scan
@@ -58,7 +59,15 @@ set scan_lockup_latch sg13g2_dllrq_1
 set scan_tie_high {sg13g2_tiehi L_HI}
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
+set scan_port_buffer sg13g2_buf_2
 set synchronizer_first_stage {*sync_stage1*}
+# the sources of the crossing table in the specification
+set crossing_sources {
+  u_ingress/wb_full_tgl* u_addrgen/wb_free_tgl* u_addrgen/rb_full_tgl* u_egress/rb_free_tgl*
+  u_ahb/ctrl_enable* u_ahb/cfg_* u_ahb/edac_req_tgl* u_phy_if/edac_ack_tgl* u_phy_if/edac_data*
+  u_ingress/core_run* u_ingress/core_idle* u_addrgen/mem_run* u_addrgen/mem_idle* u_sched/init_done*
+  u_clock/core_slow_enable* u_ingress/line_err_gray* u_egress/underrun_gray* u_phy_if/uncorr_gray*
+}
 set scan_band_height 37.8
 
 # clock tree
@@ -70,7 +79,11 @@ set cts_max_skew 0.3
 set clock_layer_bottom Metal3
 set clock_wire_layer Metal4
 set front_end_buffer_cell sg13g2_buf_4
-set front_end_registers {*_div_q* *_fast_sync_stage1* *_fast_enable* *_slow_sync_stage1* *_slow_enable* *_leg_slow* *_rate_q*}
+# Only the dividers stay ahead of the trees, since they make the divided
+# clocks. The rate muxes' enable registers sit on the leaves with the other
+# registers of their clocks, so that the port registers of the pad clocks
+# keep near the mean arrival in func_lo.
+set front_end_registers {*_div_q*}
 
 # hold repair
 # The SRAM inputs need about 1 ns of hold at the slow corner, so their clock

@@ -50,9 +50,12 @@ module ctc_clock (
   logic core_d2_clk;
 
   // The divider has a synchronous reset, because an asynchronous clear
-  // would cut a slow-leg pulse short at reset assertion.
+  // would cut a slow-leg pulse short at reset assertion. In test mode the
+  // divided leg carries scan_clk, so the reset is left out and the divider
+  // has no path from a reset pin, which would tie it to the port timing of
+  // scan_shift.
   always_ff @(posedge core_src_clk) begin
-    if (!core_src_rst_n) begin
+    if (!core_src_rst_n && !test_mode) begin
       core_div_q <= 1'b0;
     end else begin
       core_div_q <= !core_div_q;
@@ -158,7 +161,7 @@ module ctc_clock (
   logic mem_d2_clk;
 
   always_ff @(posedge mem_src_clk) begin
-    if (!mem_src_rst_n) begin
+    if (!mem_src_rst_n && !test_mode) begin
       mem_div_q <= 1'b0;
     end else begin
       mem_div_q <= !mem_div_q;
