@@ -111,6 +111,10 @@ dict for {unit span} $strips {
   puts "place_global: $members cells of $unit held in their strip"
 }
 
+# A buffer at every port that switches; the constant ones and the scan ports,
+# whose chains come later, are left out here.
+buffer_ports -buffer_cell $port_buffer
+
 # scan_en gets its tree by place when the chains are stitched, not from the
 # placer's repair
 set_dont_touch [get_nets scan_en]
