@@ -53,27 +53,16 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
 
-# front-end registers on the pad clock share one buffer beside them
+# Each group of front-end registers on a pad clock gets a buffer beside it,
+# since the test muxes' outputs are long nets with slow edges.
 set front_end_buffer [[ord::get_db] findMaster $front_end_buffer_cell]
-# The dividers hang on the test muxes' outputs themselves, since every buffer
-# ahead of them lengthens the divided clocks' insertion.
 set shared {}
 foreach {clock_pin driver} $front_end {
-  if {[string match *_div_q* [[$clock_pin getInst] getName]]} {
-    $clock_pin connect [$driver getNet]
-  } else {
-    dict lappend shared $driver $clock_pin
-  }
+  dict lappend shared $driver $clock_pin
 }
 set index 0
 dict for {driver pins} $shared {
   set net [$driver getNet]
-  if {[llength $pins] <= 2} {
-    foreach clock_pin $pins {
-      $clock_pin connect $net
-    }
-    continue
-  }
   set buffer [odb::dbInst_create $block $front_end_buffer clock_front_end_buffer_$index]
   set branch [odb::dbNet_create $block clock_front_end_$index]
   $branch setSigType CLOCK

@@ -78,7 +78,7 @@ set cts_cluster_diameter 60
 set cts_max_skew 0.3
 set clock_layer_bottom Metal3
 set clock_wire_layer Metal4
-set front_end_buffer_cell sg13g2_buf_4
+set front_end_buffer_cell sg13g2_buf_8
 # Only the dividers stay ahead of the trees, since they make the divided
 # clocks. The rate muxes' enable registers sit on the leaves with the other
 # registers of their clocks, so that the port registers of the pad clocks
