@@ -53,16 +53,20 @@ Corners
    * - slow
      - ``sg13g2_stdcell_slow_1p08V_125C``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C``
-     - the kit's maximum set (``ihp-sg13g2.max.magic.rules``)
+     - nominal (``IHP_rcx_patterns.rules``)
    * - fast
      - ``sg13g2_stdcell_fast_1p32V_m40C``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C``
-     - the kit's minimum set (``ihp-sg13g2.min.magic.rules``)
+     - nominal (``IHP_rcx_patterns.rules``)
 
-The flow platform names one rule file for extraction, and it holds a single
-nominal model. The kit ships minimum, nominal and maximum sets beside it, so
-the slow corner is extracted with the maximum set and the fast corner with the
-minimum set, which is how sign-off pairs parasitics with its corners.
+Both corners are extracted with the kit's ``IHP_rcx_patterns.rules``, the
+rules that the flow platform and sign-off use, which hold a single nominal
+model. Sign-off takes maximum and minimum RC as that capacitance times 1.12 and
+0.88. The extractor here has no such scaling, so both SPEF files are nominal,
+and the slow model's wire delays are up to 12% of their capacitance share
+optimistic. The kit's magic-derived maximum and minimum sets read about twice
+the nominal capacitance on this design and were not used, since they do not
+match what sign-off times.
 
 The kit has no fast view of the SRAM at -40 C, so the fast corner pairs the
 cells at -40 C with the SRAM at -55 C.

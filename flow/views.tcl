@@ -169,12 +169,10 @@ switch $view {
       error "views: $::env(VIEW_IN) has [llength $unrouted] unrouted signal nets ([lrange $unrouted 0 4] among them)"
     }
 
-    # The platform's own rules hold one nominal model, so the kit's maximum
-    # and minimum rule sets serve instead, the maximum at the slow corner and
-    # the minimum at the fast one, as sign-off pairs them.
-    set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-    set rules [dict get {slow ihp-sg13g2.max.magic.rules fast ihp-sg13g2.min.magic.rules} $corner]
-    extract_parasitics -ext_model_file $rules_dir/$rules
+    # The rules that sign-off extracts with hold one nominal model, and the
+    # kit's magic-derived maximum and minimum sets read about twice their
+    # capacitance, so both corners take the nominal rules.
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     write_spef $written
 
     # Ports that nothing reads are extracted too, so the check is that every
