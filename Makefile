@@ -30,7 +30,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -175,6 +175,16 @@ scan-shift: $(FINAL_DEF)
 scan-shift-bad: $(FINAL_DEF)
 	SCAN_BAD=1 SCAN_NETLIST=$(BUILD)/layout/final.v SCAN_CHAINS=$(BUILD)/scan_stitch/chains.txt SCAN_OUT=$(BUILD)/scan_shift tools/scan_shift.sh
 
+# skew, insertion and the clock structure of the routed layout, each mode and corner
+CLOCK_TREE_ENV = CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SLOW=$(BUILD)/views/uvite_ctc_slow.spef \
+  CLOCK_SPEF_FAST=$(BUILD)/views/uvite_ctc_fast.spef CLOCK_OUT=$(BUILD)/clock_tree
+
+clock-tree: $(FINAL_DEF) views
+	$(CLOCK_TREE_ENV) scripts/clock_tree.sh
+
+clock-tree-bad: $(FINAL_DEF) views
+	$(CLOCK_TREE_ENV) CLOCK_BAD=1 scripts/clock_tree.sh
+
 # timing of the placed design in each functional mode
 SDC_func_hi = $(SDC_FUNC_HI)
 SDC_func_lo = $(SDC_FUNC_LO)
@@ -247,6 +257,10 @@ equiv-stitched: $(SCAN_STITCH)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# everything from the committed sources to the end of the sign-off run
+signoff:
+	BUILD=$(BUILD) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
 signoff-function:
 	signoff run $(SIGNOFF) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function

@@ -1,0 +1,438 @@
+source $::env(SETTINGS)
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set estimated [expr {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "placement"}]
+
+# limits
+set skew_limit 0.6
+set insertion_limit 3.0
+set front_end_budget 1.2
+set trunk_budget 0.9
+set leaf_budget 0.8
+# A clock-enable register counts as balanced within 2% of the domain period
+# or 0.3 ns of the mean leaf arrival, whichever is larger, as a port register
+# must be for the port budgets to hold.
+set enable_fraction 0.02
+set enable_floor 0.3
+
+# views of the corner
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_views/lef/$sram_master.lef
+switch $corner {
+  slow {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $sram_views/lib/${sram_master}_slow_1p08V_125C.lib
+  }
+  fast {
+    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib
+  }
+  default {
+    error "clock_tree: no corner $corner"
+  }
+}
+set_thread_count $threads
+read_def $::env(CLOCK_DEF)
+
+# constraints after the tree
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+set lines {}
+set tag ""
+if {$estimated} {
+  set tag " (estimated, not sign-off)"
+}
+
+# A name is tried as it stands and then with its bus and generate indices
+# escaped, because a bracket in a pattern is taken as a character class.
+proc find_object {kind name} {
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    set found [get_$kind -quiet $pattern]
+    if {[llength $found] == 1} {
+      return $found
+    }
+  }
+  return ""
+}
+
+proc emit {text} {
+  lappend ::lines "$text$::tag"
+  puts "$text$::tag"
+}
+
+proc verdict {value limit} {
+  expr {$value <= $limit ? "pass" : "FAIL"}
+}
+
+proc ns {value} {
+  format %.3f $value
+}
+
+# parasitics
+if {$estimated} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  emit "clock_parasitics $mode $corner placement"
+} else {
+  set spef $::env(CLOCK_SPEF)
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    error "clock_tree: no parasitics in $spef"
+  }
+  read_spef $spef
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+
+  # Unconnected macro outputs and unused inputs carry no wire, so only a
+  # driver with a load counts as missing.
+  set missing {}
+  foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set driver [find_object pins $name]
+    set port [find_object ports $name]
+    set ends unknown
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+      set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    } elseif {$port ne "" && [find_object nets $name] ne ""} {
+      set ends [llength [get_pins -quiet -of_objects [find_object nets $name]]]
+    }
+    if {$ends ne "0"} {
+      lappend missing $name
+    }
+  }
+  emit "clock_parasitics $mode $corner spef $spef nets_without [llength $missing] [verdict [llength $missing] 0]"
+  foreach name [lrange $missing 0 9] {
+    emit "clock_parasitics $mode $corner without $name"
+  }
+}
+
+# clock arrivals
+set network_registers {*_div_q* *_fast_sync_stage1* *_fast_enable* *_slow_sync_stage1* *_slow_enable* *_leg_slow* *_rate_q*}
+set front_end_outputs {
+  core   u_clock/u_core_rate_mux/u_cell/X
+  memory u_clock/u_mem_rate_mux/u_cell/X
+  hclk   u_clock/u_ahb_test_mux/u_cell/X
+}
+set pad_trees {
+  core   u_clock/u_core_test_mux/u_cell/X
+  memory u_clock/u_mem_test_mux/u_cell/X
+  hclk   u_clock/u_ahb_test_mux/u_cell/X
+}
+
+# The latest arrival of each clock's rising edge at a pin, in ns from the
+# clock edge at its port, with the pins of that path.
+proc clock_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) \(clock (\w+)\)} [$path tag] -> clock clock_edge kind]} {
+        continue
+      }
+      if {$clock_edge ne "^"} {
+        continue
+      }
+      if {$kind ne "prop"} {
+        dict set found $clock ideal 1
+      }
+      set time [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+      if {![dict exists $found $clock late] || $time > [dict get $found $clock late]} {
+        dict set found $clock late $time
+        dict set found $clock path [lmap step [$path pins] { get_full_name $step }]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc pin_named {name} {
+  set pin [find_object pins $name]
+  if {$pin eq ""} {
+    error "clock_tree: no pin $name"
+  }
+  return $pin
+}
+
+proc late_arrival {name clock} {
+  if {![dict exists $::arrival_cache $name]} {
+    dict set ::arrival_cache $name [clock_arrivals [pin_named $name]]
+  }
+  set found [dict get $::arrival_cache $name]
+  if {![dict exists $found $clock late]} {
+    return ""
+  }
+  dict get $found $clock late
+}
+set arrival_cache {}
+
+# The path iterators read stored arrivals, so the timing is brought up to
+# date first.
+sta::worst_slack_cmd max
+
+# sinks of each clock
+set sinks {}
+set unclocked 0
+set ideal {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set instance [get_full_name [get_cells -of_objects $pin]]
+  set skip 0
+  # a lockup latch behind a divider shares the divider's clock
+  set owner $instance
+  if {[string match scan_lockup_* $instance]} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $instance/D]] -filter "direction == output"] {
+      set owner [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  foreach pattern $network_registers {
+    if {[string match u_clock/$pattern $owner]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  set found [clock_arrivals $pin]
+  if {![dict size $found]} {
+    incr unclocked
+    continue
+  }
+  dict for {clock times} $found {
+    if {[dict exists $times ideal]} {
+      lappend ideal "$clock $name"
+    }
+    set tree none
+    set pad none
+    foreach {label output} $::front_end_outputs {
+      if {$output in [dict get $times path]} {
+        set tree $label
+      }
+    }
+    foreach {label output} $::pad_trees {
+      if {$output in [dict get $times path]} {
+        set pad $label
+      }
+    }
+    dict set sinks $clock $name [list late [dict get $times late] tree $tree pad $pad path [dict get $times path]]
+  }
+}
+emit "clock_unclocked $mode $corner $unclocked"
+foreach item [lrange $ideal 0 9] {
+  emit "clock_ideal $mode $corner $item FAIL"
+}
+
+# domain clocks of each mode
+set domain_clocks [dict get {
+  func_hi    {core clk_core memory clk_mem hclk hclk}
+  func_lo    {core clk_core_d2 memory clk_mem_d2 hclk hclk}
+  scan_shift {core scan_clk memory scan_clk hclk scan_clk}
+} $mode]
+foreach clock [lsort -unique [dict values $domain_clocks]] {
+  if {![dict exists $sinks $clock]} {
+    emit "clock_sinks $mode $corner $clock 0 FAIL"
+  }
+}
+
+# skew and insertion of each clock
+set all_late {}
+foreach clock [lsort [dict keys $sinks]] {
+  set latest -1e9
+  set earliest 1e9
+  dict for {name sink} [dict get $sinks $clock] {
+    set late [dict get $sink late]
+    lappend all_late $late
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin $name
+    }
+    if {$late < $earliest} {
+      set earliest $late
+      set earliest_pin $name
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  emit "clock_sinks $mode $corner $clock [dict size [dict get $sinks $clock]]"
+  emit "clock_skew $mode $corner $clock [ns $skew] ns [verdict $skew $skew_limit] $latest_pin $earliest_pin"
+  emit "clock_insertion $mode $corner $clock [ns $latest] ns [verdict $latest $insertion_limit] $latest_pin"
+
+  # sinks beside the domain trees, for the reader
+  set on_tree {}
+  dict for {name sink} [dict get $sinks $clock] {
+    if {[dict get $sink tree] ne "none"} {
+      lappend on_tree [dict get $sink late]
+    } else {
+      emit "clock_off_tree $mode $corner $clock [ns [dict get $sink late]] ns $name"
+    }
+  }
+  if {[llength $on_tree]} {
+    emit "clock_tree_skew $mode $corner $clock [ns [expr {[tcl::mathfunc::max {*}$on_tree] - [tcl::mathfunc::min {*}$on_tree]}]] ns"
+  }
+}
+if {[llength $all_late]} {
+  set spread [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_late]}]
+  emit "clock_total_skew $mode $corner [ns $spread] ns"
+}
+
+# DR-12: front end, trunk, leaves
+set leaf_cache {}
+proc leaf_buffer_input {name} {
+  if {[dict exists $::leaf_cache $name]} {
+    return [dict get $::leaf_cache $name]
+  }
+  set instance [get_cells -of_objects [pin_named $name]]
+  set leaf 0
+  if {[get_property $instance is_clock_gate]} {
+    set leaf 1
+  } elseif {[get_property [get_lib_cells -of_objects $instance] is_buffer] || [get_property [get_lib_cells -of_objects $instance] is_inverter]} {
+    set leaf 1
+    set output [get_pins -of_objects $instance -filter "direction == output"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {![get_property $load is_register_clock] && ![get_property [get_cells -of_objects $load] is_clock_gate]} {
+        set leaf 0
+      }
+    }
+  }
+  dict set ::leaf_cache $name $leaf
+  return $leaf
+}
+
+# The leaf stage starts at the first clock gate after the front end, or at
+# the first buffer that drives only sinks and clock gates. Where neither is
+# found, the last cell before the sink stands in, and the count says so.
+proc leaf_start {path output} {
+  set forward [lreverse $path]
+  set first [expr {[lsearch -exact $forward $output] + 1}]
+  set inputs {}
+  for {set index $first} {$index < [llength $forward] - 1} {incr index 2} {
+    lappend inputs [lindex $forward $index]
+  }
+  foreach input $inputs {
+    if {[leaf_buffer_input $input]} {
+      return [list rule $input]
+    }
+  }
+  if {[llength $inputs]} {
+    return [list last [lindex $inputs end]]
+  }
+  return [list none $output]
+}
+
+foreach {tree output} $front_end_outputs {
+  set clock [dict get $domain_clocks $tree]
+  if {![dict exists $sinks $clock]} {
+    continue
+  }
+  set front_end [late_arrival $output $clock]
+  if {$front_end eq ""} {
+    emit "clock_dr12 $mode $corner $tree front_end none FAIL $output"
+    continue
+  }
+  set counts {rule 0 last 0 none 0}
+  set trunk -1e9
+  set leaves -1e9
+  set count 0
+  dict for {name sink} [dict get $sinks $clock] {
+    if {[dict get $sink tree] ne $tree} {
+      continue
+    }
+    incr count
+    lassign [leaf_start [dict get $sink path] $output] how start
+    dict incr counts $how
+    set start_time [late_arrival $start $clock]
+    set late [dict get $sink late]
+    if {$start_time - $front_end > $trunk} {
+      set trunk [expr {$start_time - $front_end}]
+      set trunk_pin $start
+    }
+    if {$late - $start_time > $leaves} {
+      set leaves [expr {$late - $start_time}]
+      set leaf_pin $name
+    }
+  }
+  emit "clock_dr12 $mode $corner $tree front_end [ns $front_end] ns [verdict $front_end $front_end_budget] $output"
+  if {$count == 0} {
+    emit "clock_dr12 $mode $corner $tree sinks 0 FAIL"
+    continue
+  }
+  emit "clock_dr12 $mode $corner $tree trunk [ns $trunk] ns [verdict $trunk $trunk_budget] $trunk_pin"
+  emit "clock_dr12 $mode $corner $tree leaves [ns $leaves] ns [verdict $leaves $leaf_budget] $leaf_pin"
+  emit "clock_dr12 $mode $corner $tree sinks $count leaf_buffer [dict get $counts rule] last_cell [dict get $counts last] none [dict get $counts none]"
+}
+
+# DR-10: clock-enable registers against the leaves of their domain
+proc mean_leaf {clock tree} {
+  set times {}
+  dict for {name sink} [dict get $::sinks $clock] {
+    if {[dict get $sink tree] eq $tree} {
+      lappend times [dict get $sink late]
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# In func_lo the enables keep the pad clock's budget while the data ports are
+# timed against the divided clock, so the divider's delay lies between them
+# by design and the offset is only reported.
+set judged [expr {$mode ne "func_lo"}]
+foreach {register tree} {in_clk_en core out_clk_en core phy_clk_en memory} {
+  set clock [dict get $domain_clocks $tree]
+  set cells [get_cells -quiet u_clock/${register}*]
+  if {[llength $cells] != 1} {
+    emit "clock_dr10 $mode $corner $register registers [llength $cells] FAIL"
+    continue
+  }
+  set pin [get_pins -of_objects $cells -filter "is_register_clock == 1"]
+  set found [clock_arrivals $pin]
+  set mean [expr {[dict exists $sinks $clock] ? [mean_leaf $clock $tree] : ""}]
+  if {[dict size $found] != 1 || $mean eq ""} {
+    emit "clock_dr10 $mode $corner $register no_arrival FAIL"
+    continue
+  }
+  set own [lindex [dict keys $found] 0]
+  set offset [expr {[dict get $found $own late] - $mean}]
+  set bound [expr {max($enable_fraction * [get_property [get_clocks $clock] period], $enable_floor)}]
+  set result [expr {$judged ? [verdict [expr {abs($offset)}] $bound] : "reported"}]
+  emit "clock_dr10 $mode $corner $register [ns $offset] ns bound [ns $bound] ns $result $own against $clock mean [ns $mean]"
+}
+
+# DR-11: one insertion target for the three trees on scan_clk
+if {$mode eq "scan_shift" && [dict exists $sinks scan_clk]} {
+  set means {}
+  foreach tree {core memory hclk} {
+    set times {}
+    dict for {name sink} [dict get $sinks scan_clk] {
+      if {[dict get $sink pad] eq $tree} {
+        lappend times [dict get $sink late]
+      }
+    }
+    if {![llength $times]} {
+      emit "clock_dr11 $mode $corner $tree sinks 0 FAIL"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend means $mean
+    emit "clock_dr11 $mode $corner $tree sinks [llength $times] mean [ns $mean] ns latest [ns [tcl::mathfunc::max {*}$times]] ns"
+  }
+  if {[llength $means] == 3} {
+    set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+    emit "clock_dr11 $mode $corner spread [ns $spread] ns [verdict $spread $skew_limit]"
+  }
+}
+
+emit "clock_session $mode $corner end"
+set report [open $::env(CLOCK_REPORT) w]
+puts $report [join $lines \n]
+close $report

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# The whole sign-off: the layout and its views from the committed sources, the
+# project's own checks, then the sign-off command over everything. A project
+# check that misses must stand in signoff/pending under its key.
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+out=$build/signoff/project
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+
+if ! make layout views routed-picture; then
+  echo "signoff: the layout or its views did not build" | tee -a "$summary"
+  exit 1
+fi
+
+misses=()
+project_check() {
+  local key=$1
+  shift
+  local log=$out/$key.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    echo "$key: pass ($((SECONDS - start)) s)" | tee -a "$summary"
+  else
+    echo "$key: FAIL ($((SECONDS - start)) s), see $log" | tee -a "$summary"
+    grep -i 'fail' "$log" | head -8 | sed 's/^/  /' | tee -a "$summary"
+    misses+=("$key")
+  fi
+}
+
+project_check scan_shift make scan-shift
+project_check fourstate_reset tools/bench_fourstate.sh regs
+project_check clock_tree make clock-tree
+project_check floorplan_and_chains make check-floorplan
+project_check clock_mux make clock-bench
+
+signoff run signoff/uvite_ctc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RECORD:+--record} --out "$build/signoff/full" | tee "$build/signoff/full.log"
+verdict=$(tail -n 1 "$build/signoff/full.log")
+
+status=0
+for key in "${misses[@]}"; do
+  if grep -q "^$key[[:space:]]" signoff/pending; then
+    echo "$key: listed in signoff/pending" | tee -a "$summary"
+  else
+    echo "$key: missed and not listed in signoff/pending" | tee -a "$summary"
+    status=1
+  fi
+done
+echo "sign-off: $verdict" | tee -a "$summary"
+case $verdict in
+  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+  *) status=1 ;;
+esac
+exit $status
