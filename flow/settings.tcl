@@ -76,8 +76,11 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.3
-set clock_layer_bottom Metal3
-set clock_wire_layer Metal4
+# Clock nets run on Metal5 and TopMetal1, the low-resistance layers, and reach
+# their pins through via stacks; on Metal3 and up the divided clocks' insertion
+# was 3.06 ns at the slow corner, against 3.0.
+set clock_layer_bottom Metal5
+set clock_wire_layer Metal5
 set front_end_buffer_cell sg13g2_buf_8
 # Only the dividers stay ahead of the trees, since they make the divided
 # clocks. The rate muxes' enable registers sit on the leaves with the other
