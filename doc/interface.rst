@@ -57,7 +57,8 @@ Clocks and resets
      - Scan shift enable. Also the test enable of every clock gate.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - Scan chain ends, one bit per chain.
+     - Scan chain ends, one bit per chain. ``scan_out`` is undefined while
+       ``test_mode`` is low.
 
 West port (range lines in)
 --------------------------

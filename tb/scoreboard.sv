@@ -46,6 +46,7 @@ module scoreboard
   // south side: the frame written into each region
   int write_frame [2] = '{0, 1};
   int write_count [2];
+  half_t filled_halves [$];
 
   // east side
   int out_frame;
@@ -151,6 +152,16 @@ module scoreboard
     end
   endfunction
 
+  // A half is 1,024 samples of a frame. Frames alternate between the regions, so a frame shares the
+  // parity of the frame written into region 0.
+  function automatic void note_half();
+    int position;
+    position = in_pulse * 32 * frame_blocks[in_frame] + in_bin;
+    if (position % 1024 == 1023)
+      filled_halves.push_back('{region: (in_frame - write_frame[0]) & 1, range_blocks: frame_blocks[in_frame],
+                                pulse_groups: frame_groups[in_frame], half: position / 1024});
+  endfunction
+
   // frames received in full and not yet sent
   function automatic int pending_frames();
     return frames_in - frames_out - frames_lost;
@@ -184,6 +195,7 @@ module scoreboard
             line_errors++;
           end
           received[sample_key(in_frame, in_pulse, in_bin)] = in_tdata;
+          note_half();
           in_bin++;
           if (in_bin == 32 * frame_blocks[in_frame]) begin
             in_bin = 0;

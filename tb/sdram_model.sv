@@ -39,6 +39,8 @@ module sdram_model
   int rd_latency;
   int expected_mode;
   int frame_columns;
+  int range_blocks;
+  int pulse_groups;
   bit armed;
   bit trace;
 
@@ -106,6 +108,22 @@ module sdram_model
   int pair_bank;
   int pair_row;
   int pair_column;
+
+  // scheduler order: the bursts that the block may hold, in push order, 0 write and 1 read
+  typedef struct {
+    int bank;
+    int row;
+    int group;
+    longint serial;
+  } burst_t;
+
+  localparam real ORDER_MARGIN_NS = 20.0;
+
+  burst_t waiting [2][$];
+  longint next_serial [2];
+  longint known_serial [2] = '{-1, -1};
+  int contested_activates;
+  int contested_precharges;
 
   // Each region holds one frame: written in full, then read in full, each column once, before the next
   // frame is written there.
@@ -179,6 +197,8 @@ module sdram_model
     rd_latency = c.rd_latency;
     expected_mode = c.mode;
     frame_columns = 64 * c.range_blocks * c.pulse_groups;
+    range_blocks = c.range_blocks;
+    pulse_groups = c.pulse_groups;
   endfunction
 
   // figures that show a case came near its limit
@@ -198,6 +218,10 @@ module sdram_model
       region_reads[r] = 0;
       written_column[r].delete();
       read_column[r].delete();
+    end
+    for (int d = 0; d < 2; d++) begin
+      waiting[d].delete();
+      known_serial[d] = next_serial[d] - 1;
     end
   endfunction
 
@@ -219,6 +243,7 @@ module sdram_model
         region_reads[region] = 0;
         written_column[region].delete();
         frames_written++;
+        add_read_frame(region);
       end
     end else begin
       if (!region_full[region])
@@ -258,6 +283,165 @@ module sdram_model
                         pair_bank, pair_row, pair_column) : "(none open)"));
       pair_open = 0;
     end
+  endfunction
+
+  // Scheduler order. The bench lists the bursts that the block may hold, each direction in the order of its
+  // pushes: the write bursts of every half filled at the west port and the read bursts of every frame written
+  // in full, tile by tile. A burst leaves the list at its second column command. A burst is surely in its
+  // queue once it or a younger burst of its list has had a column command. Timers count as elapsed only
+  // 20 ns after their limit, so that no rounding in the block can make a burst look ready when it was not.
+
+  function automatic void push_burst(int direction, int bank, int row, int group);
+    waiting[direction].push_back('{bank: bank, row: row, group: group, serial: next_serial[direction]});
+    next_serial[direction]++;
+  endfunction
+
+  // segment k of a frame is pulse k / B and range block k mod B
+  function automatic void add_write_half(int region, int blocks, int groups, int half);
+    for (int k = 32 * half; k < 32 * half + 32; k++) begin
+      int pulse;
+      int block;
+      int group;
+      pulse = k / blocks;
+      block = k % blocks;
+      group = pulse / 32;
+      push_burst(0, (group + block) % 4, 4096 * region + group * ((blocks + 3) / 4) + block / 4, pulse % 32);
+    end
+  endfunction
+
+  // tiles leave with the pulse group fastest, and each is 32 bursts to one row
+  function automatic void add_read_frame(int region);
+    for (int tile = 0; tile < range_blocks * pulse_groups; tile++) begin
+      int group;
+      int block;
+      group = tile % pulse_groups;
+      block = tile / pulse_groups;
+      for (int pulse = 0; pulse < 32; pulse++)
+        push_burst(1, (group + block) % 4, 4096 * region + group * ((range_blocks + 3) / 4) + block / 4, pulse);
+    end
+  endfunction
+
+  function automatic void order_column(bit write, int bank, int row, int column);
+    int direction;
+    direction = write ? 0 : 1;
+    for (int i = 0; i < waiting[direction].size(); i++) begin
+      if (waiting[direction][i].bank == bank && waiting[direction][i].row == row
+          && waiting[direction][i].group == column / 16) begin
+        if (waiting[direction][i].serial > known_serial[direction])
+          known_serial[direction] = waiting[direction][i].serial;
+        if (column % 16 == 8)
+          waiting[direction].delete(i);
+        return;
+      end
+    end
+    error($sformatf("%s to bank %0d row %0d column %0d, which no filled half or written frame holds",
+                    write ? "WRITE" : "READ", bank, row, column));
+  endfunction
+
+  function automatic bit elapsed(real since, real limit);
+    return $realtime - since >= limit + ORDER_MARGIN_NS - EPS;
+  endfunction
+
+  function automatic bit activate_ready(int bank);
+    return !bank_open[bank] && elapsed(pre_time[bank], t_rp_ns) && elapsed(act_time[bank], t_rc_ns);
+  endfunction
+
+  // a bank that no listed burst wants, with its row time and write or read recovery over and no burst running
+  function automatic bit precharge_ready(int bank, bit wanted [4]);
+    return bank_open[bank] && !wanted[bank] && elapsed(act_time[bank], t_ras_ns)
+           && elapsed(write_end_time[bank], t_wr_ns) && cycle - read_cycle_bank[bank] >= 10
+           && !(write_words_left > 0 && write_bank == bank) && !(pair_open && pair_bank == bank);
+  endfunction
+
+  function automatic string burst_name(int direction, burst_t burst);
+    string name;
+    name = "write";
+    if (direction)
+      name = "read";
+    return $sformatf("%s burst %0d (bank %0d row %0d column %0d)", name, burst.serial, burst.bank, burst.row,
+                     16 * burst.group);
+  endfunction
+
+  // ACTIVATE serves the oldest burst of one queue whose bank is closed
+  function automatic void order_activate(int bank, int row);
+    bit served;
+    string older;
+    for (int d = 0; d < 2 && !served; d++) begin
+      bit passed_other;
+      passed_other = 0;
+      for (int i = 0; i < waiting[d].size(); i++) begin
+        burst_t burst;
+        burst = waiting[d][i];
+        if (burst.bank == bank && burst.row == row) begin
+          served = 1;
+          break;
+        end
+        if (activate_ready(burst.bank)) begin
+          older = (older.len() > 0) ? {older, " and the ", burst_name(d, burst)} : burst_name(d, burst);
+          break;
+        end
+      end
+      if (served)
+        for (int i = 0; i < waiting[d].size(); i++)
+          if (waiting[d][i].serial <= known_serial[d] && (waiting[d][i].bank != bank || waiting[d][i].row != row)
+              && activate_ready(waiting[d][i].bank))
+            passed_other = 1;
+      if (passed_other)
+        contested_activates++;
+    end
+    if (!served)
+      error(older.len() > 0
+            ? $sformatf("ACTIVATE of bank %0d row %0d while the older %s could be activated", bank, row, older)
+            : $sformatf("ACTIVATE of bank %0d row %0d, which no waiting burst needs", bank, row));
+  endfunction
+
+  // PRECHARGE serves the oldest burst of one queue whose bank holds another row that no burst waits on
+  function automatic void order_precharge(int bank);
+    bit wanted [4];
+    bit served;
+    bit cut;
+    string older;
+    if (!bank_open[bank]) begin
+      error($sformatf("PRECHARGE of bank %0d, which is closed", bank));
+      return;
+    end
+    for (int d = 0; d < 2; d++)
+      for (int i = 0; i < waiting[d].size(); i++)
+        if (bank_open[waiting[d][i].bank] && bank_row[waiting[d][i].bank] == waiting[d][i].row) begin
+          wanted[waiting[d][i].bank] = 1;
+          if (waiting[d][i].bank == bank && waiting[d][i].serial <= known_serial[d] && !cut) begin
+            error($sformatf("PRECHARGE of bank %0d while the %s waits on its open row", bank,
+                            burst_name(d, waiting[d][i])));
+            cut = 1;
+          end
+        end
+    for (int d = 0; d < 2 && !served; d++) begin
+      bit passed_other;
+      passed_other = 0;
+      for (int i = 0; i < waiting[d].size(); i++) begin
+        burst_t burst;
+        burst = waiting[d][i];
+        if (burst.bank == bank && burst.row != bank_row[bank]) begin
+          served = 1;
+          break;
+        end
+        if (burst.bank != bank && precharge_ready(burst.bank, wanted)) begin
+          older = (older.len() > 0) ? {older, " and the ", burst_name(d, burst)} : burst_name(d, burst);
+          break;
+        end
+      end
+      if (served)
+        for (int i = 0; i < waiting[d].size(); i++)
+          if (waiting[d][i].serial <= known_serial[d] && waiting[d][i].bank != bank
+              && precharge_ready(waiting[d][i].bank, wanted))
+            passed_other = 1;
+      if (passed_other)
+        contested_precharges++;
+    end
+    if (!served)
+      error(older.len() > 0
+            ? $sformatf("PRECHARGE of bank %0d while the bank of the older %s could be closed", bank, older)
+            : $sformatf("PRECHARGE of bank %0d, which no waiting burst needs", bank));
   endfunction
 
   function automatic longint word_key(int bank, int row, int column);
@@ -323,6 +507,7 @@ module sdram_model
     real now;
     now = $realtime;
     activates++;
+    order_activate(bank, row);
     if (bank_open[bank])
       error($sformatf("ACTIVATE to bank %0d, which holds row %0d open", bank, bank_row[bank]));
     check_gap(pre_time[bank], t_rp_ns, $sformatf("PRECHARGE to ACTIVATE of bank %0d (tRP)", bank));
@@ -378,6 +563,7 @@ module sdram_model
     if (!write && cycle - last_write_cycle < t_wtr)
       error($sformatf("READ %0d cycles after a WRITE, T_WTR %0d", cycle - last_write_cycle, t_wtr));
     track_pair(write, bank, bank_row[bank], column);
+    order_column(write, bank, bank_row[bank], column);
     track_region(write, bank, bank_row[bank], column);
     last_column_write = write;
     if (write)
@@ -518,6 +704,7 @@ module sdram_model
               for (int b = 0; b < 4; b++)
                 close_bank(b, "PRECHARGE ALL");
             end else begin
+              order_precharge(bank);
               close_bank(bank, "PRECHARGE");
             end
           end

@@ -121,10 +121,76 @@
     end
   end
 
+  // No output may be unknown once its domain has left reset. Each group is checked from the first edge of
+  // its pad clock after its reset pin rises to the end of the run, later resets included. The data buses are
+  // checked only while their qualifier marks them valid: out_tdata with out_tvalid, phy_wdata with
+  // phy_wdata_oe, and phy_ba and phy_addr with a command other than NOP. ahb_hrdata is judged by the reads.
+  bit core_outputs_armed;
+  bit mem_outputs_armed;
+  bit bus_outputs_armed;
+  bit core_unknown_seen;
+  bit mem_unknown_seen;
+  bit bus_unknown_seen;
+
+  always @(posedge clk_core)
+    if (checks_armed && rst_core_n === 1'b1)
+      core_outputs_armed = 1;
+
+  always @(posedge clk_mem)
+    if (checks_armed && rst_mem_n === 1'b1)
+      mem_outputs_armed = 1;
+
+  always @(posedge hclk)
+    if (checks_armed && hresetn === 1'b1)
+      bus_outputs_armed = 1;
+
+  always @(core_outputs_armed, in_tready, in_clk_en, out_tvalid, out_tuser, out_tlast, out_block_ready, out_clk_en,
+           out_tdata) begin
+    bit unknown;
+    unknown = $isunknown({in_tready, in_clk_en, out_tvalid, out_tuser, out_tlast, out_block_ready, out_clk_en})
+              || (out_tvalid === 1'b1 && $isunknown(out_tdata));
+    if (core_outputs_armed && unknown && !core_unknown_seen)
+      fail($sformatf("unknown core-domain output: in_tready %b in_clk_en %b out_tvalid %b out_tuser %b out_tlast %b out_block_ready %b out_clk_en %b out_tdata %h",
+                     in_tready, in_clk_en, out_tvalid, out_tuser, out_tlast, out_block_ready, out_clk_en, out_tdata));
+    core_unknown_seen = core_outputs_armed && unknown;
+  end
+
+  always @(mem_outputs_armed, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n, phy_cke, phy_ba, phy_addr, phy_wdata,
+           phy_wdata_oe, phy_clk_en) begin
+    bit unknown;
+    unknown = $isunknown({phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n, phy_cke, phy_wdata_oe, phy_clk_en})
+              || ({phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} !== 4'b0111 && $isunknown({phy_ba, phy_addr}))
+              || (phy_wdata_oe === 1'b1 && $isunknown(phy_wdata));
+    if (mem_outputs_armed && unknown && !mem_unknown_seen)
+      fail($sformatf("unknown memory-domain output: cs_n %b ras_n %b cas_n %b we_n %b cke %b ba %b addr %b wdata_oe %b wdata %h phy_clk_en %b",
+                     phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n, phy_cke, phy_ba, phy_addr, phy_wdata_oe, phy_wdata,
+                     phy_clk_en));
+    mem_unknown_seen = mem_outputs_armed && unknown;
+  end
+
+  // scan_out is left out: in a stitched netlist it shows the last register of
+  // each chain, which may have no reset, and outside scan test it is undefined
+  always @(bus_outputs_armed, ahb_hreadyout, ahb_hresp, ahb_irq)
+  begin
+    bit unknown;
+    unknown = bus_outputs_armed && $isunknown({ahb_hreadyout, ahb_hresp, ahb_irq});
+    if (unknown && !bus_unknown_seen)
+      fail($sformatf("unknown output: ahb_hreadyout %b ahb_hresp %b ahb_irq %b", ahb_hreadyout, ahb_hresp, ahb_irq));
+    bus_unknown_seen = unknown;
+  end
+
   // every word written to the SDRAM goes to the scoreboard
   always @(posedge clk_mem)
     while (memory.write_log.size() > 0)
       board.check_write(memory.write_log.pop_front());
+
+  // every half filled at the west port goes to the model's scheduler lists
+  always @(posedge clk_core)
+    while (board.filled_halves.size() > 0) begin
+      half_t half;
+      half = board.filled_halves.pop_front();
+      memory.add_write_half(half.region, half.range_blocks, half.pulse_groups, half.half);
+    end
 
   // clock-enable runs, for the rate-switch pause figures
   int in_clk_en_low_run;
@@ -176,6 +242,8 @@
   task automatic end_run();
     run_over = 1;
     $display("FIGURE refresh_interval_max_ns %0.1f", memory.refresh_interval_max);
+    $display("FIGURE contested_activates %0d", memory.contested_activates);
+    $display("FIGURE contested_precharges %0d", memory.contested_precharges);
     $display("errors: %0d", error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");

@@ -102,6 +102,14 @@ package uvite_ctc_tb_pkg;
     logic [71:0] data;
   } write_word_t;
 
+  // a write-buffer half filled at the west port
+  typedef struct {
+    int region;
+    int range_blocks;
+    int pulse_groups;
+    int half;
+  } half_t;
+
   // error reporting shared by every bench component
   int unsigned error_count;
   int unsigned error_limit = 20;

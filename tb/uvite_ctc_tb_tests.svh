@@ -1169,6 +1169,26 @@
     int frames;
     watchdog_ns = 3.0e6;
     power_on();
+
+    // Six range blocks by four pulse groups, with short tRCD and tRAS against long tRP and tRC, leave the
+    // write queue holding the last bursts of one pulse group, all row hits, ahead of the first bursts of the
+    // next, which need rows of the same banks. The bursts that are given ACTIVATE and PRECHARGE then sit deep
+    // in the queue. Two frames are written, then both datapath resets end the phase.
+    $display("%0.3f ns: pulse-group changes deep in the write queue", $realtime);
+    c = default_config();
+    c.range_blocks = 6;
+    c.pulse_groups = 4;
+    c.t_rcd = 1;
+    c.t_rp = 15;
+    c.t_ras = 1;
+    c.t_rc = 31;
+    c.t_rrd = 1;
+    configure(c);
+    start_datapath();
+    wait_frames_in(board.frames_in + 2, 1.0e6);
+    figure("group_change_contested_activates", memory.contested_activates);
+    abort_phase();
+
     for (int rate = 0; rate < 2; rate++) begin
       string suffix;
       suffix = rate ? "lo" : "hi";
