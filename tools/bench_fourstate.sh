@@ -12,6 +12,8 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 seeds=(1 2 3 4 5)
+# another file list, such as one naming a changed copy of the design, replaces the bench's own
+bench_f=${BENCH_F:-tb/bench.f}
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(
@@ -39,7 +41,7 @@ judge() {
 
 for run in "${runs[@]}"; do
   log=$out/$run.log
-  timeout 900 poppy sim -nospecify -f tb/bench.f "${models[@]}" --top uvite_ctc_tb --timescale 1ns/1ps \
+  timeout 900 poppy sim -nospecify -f "$bench_f" "${models[@]}" --top uvite_ctc_tb --timescale 1ns/1ps \
     --threads 4 +test="$run" +period_ns=8.333 > "$log" 2>&1
   judge "$run" $? "$log"
 done
@@ -47,7 +49,7 @@ done
 # random start state of every register and memory of the design
 for seed in "${seeds[@]}"; do
   log=$out/reset_all_random_$seed.log
-  timeout 900 poppy sim -nospecify -f tb/bench.f "${models[@]}" --top uvite_ctc_tb --timescale 1ns/1ps \
+  timeout 900 poppy sim -nospecify -f "$bench_f" "${models[@]}" --top uvite_ctc_tb --timescale 1ns/1ps \
     --threads 4 --two-state=random:"$seed" --two-state-module uvite_ctc +test=reset_all +period_ns=8.333 \
     > "$log" 2>&1
   judge "reset_all random $seed" $? "$log"
