@@ -48,20 +48,19 @@ if {$failing} {
     set_dont_touch $standing
     repair_timing -hold -hold_margin $hold_margin
     unset_dont_touch $standing
-    # Hold repair leaves paths at the ports, where the register launches
-    # ahead of the mean arrival of its clock or captures after it, for want of
-    # room beside them: each gets a delay cell at the register's end.
+    # Hold repair leaves a few endpoints for want of room beside them, in the
+    # crowded rows by the clock unit and the north pins: each gets a delay
+    # cell of its own, and legalization then makes room.
     foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
       set endpoint [get_full_name [get_property $path endpoint]]
       set startpoint [get_full_name [get_property $path startpoint]]
       if {[llength [get_ports -quiet $endpoint]] == 1} {
         set net [[$block findBTerm $endpoint] getNet]
-        insert_buffer -buffer_cell $port_hold_cell -net [$net getName] -buffer_name port_hold -net_name port_hold
-        puts "eco: $port_hold_cell ahead of $endpoint"
-      } elseif {[llength [get_ports -quiet $startpoint]] == 1} {
-        insert_buffer -buffer_cell $port_hold_cell -load_pins [get_pins $endpoint] -buffer_name port_hold -net_name port_hold
-        puts "eco: $port_hold_cell from $startpoint ahead of $endpoint"
+        insert_buffer -buffer_cell $port_hold_cell -net [$net getName] -buffer_name eco_hold -net_name eco_hold
+      } else {
+        insert_buffer -buffer_cell $port_hold_cell -load_pins [get_pins $endpoint] -buffer_name eco_hold -net_name eco_hold
       }
+      puts "eco: $port_hold_cell from $startpoint ahead of $endpoint"
     }
     set_dont_use $hold_cells
   }
