@@ -12,7 +12,7 @@ SDC_FUNC_LO ?= constraints/func_lo.sdc
 SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 SIGNOFF := signoff/uvite_ctc.toml
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
 SYNTH_DIR := $(BUILD)/synth

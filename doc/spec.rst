@@ -203,10 +203,13 @@ bus timer and picks one command, in this priority:
    eight cycles after it;
 3. a column command of the oldest entry whose row is open, in the current
    direction while it has a ready entry, then in the other;
-4. an ACTIVATE for the oldest entry whose bank is closed, once tRP, tRC, tRRD
-   and tRFC allow;
+4. an ACTIVATE for the oldest entry whose bank is closed and has passed tRP
+   and tRC, once tRRD and tRFC allow;
 5. a PRECHARGE for the oldest entry whose bank holds another row, once tRAS
    and the earliest precharge allow and no entry waits on the open row.
+
+Write bursts enter their queue in segment order as each write-buffer half
+fills, and read bursts tile by tile in the east port's tile order.
 
 The command is registered, and the bank table is updated from the command
 register. The check in the next cycle must see that command, so the table
@@ -332,7 +335,9 @@ take ``scan_en``. A switch completes within 4 cycles of the slower clock, and
 within 7 when the rate changes again during a switch, against the limit of 8.
 No pulse of a domain clock is shorter than half a pad-clock period. The
 dividers are reset synchronously, so a reset never shortens a pulse of the
-divided clock.
+divided clock. In ``test_mode`` the divided leg carries ``scan_clk``, so the
+dividers take no reset there, and no path runs from a reset pin to a divider in
+``scan_shift``.
 
 The ``*_clk_en`` outputs are registered on the test-muxed pad clock and are high
 in each pad-clock cycle that ends with an active edge of the domain clock. Each
@@ -508,11 +513,25 @@ cluster.
 Skew is measured over every register and SRAM clock pin of a clock, in each
 mode, and must stay within 0.6 ns. The divider registers and the rate-mux
 enable registers are part of the clock network and are excluded from the skew
-and insertion sinks. In ``scan_shift`` every register of the block is on
+and insertion sinks. So is a scan lockup latch behind a divider, which
+takes the divider's clock. In ``scan_shift`` the mean insertions of the three
+trees lie within the skew limit of one another (DR-11). Each ``*_clk_en``
+register's arrival lies within 2% of its pad-clock period or 0.3 ns of its
+domain's mean leaf arrival in ``func_hi`` and ``scan_shift``. In ``func_lo``
+that offset is reported only, since the divided leaves lie a divider behind
+the pad-clock branch. The leaf stage of the budget begins at the first clock
+gate after the rate mux, or at the first buffer that drives only sinks and
+clock gates. In ``scan_shift`` every register of the block is on
 ``scan_clk``, so the ``hclk``, core and memory trees get one common insertion
 target (DR-11). Each ``*_clk_en`` register sits beside its pin on a branch of
 the test-muxed pad clock whose delay is balanced to the leaves of its domain
-(DR-10).
+(DR-10). The trees are built in ``scan_shift``, where ``scan_clk``
+reaches every register through the three test muxes, so the builder balances
+them to one target. Only the dividers are clocked ahead of the trees, from a
+buffer beside them, because a divider balanced with the leaves would delay its
+divided clock by a whole tree. The rate muxes' enable registers hang on the
+leaves with the other registers of their pad clock, which keeps the pad
+clocks' port registers near the mean arrival in ``func_lo``.
 
 Test
 ----
@@ -794,8 +813,9 @@ to 24 entries are accepted. Synthesis at the slow corner gives:
 
 No depth in the accepted range comes within 15% of 31,000, so QUEUE_DEPTH is
 24, the nearest, and the block is smaller than planned. Padding or cutting
-function to reach the figure is not done. The count by unit at depth 24, from a
-synthesis that keeps the units apart, is:
+function to reach the figure is not done. At the RTL freeze the flat netlist
+has 19,536 cells (330,062 um2), and the count by unit, from a synthesis that
+keeps the units apart, is (run r06):
 
 .. list-table::
    :header-rows: 1
@@ -803,27 +823,27 @@ synthesis that keeps the units apart, is:
    * - unit
      - cells
    * - ``ctc_sched``
-     - 12,147
+     - 12,094
    * - ``ctc_phy_if``
-     - 1,459
+     - 1,461
    * - ``ctc_ahb``
-     - 1,363
+     - 1,379
    * - ``ctc_addrgen``
-     - 1,289
+     - 1,293
    * - ``ctc_egress``
-     - 1,066
+     - 1,065
    * - ``ctc_rbuf``
-     - 985
+     - 988
    * - ``ctc_wbuf``
-     - 792
+     - 793
    * - ``ctc_ingress``
-     - 566
+     - 580
    * - ``ctc_clock``
-     - 56
+     - 57
    * - ``ctc_reset``
-     - 25
+     - 28
    * - top-level ties and buffers
-     - 133
+     - 146
 
 The scheduler is the only unit that grows with the depth, at about 450 cells
 per entry in each direction. The plan's estimate assumed more logic per entry
@@ -834,29 +854,50 @@ Floorplan
 
 The outline is computed at the floorplan from the synthesized cell area with
 scan flip-flops in, the eight SRAMs (8 x 685.49 x 219.77 um, 1.205 mm2) and a
-starting utilization of 53%, measured as cells and macros over the core. At
-QUEUE_DEPTH 24 the cells take 385,446 um2, so the core needs
-(385,446 + 1,205,201) / 0.53 = 3.00 mm2, which is 324 rows of 5,105 sites,
-2,450.4 x 1,224.7 um, two to one. The die adds a margin of about 10 um on each
-side for the supply ring and pins.
+starting utilization of 53%, measured as cells and macros over the core. The
+RTL is frozen with this outline:
+
+.. list-table:: Outline at the RTL freeze
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells at the floorplan, scan flip-flops at their scan twins' size
+     - 385,261 um2 (the scan twins add 55,056 um2)
+   * - SRAMs
+     - 1,205,201 um2
+   * - core needed, (385,261 + 1,205,201) / 0.53
+     - 3,000,871 um2
+   * - core, 324 rows of 5,105 sites
+     - 2,450.40 x 1,224.72 um (3,001,042 um2, 53.00%)
+   * - die, with 10.08 um and 11.34 um margins for the supply ring and pins
+     - 2,470.56 x 1,247.40 um (3.082 mm2)
+
+The aspect ratio is two to one, so that each SRAM column holds its four SRAMs
+with the channels between them. ``make check-floorplan`` holds the measured
+utilization to 53% within one point.
 
 The write-buffer SRAMs stand in a column on the west, the read-buffer SRAMs in
 a column on the east, 685.5 um wide each. In each column the SRAMs are stacked
 in two pairs. The lower SRAM of a pair is mirrored, so both face their pins into
 a shared channel of 90.2 um, which holds the input and capture registers of
 both (532 registers in all, kept there by placement regions). The pairs are
-29.7 um apart, and each column leaves about 64 um at the south edge and 71 um at
-the north edge. The 878 um between the columns holds the address generator,
-the scheduler and the PHY interface, with the PHY pins on the south edge, the
-ingress strip on the west edge with the ``in_`` pins at mid-height, the egress
-strip on the east edge, and the AHB, clock, reset and test pins in the middle
-of the north edge. The SRAMs block Metal1 to Metal4, so signals cross them on
-Metal5 and TopMetal1. Signal routing uses Metal2 to TopMetal1; Metal1 carries
-the cells' pins and rails.
+60.0 um apart, with a density cap of 30%, because the west and east port nets
+cross the columns in that gap (with 29.7 um, global routing overflowed there
+by 51 tracks in the trial of r03). Each column leaves 49.1 um at the south
+edge and 56.2 um at the north edge. The 878 um between the columns holds the
+address generator, the scheduler and the PHY interface, with the PHY pins on
+the south edge, the ingress strip on the west edge with the ``in_`` pins at
+mid-height, the egress strip on the east edge, and the AHB, clock, reset and
+test pins in the middle of the north edge. The interface clock-enable
+registers stand beside their pins. The SRAMs block Metal1 to Metal4, so
+signals cross them on Metal5 and TopMetal1. Signal routing uses Metal2 to
+TopMetal1, clock nets Metal3 to TopMetal1; Metal1 carries the cells' pins and
+rails.
 
 The supply grid has Metal1 rails tied to TopMetal1 stripes of 2.2 um at a
 75.6 um pitch, which are the block's supply pins, and Metal5 straps of 2 um at
 a 20 um pitch across the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``).
 
-These figures are from run r02 and will move with the RTL until it is frozen.
+These figures are from the floorplan of run r06.

@@ -69,6 +69,45 @@ core.
      - unchanged
      - unchanged
 
+   * - r05
+     - c746664
+     - GDS, whole sign-off
+     - +0.705 ns
+     - met
+     - 0
+     - -0.010 ns (``scan_shift``, fast)
+     - 0 (11 edges over the adjusted capacity, all with free tracks)
+     - 0 router, 0 antenna, deck pass
+     - 456,850 um2 placed and routed
+     - 19,520 synthesized
+   * - r06
+     - 7f17510
+     - GDS, whole sign-off, ``make signoff``
+     - +0.673 ns
+     - met
+     - 0
+     - +0.062 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 459,270 um2
+     - 19,528 synthesized
+   * - r07
+     - 2405651
+     - GDS, whole sign-off, ``make signoff``
+     - +0.691 ns
+     - met
+     - 0
+     - -0.034 ns (``func_lo``, fast)
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 458,570 um2
+     - 19,528 synthesized
+
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
-``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``. The layout picture of r02 is
-``r02_placed.png``.
+``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
+``r05_first_signoff.rst``, ``r06_second_signoff.rst``,
+``r07_third_signoff.rst``. The layout pictures are ``r02_placed.png`` and
+``r07_routed.png``. From r05 on, WNS is the worst setup slack over every mode
+and corner at sign-off, hold the worst hold slack, and area the standard-cell
+area of the routed layout without fillers. ``signoff.csv`` holds the figures
+that the record check compares, written by the last ``--record`` run.

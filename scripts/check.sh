@@ -21,7 +21,7 @@ step() {
 }
 
 step "reference model" make model-check
-step "sign-off: lock, design, bench, mutants" make signoff-function
+step "sign-off: lock, design, bench, coverage, mutants" make signoff-function
 step "flow through global placement" make ci-flow
 step "equivalence of the synthesized netlist" make equiv
 step "equivalence of the stitched netlist" make equiv-stitched
@@ -29,6 +29,10 @@ step "early sign-off on the placed design" make early
 step "floorplan and scan check" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-bad
 step "flow check fails on an unmatched constraint" make check-flow-bad
+step "layout to GDS and the hand-off views" make layout views
+step "scan shift through every chain of the routed netlist" make scan-shift
+step "scan shift fails on broken chains" make scan-shift-bad
+step "clock-tree check fails on a loaded leaf net" make clock-tree-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,52 @@
+name,figure,value
+uvite_ctc,bench_bank_pairs_after_refresh,92
+uvite_ctc,bench_contested_activates,0
+uvite_ctc,bench_contested_precharges,0
+uvite_ctc,bench_core_rate_switch_pause_cycles,3
+uvite_ctc,bench_deep_busy_activates_hi,251
+uvite_ctc,bench_deep_busy_activates_lo,390
+uvite_ctc,bench_deep_in_cycles_per_sample_hi,1.311
+uvite_ctc,bench_deep_in_cycles_per_sample_lo,1.33
+uvite_ctc,bench_deep_out_cycles_per_sample_hi,1.333
+uvite_ctc,bench_deep_out_cycles_per_sample_lo,1.33
+uvite_ctc,bench_deep_waiting_bursts_max_hi,54
+uvite_ctc,bench_deep_waiting_bursts_max_lo,64
+uvite_ctc,bench_dr3_west_stall_cycles,2857
+uvite_ctc,bench_enable_resets_high,4
+uvite_ctc,bench_frames,9
+uvite_ctc,bench_group_change_contested_activates,31
+uvite_ctc,bench_in_cycles_per_sample_hi,1.154
+uvite_ctc,bench_in_cycles_per_sample_lo,1.137
+uvite_ctc,bench_mem_rate_switch_pause_cycles,3
+uvite_ctc,bench_out_cycles_per_sample_hi,1.385
+uvite_ctc,bench_out_cycles_per_sample_lo,1.407
+uvite_ctc,bench_out_start_latency_cycles,2
+uvite_ctc,bench_refresh_gap_min_ns_hi,650
+uvite_ctc,bench_refresh_gap_min_ns_lo,660
+uvite_ctc,bench_refresh_interval_max_ns,8100
+uvite_ctc,bench_refresh_to_activate_min_ns_hi,630
+uvite_ctc,bench_refresh_to_activate_min_ns_lo,640
+uvite_ctc,bench_refreshes,112
+uvite_ctc,bench_tight_read_precharges_15,5
+uvite_ctc,bench_tight_read_precharges_2,5
+uvite_ctc,bench_tight_write_recoveries_15,18
+uvite_ctc,bench_tight_write_recoveries_2,17
+uvite_ctc,bench_withheld_west_stall_cycles,5138
+uvite_ctc,bench_write_start_after_half_full_ns,200
+uvite_ctc,bench_write_stream_refreshes_64_hi,32
+uvite_ctc,bench_write_stream_refreshes_64_lo,59
+uvite_ctc,bench_write_stream_refreshes_780_hi,5
+uvite_ctc,bench_write_stream_refreshes_780_lo,9
+uvite_ctc,cell_area_um2,458573
+uvite_ctc,core_area_um2,3.00105e+06
+uvite_ctc,die_area_um2,3.08178e+06
+uvite_ctc,excepted_endpoints,960
+uvite_ctc,exceptions,34
+uvite_ctc,hold_slack_ns,-0.033588
+uvite_ctc,max_delays_ns,8
+uvite_ctc,period_ns,8.333
+uvite_ctc,power_mw,21.3377
+uvite_ctc,setup_slack_ns,0.691053
+uvite_ctc,synth_cells,19528
+uvite_ctc,timed_endpoints,28694
+uvite_ctc,wire_length_um,1.82076e+06
