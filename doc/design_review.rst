@@ -67,7 +67,9 @@ they are listed as M-1 to M-5.
      - Slow-corner hold on SRAM data inputs is 1.0 to 1.2 ns, so one delay cell
        per pin is not enough.
      - Two delay cells per active pin budgeted (about 900 cells).
-     - hold at both corners in the first full pass (sign-off slack check)
+     - sign-off slack check, hold at both corners in every mode (r07: the SRAM
+       inputs hold with 908 ``sg13g2_dlygate4sd3_1`` and 421 other hold
+       cells; the one miss of r07 was a scan path, mended by b0f4f03)
    * - DR-6
      - high
      - ``rst_mem_n`` pulses between a half's toggle and its sampling; the half
@@ -92,9 +94,10 @@ they are listed as M-1 to M-5.
        and a select forced before the synchronizers can stop a domain clock.
      - The divided leg carries the test clock in ``test_mode``; the mux enables
        are forced after their synchronizers.
-     - clock bench (``test_mode`` puts ``scan_clk`` on every clock); scan shift
-       simulation on the routed netlist and ``scan_shift`` timing in the first
-       full pass
+     - clock bench (``test_mode`` puts ``scan_clk`` on every clock); ``make
+       scan-shift`` on the routed netlist with the functional clocks held
+       (every chain at its length, r07) and its bad input with the divided
+       leg's select tied low; sign-off ``scan_shift`` timing (r07)
    * - DR-9
      - medium
      - Software clears the enable and writes geometry 33 ns later, before the
@@ -109,20 +112,25 @@ they are listed as M-1 to M-5.
        about 1.6 to 2.25 ns earlier than the port registers.
      - Each ``*_clk_en`` register sits beside its pin on a pad-clock branch
        balanced to its domain's leaves.
-     - skew script in each mode at both corners (first full pass)
+     - ``make clock-tree`` in each mode at both corners (r07: within 0.205 ns
+       of the leaves in ``func_hi`` and ``scan_shift``), and sign-off's port
+       skew in every mode (``clocks``, r07)
    * - DR-11
      - medium
      - In ``scan_shift`` the short ``hclk`` tree and the long core and memory
        trees share ``scan_clk``: 1.1 to 2.1 ns of skew.
      - One insertion target for the three trees.
-     - skew script in ``scan_shift`` at both corners (first full pass)
+     - ``make clock-tree``: the trees are built in ``scan_shift``; skew 0.375
+       ns, spread of the three trees' means 0.385 ns slow, 0.174 ns fast (r07)
    * - DR-12
      - medium
      - The farthest sink in ``func_lo`` at the slow corner sees 2.4 to 3.2 ns of
        insertion against 3.0 ns.
      - Stage budget (1.2, 0.9 and 0.8 ns), clock unit beside the clock pins,
        trunk on upper metals, small clock-gate loads.
-     - insertion script in each mode at both corners (first full pass)
+     - ``make clock-tree``: 2.958 ns worst (``clk_mem_d2``, ``func_lo``,
+       slow, r07) with clock nets on Metal5 and TopMetal1; the stage budget
+       is missed (pending row ``clock_tree``)
    * - DR-13
      - low
      - Treating the TopMetal2 crossings as ideal sources leaves no share of the
