@@ -112,16 +112,17 @@ they are listed as M-1 to M-5.
        about 1.6 to 2.25 ns earlier than the port registers.
      - Each ``*_clk_en`` register sits beside its pin on a pad-clock branch
        balanced to its domain's leaves.
-     - ``make clock-tree`` in each mode at both corners (r07: within 0.205 ns
-       of the leaves in ``func_hi`` and ``scan_shift``), and sign-off's port
-       skew in every mode (``clocks``, r07)
+     - ``make clock-tree`` in each mode at both corners (r08: 0.124 ns or less
+       ahead of the mean leaf arrival in ``func_hi`` and ``scan_shift``; in
+       ``func_lo`` 0.57 ns ahead of the divided leaves, reported), and
+       sign-off's port skew in every mode (``clocks``, r07 and r08)
    * - DR-11
      - medium
      - In ``scan_shift`` the short ``hclk`` tree and the long core and memory
        trees share ``scan_clk``: 1.1 to 2.1 ns of skew.
      - One insertion target for the three trees.
      - ``make clock-tree``: the trees are built in ``scan_shift``; skew 0.375
-       ns, spread of the three trees' means 0.385 ns slow, 0.174 ns fast (r07)
+       ns, spread of the three trees' means 0.206 ns slow, 0.105 ns fast (r08)
    * - DR-12
      - medium
      - The farthest sink in ``func_lo`` at the slow corner sees 2.4 to 3.2 ns of
