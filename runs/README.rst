@@ -103,11 +103,23 @@ core.
      - 458,570 um2
      - 19,528 synthesized
 
+   * - r08
+     - bf591be
+     - GDS, whole sign-off, ``make signoff``: SIGNOFF PASS
+     - +0.691 ns
+     - met
+     - 0
+     - +0.041 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 458,600 um2
+     - 19,528 synthesized, 27,037 placed
+
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
 ``r05_first_signoff.rst``, ``r06_second_signoff.rst``,
-``r07_third_signoff.rst``. The layout pictures are ``r02_placed.png`` and
-``r07_routed.png``. From r05 on, WNS is the worst setup slack over every mode
+``r07_third_signoff.rst``, ``r08_signoff_pass.rst``. The layout pictures are
+``r02_placed.png`` and ``r08_routed.png``. From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures
 that the record check compares, written by the last ``--record`` run.
