@@ -128,6 +128,17 @@ dividers' buffer, divider, clock mux, clock gate, rate mux), against the four
 that the budget was drawn for, and the memory trunk crosses 1.2 mm to the
 east and west SRAM columns. The 3.0 ns total holds with 0.04 ns to spare.
 
-Not run or not judged here: the DRC deck's density rules, the SRAMs' insides
-(black boxes for DRC and LVS), dynamic IR drop, and the kit's stricter antenna
-deck from the sign-off notes.
+Two runs of the kit's KLayout decks on the GDS of r08, beside the sign-off,
+by hand and outside ``make signoff``:
+
+- The antenna deck, made stricter so that a driver joined only by a higher
+  metal does not count as a diode (as the sign-off notes give it): 0 markers,
+  5 min.
+- The density deck: 13 rules fail, because the flow lays no metal fill. Global
+  densities are Activ 33.4% (35% minimum), Metal1 25.5%, Metal2 18.7%, Metal3
+  21.6%, Metal4 20.8%, Metal5 10.5% (35% each), TopMetal1 13.6% and
+  TopMetal2 0% (25% each), and the 800 um windows of Metal1 to Metal5 fall
+  short in 5 to 18 places each. Fill is open work, for the block or the chip.
+
+Not run or not judged: the SRAMs' insides (black boxes for DRC and LVS) and
+dynamic IR drop.

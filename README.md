@@ -76,7 +76,9 @@ under the plan at the largest accepted depth (the specification gives the
 count by unit; nothing was padded or cut); three mutants survive (18 and 22
 need a read queue state that the address generator cannot produce, 11 moves an
 SRAM write to the falling edge, which no zero-delay simulation sees); the DRC
-deck run does not check density, and the layout has no metal fill; the views'
+deck run of the sign-off does not check density, and the layout has no metal
+fill, so the kit's density deck fails 13 rules on it (run r08, by hand; the
+kit's antenna deck, made stricter, finds 0 markers); the views'
 SPEF files are nominal at both corners (doc/views.rst); the SRAMs are black
 boxes for DRC and LVS.
 
