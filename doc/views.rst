@@ -124,9 +124,9 @@ Constraints
 The SDC of each mode is the committed constraint file as the layout tool reads
 it on the final database after the tree, with the slow corner's SPEF loaded,
 and written back out. The committed files set their port budgets through a
-helper of the sign-off installation, against the register nearest the mean
+procedure of the sign-off installation, against the register nearest the mean
 clock arrival. The written files name that register in each ``-reference_pin``,
-hold ``set_propagated_clock`` for every clock, and source no helper. They list
+hold ``set_propagated_clock`` for every clock, and source nothing. They list
 every port by name and carry none of the committed files' comments, so the
 reasons for each constraint stand in the committed files under
 ``constraints/``.

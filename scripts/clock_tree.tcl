@@ -16,24 +16,7 @@ set enable_fraction 0.02
 set enable_floor 0.3
 
 # views of the corner
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_views/lef/$sram_master.lef
-switch $corner {
-  slow {
-    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty $sram_views/lib/${sram_master}_slow_1p08V_125C.lib
-  }
-  fast {
-    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    read_liberty $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib
-  }
-  default {
-    error "clock_tree: no corner $corner"
-  }
-}
+source [file dirname $::env(SETTINGS)]/corner.tcl
 set_thread_count $threads
 read_def $::env(CLOCK_DEF)
 
