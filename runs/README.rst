@@ -115,10 +115,23 @@ core.
      - 458,600 um2
      - 19,528 synthesized, 27,037 placed
 
+   * - r09
+     - c6b36f3
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, record compared
+     - +0.691 ns
+     - met
+     - 0
+     - +0.041 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 458,600 um2
+     - 19,528 synthesized, 27,037 placed
+
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
 ``r05_first_signoff.rst``, ``r06_second_signoff.rst``,
-``r07_third_signoff.rst``, ``r08_signoff_pass.rst``. The layout pictures are
+``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
+``r09_clean_checkout.rst``. The layout pictures are
 ``r02_placed.png`` and ``r08_routed.png``. From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures

@@ -31,7 +31,9 @@ and `scan_shift` on the routed layout and its GDS, with frozen, rebuilt,
 levels, faults and record not applicable (record was written by that run).
 The project's own checks pass but one: the clock-tree check misses the
 specification's stage budget of the insertion delay, within the 3.0 ns total
-(pending row `clock_tree`). The sign-off command is the project's sign-off;
+(pending row `clock_tree`). A fresh clone of c6b36f3 with an empty `build/`
+gave the same verdict and figures, with the record check passing (run r09,
+15.5 minutes). The sign-off command is the project's sign-off;
 the project's checks add what it does not judge.
 
 | target | limit | measured | run, commit |
