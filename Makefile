@@ -117,8 +117,8 @@ $(CTS): $(BUILD)/cts/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(PLACE_DETAIL) SDC_CTS=$(SDC_SCAN_SHIFT) $(PNR) flow/cts.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep '^cts:\|CTS-0901' $(@D)/log
 
-$(BUILD)/hold/inputs.md5: $(CTS) flow/hold.tcl flow/corners.tcl $(SETTINGS) $(SDC_MODES) FORCE
-	$(call stamp,$(CTS) flow/hold.tcl flow/corners.tcl $(SETTINGS) $(SDC_MODES))
+$(BUILD)/hold/inputs.md5: $(CTS) flow/hold.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_MODES) FORCE
+	$(call stamp,$(CTS) flow/hold.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_MODES))
 
 # each mode in turn, since a session holds the constraints of one
 $(HOLD): $(BUILD)/hold/inputs.md5
@@ -129,15 +129,15 @@ $(HOLD): $(BUILD)/hold/inputs.md5
 	  previous=$(@D)/hold_$$mode.odb; \
 	done; cp $$previous $@
 
-$(BUILD)/route/inputs.md5: $(HOLD) flow/route.tcl flow/corners.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
-	$(call stamp,$(HOLD) flow/route.tcl flow/corners.tcl $(SETTINGS) $(SDC_FUNC_HI))
+$(BUILD)/route/inputs.md5: $(HOLD) flow/route.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
+	$(call stamp,$(HOLD) flow/route.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_FUNC_HI))
 
 $(ROUTE): $(BUILD)/route/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(HOLD) $(PNR) flow/route.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep 'GRT-9010\|Number of violations\|ANT-000' $(@D)/log | tail -4
 
-$(BUILD)/eco/inputs.md5: $(ROUTE) flow/eco.tcl flow/corners.tcl $(SETTINGS) $(SDC_MODES) FORCE
-	$(call stamp,$(ROUTE) flow/eco.tcl flow/corners.tcl $(SETTINGS) $(SDC_MODES),ECO_ROUNDS=$(ECO_ROUNDS))
+$(BUILD)/eco/inputs.md5: $(ROUTE) flow/eco.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_MODES) FORCE
+	$(call stamp,$(ROUTE) flow/eco.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_MODES),ECO_ROUNDS=$(ECO_ROUNDS))
 
 # rounds over the modes on the routed database, each repairing what it finds
 $(ECO): $(BUILD)/eco/inputs.md5

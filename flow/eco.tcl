@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl
 set_thread_count $route_threads
 
 read_db $::env(STAGE_IN)
@@ -38,33 +39,22 @@ if {$failing} {
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup
   }
-  set sram_clock_pins [get_pins */u_macro/*_CLK]
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
-  if {[sta::worst_slack_cmd min] < $hold_margin * 1e-9} {
-    unset_dont_use $hold_cells
-    # Each mode only adds hold cells: the cells that are there stay as they are,
-    # since they may serve another mode's paths.
-    set standing [get_cells *]
-    set_dont_touch $standing
-    repair_timing -hold -hold_margin $hold_margin
-    unset_dont_touch $standing
-    # Hold repair leaves a few endpoints for want of room beside them, in the
-    # crowded rows by the clock unit and the north pins: each gets a delay
-    # cell of its own, and legalization then makes room.
-    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-      set endpoint [get_full_name [get_property $path endpoint]]
-      set startpoint [get_full_name [get_property $path startpoint]]
-      if {[llength [get_ports -quiet $endpoint]] == 1} {
-        set net [[$block findBTerm $endpoint] getNet]
-        insert_buffer -buffer_cell $port_hold_cell -net [$net getName] -buffer_name eco_hold -net_name eco_hold
-      } else {
-        insert_buffer -buffer_cell $port_hold_cell -load_pins [get_pins $endpoint] -buffer_name eco_hold -net_name eco_hold
-      }
-      puts "eco: $port_hold_cell from $startpoint ahead of $endpoint"
+  repair_hold $hold_margin
+
+  # Hold repair leaves a few endpoints for want of room beside them, in the
+  # crowded rows by the clock unit and the north pins: each gets a delay cell
+  # of its own, and legalization then makes room.
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set startpoint [get_full_name [get_property $path startpoint]]
+    if {[llength [get_ports -quiet $endpoint]] == 1} {
+      set net [[$block findBTerm $endpoint] getNet]
+      insert_buffer -buffer_cell $port_hold_cell -net [$net getName] -buffer_name eco_hold -net_name eco_hold
+    } else {
+      insert_buffer -buffer_cell $port_hold_cell -load_pins [get_pins $endpoint] -buffer_name eco_hold -net_name eco_hold
     }
-    set_dont_use $hold_cells
+    puts "eco: $port_hold_cell from $startpoint ahead of $endpoint"
   }
-  set_clock_uncertainty -hold 0.05 $sram_clock_pins
   remove_fillers
   detailed_placement
   filler_placement $fill_cells

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl
 set_thread_count $threads
 
 read_db $::env(STAGE_IN)
@@ -17,18 +18,7 @@ report_worst_slack -min
 report_tns -min
 report_worst_slack -max
 
-# The delay cells stay out of setup repair and serve only for hold.
-set sram_clock_pins [get_pins */u_macro/*_CLK]
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
-unset_dont_use $hold_cells
-# Each mode only adds hold cells: the cells that are there stay as they are,
-# since they may serve another mode's paths.
-set standing [get_cells *]
-set_dont_touch $standing
-repair_timing -hold -hold_margin $hold_margin_placed
-unset_dont_touch $standing
-set_dont_use $hold_cells
-set_clock_uncertainty -hold 0.05 $sram_clock_pins
+repair_hold $hold_margin_placed
 
 detailed_placement
 check_placement -verbose

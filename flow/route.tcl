@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl
 set_thread_count $route_threads
 
 read_db $::env(STAGE_IN)
@@ -26,17 +27,7 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup
 }
-set sram_clock_pins [get_pins */u_macro/*_CLK]
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
-unset_dont_use $hold_cells
-# Each mode only adds hold cells: the cells that are there stay as they are,
-# since they may serve another mode's paths.
-set standing [get_cells *]
-set_dont_touch $standing
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_touch $standing
-set_dont_use $hold_cells
-set_clock_uncertainty -hold 0.05 $sram_clock_pins
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
