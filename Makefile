@@ -225,6 +225,12 @@ check-floorplan-bad: $(PLACED_DEF)
 	fi
 	@grep 'FAIL' $(BUILD)/bad/check.log
 	@echo "check-floorplan-bad: the check fails on the moved pin, as it must"
+	sed -f tests/cases/die_taller.sed $(PLACED_DEF) > $(BUILD)/bad/outline.def
+	@if CHECK_STAGE=placed CHECK_DEF=$(BUILD)/bad/outline.def $(CHECK) > $(BUILD)/bad/outline.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a die taller than the outline"; exit 1; \
+	fi
+	@grep 'FAIL' $(BUILD)/bad/outline.log
+	@echo "check-floorplan-bad: the check fails on the taller die, as it must"
 
 # flow through global placement and scan stitching, with its checks in each mode
 $(BUILD)/check_flow.ok: $(SCAN_STITCH) flow/check_flow.tcl $(SDC_FUNC_HI) $(SDC_FUNC_LO) $(SDC_SCAN_SHIFT)

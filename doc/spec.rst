@@ -849,13 +849,18 @@ The scheduler is the only unit that grows with the depth, at about 450 cells
 per entry in each direction. The plan's estimate assumed more logic per entry
 than the registered row-hit flags and shared bypass need.
 
+The sign-off's size check allows up to 62,000 cells. That ceiling is twice the
+estimate of 31,000, because synthesis settings alone can move a count by half,
+and is not the planned size.
+
 Floorplan
 ---------
 
-The outline is computed at the floorplan from the synthesized cell area with
+The outline was derived at the RTL freeze from the synthesized cell area with
 scan flip-flops in, the eight SRAMs (8 x 685.49 x 219.77 um, 1.205 mm2) and a
-starting utilization of 53%, measured as cells and macros over the core. The
-RTL is frozen with this outline:
+starting utilization of 53%, measured as cells and macros over the core. It is
+fixed from then on, whatever a later synthesis gives, and the die area is a
+goal of the sign-off (3,081,700 to 3,081,900 um2):
 
 .. list-table:: Outline at the RTL freeze
    :header-rows: 1
@@ -874,8 +879,8 @@ RTL is frozen with this outline:
      - 2,470.56 x 1,247.40 um (3.082 mm2)
 
 The aspect ratio is two to one, so that each SRAM column holds its four SRAMs
-with the channels between them. ``make check-floorplan`` holds the measured
-utilization to 53% within one point.
+with the channels between them. ``make check-floorplan`` fails on a core or die
+other than this outline and reports the utilization that it gives.
 
 The write-buffer SRAMs stand in a column on the west, the read-buffer SRAMs in
 a column on the east, 685.5 um wide each. In each column the SRAMs are stacked

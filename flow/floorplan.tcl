@@ -41,16 +41,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_needed / $aspect_ratio) / $row_height)}]
-set sites [expr {round($core_needed / ($rows * $row_height) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 puts "floorplan: standard cells [format %.0f $cell_area] um2 (scan flops add [format %.0f $scan_growth])"
 puts "floorplan: macros [format %.0f $macro_area] um2"
-puts "floorplan: core needed ([format %.0f $cell_area] + [format %.0f $macro_area]) / $utilization = [format %.0f $core_needed] um2"
-puts "floorplan: core $rows rows x $sites sites = [format %.2f $core_width] x [format %.2f $core_height] um"
+puts "floorplan: core $core_rows rows x $core_sites sites = [format %.2f $core_width] x [format %.2f $core_height] um"
 puts "floorplan: utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]] %"
 
 initialize_floorplan -site CoreSite \

@@ -2,8 +2,11 @@ set threads 4
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # floorplan
-set utilization 0.53
-set aspect_ratio 2.0
+# The outline is the one the RTL was frozen with (53.00% of the core at the
+# freeze), and stays put whatever a later synthesis gives.
+set core_rows 324
+set core_sites 5105
+set utilization_at_freeze 0.53
 set core_margin_x 10.08
 set core_margin_y 11.34
 set ingress_strip 100.0

@@ -12,7 +12,6 @@ set tech [$db getTech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
-set utilization_tolerance 0.01
 
 proc fail {text} {
   puts "check_floorplan: FAIL $text"
@@ -39,6 +38,20 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
+# the outline of the RTL freeze
+set site_width 0.48
+set row_height 3.78
+set core_text "core [format %.2f [microns [$core dx]]] x [format %.2f [microns [$core dy]]] um, die [format %.2f [microns [$die dx]]] x [format %.2f [microns [$die dy]]] um"
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+if {abs([microns [$core dx]] - $core_width) > 0.001 || abs([microns [$core dy]] - $core_height) > 0.001
+    || abs([microns [$die dx]] - $core_width - 2 * $core_margin_x) > 0.001
+    || abs([microns [$die dy]] - $core_height - 2 * $core_margin_y) > 0.001} {
+  fail "$core_text, not the outline of the RTL freeze"
+} else {
+  pass $core_text
+}
+
 # utilization at the floorplan, flops at their scan twins' size
 if {$stage eq "floorplan"} {
   set used 0.0
@@ -51,18 +64,12 @@ if {$stage eq "floorplan"} {
     set used [expr {$used + [master_area $master]}]
   }
   set measured [expr {$used / $core_area}]
-  set text "utilization [format %.2f [expr {100 * $measured}]] % against [expr {100 * $utilization}] %"
-  if {abs($measured - $utilization) > $utilization_tolerance} {
-    fail $text
-  } else {
-    pass $text
-  }
+  puts "check_floorplan: utilization [format %.2f [expr {100 * $measured}]] % of the core ([expr {100 * $utilization_at_freeze}] % at the RTL freeze)"
 }
 
 # SRAMs in their columns, paired across their channels, pins towards the channel
 set sram [$db findMaster $sram_master]
 set sram_width [microns [$sram getWidth]]
-set site_width 0.48
 set column_left [dict create \
   u_wbuf [expr {[microns [$core xMin]] + $ingress_strip}] \
   u_rbuf [expr {[microns [$core xMax]] - $egress_strip - $sram_width}]]

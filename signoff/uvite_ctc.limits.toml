@@ -106,3 +106,8 @@ max = 2.0
 [[goal]]
 figure = "bench_out_start_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 3081700
+max = 3081900

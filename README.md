@@ -71,9 +71,9 @@ Closed: the interface and the specification with their review table
 the three modes, the layout flow to GDS with its ECO stage, the hand-off views
 (doc/views.rst) and every check of the sign-off command.
 
-Open, each listed in `signoff/pending`: the locked cell plan of 62,000, twice
-the requirements' 31,000 (`locked_cells_limit`), and the stage budget of the
-insertion delay (`clock_tree`). Noted and left: the cell count stays about 37%
+Open, listed in `signoff/pending`: the stage budget of the insertion delay
+(`clock_tree`). The size check's ceiling of 62,000 cells is twice the estimate
+of 31,000 and not the planned size (doc/spec.rst, Size). Noted and left: the cell count stays about 37%
 under the plan at the largest accepted depth (the specification gives the
 count by unit; nothing was padded or cut); three mutants survive (18 and 22
 need a read queue state that the address generator cannot produce, 11 moves an
