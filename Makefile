@@ -30,7 +30,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -136,8 +136,8 @@ $(ROUTE): $(BUILD)/route/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(HOLD) $(PNR) flow/route.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep 'GRT-9010\|Number of violations\|ANT-000' $(@D)/log | tail -4
 
-$(BUILD)/eco/inputs.md5: $(ROUTE) flow/eco.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_MODES) FORCE
-	$(call stamp,$(ROUTE) flow/eco.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_MODES),ECO_ROUNDS=$(ECO_ROUNDS))
+$(BUILD)/eco/inputs.md5: $(ROUTE) flow/eco.tcl flow/corners.tcl flow/hold_repair.tcl flow/spef_corner.tcl $(SETTINGS) $(SDC_MODES) FORCE
+	$(call stamp,$(ROUTE) flow/eco.tcl flow/corners.tcl flow/hold_repair.tcl flow/spef_corner.tcl $(SETTINGS) $(SDC_MODES),ECO_ROUNDS=$(ECO_ROUNDS))
 
 # rounds over the modes on the routed database, each repairing what it finds
 $(ECO): $(BUILD)/eco/inputs.md5
@@ -184,6 +184,14 @@ clock-tree: $(FINAL_DEF) views
 
 clock-tree-bad: $(FINAL_DEF) views
 	$(CLOCK_TREE_ENV) CLOCK_BAD=1 scripts/clock_tree.sh
+
+# worst paths of the last sign-off run and where the hold cells stand, and
+# the same on a cut report
+closure-report:
+	PYTHON=$(PYTHON) CLOSURE_SIGNOFF=$(BUILD)/signoff/full CLOSURE_DEF=$(FINAL_DEF) CLOSURE_OUT=$(BUILD)/closure scripts/closure_report.sh
+
+closure-report-bad:
+	PYTHON=$(PYTHON) CLOSURE_BAD=1 CLOSURE_SIGNOFF=$(BUILD)/signoff/full CLOSURE_DEF=$(FINAL_DEF) CLOSURE_OUT=$(BUILD)/closure scripts/closure_report.sh
 
 # timing of the placed design in each functional mode
 SDC_func_hi = $(SDC_FUNC_HI)

@@ -504,17 +504,44 @@ Clock tree and insertion budget
 
 Insertion delay is measured from the clock port through test mux, divider and
 rate mux to each sink, and must stay within 3.0 ns at every corner and in every
-mode. The budget by stage (DR-12) is 1.2 ns for the front end (test mux,
-divider, rate mux), 0.9 ns for the trunk on Metal5 and TopMetal1 and 0.8 ns for
-the leaf buffers and clock gates. The clock unit sits beside the clock pins in
-the middle of the north edge and each clock gate drives at most one leaf
-cluster.
+mode, with the wire capacitance scaled as sign-off scales it (1.12 at the slow
+corner, 0.88 at the fast one). The budget by stage (DR-12) is 1.4 ns for the
+front end and 1.5 ns for the tree, which keeps 0.1 ns of the 3.0 ns in hand.
+
+.. list-table:: Insertion budget at the slow corner
+   :header-rows: 1
+
+   * - stage
+     - from, to
+     - cells
+     - budget
+   * - front end
+     - clock port to the rate mux's output (the test mux's output for
+       ``hclk``)
+     - test mux, divider, the divider's test-mode mux, clock gate, rate mux
+     - 1.4 ns
+   * - tree
+     - rate mux's output to the register or SRAM clock pin
+     - root buffer, trunk on Metal5 and TopMetal1, the level that serves the
+       SRAM clock pins, leaf buffers
+     - 1.5 ns
+
+On a divided leg the front end holds five cells, about 0.2 ns each and 0.4 ns
+for the divider, or 1.3 ns in all. In ``scan_shift`` the ``hclk`` front end
+also carries the delay that brings the short ``hclk`` tree to the common
+target of DR-11. The memory tree has seven buffers from its root to a register.
+The first division of the budget (1.2 ns front end, 0.9 ns trunk, 0.8 ns
+leaves and gates) assumed a front end of four cells and a boundary between
+trunk and leaves that the tree builder does not keep, so the tree is budgeted
+as one stage and the trunk and leaf shares are only reported. The clock unit
+stands under the clock pins in the middle of the north edge, so that its cells
+join by short wires, and each clock gate drives at most one leaf cluster.
 
 Skew is measured over every register and SRAM clock pin of a clock, in each
 mode, and must stay within 0.6 ns. The divider registers and the rate-mux
 enable registers are part of the clock network and are excluded from the skew
-and insertion sinks. So is a scan lockup latch behind a divider, which
-takes the divider's clock. In ``scan_shift`` the mean insertions of the three
+and insertion sinks. So is a scan lockup latch behind one of them, which takes
+that register's clock. In ``scan_shift`` the mean insertions of the three
 trees lie within the skew limit of one another (DR-11). Each ``*_clk_en``
 register's arrival lies within 2% of its pad-clock period or 0.3 ns of its
 domain's mean leaf arrival in ``func_hi`` and ``scan_shift``. In ``func_lo``
@@ -527,9 +554,13 @@ target (DR-11). Each ``*_clk_en`` register sits beside its pin on a branch of
 the test-muxed pad clock whose delay is balanced to the leaves of its domain
 (DR-10). The trees are built in ``scan_shift``, where ``scan_clk``
 reaches every register through the three test muxes, so the builder balances
-them to one target. Only the dividers are clocked ahead of the trees, from a
-buffer beside them, because a divider balanced with the leaves would delay its
-divided clock by a whole tree. The rate muxes' enable registers hang on the
+them to one target. Only the dividers are clocked ahead of the trees, straight
+from the test muxes beside them, because a divider balanced with the leaves
+would delay its divided clock by a whole tree. A divider's output drives its
+test-mode mux alone, with its data loads behind a buffer. The clock ports and
+the fast legs' clock gates take no tree buffers, because the builder's
+balancing delay ahead of the gates left the core tree 0.3 ns behind the memory tree in
+``scan_shift``. The rate muxes' enable registers hang on the
 leaves with the other registers of their pad clock, which keeps the pad
 clocks' port registers near the mean arrival in ``func_lo``.
 

@@ -53,33 +53,136 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
 
-# Each group of front-end registers on a pad clock gets a buffer beside it,
-# since the test muxes' outputs are long nets with slow edges.
-set front_end_buffer [[ord::get_db] findMaster $front_end_buffer_cell]
-set shared {}
+# The front-end registers sit beside their test muxes in the clock unit and
+# go back on the muxes' outputs.
 foreach {clock_pin driver} $front_end {
-  dict lappend shared $driver $clock_pin
+  $clock_pin connect [$driver getNet]
+}
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {pattern master} $front_end_sizes {
+    if {[string match u_clock/$pattern $name]} {
+      $inst swapMaster [$db findMaster $master]
+    }
+  }
 }
 set index 0
-dict for {driver pins} $shared {
-  set net [$driver getNet]
-  set buffer [odb::dbInst_create $block $front_end_buffer clock_front_end_buffer_$index]
-  set branch [odb::dbNet_create $block clock_front_end_$index]
-  $branch setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
-  foreach clock_pin $pins {
-    $clock_pin connect $branch
-    lassign [[$clock_pin getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+foreach {clock_pin driver} $front_end {
+  set register [$clock_pin getInst]
+  if {[$register findITerm Q] eq "NULL"} {
+    continue
   }
-  [$buffer findITerm A] connect $net
+  set output [[$register findITerm Q] getNet]
+  set data_loads {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal] && ![string match *_d2_mux* [string map {\\ {}} [[$load getInst] getName]]]} {
+      lappend data_loads $load
+    }
+  }
+  if {![llength $data_loads]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $divider_load_buffer] clock_divider_buffer_$index]
+  set branch [odb::dbNet_create $block clock_divider_load_$index]
+  foreach load $data_loads {
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $output
   [$buffer findITerm X] connect $branch
-  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr index
 }
+
+# The port nets run a few microns to the test muxes, so the buffers that the
+# builder puts on them only add a stage to every insertion delay.
+proc loads_of {buffer} {
+  set output [$buffer findITerm X]
+  lsearch -all -inline -not [[$output getNet] getITerms] $output
+}
+
+proc in_clock_unit {inst} {
+  string match u_clock/* [string map {\\ {}} [$inst getName]]
+}
+
+set bypassed 0
+foreach port $clock_ports {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![string match clkbuf_* [$buffer getName]]} {
+        continue
+      }
+      # a buffer goes if it drives only the clock unit, directly or through
+      # one more of the builder's buffers
+      set local 1
+      foreach load [loads_of $buffer] {
+        set inst [$load getInst]
+        if {[in_clock_unit $inst]} {
+          continue
+        }
+        if {![string match clkbuf_* [$inst getName]]} {
+          set local 0
+          continue
+        }
+        foreach next [loads_of $inst] {
+          if {![in_clock_unit [$next getInst]]} {
+            set local 0
+          }
+        }
+      }
+      if {!$local} {
+        continue
+      }
+      set output [[$buffer findITerm X] getNet]
+      foreach load [loads_of $buffer] {
+        $load connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr bypassed
+      set changed 1
+      break
+    }
+  }
+}
+# The builder puts its balancing delay ahead of the fast gates, and on the
+# core leg that left the core tree 0.3 ns behind the memory tree in
+# scan_shift, so the gates take their clock from the test muxes directly.
+set direct 0
+foreach inst [$block getInsts] {
+  if {![string match u_clock/*_fast_gate/u_cell [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  while {[string match clkbuf_* [[[$net getFirstOutput] getInst] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  if {$net ne [$clock_pin getNet]} {
+    $clock_pin connect $net
+    incr direct
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [llength [loads_of $inst]] == 0} {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr bypassed
+      set changed 1
+    }
+  }
+}
+puts "cts: [expr {[llength $front_end] / 2}] front-end pins on their muxes, $direct fast gates on their test muxes, $bypassed buffers removed"
 global_connect
 detailed_placement
 

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(FLOW_DIR)/spef_corner.tcl
 set_thread_count $route_threads
 
 read_db $::env(STAGE_IN)
@@ -13,12 +14,14 @@ set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set mode $::env(MODE)
 set block [ord::get_db_block]
 
-# the extracted wires reach the timer through a SPEF file
+# the extracted wires reach the timer through a SPEF file for each corner
 proc extract {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner {slow fast} {
+    corner_spef $spef [file rootname $spef]_$corner.spef $corner
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
 }
 
 proc slacks {mode when} {

@@ -111,6 +111,30 @@ dict for {unit span} $strips {
   puts "place_global: $members cells of $unit held in their strip"
 }
 
+# The clock unit stands under its pins in the middle of the north edge, so
+# that its test muxes, dividers, gates and rate muxes join by short wires.
+# The interface clock enables go beside their own pins below.
+set sum_x 0
+foreach port $clock_ports {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set center_x [expr {$sum_x / [llength $clock_ports]}]
+set half_width [expr {round($clock_unit_width * $dbu / 2)}]
+set region [odb::dbRegion_create $block clock_unit]
+odb::dbBox_create $region [expr {$center_x - $half_width}] [expr {[$core yMax] - round($clock_unit_height * $dbu)}] \
+  [expr {$center_x + $half_width}] [$core yMax]
+set group [odb::dbGroup_create $region clock_unit]
+set members 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match u_clock/* $name] && ![string match u_clock/*_clk_en* $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "place_global: $members cells of u_clock held under the clock pins"
+
 # A buffer at every port that switches; the constant ones and the scan ports,
 # whose chains come later, are left out here.
 buffer_ports -buffer_cell $port_buffer

@@ -73,6 +73,11 @@ set crossing_sources {
 }
 set scan_band_height 37.8
 
+# clock unit, under the clock pins
+set clock_ports {clk_core clk_mem hclk scan_clk}
+set clock_unit_width 60.0
+set clock_unit_height 26.46
+
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
@@ -84,12 +89,16 @@ set cts_max_skew 0.3
 # was 3.06 ns at the slow corner, against 3.0.
 set clock_layer_bottom Metal5
 set clock_wire_layer Metal5
-set front_end_buffer_cell sg13g2_buf_8
 # Only the dividers stay ahead of the trees, since they make the divided
 # clocks. The rate muxes' enable registers sit on the leaves with the other
 # registers of their clocks, so that the port registers of the pad clocks
 # keep near the mean arrival in func_lo.
 set front_end_registers {*_div_q*}
+# The divided legs run through five cells ahead of their trees. The mux
+# behind each divider gets the stronger cell, and the divider's data loads go
+# behind a buffer, so that its output drives the mux alone.
+set front_end_sizes {*_d2_mux/u_cell sg13g2_mux2_2}
+set divider_load_buffer sg13g2_buf_2
 
 # hold repair
 # The SRAM inputs need about 1 ns of hold at the slow corner, so their clock
@@ -106,5 +115,8 @@ set port_hold_cell sg13g2_dlygate4sd1_1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells fill the free sites where they fit, for the kit's Activ and
+# Metal1 density and as charge on the supplies; they go in before the detailed
+# route, which then keeps its Metal1 clear of theirs.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8

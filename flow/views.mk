@@ -6,7 +6,7 @@ VIEWS_PARASITICS ?= spef
 VIEWS_SDC_func_hi = $(SDC_FUNC_HI)
 VIEWS_SDC_func_lo = $(SDC_FUNC_LO)
 VIEWS_SDC_scan_shift = $(SDC_SCAN_SHIFT)
-VIEWS_SCRIPT := flow/views.tcl flow/corner.tcl $(SETTINGS)
+VIEWS_SCRIPT := flow/views.tcl flow/corner.tcl flow/spef_corner.tcl $(SETTINGS)
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func_hi func_lo scan_shift
 

@@ -9,6 +9,7 @@ file delete $written
 
 # cells, and the Liberty of one corner
 source $::env(FLOW_DIR)/corner.tcl
+source $::env(FLOW_DIR)/spef_corner.tcl
 
 # A view takes its final name only once its check has passed, so that a
 # failed run leaves none behind.
@@ -110,7 +111,7 @@ switch $view {
 
   netlist {
     read_db $::env(VIEW_IN)
-    set fill_cells [get_lib_cells sg13g2_fill_*]
+    set fill_cells [get_lib_cells {sg13g2_fill_* sg13g2_decap_*}]
     set fill_names [lmap cell $fill_cells {get_name $cell}]
     set kept 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -151,9 +152,12 @@ switch $view {
 
     # The rules that sign-off extracts with hold one nominal model, and the
     # kit's magic-derived maximum and minimum sets read about twice their
-    # capacitance, so both corners take the nominal rules.
+    # capacitance, so both corners take the nominal rules, scaled as sign-off
+    # scales them.
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef $written
+    write_spef $written.nominal
+    corner_spef $written.nominal $written $corner
+    file delete $written.nominal
 
     # Ports that nothing reads are extracted too, so the check is that every
     # routed net has its entry. SPEF escapes more characters than the

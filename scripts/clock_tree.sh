@@ -45,7 +45,8 @@ patterns=(
   "^clock_dr11 [^ ]+ [^ ]+ [^ ]+ sinks [1-9][0-9]* mean $number ns latest $number ns$"
   "^clock_dr11 [^ ]+ [^ ]+ [^ ]+ sinks 0 FAIL$"
   "^clock_dr11 [^ ]+ [^ ]+ spread $number ns $verdict$"
-  "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ (front_end|trunk|leaves) $number ns $verdict [^ ]+$"
+  "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ (front_end|tree) $number ns $verdict [^ ]+$"
+  "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ (trunk|leaves) $number ns reported [^ ]+$"
   "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ front_end none FAIL [^ ]+$"
   "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ sinks 0 FAIL$"
   "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ sinks [0-9]+ leaf_buffer [0-9]+ last_cell [0-9]+ none [0-9]+$"
@@ -193,7 +194,7 @@ summary() {
     $1 == "clock_total_skew" {
       totals[++total_count] = sprintf("  %-10s %-6s %6s ns", $2, $3, $4)
     }
-    $1 == "clock_dr12" && ($5 == "front_end" || $5 == "trunk" || $5 == "leaves") {
+    $1 == "clock_dr12" && ($5 == "front_end" || $5 == "tree" || $5 == "trunk" || $5 == "leaves") {
       if (!(key in stages)) {
         trees[++tree_count] = key
       }
@@ -225,7 +226,7 @@ summary() {
         print totals[i]
       }
       print ""
-      print "DR-12 stages: front end (1.2), trunk (0.9), leaves and gates (0.8)"
+      print "DR-12 stages: front end (1.4), tree (1.5); trunk and leaves, of the tree, reported"
       for (i = 1; i <= tree_count; i++) {
         split(trees[i], part, " ")
         printf "  %-10s %-6s %-7s%s\n", part[1], part[2], part[3], stages[trees[i]]

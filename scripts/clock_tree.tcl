@@ -6,9 +6,8 @@ set estimated [expr {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARAS
 # limits
 set skew_limit 0.6
 set insertion_limit 3.0
-set front_end_budget 1.2
-set trunk_budget 0.9
-set leaf_budget 0.8
+set front_end_budget 1.4
+set tree_budget 1.5
 # A clock-enable register counts as balanced within 2% of the domain period
 # or 0.3 ns of the mean leaf arrival, whichever is larger, as a port register
 # must be for the port budgets to hold.
@@ -170,11 +169,22 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set instance [get_full_name [get_cells -of_objects $pin]]
   set skip 0
-  # a lockup latch behind a divider shares the divider's clock
+  # A lockup latch behind a clock-network register shares that register's
+  # clock. Repair may have put buffers between them.
   set owner $instance
   if {[string match scan_lockup_* $instance]} {
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $instance/D]] -filter "direction == output"] {
+    set input [get_pins $instance/D]
+    for {set step 0} {$step < 8} {incr step} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
       set owner [get_full_name [get_cells -of_objects $driver]]
+      set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+      if {![get_property $cell is_buffer]} {
+        break
+      }
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     }
   }
   foreach pattern $network_registers {
@@ -323,6 +333,7 @@ foreach {tree output} $front_end_outputs {
   set counts {rule 0 last 0 none 0}
   set trunk -1e9
   set leaves -1e9
+  set whole -1e9
   set count 0
   dict for {name sink} [dict get $sinks $clock] {
     if {[dict get $sink tree] ne $tree} {
@@ -341,14 +352,19 @@ foreach {tree output} $front_end_outputs {
       set leaves [expr {$late - $start_time}]
       set leaf_pin $name
     }
+    if {$late - $front_end > $whole} {
+      set whole [expr {$late - $front_end}]
+      set whole_pin $name
+    }
   }
   emit "clock_dr12 $mode $corner $tree front_end [ns $front_end] ns [verdict $front_end $front_end_budget] $output"
   if {$count == 0} {
     emit "clock_dr12 $mode $corner $tree sinks 0 FAIL"
     continue
   }
-  emit "clock_dr12 $mode $corner $tree trunk [ns $trunk] ns [verdict $trunk $trunk_budget] $trunk_pin"
-  emit "clock_dr12 $mode $corner $tree leaves [ns $leaves] ns [verdict $leaves $leaf_budget] $leaf_pin"
+  emit "clock_dr12 $mode $corner $tree tree [ns $whole] ns [verdict $whole $tree_budget] $whole_pin"
+  emit "clock_dr12 $mode $corner $tree trunk [ns $trunk] ns reported $trunk_pin"
+  emit "clock_dr12 $mode $corner $tree leaves [ns $leaves] ns reported $leaf_pin"
   emit "clock_dr12 $mode $corner $tree sinks $count leaf_buffer [dict get $counts rule] last_cell [dict get $counts last] none [dict get $counts none]"
 }
 
