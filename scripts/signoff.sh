@@ -39,6 +39,10 @@ project_check clock_mux make clock-bench
 
 signoff run signoff/uvite_ctc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RECORD:+--record} --out "$build/signoff/full" | tee "$build/signoff/full.log"
 verdict=$(tail -n 1 "$build/signoff/full.log")
+if ! make closure-report > "$out/closure.log" 2>&1; then
+  echo "closure_report: FAIL, see $out/closure.log" | tee -a "$summary"
+  misses+=("closure_report")
+fi
 
 status=0
 for key in "${misses[@]}"; do
