@@ -136,8 +136,8 @@ $(ROUTE): $(BUILD)/route/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(HOLD) $(PNR) flow/route.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep 'GRT-9010\|Number of violations\|ANT-000' $(@D)/log | tail -4
 
-$(BUILD)/eco/inputs.md5: $(ROUTE) flow/eco.tcl flow/corners.tcl flow/hold_repair.tcl flow/spef_corner.tcl $(SETTINGS) $(SDC_MODES) FORCE
-	$(call stamp,$(ROUTE) flow/eco.tcl flow/corners.tcl flow/hold_repair.tcl flow/spef_corner.tcl $(SETTINGS) $(SDC_MODES),ECO_ROUNDS=$(ECO_ROUNDS))
+$(BUILD)/eco/inputs.md5: $(ROUTE) flow/eco.tcl flow/corners.tcl flow/corner.tcl flow/hold_repair.tcl flow/spef_corner.tcl $(SETTINGS) $(SDC_MODES) FORCE
+	$(call stamp,$(ROUTE) flow/eco.tcl flow/corners.tcl flow/corner.tcl flow/hold_repair.tcl flow/spef_corner.tcl $(SETTINGS) $(SDC_MODES),ECO_ROUNDS=$(ECO_ROUNDS))
 
 # rounds over the modes on the routed database, each repairing what it finds
 $(ECO): $(BUILD)/eco/inputs.md5
@@ -146,7 +146,13 @@ $(ECO): $(BUILD)/eco/inputs.md5
 	    $(PNR) flow/eco.tcl > $(@D)/$${mode}_$$round.log 2>&1 || { tail -20 $(@D)/$${mode}_$$round.log; exit 1; }; \
 	  grep '^eco:' $(@D)/$${mode}_$$round.log; \
 	  mv $(@D)/eco_$$mode.odb $(@D)/eco_$${mode}_$$round.odb; previous=$(@D)/eco_$${mode}_$$round.odb; \
-	done; done; cp $$previous $@
+	done; done; \
+	for mode in $(MODES); do \
+	  $(STAGE_ENV) STAGE_IN=$$previous MODE=$$mode SDC_MODE=constraints/$$mode.sdc ECO_CORNER=fast \
+	    $(PNR) flow/eco.tcl > $(@D)/$${mode}_fast.log 2>&1 || { tail -20 $(@D)/$${mode}_fast.log; exit 1; }; \
+	  grep '^eco:' $(@D)/$${mode}_fast.log; \
+	  mv $(@D)/eco_$$mode.odb $(@D)/eco_$${mode}_fast.odb; previous=$(@D)/eco_$${mode}_fast.odb; \
+	done; cp $$previous $@
 
 $(BUILD)/layout/inputs.md5: $(ECO) flow/final.tcl scripts/gds_merge.py $(SETTINGS) FORCE
 	$(call stamp,$(ECO) flow/final.tcl scripts/gds_merge.py $(SETTINGS))
@@ -181,6 +187,10 @@ CLOCK_TREE_ENV = CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SLOW=$(BUILD)/views/uvite_ctc
 
 clock-tree: $(FINAL_DEF) views
 	$(CLOCK_TREE_ENV) scripts/clock_tree.sh
+	SETTINGS=flow/settings.tcl CLOCK_MODE=func_lo CLOCK_CORNER=slow CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(BUILD)/views/uvite_ctc_slow.spef \
+	  CLOCK_REPORT=$(BUILD)/clock_tree/paths_func_lo_slow.txt openroad -no_init -exit scripts/clock_paths.tcl \
+	  > $(BUILD)/clock_tree/paths.log 2>&1 || { tail -5 $(BUILD)/clock_tree/paths.log; exit 1; }
+	@tail -n 1 $(BUILD)/clock_tree/paths_func_lo_slow.txt
 
 clock-tree-bad: $(FINAL_DEF) views
 	$(CLOCK_TREE_ENV) CLOCK_BAD=1 scripts/clock_tree.sh

@@ -1,5 +1,16 @@
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/corners.tcl
+# A last pass at each mode loads the fast corner alone, as sign-off times it:
+# with both corners in one session the port budgets take another reference
+# register, and a removal check from hresetn read 0.079 ns here against
+# 0.015 ns at sign-off.
+if {[info exists ::env(ECO_CORNER)]} {
+  set corner $::env(ECO_CORNER)
+  source $::env(FLOW_DIR)/corner.tcl
+  set corners [list $corner]
+} else {
+  source $::env(FLOW_DIR)/corners.tcl
+  set corners {slow fast}
+}
 source $::env(FLOW_DIR)/hold_repair.tcl
 source $::env(FLOW_DIR)/spef_corner.tcl
 set_thread_count $route_threads
@@ -18,9 +29,13 @@ set block [ord::get_db_block]
 proc extract {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     corner_spef $spef [file rootname $spef]_$corner.spef $corner
-    read_spef -corner $corner [file rootname $spef]_$corner.spef
+    if {[llength $::corners] == 1} {
+      read_spef [file rootname $spef]_$corner.spef
+    } else {
+      read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
   }
 }
 
@@ -39,10 +54,12 @@ if {$failing} {
   global_route -start_incremental
   # A mode's repair may only add to what the others need: a pass with nothing
   # to mend would resize and strip the other modes' hold cells.
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup
+  if {[llength $corners] > 1} {
+    if {[sta::worst_slack_cmd max] < 0} {
+      repair_timing -setup
+    }
+    repair_hold $hold_margin
   }
-  repair_hold $hold_margin
 
   # Hold repair leaves a few endpoints for want of room beside them, in the
   # crowded rows by the clock unit and the north pins: each gets a delay cell

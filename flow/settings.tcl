@@ -108,7 +108,10 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Placement parasitics miss the routed wires by up to 0.1 ns on hold, and
 # cells are easier to add now than once the rows are routed.
 set hold_margin_placed 0.1
-set hold_margin 0.03
+# On the routed wires the repair keeps 0.06 ns in hand: with 0.03 ns a
+# removal check from hresetn in scan_shift kept only 0.013 ns at sign-off,
+# which metal fill would eat.
+set hold_margin 0.06
 set port_hold_cell sg13g2_dlygate4sd1_1
 
 # routing
