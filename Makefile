@@ -30,7 +30,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: fill-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -160,10 +160,34 @@ $(BUILD)/layout/inputs.md5: $(ECO) flow/final.tcl scripts/gds_merge.py $(SETTING
 $(FINAL_DEF): $(BUILD)/layout/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(ECO) $(PNR) flow/final.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 
-$(FINAL_GDS): $(FINAL_DEF)
+MERGED_GDS := $(BUILD)/layout/merged.gds
+
+$(MERGED_GDS): $(FINAL_DEF)
 	$(PYTHON) scripts/gds_merge.py $(FINAL_DEF) $@
 
+# metal and front-end fill, drawn into the merged GDS's top cell
+$(BUILD)/layout/fill.md5: $(MERGED_GDS) scripts/fill.py scripts/fill_rules.json FORCE
+	$(call stamp,$(MERGED_GDS) scripts/fill.py scripts/fill_rules.json)
+
+$(FINAL_GDS): $(BUILD)/layout/fill.md5
+	$(PYTHON) scripts/fill.py --threads $(THREADS) --report $(BUILD)/layout/fill.rpt $(MERGED_GDS) $@ > $(BUILD)/layout/fill.log 2>&1 \
+	  || { tail -20 $(BUILD)/layout/fill.log; exit 1; }
+	@grep '^fill:' $(BUILD)/layout/fill.log | tail -8
+
 layout: $(FINAL_GDS)
+
+# the fill's own check must refuse Metal2 fill 0.30 um from the wires
+fill-bad: $(MERGED_GDS)
+	@mkdir -p $(BUILD)/bad
+	@if $(PYTHON) scripts/fill.py --threads $(THREADS) --bad $(MERGED_GDS) $(BUILD)/bad/filled.gds > $(BUILD)/bad/fill.log 2>&1; then \
+	  echo "fill-bad: Metal2 fill 0.30 um from the wires passed the check"; exit 1; \
+	fi
+	@grep 'closer than' $(BUILD)/bad/fill.log | head -3
+	@echo "fill-bad: the check refuses fill too close to the wires, as it must"
+
+# the kit's density rules on the filled GDS, in a configuration of their own
+density: $(FINAL_GDS)
+	-signoff run signoff/density.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/density | tee $(BUILD)/signoff/density.log
 
 ROUTED_PICTURE := $(BUILD)/picture/uvite_ctc_routed.png
 
@@ -194,6 +218,10 @@ clock-tree: $(FINAL_DEF) views
 
 clock-tree-bad: $(FINAL_DEF) views
 	$(CLOCK_TREE_ENV) CLOCK_BAD=1 scripts/clock_tree.sh
+
+# the fill's effect on clocks and worst paths, with an extraction that sees it
+fill-effect: $(FINAL_GDS) views
+	BUILD=$(BUILD) PYTHON=$(PYTHON) PNR="$(PNR)" scripts/fill_effect.sh
 
 # worst paths of the last sign-off run and where the hold cells stand, and
 # the same on a cut report

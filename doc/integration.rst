@@ -16,6 +16,15 @@ for the block alone with those crossings taken as ideal sources, so the chip
 grid's own drop down to TopMetal2 comes on top of it and must be budgeted by the
 chip. The block routes no signal above TopMetal1.
 
+Fill
+----
+
+The block's GDS holds its own fill on Activ, Metal1 to Metal5 and TopMetal1,
+and its abstract keeps the chip's fill out of the die. The block draws nothing
+on TopMetal2, so the chip's grid and fill must bring TopMetal2 over the block
+to the kit's 25% (rule TM2.c). The kit's other density rules pass on the
+block alone (make density; figures in the README).
+
 Clocks
 ------
 

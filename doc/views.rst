@@ -17,7 +17,8 @@ Views
      - built by
      - used for
    * - ``uvite_ctc.gds``
-     - copied from the GDS stage of the layout flow
+     - copied from the GDS stage of the layout flow, with the block's metal and
+       Activ fill in its top cell
      - the chip's GDS merge
    * - ``uvite_ctc.lef``
      - abstract of the routed block, every layer in use blocked over the die
@@ -53,20 +54,20 @@ Corners
    * - slow
      - ``sg13g2_stdcell_slow_1p08V_125C``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C``
-     - nominal (``IHP_rcx_patterns.rules``)
+     - ``IHP_rcx_patterns.rules``, capacitance times 1.12
    * - fast
      - ``sg13g2_stdcell_fast_1p32V_m40C``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C``
-     - nominal (``IHP_rcx_patterns.rules``)
+     - ``IHP_rcx_patterns.rules``, capacitance times 0.88
 
 Both corners are extracted with the kit's ``IHP_rcx_patterns.rules``, the
 rules that the flow platform and sign-off use, which hold a single nominal
 model. Sign-off takes maximum and minimum RC as that capacitance times 1.12 and
-0.88. The extractor here has no such scaling, so both SPEF files are nominal,
-and the slow model's wire delays are up to 12% of their capacitance share
-optimistic. The kit's magic-derived maximum and minimum sets read about twice
-the nominal capacitance on this design and were not used, since they do not
-match what sign-off times.
+0.88, and each SPEF file carries the same factor in its capacitance unit, so
+the views time as sign-off does. The kit's magic-derived maximum and minimum
+sets read about twice the nominal capacitance on this design and were not
+used, since they do not match what sign-off times. Neither the SPEF files nor
+sign-off see the metal fill, which is drawn in the GDS alone (see Fill).
 
 The kit has no fast view of the SRAM at -40 C, so the fast corner pairs the
 cells at -40 C with the SRAM at -55 C.
@@ -106,6 +107,21 @@ right edges) at the die edge, and the supply pins ``VDD`` and ``VSS`` are the
 TopMetal1 stripes. The chip joins them from TopMetal2 with a macro grid on
 this instance that connects TopMetal1 to TopMetal2 and draws no stripes of
 its own. The pins carry the antenna areas of the routed nets behind them.
+
+Fill
+----
+
+The block carries its own fill, because the abstract keeps the chip's fill
+out of the die. ``scripts/fill.py`` draws it into the top cell of the merged
+GDS on datatype 22 of Activ, Metal1 to Metal5 and TopMetal1, in boxes sized
+and spaced by the kit's fill rules, at least 0.42 um (Metal1), 0.6 um (Metal2,
+Metal3), 1.0 um (Metal4, Metal5) and 3.0 um (TopMetal1) from every drawn
+shape. No fill is drawn on TopMetal2, which belongs to the chip's grid, on
+GatPoly, inside the SRAMs on Metal1 to Metal4, or over a logic cell on
+Metal1 and Activ. Decap cells fill the free row sites ahead of the fill cells
+and give most of the Activ and Metal1 density. The chip must fill TopMetal2
+over the block to the kit's 25% (rule TM2.c), since the block leaves that
+layer empty.
 
 Netlist
 -------

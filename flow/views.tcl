@@ -111,7 +111,7 @@ switch $view {
 
   netlist {
     read_db $::env(VIEW_IN)
-    set fill_cells [get_lib_cells {sg13g2_fill_* sg13g2_decap_*}]
+    set fill_cells [get_lib_cells sg13g2_fill_*]
     set fill_names [lmap cell $fill_cells {get_name $cell}]
     set kept 0
     foreach inst [[ord::get_db_block] getInsts] {

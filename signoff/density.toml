@@ -1,0 +1,4 @@
+include = "signoff/uvite_ctc.toml"
+
+[decks]
+density = true
