@@ -506,7 +506,9 @@ Insertion delay is measured from the clock port through test mux, divider and
 rate mux to each sink, and must stay within 3.0 ns at every corner and in every
 mode, with the wire capacitance scaled as sign-off scales it (1.12 at the slow
 corner, 0.88 at the fast one). The budget by stage (DR-12) is 1.4 ns for the
-front end and 1.5 ns for the tree, which keeps 0.1 ns of the 3.0 ns in hand.
+front end and 1.6 ns for the tree. The front end is cells alone and keeps its
+figure under metal fill, while the tree's wires take the fill's coupling, so
+the tree holds the reserve for fill and later repairs.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
@@ -524,7 +526,7 @@ front end and 1.5 ns for the tree, which keeps 0.1 ns of the 3.0 ns in hand.
      - rate mux's output to the register or SRAM clock pin
      - root buffer, trunk on Metal5 and TopMetal1, the level that serves the
        SRAM clock pins, leaf buffers
-     - 1.5 ns
+     - 1.6 ns
 
 On a divided leg the front end holds five cells, about 0.2 ns each and 0.4 ns
 for the divider, or 1.3 ns in all. In ``scan_shift`` the ``hclk`` front end
@@ -928,8 +930,17 @@ mid-height, the egress strip on the east edge, and the AHB, clock, reset and
 test pins in the middle of the north edge. The interface clock-enable
 registers stand beside their pins. The SRAMs block Metal1 to Metal4, so
 signals cross them on Metal5 and TopMetal1. Signal routing uses Metal2 to
-TopMetal1, clock nets Metal3 to TopMetal1; Metal1 carries the cells' pins and
+TopMetal1, clock nets Metal5 to TopMetal1, and Metal1 carries the cells' pins and
 rails.
+
+Free row sites take decap cells (``sg13g2_decap_8`` and ``_4``) ahead of plain
+fill cells, placed before the detailed route. The block carries its own metal
+and Activ fill in its GDS, drawn by ``scripts/fill.py`` from the kit's fill
+rules, and nothing on TopMetal2. Every density rule of the kit then passes
+except the TopMetal2 minimum (TM2.c), which the chip's grid and fill meet over
+the block. Sign-off extracts the database, which holds no fill, so ``make
+fill-effect`` measures the fill's effect with the fill extracted as a grounded
+net, and the clock and timing margins are kept to cover it.
 
 The supply grid has Metal1 rails tied to TopMetal1 stripes of 2.2 um at a
 75.6 um pitch, which are the block's supply pins, and Metal5 straps of 2 um at

@@ -226,7 +226,7 @@ summary() {
         print totals[i]
       }
       print ""
-      print "DR-12 stages: front end (1.4), tree (1.5); trunk and leaves, of the tree, reported"
+      print "DR-12 stages: front end (1.4), tree (1.6); trunk and leaves, of the tree, reported"
       for (i = 1; i <= tree_count; i++) {
         split(trees[i], part, " ")
         printf "  %-10s %-6s %-7s%s\n", part[1], part[2], part[3], stages[trees[i]]

@@ -7,7 +7,7 @@ set estimated [expr {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARAS
 set skew_limit 0.6
 set insertion_limit 3.0
 set front_end_budget 1.4
-set tree_budget 1.5
+set tree_budget 1.6
 # A clock-enable register counts as balanced within 2% of the domain period
 # or 0.3 ns of the mean leaf arrival, whichever is larger, as a port register
 # must be for the port budgets to hold.

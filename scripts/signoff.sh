@@ -39,9 +39,14 @@ project_check clock_mux make clock-bench
 
 signoff run signoff/uvite_ctc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RECORD:+--record} --out "$build/signoff/full" | tee "$build/signoff/full.log"
 verdict=$(tail -n 1 "$build/signoff/full.log")
+# reports beside the sign-off, which fail only when they cannot be made
 if ! make closure-report > "$out/closure.log" 2>&1; then
   echo "closure_report: FAIL, see $out/closure.log" | tee -a "$summary"
   misses+=("closure_report")
+fi
+if ! make fill-effect > "$out/fill_effect.log" 2>&1; then
+  echo "fill_effect: FAIL, see $out/fill_effect.log" | tee -a "$summary"
+  misses+=("fill_effect")
 fi
 
 status=0
