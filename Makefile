@@ -30,7 +30,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: fill-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: filled-picture fill-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -197,6 +197,15 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(@D)/routed.log 2>&1 || { tail -20 $(@D)/routed.log; exit 1; }
 
 routed-picture: $(ROUTED_PICTURE)
+
+# the filled GDS as the chip receives it
+FILLED_PICTURE := $(BUILD)/picture/uvite_ctc_filled.png
+
+$(FILLED_PICTURE): $(FINAL_GDS) scripts/gds_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/gds_picture.py $(FINAL_GDS) $@
+
+filled-picture: $(FILLED_PICTURE)
 
 # a shift through every chain of the routed netlist, and the same on broken copies
 scan-shift: $(FINAL_DEF)

@@ -11,7 +11,7 @@ mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
 
-if ! make layout views routed-picture; then
+if ! make layout views routed-picture filled-picture; then
   echo "signoff: the layout or its views did not build" | tee -a "$summary"
   exit 1
 fi
