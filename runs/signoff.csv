@@ -37,16 +37,16 @@ uvite_ctc,bench_write_stream_refreshes_64_hi,32
 uvite_ctc,bench_write_stream_refreshes_64_lo,59
 uvite_ctc,bench_write_stream_refreshes_780_hi,5
 uvite_ctc,bench_write_stream_refreshes_780_lo,9
-uvite_ctc,cell_area_um2,458602
+uvite_ctc,cell_area_um2,457891
 uvite_ctc,core_area_um2,3.00105e+06
 uvite_ctc,die_area_um2,3.08178e+06
 uvite_ctc,excepted_endpoints,960
 uvite_ctc,exceptions,34
-uvite_ctc,hold_slack_ns,0.040855
+uvite_ctc,hold_slack_ns,0.051143
 uvite_ctc,max_delays_ns,8
 uvite_ctc,period_ns,8.333
-uvite_ctc,power_mw,21.3377
-uvite_ctc,setup_slack_ns,0.691053
+uvite_ctc,power_mw,21.1355
+uvite_ctc,setup_slack_ns,0.733892
 uvite_ctc,synth_cells,19528
 uvite_ctc,timed_endpoints,28694
-uvite_ctc,wire_length_um,1.82077e+06
+uvite_ctc,wire_length_um,1.80176e+06
