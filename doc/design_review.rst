@@ -69,7 +69,9 @@ they are listed as M-1 to M-5.
      - Two delay cells per active pin budgeted (about 900 cells).
      - sign-off slack check, hold at both corners in every mode (r07: the SRAM
        inputs hold with 908 ``sg13g2_dlygate4sd3_1`` and 421 other hold
-       cells; the one miss of r07 was a scan path, mended by b0f4f03)
+       cells; the one miss of r07 was a scan path, mended by b0f4f03).
+       ``make closure-report`` (r10): 1,319 hold cells, 1,036 ahead of SRAM
+       inputs with three or more per pin, 283 on ports, crossings and scan
    * - DR-6
      - high
      - ``rst_mem_n`` pulses between a half's toggle and its sampling; the half
@@ -127,11 +129,16 @@ they are listed as M-1 to M-5.
      - medium
      - The farthest sink in ``func_lo`` at the slow corner sees 2.4 to 3.2 ns of
        insertion against 3.0 ns.
-     - Stage budget (1.2, 0.9 and 0.8 ns), clock unit beside the clock pins,
-       trunk on upper metals, small clock-gate loads.
-     - ``make clock-tree``: 2.958 ns worst (``clk_mem_d2``, ``func_lo``,
-       slow, r07) with clock nets on Metal5 and TopMetal1; the stage budget
-       is missed (pending row ``clock_tree``)
+     - Clock unit under the clock pins, dividers and fast-leg gates without
+       tree buffers, trunk on Metal5 and TopMetal1. The first stage budget
+       (1.2, 0.9, 0.8 ns) assumed a four-cell front end; the built divided leg
+       has five cells, so the budget is re-derived in the specification
+       (Clock tree and insertion budget) as 1.4 ns front end and 1.6 ns tree.
+     - ``make clock-tree`` with sign-off's capacitance scaling (r10): 2.741 ns
+       worst (``clk_mem_d2``, ``func_lo``, slow; 3.045 ns on r08's layout
+       measured alike), front end 1.318 ns, tree 1.441 ns; 2.862 ns and
+       1.554 ns with the fill extracted as grounded metal (``make
+       fill-effect``)
    * - DR-13
      - low
      - Treating the TopMetal2 crossings as ideal sources leaves no share of the

@@ -531,7 +531,8 @@ the tree holds the reserve for fill and later repairs.
 On a divided leg the front end holds five cells, about 0.2 ns each and 0.4 ns
 for the divider, or 1.3 ns in all. In ``scan_shift`` the ``hclk`` front end
 also carries the delay that brings the short ``hclk`` tree to the common
-target of DR-11. The memory tree has seven buffers from its root to a register.
+target of DR-11. The core and memory trees have six buffers from the root to
+a register or an SRAM clock pin.
 The first division of the budget (1.2 ns front end, 0.9 ns trunk, 0.8 ns
 leaves and gates) assumed a front end of four cells and a boundary between
 trunk and leaves that the tree builder does not keep, so the tree is budgeted
