@@ -135,16 +135,20 @@ def shapes_of(layout, top, pairs):
     return iterators
 
 
-def fill_area(layout, top, layer, die, keep_outs, tile, threads):
-    dbu = layout.dbu
-    inner = db.Region(die.enlarged(-to_dbu(layer["edge"], dbu), -to_dbu(layer["edge"], dbu)))
+def tiling(die, dbu, tile, threads, border):
     processor = db.TilingProcessor()
     processor.dbu = dbu
     processor.frame = die.to_dtype(dbu)
     processor.tile_size(tile, tile)
     processor.threads = threads
-    border = max(avoid["space"] for avoid in layer["avoid"]) + 1.0
     processor.tile_border(border, border)
+    return processor
+
+
+def fill_area(layout, top, layer, die, keep_outs, tile, threads):
+    dbu = layout.dbu
+    inner = db.Region(die.enlarged(-to_dbu(layer["edge"], dbu), -to_dbu(layer["edge"], dbu)))
+    processor = tiling(die, dbu, tile, threads, max(avoid["space"] for avoid in layer["avoid"]) + 1.0)
     processor.input("inner", inner)
 
     # tiles are shrunk by half the widest fill space, so that fill on either side of a tile line keeps its space
@@ -238,13 +242,7 @@ def verify(layout, top, layer, fill, die, keep_outs, grid, threads, tile):
     problems = []
 
     # the kit's own figures, not the rule file's wider ones
-    processor = db.TilingProcessor()
-    processor.dbu = dbu
-    processor.frame = die.to_dtype(dbu)
-    processor.tile_size(tile, tile)
-    processor.threads = threads
-    border = max(avoid["limit"] for avoid in layer["avoid"]) + 1.0
-    processor.tile_border(border, border)
+    processor = tiling(die, dbu, tile, threads, max(avoid["limit"] for avoid in layer["avoid"]) + 1.0)
     processor.input("fill", fill)
     outputs = []
     for number, avoid in enumerate(layer["avoid"]):
