@@ -140,11 +140,23 @@ core.
      - 457,891 um2
      - 19,528 synthesized, 27,132 placed
 
+   * - r11
+     - 242b2f0
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, record compared
+     - +0.734 ns
+     - met
+     - 0
+     - +0.051 ns
+     - 0
+     - 0 router, 0 antenna, deck pass; density: TM2.c only
+     - 457,891 um2
+     - 19,528 synthesized, 27,132 placed
+
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
 ``r05_first_signoff.rst``, ``r06_second_signoff.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
-``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``. The layout pictures
+``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``. The layout pictures
 are ``r02_placed.png``, ``r08_routed.png`` and ``r10_filled.png``. From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures

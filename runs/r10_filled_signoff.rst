@@ -306,9 +306,9 @@ densities::
 
 No 800 um window misses (AFil.g2/g3, M1Fil.h/k to M5Fil.h/k). The only rule
 that fails is TopMetal2's, which the block may not draw, so density stays out
-of the main sign-off configuration. ``make density`` runs sign-off's DRC with
-the density rules in ``signoff/density.toml`` on this build; its verdict is
-in the r11 record.
+of the main sign-off configuration. ``make density`` runs sign-off's DRC with the density rules
+(``signoff/density.toml``) on this build: it fails on TM2.c alone
+(``r11_clean_checkout.rst``).
 
 The fill's effect
 -----------------

@@ -31,7 +31,10 @@ sign-off command: 29 checks passed in `func_hi`, `func_lo` and `scan_shift` on
 the routed database and the filled GDS, the `die_area_um2` goal among them,
 with frozen, rebuilt, levels, faults and record not applicable (record
 written by that run). Every project check passes, and `signoff/pending` is
-empty. Run r11 repeats it on 242b2f0 with the record compared (runs/README.rst).
+empty. Run r11 repeats it on a fresh clone of 242b2f0, which holds r10's
+record: SIGNOFF PASS, 30 checks with the record compared, same figures (39
+minutes). Later commits change documents and merge code in the fill script
+without changing its output (runs/r11_clean_checkout.rst).
 The sign-off command is the project's sign-off; the project's checks add what
 it does not judge.
 
@@ -63,7 +66,7 @@ it does not judge.
 | control outputs after reset | never unknown | none unknown, 6 of 6 four-state runs | `tools/bench_fourstate.sh regs`, r10 |
 | routing | no overflow, no violation | no overflow, 0 router violations, 0 antenna violations | route stage log, sign-off `routing`, `antenna`, r10 |
 | DRC, LVS on the filled GDS | clean | pass | sign-off `drc`, `lvs`, r10 |
-| density, the kit's rules | every rule | every rule but TM2.c (TopMetal2 0%, the chip's layer) | kit's density deck by hand, r10; `make density` in r11 |
+| density, the kit's rules | every rule | every rule but TM2.c (TopMetal2 0%, the chip's layer) | kit's density deck by hand and `make density`, r10 build |
 | static IR drop | 3% per rail | 0.050% | sign-off `ir`, r10 |
 | power on the workload | reported | 21.14 mW | sign-off `power`, r10 |
 
