@@ -92,8 +92,10 @@ mutants survive (18 and 22 need a read queue state that the address generator
 cannot produce, 11 moves an SRAM write to the falling edge, which no
 zero-delay simulation sees). Hold cells number 1,319 against the roughly 900
 of DR-5 (`make closure-report`, r10). The core test mux stayed a mux2_1,
-43 ps slower than the memory side's. The SRAMs are black boxes for DRC and
-LVS.
+43 ps slower than the memory side's. The loop in `flow/cts.tcl` that puts a
+divider's data loads behind a buffer also visits the lockup latches held with
+the dividers (r10 holds only the two divider buffers). The SRAMs are black
+boxes for DRC and LVS.
 
 ## Building
 
