@@ -46,7 +46,7 @@ for mode in $modes; do
     for kind in plain filled; do
       spef=$build/views/uvite_ctc_$corner.spef
       [ $kind = filled ] && spef=$out/filled_$corner.spef
-      SETTINGS=flow/settings.tcl FILL_MODE=$mode FILL_CORNER=$corner FILL_DEF="$build/layout/final.def" FILL_SPEF="$spef" \
+      SETTINGS=flow/settings.tcl CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_DEF="$build/layout/final.def" CLOCK_SPEF="$spef" \
         openroad -no_init -exit scripts/fill_timing.tcl > "$out/timing/${mode}_${corner}_$kind.log" 2>&1 &
     done
   done

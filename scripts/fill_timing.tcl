@@ -1,12 +1,4 @@
-source $::env(SETTINGS)
-set corner $::env(FILL_CORNER)
-set mode $::env(FILL_MODE)
-source [file dirname $::env(SETTINGS)]/corner.tcl
-read_def $::env(FILL_DEF)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(FILL_SPEF)
+source [file dirname [info script]]/timed_layout.tcl
 
 # the worst setup paths at the slow corner, the worst hold paths at the fast
 set delay [expr {$corner eq "slow" ? "max" : "min"}]
