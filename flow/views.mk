@@ -29,9 +29,10 @@ VIEWS_MODEL_SDC := $(VIEWS_WORK)/func_hi_model.sdc
 VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS)/uvite_ctc_%.lib)
 VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS)/uvite_ctc_%.spef)
 VIEWS_SDCS := $(VIEWS_MODES:%=$(VIEWS)/%.sdc)
+VIEWS_SDFS := $(VIEWS_CORNERS:%=$(VIEWS)/uvite_ctc_%.sdf)
 ifeq ($(VIEWS_PARASITICS),spef)
 VIEWS_ALL := $(VIEWS)/uvite_ctc.gds $(VIEWS)/uvite_ctc.lef $(VIEWS_LIBS) $(VIEWS)/uvite_ctc.v \
-             $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS)/uvite_ctc.pins
+             $(VIEWS_SPEFS) $(VIEWS_SDFS) $(VIEWS_SDCS) $(VIEWS)/uvite_ctc.pins
 else
 VIEWS_ALL := $(VIEWS)/uvite_ctc.lef $(VIEWS_LIBS) $(VIEWS)/uvite_ctc.v $(VIEWS_SDCS) $(VIEWS)/uvite_ctc.pins
 endif
@@ -47,7 +48,7 @@ define view_run
 	@grep '^views:' $(VIEWS_WORK)/$(@F).log
 endef
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-pins
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdf views-sdc views-pins
 
 views: $(VIEWS_ALL)
 
@@ -56,6 +57,7 @@ views-lef: $(VIEWS)/uvite_ctc.lef
 views-lib: $(VIEWS_LIBS)
 views-netlist: $(VIEWS)/uvite_ctc.v
 views-spef: $(VIEWS_SPEFS)
+views-sdf: $(VIEWS_SDFS)
 views-sdc: $(VIEWS_SDCS)
 views-pins: $(VIEWS)/uvite_ctc.pins
 
@@ -89,6 +91,13 @@ $(VIEWS_WORK)/spef_%.md5: $(VIEWS_IN) $(VIEWS_SCRIPT) FORCE
 
 $(VIEWS_SPEFS): $(VIEWS)/uvite_ctc_%.spef: $(VIEWS_WORK)/spef_%.md5
 	$(call view_run,spef,$*,,$(PNR))
+
+# delays of each corner for simulation with timing
+$(VIEWS_WORK)/sdf_%.md5: $(VIEWS_IN) $(VIEWS_SCRIPT) $(call views_spef,%) FORCE
+	$(call stamp,$(VIEWS_IN) $(VIEWS_SCRIPT) $(call views_spef,$*),$*)
+
+$(VIEWS_SDFS): $(VIEWS)/uvite_ctc_%.sdf: $(VIEWS_WORK)/sdf_%.md5
+	$(call view_run,sdf,$*,VIEW_SPEF=$(call views_spef,$*),$(PNR))
 
 # The model's constraints leave out the drivers of the ports. Their delay
 # would otherwise go into every arc of the model, and the chip's own drivers

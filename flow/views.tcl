@@ -187,6 +187,27 @@ switch $view {
     publish $written $target $found [llength $routed] "of the routed nets"
   }
 
+  sdf {
+    # Delays for simulation need no mode: with no constraints read, every arc
+    # stays enabled and the ports switch with no transition time. The timer
+    # leaves set, reset and constant arcs out of its own graph, and the
+    # simulation needs them, so they are computed for the file.
+    read_db $::env(VIEW_IN)
+    read_parasitics $corner
+    write_sdf -divider . -digits 4 -compute_unused_arcs $written
+    set cells [regexp -all {\(CELLTYPE "(sg13g2_|RM_IHPSG13_)} [file_text $written]]
+
+    # tie, antenna, decap and fill cells have no arcs and are left out
+    set expected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(tie|antenna|decap_|fill_)} $master] && [llength [get_lib_cells -quiet $master]] > 0} {
+        incr expected
+      }
+    }
+    publish $written $target $cells $expected cells
+  }
+
   sdc {
     read_db $::env(VIEW_IN)
     set ::clock_tree_built 1
