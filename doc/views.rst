@@ -3,9 +3,11 @@ Uvite-CTC hand-off views
 
 Uvite-CTC is handed to the chip as a hard block. Its views are built from the
 routed database ``build/layout/final.odb`` (the pin order from
-``build/layout/final.def``) by ``make views``, into ``build/views/``. Each view
-is written in a tool session of its own, with four threads, and is written
-again only when the content of its inputs changes.
+``build/layout/final.def``, the layout from ``build/layout/final.gds``) by
+``make views``, into ``build/views/``. Each view is written in a tool session of
+its own, with four threads, and is written again only when the content of its
+inputs changes. The layout files are read as they stand and are not rebuilt by
+``make views``, so CI runs ``make layout views``.
 
 Views
 -----
@@ -23,9 +25,10 @@ Views
    * - ``uvite_ctc.lef``
      - abstract of the routed block, every layer in use blocked over the die
      - placement and routing of the chip
-   * - ``uvite_ctc_slow.lib``, ``uvite_ctc_fast.lib``
-     - timing model of the block in ``func_hi``, one corner a session, with
-       that corner's SPEF read
+   * - ``uvite_ctc_MODE_CORNER.lib``
+     - timing model of the block for each mode (``func_hi``, ``func_lo``,
+       ``scan_shift``) and corner (``slow``, ``fast``), six files, one mode
+       and one corner a session, with that corner's SPEF read
      - timing of the chip with the block as one cell
    * - ``uvite_ctc.v``
      - netlist of the routed block, fill cells left out
@@ -33,6 +36,11 @@ Views
    * - ``uvite_ctc_slow.spef``, ``uvite_ctc_fast.spef``
      - extraction of the routed block at each corner
      - flat timing of the chip with the netlist
+   * - ``uvite_ctc_slow.sdf``, ``uvite_ctc_fast.sdf``
+     - cell and wire delays of the netlist at each corner, from that corner's
+       SPEF, with no constraints read, so every arc of every cell is kept.
+       Tie, antenna, decap and fill cells have no arcs and are left out.
+     - gate-level simulation with the routed delays
    * - ``func_hi.sdc``, ``func_lo.sdc``, ``scan_shift.sdc``
      - the constraints of each mode as the layout tool holds them after the
        clock tree, written back out
@@ -64,9 +72,11 @@ Both corners are extracted with the kit's ``IHP_rcx_patterns.rules``, the
 rules that the flow platform and sign-off use, which hold a single nominal
 model. Sign-off takes maximum and minimum RC as that capacitance times 1.12 and
 0.88, and each SPEF file carries the same factor in its capacitance unit, so
-the views time as sign-off does. The kit's magic-derived maximum and minimum
-sets read about twice the nominal capacitance on this design and were not
-used, since they do not match what sign-off times. Neither the SPEF files nor
+the views time as sign-off does. The Liberty models and the SDF files of a
+corner read exactly that corner's SPEF file, and the model comparison reads it
+again. The kit's magic-derived maximum and minimum sets read about twice the
+nominal capacitance on this design and were not used, since they do not match
+what sign-off times. Neither the SPEF files nor
 sign-off see the metal fill, which is drawn in the GDS alone (see Fill).
 
 The kit has no fast view of the SRAM at -40 C, so the fast corner pairs the
@@ -75,22 +85,270 @@ cells at -40 C with the SRAM at -55 C.
 Timing model
 ------------
 
-Each Liberty file is written in a session that has only its own corner's
-Liberty and SPEF loaded. With both corners in one session, the fast model would
-take the slow corner's clock-to-output delays and hide hold misses at the chip.
+A Liberty model is written for each of the three modes at each corner. The
+library is named ``uvite_ctc_MODE_CORNER`` and the cell ``uvite_ctc``, and every
+model has one pin for each signal port, 353 in all. Each model is written in a
+session that has only its own corner's Liberty and SPEF loaded. With both
+corners in one session, the fast model would take the slow corner's
+clock-to-output delays and hide hold misses at the chip.
 
-The model represents ``func_hi``. That mode runs the datapath at the pad
-clocks and gives the neighbours the tightest port budgets, and at half rate
-(``func_lo``) each neighbour has twice the time, so the chip's timing at the
-block's ports is decided in ``func_hi``. In this mode ``test_mode``,
-``scan_en`` and ``scan_in`` are held at 0, so the model has no shift arcs.
+Each model is written from ``build/views/work/MODE_model.sdc``, a copy of the
+committed constraints of its mode without their ``set_driving_cell`` lines. A
+driving cell on a port goes into the delay of every arc that starts there,
+clock ports included, and the chip times its own drivers into the block, so
+the model would count them twice. The copy is made by the build and is
+rejected if any ``set_driving_cell`` is left in it.
 
-The model is written from ``build/views/work/func_hi_model.sdc``, a copy of
-the committed ``func_hi`` constraints without their ``set_driving_cell``
-lines. A driving cell on a port goes into the delay of every arc that starts
-there, clock ports included, and the chip times its own drivers into the
-block, so the model would count them twice. The copy is made by the build and
-is rejected if any ``set_driving_cell`` is left in it.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock pins
+     - arcs
+   * - ``func_hi``
+     - ``clk_core``, ``clk_mem``, ``hclk``
+     - setup and hold on every input that a register reads and clock-to-output
+       on every output, the west and east ports against ``clk_core``, the
+       SDRAM and PHY ports against ``clk_mem`` and the AHB ports against
+       ``hclk``
+   * - ``func_lo``
+     - ``clk_core``, ``clk_mem``, ``hclk``
+     - as in ``func_hi``, with the divided clocks' latency in the tables
+   * - ``scan_shift``
+     - ``scan_clk``
+     - setup and hold on every input but the clocks and ``test_mode``, and
+       clock-to-output on every output, all against ``scan_clk``
+
+The divided clocks are generated inside the block, so in ``func_lo`` the arcs
+of the divided domains stay on the pad clock pins. Their clocks pass the
+divider register and its mux ahead of the trees, and that longer front end
+shows as a larger input hold. At the slow corner the hold of the west, east
+and SDRAM inputs is 502 ps (core) and 658 ps (memory) larger than in
+``func_hi``, and at the fast corner 212 ps and 258 ps. The AHB inputs keep the
+same hold in both modes.
+
+The setup and hold tables include the block's 5% derates. The clock-to-output
+tables do not, and the chip's own cell-delay derate is applied to them, so
+the chip must time the models with a cell-delay derate of 0.95 early and 1.05
+late and must not derate the checks of the model. Each output has two
+clock-to-output groups, and the one marked ``sdf_cond : "1'b1"`` holds the
+early delays.
+
+Every model is checked for its arcs before it is kept. The check is part of
+``scripts/model_compare.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func_hi``, ``func_lo``
+     - ``scan_shift``
+   * - west and east inputs
+     - setup and hold against ``clk_core``
+     - setup and hold against ``scan_clk``
+   * - SDRAM and PHY inputs
+     - setup and hold against ``clk_mem``
+     - setup and hold against ``scan_clk``
+   * - AHB inputs
+     - setup and hold against ``hclk``
+     - setup and hold against ``scan_clk``
+   * - ``scan_in``, ``rst_core_n``, ``rst_mem_n``, ``hresetn``
+     - none required, and none on ``scan_in``
+     - setup and hold against ``scan_clk``
+   * - outputs
+     - early and late clock-to-output against the clock of their interface,
+       none required on ``scan_out``
+     - early and late clock-to-output against ``scan_clk``
+   * - clock pins
+     - period and pulse width on ``clk_core``, ``clk_mem`` and ``hclk``, no
+       arc on ``scan_clk``
+     - period and pulse width on ``scan_clk``, no arc on the other clocks
+   * - ``scan_en``
+     - no arc
+     - setup and hold against ``scan_clk``
+   * - ``test_mode``
+     - no arc
+     - no arc
+
+Every mode must also have no arc against a clock that it does not time.
+Nothing in the block reads ``ahb_htrans[0]`` and ``ahb_hwdata[31:29]`` (the
+AHB slave's ``unused_inputs``), so they carry no arc and none is required.
+The functional models hold 648 required arcs and the ``scan_shift`` models 688.
+
+The ``scan_shift`` constraints hold ``scan_en`` at 1, which would leave it
+without an arc. The ``scan_shift`` model's constraint copy therefore drops that
+case analysis and gives ``scan_en`` the tester's input budget against
+``scan_clk`` (10 ns and 0 ns), so that its arcs cover the capture cycle as well
+as the shift, and the chip can time the switch of ``scan_en``. ``test_mode``
+stays at 1, since it is static for a whole test.
+
+Model comparison
+----------------
+
+``make model-compare`` compares each model with the port timing of the routed
+database in the same mode and corner. For the routed side,
+``scripts/model_compare.tcl`` loads the final database in one layout-tool
+session for each mode and corner, with that corner's Liberty and SPEF and the
+same constraint copy that the model was written from. For the model side,
+``scripts/model_compare.py`` reads the Liberty tables at the operating point
+of the constraints. Table lookup was chosen over timing the model as a cell in
+a wrapper, because it reads the file that the chip receives, and because the
+committed constraints place their port budgets with a sign-off procedure that
+needs the block's registers.
+
+Both sides give the same four quantities for every signal port, each against
+the clock port of its clock, generated clocks against their source port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - routed database
+     - model
+   * - setup
+     - data delay from the port to the register, minus the clock latency from
+       the clock port to that register, plus the library setup time, the
+       largest over every register that the port reaches
+     - the larger of the rising and falling setup tables at zero data and
+       clock slew
+   * - hold
+     - clock latency plus the library hold time, minus the data delay, the
+       largest over every register
+     - the larger of the rising and falling hold tables at zero slew
+   * - clock-to-output, late
+     - latest arrival at the port after the launching clock edge
+     - the larger of the rising and falling late delay at zero clock slew,
+       times 1.05
+   * - clock-to-output, early
+     - earliest arrival at the port
+     - the smaller of the early delays, times 0.95
+
+The port slews are zero, since the constraint copy sets no driving cell and
+no input transition. The model's load axis counts the pin's own capacitance,
+so the tables are read at the constraint's 0.02 pF plus that capacitance.
+Clock uncertainty and reconvergence credit are left out on both sides, because
+the model leaves them to the chip.
+
+The model's tables hold the timer's own results at their index points, to
+0.01 ps, and zero slew is an index point, so two effects remain. The
+clock-to-output tables are interpolated along their load axis, whose points
+around the constraint's load lie as far apart as the pin's own capacitance and
+0.18 pF, and this bend gave at most 3.9 ps. The model's setup pairs the latest
+arrival at a register's data pin with the larger of the register's setup
+times for rising and falling data. These differ by up to 20 ps on the kit's
+scan flip-flops at the slow corner (the Liberty tables over the slews found
+at the registers), so the model's setup lies up to 20 ps above the routed
+value and never below it. Hold is exact. The tolerance is therefore 5 ps
+either way, with setup allowed up to 25 ps above the routed value. A wrong
+corner's parasitics move clock-to-output by 76 ps and more, so the tolerance
+separates the two by a wide margin.
+
+Every arc of every signal port is compared. The output, also kept in
+``build/model_compare/compare.txt``, gives one line with both values and their
+difference for a few ports of every interface (the west and east streams, the
+AHB, the SDRAM and PHY ports, the clock enables, and in ``scan_shift`` the scan
+ports and resets), a line for each arc beyond the tolerance, the range of the
+differences by arc, and a verdict line. ``scripts/model_compare.py compare
+--all`` lists every arc.
+
+The comparison fails on any line of either side that it does not read, on a
+port or arc found on one side only, on a model whose library name does not
+name its mode and corner, and on an interface without a compared arc. It also
+fails if the hold of a listed ``func_lo`` input on a divided clock is not
+larger than in ``func_hi`` by more than 5 ps, or if a listed AHB input's hold
+changes between the two modes. Two groups of ports are not compared, and each is named in the
+output with its reason.
+
+- ``scan_out`` in ``func_hi`` and ``func_lo``. The model keeps clock-to-output
+  arcs on these ports, which the modes' false path takes out of timing.
+- ``rst_core_n``, ``rst_mem_n`` and ``hresetn`` in ``func_hi`` and ``func_lo``.
+  These are bounded by ``set_max_delay`` and have no clocked check in the
+  routed timing. They are compared in ``scan_shift``.
+
+The figures below come from ``make views model-compare model-compare-bad``
+with ``BUILD`` pointing at a routed database whose ``final.odb`` has the MD5
+``40c2387c88947aff8b8a02e516fdb20a``. Each entry is the range of the model's
+value minus the routed value, in ps, over every compared arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - arcs
+     - setup
+     - hold
+     - clock-to-output, late
+     - clock-to-output, early
+   * - ``func_hi``
+     - slow
+     - 648
+     - 0.0 to +8.7
+     - 0.0
+     - -0.2 to +3.6
+     - -2.5 to 0.0
+   * - ``func_hi``
+     - fast
+     - 648
+     - 0.0 to +7.4
+     - 0.0
+     - -0.9 to +0.7
+     - -1.0 to 0.0
+   * - ``func_lo``
+     - slow
+     - 648
+     - 0.0 to +8.7
+     - 0.0
+     - -0.2 to +3.9
+     - -3.0 to 0.0
+   * - ``func_lo``
+     - fast
+     - 648
+     - 0.0 to +7.4
+     - 0.0
+     - -0.9 to +0.5
+     - -1.1 to 0.0
+   * - ``scan_shift``
+     - slow
+     - 688
+     - 0.0 to +10.3
+     - 0.0
+     - -1.0 to +1.8
+     - -2.5 to +0.1
+   * - ``scan_shift``
+     - fast
+     - 688
+     - 0.0 to +7.4
+     - 0.0
+     - -0.8 to +0.7
+     - -1.0 to 0.0
+
+Every arc lay within the tolerance. The largest setup differences are on
+``ahb_hwdata[4:2]``, whose longest path ends on a rising data pin of a
+register whose setup for falling data is about 12 ps larger.
+
+``make model-compare-bad`` writes the slow ``func_hi`` model from the fast
+corner's SPEF and runs the same comparison on it, which must fail on values
+alone, with every port and arc found. In the run above, 629 of the 648 arcs
+were beyond the tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - model minus routed, ps
+   * - setup
+     - -112.6 to +114.5
+   * - hold
+     - -131.3 to +40.8
+   * - clock-to-output, late
+     - -412.1 to -89.4
+   * - clock-to-output, early
+     - -365.1 to -76.3
+
+The same target also removes the timing groups of ``scan_in[0]`` from the slow
+``scan_shift`` model (``tests/cases/model_without_scan_in.awk``), and the arc
+check must refuse the copy.
 
 Abstract
 --------
@@ -169,13 +427,21 @@ Building
      - every view
    * - ``views-gds``, ``views-lef``, ``views-netlist``, ``views-pins``
      - one view each
-   * - ``views-lib``, ``views-spef``
+   * - ``views-lib``
+     - the six timing models
+   * - ``views-spef``, ``views-sdf``
      - both corners
    * - ``views-sdc``
      - the three modes
+   * - ``model-compare``
+     - the comparison of every model with the routed timing, into
+       ``build/model_compare/``
+   * - ``model-compare-bad``
+     - the comparison on a model from the wrong corner's SPEF and the arc
+       check on a model without ``scan_in[0]`` arcs, both of which must fail
 
 Each view is also a target under its own path, for example
-``build/views/uvite_ctc_fast.lib``. Every run prints ``views: NAME written``.
+``build/views/uvite_ctc_func_lo_fast.lib``. Every run prints ``views: NAME written``.
 A view is written beside its target and renamed only once its check has
 passed, and an old view is removed before each run, so a failed run leaves no
 view behind.
@@ -189,7 +455,9 @@ view behind.
      - one pin for every signal port
    * - Liberty
      - one pin for every signal port, every driver that has a load annotated
-       from the SPEF
+       from the SPEF, the arcs of its mode (see Timing model)
+   * - SDF
+     - a cell entry for every instance but tie, antenna, decap and fill cells
    * - netlist
      - every instance of the layout but the fill cells
    * - SPEF
@@ -215,15 +483,22 @@ set is never a hand-off.
 Known limits
 ------------
 
-- No flow stage writes ``build/layout/final.odb``, its DEF and its GDS yet, so
-  the views have not been built as a hand-off.
-- The model covers ``func_hi`` only. ``func_lo`` and ``scan_shift`` are timed
-  at the chip from the netlist, the SPEF and their SDC.
-- The timing model leaves out path exceptions that have ``-through`` or
-  ``-to``. In ``func_hi`` these are the false path to ``scan_out`` and the
-  bounds between clocks. The model therefore has clock-to-output arcs on
-  ``scan_out``, which the block's own ``func_hi`` timing leaves out, and the
-  bounds lie inside the block, where the model has no arc.
+- The timing models leave out path exceptions that have ``-through`` or
+  ``-to``. In ``func_hi`` and ``func_lo`` these are the false path to
+  ``scan_out`` and the bounds between clocks. The functional models therefore
+  have clock-to-output arcs on ``scan_out``, which the block's own timing
+  leaves out, and the bounds lie inside the block, where a model has no arc.
+- In ``func_hi`` and ``func_lo`` the resets have setup arcs made from their
+  ``set_max_delay`` bounds, which the comparison does not check.
+- ``test_mode`` has no arc in any model. It is held at 1 in ``scan_shift`` and
+  at 0 in the functional modes, so the chip must hold it static over a test.
+- The block's own sign-off times ``scan_en`` in no mode, since ``scan_shift``
+  holds it at 1. Only the ``scan_shift`` model, written with ``scan_en`` free,
+  gives its setup and hold.
+- The models' setup is up to 20 ps pessimistic where a register's setup times
+  for rising and falling data differ.
+- A model's clock-to-output is right at the chip only with the block's 5%
+  cell-delay derate applied to it (see Timing model).
 - Each written SDC names the reference register chosen at the slow corner.
   Sign-off chooses it at each corner, so a fast-corner run of the written SDC
   can differ from sign-off by the spread of the registers around the mean.

@@ -25,8 +25,8 @@ $(error VIEWS_PARASITICS is spef or placement, not $(VIEWS_PARASITICS))
 endif
 
 VIEWS_WORK := $(VIEWS)/work
-VIEWS_MODEL_SDC := $(VIEWS_WORK)/func_hi_model.sdc
-VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS)/uvite_ctc_%.lib)
+VIEWS_ARC_CHECK := scripts/model_compare.py
+VIEWS_LIBS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS)/uvite_ctc_$(mode)_%.lib))
 VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS)/uvite_ctc_%.spef)
 VIEWS_SDCS := $(VIEWS_MODES:%=$(VIEWS)/%.sdc)
 VIEWS_SDFS := $(VIEWS_CORNERS:%=$(VIEWS)/uvite_ctc_%.sdf)
@@ -48,9 +48,14 @@ define view_run
 	@grep '^views:' $(VIEWS_WORK)/$(@F).log
 endef
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdf views-sdc views-pins
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdf views-sdc views-pins \
+        model-compare model-compare-bad
 
+# The Liberty files were once one per corner, in func_hi alone, and such a
+# file left in the folder would be taken for a current view.
 views: $(VIEWS_ALL)
+	@rm -f $(VIEWS_CORNERS:%=$(VIEWS)/uvite_ctc_%.lib) $(VIEWS_CORNERS:%=$(VIEWS_WORK)/lib_%.md5) \
+	  $(VIEWS_CORNERS:%=$(VIEWS_WORK)/uvite_ctc_%.lib.log)
 
 views-gds: $(VIEWS)/uvite_ctc.gds
 views-lef: $(VIEWS)/uvite_ctc.lef
@@ -102,17 +107,36 @@ $(VIEWS_SDFS): $(VIEWS)/uvite_ctc_%.sdf: $(VIEWS_WORK)/sdf_%.md5
 # The model's constraints leave out the drivers of the ports. Their delay
 # would otherwise go into every arc of the model, and the chip's own drivers
 # are timed at the top.
-$(VIEWS_MODEL_SDC): $(SDC_FUNC_HI)
+define model_sdc
+$(VIEWS_WORK)/$(1)_model.sdc: $(VIEWS_SDC_$(1)) flow/views.mk
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+	@if grep -q 'set_driving_cell' $$@; then echo "views: $$@ still sets a driving cell"; rm -f $$@; exit 1; fi
+endef
+
+# The shift mode holds scan_en high, so the chip would get no arc for it. The
+# scan_shift model frees it with the tester's budget against scan_clk, and its
+# arcs then cover the capture cycle as well as the shift.
+$(VIEWS_WORK)/scan_shift_model.sdc: $(VIEWS_SDC_scan_shift) flow/views.mk
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $(SDC_FUNC_HI) > $@
-	@if grep -q 'set_driving_cell' $@; then echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; fi
+	grep -v '^ *set_driving_cell' $< | grep -v '^ *set_case_analysis 1 \[get_ports scan_en\]' > $@
+	printf '%s\n' '' '# scan_en free for the model' \
+	  'set_input_delay {*}$$outside -max 10.0 [get_ports scan_en]' \
+	  'set_input_delay {*}$$outside -min 0.0 [get_ports scan_en]' >> $@
+	@if grep -q 'set_driving_cell\|set_case_analysis.*scan_en' $@; then \
+	  echo "views: $@ still sets a driving cell or holds scan_en"; rm -f $@; exit 1; fi
 
-# timing model of each corner, in func_hi
-$(VIEWS_WORK)/lib_%.md5: $(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_MODEL_SDC) $(call views_spef,%) FORCE
-	$(call stamp,$(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_MODEL_SDC) $(call views_spef,$*),$* $(VIEWS_PARASITICS))
+# timing model of each mode and corner, with only that corner loaded
+define model_lib
+$(VIEWS_WORK)/lib_$(1)_$(2).md5: $(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_ARC_CHECK) $(VIEWS_WORK)/$(1)_model.sdc $(call views_spef,$(2)) FORCE
+	$$(call stamp,$(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_ARC_CHECK) $(VIEWS_WORK)/$(1)_model.sdc $(call views_spef,$(2)),$(1) $(2) $(VIEWS_PARASITICS))
 
-$(VIEWS_LIBS): $(VIEWS)/uvite_ctc_%.lib: $(VIEWS_WORK)/lib_%.md5
-	$(call view_run,lib,$*,VIEW_SDC=$(VIEWS_MODEL_SDC) VIEW_SPEF=$(call views_spef,$*),$(PNR))
+$(VIEWS)/uvite_ctc_$(1)_$(2).lib: $(VIEWS_WORK)/lib_$(1)_$(2).md5
+	$$(call view_run,lib,$(2),VIEW_MODE=$(1) VIEW_SDC=$(VIEWS_WORK)/$(1)_model.sdc VIEW_SPEF=$(call views_spef,$(2)) VIEW_PYTHON=$(PYTHON) VIEW_ARC_CHECK=$(VIEWS_ARC_CHECK),$(PNR))
+endef
+
+$(foreach mode,func_hi func_lo,$(eval $(call model_sdc,$(mode))))
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call model_lib,$(mode),$(corner)))))
 
 # constraints of each mode as the tool reads them after the tree
 $(VIEWS_WORK)/sdc_%.md5: $(VIEWS_IN) $(VIEWS_SCRIPT) $(call views_spef,slow) FORCE
@@ -127,3 +151,65 @@ $(VIEWS_WORK)/pins.md5: $(VIEWS_DEF) $(VIEWS_SCRIPT) FORCE
 
 $(VIEWS)/uvite_ctc.pins: $(VIEWS_WORK)/pins.md5
 	$(call view_run,pins,slow,VIEW_DEF=$(VIEWS_DEF),openroad -no_init -exit)
+
+# each model against the port timing of the routed database in its own mode
+# and corner, one corner a session, and the same on a model from the wrong
+# corner's SPEF
+ifeq ($(VIEWS_PARASITICS),spef)
+COMPARE := $(BUILD)/model_compare
+COMPARE_CASES := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(mode)_%))
+COMPARE_ROUTED := $(COMPARE_CASES:%=$(COMPARE)/%.txt)
+
+define compare_routed
+$(COMPARE)/$(1)_$(2).md5: $(VIEWS_IN) scripts/model_compare.tcl $(VIEWS_SCRIPT) $(VIEWS_WORK)/$(1)_model.sdc $(call views_spef,$(2)) FORCE
+	$$(call stamp,$(VIEWS_IN) scripts/model_compare.tcl $(VIEWS_SCRIPT) $(VIEWS_WORK)/$(1)_model.sdc $(call views_spef,$(2)),$(1) $(2))
+
+$(COMPARE)/$(1)_$(2).txt: $(COMPARE)/$(1)_$(2).md5
+	@rm -f $$@
+	FLOW_DIR=flow COMPARE_MODE=$(1) COMPARE_CORNER=$(2) COMPARE_IN=$(VIEWS_IN) COMPARE_SDC=$(VIEWS_WORK)/$(1)_model.sdc \
+	  COMPARE_SPEF=$(call views_spef,$(2)) COMPARE_OUT=$$@ $(PNR) scripts/model_compare.tcl > $(COMPARE)/$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(COMPARE)/$(1)_$(2).log; exit 1; }
+	@grep '^model_compare:' $(COMPARE)/$(1)_$(2).log
+endef
+
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call compare_routed,$(mode),$(corner)))))
+
+compare_case = --case $(1) $(2) $(3) $(COMPARE)/$(1)_$(2).txt $(VIEWS_WORK)/$(1)_model.sdc
+
+model-compare: $(VIEWS_LIBS) $(COMPARE_ROUTED)
+	$(PYTHON) scripts/model_compare.py compare \
+	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call compare_case,$(mode),$(corner),$(VIEWS)/uvite_ctc_$(mode)_$(corner).lib))) \
+	  > $(COMPARE)/compare.txt; status=$$?; cat $(COMPARE)/compare.txt; exit $$status
+
+# The slow func_hi model written from the fast corner's SPEF must fail the
+# comparison on its values, with every port and arc still found.
+COMPARE_BAD := $(COMPARE)/bad/uvite_ctc_func_hi_slow.lib
+
+$(COMPARE_BAD): $(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_ARC_CHECK) $(VIEWS_WORK)/func_hi_model.sdc $(call views_spef,fast)
+	@mkdir -p $(@D)
+	@rm -f $@
+	VIEW=lib VIEW_CORNER=slow VIEW_MODE=func_hi VIEW_OUT=$@ VIEW_IN=$(VIEWS_IN) VIEW_PARASITICS=spef FLOW_DIR=flow \
+	  VIEW_SDC=$(VIEWS_WORK)/func_hi_model.sdc VIEW_SPEF=$(call views_spef,fast) VIEW_PYTHON=$(PYTHON) VIEW_ARC_CHECK=$(VIEWS_ARC_CHECK) \
+	  $(PNR) flow/views.tcl > $(@D)/model.log 2>&1 || { rm -f $@; tail -20 $(@D)/model.log; exit 1; }
+
+model-compare-bad: $(COMPARE_BAD) $(COMPARE)/func_hi_slow.txt $(VIEWS)/uvite_ctc_scan_shift_slow.lib
+	@if $(PYTHON) scripts/model_compare.py compare $(call compare_case,func_hi,slow,$(COMPARE_BAD)) > $(COMPARE)/bad/compare.txt 2>&1; then \
+	  echo "model-compare-bad: the comparison passed a slow model written from the fast corner's SPEF"; exit 1; \
+	fi
+	@if grep -q '^model-compare: \(missing\|unparsed\)' $(COMPARE)/bad/compare.txt; then \
+	  grep '^model-compare:' $(COMPARE)/bad/compare.txt; echo "model-compare-bad: the comparison failed for another reason"; exit 1; \
+	fi
+	@tail -n 1 $(COMPARE)/bad/compare.txt | grep 'FAIL.*arcs beyond tolerance' \
+	  || { echo "model-compare-bad: no arc was found beyond tolerance"; exit 1; }
+	@grep -m 6 'BEYOND' $(COMPARE)/bad/compare.txt
+	@echo "model-compare-bad: the comparison fails on the model from the wrong corner's SPEF, as it must"
+	awk -f tests/cases/model_without_scan_in.awk $(VIEWS)/uvite_ctc_scan_shift_slow.lib > $(COMPARE)/bad/scan_shift_without_scan_in.lib
+	@if $(PYTHON) $(VIEWS_ARC_CHECK) arcs scan_shift $(COMPARE)/bad/scan_shift_without_scan_in.lib > $(COMPARE)/bad/arcs.txt 2>&1; then \
+	  echo "model-compare-bad: the arc check passed a scan_shift model without scan_in[0] arcs"; exit 1; \
+	fi
+	@grep 'scan_in\[0\] has no' $(COMPARE)/bad/arcs.txt || { cat $(COMPARE)/bad/arcs.txt; exit 1; }
+	@echo "model-compare-bad: the arc check fails on the model without scan_in[0] arcs, as it must"
+else
+model-compare model-compare-bad:
+	@echo "$@: the comparison needs the routed database's SPEF, not VIEWS_PARASITICS=$(VIEWS_PARASITICS)"; exit 1
+endif

@@ -99,11 +99,19 @@ switch $view {
   }
 
   lib {
+    set mode $::env(VIEW_MODE)
     read_db $::env(VIEW_IN)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     read_parasitics $corner
-    write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $written
+    write_timing_model -library_name ${block_name}_${mode}_$corner -cell_name $block_name $written
+
+    # the arcs that the mode times, and none on the ports it holds still
+    if {[catch {exec $::env(VIEW_PYTHON) $::env(VIEW_ARC_CHECK) arcs $mode $written} report]} {
+      error "views: [file tail $target] fails its arc check\n$report"
+    }
+    puts $report
+
     set ports [signal_ports]
     set pins [regexp -all {\n\s+pin\(} [file_text $written]]
     publish $written $target $pins $ports pins
