@@ -352,3 +352,4 @@ FORCE:
 
 .SECONDARY:
 include flow/views.mk
+include tb/exit/exit.mk
