@@ -333,7 +333,14 @@ the fast leg. The fast leg's clock gate takes ``test_mode`` as its test enable
 and the slow leg's gate has none; these are the only clock gates that do not
 take ``scan_en``. A switch completes within 4 cycles of the slower clock, and
 within 7 when the rate changes again during a switch, against the limit of 8.
-No pulse of a domain clock is shorter than half a pad-clock period. The
+With the routed delays the slow leg's first synchronizer stage samples the
+fast leg's enable one divided-clock edge later than in a simulation without
+delays, and the switch to half rate takes up to 4.5 cycles (exit run, both
+corners). No pulse of a domain clock is shorter than half a pad-clock period
+in the RTL. With the routed delays every pulse, at a steady rate too, differs
+from half the period by the difference of the rise and fall delays through the
+test mux, the clock gate and the rate mux (up to 75 ps at the slow corner), and
+a switch adds no pulse narrower than those. The
 dividers are reset synchronously, so a reset never shortens a pulse of the
 divided clock. In ``test_mode`` the divided leg carries ``scan_clk``, so the
 dividers take no reset there, and no path runs from a reset pin to a divider in

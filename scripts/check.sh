@@ -30,6 +30,11 @@ step "floorplan and scan check" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-bad
 step "flow check fails on an unmatched constraint" make check-flow-bad
 step "layout to GDS and the hand-off views" make layout views
+step "timing models against the routed port timing" make model-compare
+step "model comparison fails on a model from the wrong corner" make model-compare-bad
+step "exit run on the RTL and the routed netlist" make exit-run
+step "exit run with the routed delays of both corners" make exit-run-sdf
+step "exit run fails on a broken rate mux and on late inputs" make exit-run-bad exit-run-sdf-bad
 step "scan shift through every chain of the routed netlist" make scan-shift
 step "scan shift fails on broken chains" make scan-shift-bad
 step "clock-tree check fails on a loaded leaf net" make clock-tree-bad

@@ -36,8 +36,10 @@ project_check fourstate_reset tools/bench_fourstate.sh regs
 project_check clock_tree make clock-tree
 project_check floorplan_and_chains make check-floorplan
 project_check clock_mux make clock-bench
+project_check model_compare make model-compare
+project_check exit_run make exit-run exit-run-sdf
 
-signoff run signoff/uvite_ctc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RECORD:+--record} --out "$build/signoff/full" | tee "$build/signoff/full.log"
+signoff run signoff/uvite_ctc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RELEASE:+--release} ${SIGNOFF_RECORD:+--record} --out "$build/signoff/full" | tee "$build/signoff/full.log"
 verdict=$(tail -n 1 "$build/signoff/full.log")
 # reports beside the sign-off, which fail only when they cannot be made
 if ! make closure-report > "$out/closure.log" 2>&1; then
