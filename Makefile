@@ -353,3 +353,4 @@ FORCE:
 .SECONDARY:
 include flow/views.mk
 include tb/exit/exit.mk
+include scripts/integration.mk

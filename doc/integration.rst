@@ -1,81 +1,988 @@
 Uvite-CTC integration notes
 ===========================
 
-Uvite-CTC is placed in the payload chip between the range compressor (west),
-the azimuth processor (east), the SDRAM PHY (south) and the AHB-Lite bus and
-clock pads (north). These notes give what the chip must provide and what it can
-rely on. The ports and registers are specified in the Uvite-CTC interface
-document.
+Uvite-CTC is placed in the payload chip as a hard block of 2,470.56 x
+1,247.40 um, between the range compressor (west), the azimuth processor
+(east), the SDRAM PHY (south) and the AHB-Lite bus and clock pads (north).
+These notes give what the chip must provide and what it can rely on. The ports
+and registers are specified in the Uvite-CTC interface document, and the views
+in the Uvite-CTC hand-off views document.
+
+A table whose title names a database is copied unchanged from
+``build/integration/figures.rst``, which ``make integration-figures`` writes
+from the routed database, its views, the scan stitching and a sign-off report
+(the target is defined in ``scripts/integration.mk``). The tables are refreshed
+on a later database by running the target again and copying them over. Every
+other figure names the run that made it.
+
+Abstract and routing over the block
+-----------------------------------
+
+The abstract blocks every layer that the block uses, Metal1 to TopMetal1, over
+the whole die. The chip routes nothing through the block on those layers, and
+only TopMetal2 passes over it. The block's timing was closed with nothing above
+TopMetal1 but the chip's TopMetal2 grid, so chip wires through gaps between
+the block's own shapes would add coupling that its timing does not include.
+
+The signal pins lie at the die edge, on Metal2 on the top and bottom edges and
+on Metal3 on the left and right edges. Their order and positions are listed in
+the pin-order view. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
+stripes described under Supply.
+
+.. list-table:: Abstract (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); views/uvite_ctc.lef)
+   :header-rows: 1
+
+   * - layer
+     - kind
+     - extent (um) or count
+   * - Metal1
+     - blockage
+     - 0 0 2470.56 1247.4
+   * - Metal2
+     - blockage
+     - 0 0 2470.56 1247.4
+   * - Metal3
+     - blockage
+     - 0 0 2470.56 1247.4
+   * - Metal4
+     - blockage
+     - 0 0 2470.56 1247.4
+   * - Metal5
+     - blockage
+     - 0 0 2470.56 1247.4
+   * - TopMetal1
+     - blockage
+     - 0 0 2470.56 1247.4
+   * - TopMetal1
+     - VDD pin
+     - 32 rectangles
+   * - TopMetal1
+     - VSS pin
+     - 33 rectangles
 
 Supply
 ------
 
-The block's supply pins are TopMetal1 stripes, and the chip's TopMetal2 grid
-feeds them at every crossing. The static IR-drop limit of 3% per rail is judged
-for the block alone with those crossings taken as ideal sources, so the chip
-grid's own drop down to TopMetal2 comes on top of it and must be budgeted by the
-chip. The block routes no signal above TopMetal1.
+The block's supply pins are vertical TopMetal1 stripes across the whole core
+height. Metal1 rails are tied straight to them, and the SRAMs' Metal4 supply
+pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
 
-Fill
-----
+.. list-table:: TopMetal1 supply stripes in um (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); special nets of layout/final.def)
+   :header-rows: 1
 
-The block's GDS holds its own fill on Activ, Metal1 to Metal5 and TopMetal1,
-and its abstract keeps the chip's fill out of the die. The block draws nothing
-on TopMetal2, so the chip's grid and fill must bring TopMetal2 over the block
-to the kit's 25% (rule TM2.c). The kit's other density rules pass on the
-block alone (make density; figures in the README).
+   * - net
+     - stripes
+     - width
+     - pitch
+     - first centre x
+     - last centre x
+     - y extent
+   * - VDD
+     - 32
+     - 2.200
+     - 75.600
+     - 61.480
+     - 2405.080
+     - 11.120 to 1236.280
+   * - VSS
+     - 33
+     - 2.200
+     - 75.600
+     - 23.680
+     - 2442.880
+     - 10.710 to 1236.690
+
+.. list-table:: Centre x of each TopMetal1 stripe in um (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - net
+     - centres
+   * - VDD
+     - 61.480, 137.080, 212.680, 288.280, 363.880, 439.480, 515.080, 590.680, 666.280, 741.880, 817.480, 893.080, 968.680, 1044.280, 1119.880, 1195.480, 1271.080, 1346.680, 1422.280, 1497.880, 1573.480, 1649.080, 1724.680, 1800.280, 1875.880, 1951.480, 2027.080, 2102.680, 2178.280, 2253.880, 2329.480, 2405.080
+   * - VSS
+     - 23.680, 99.280, 174.880, 250.480, 326.080, 401.680, 477.280, 552.880, 628.480, 704.080, 779.680, 855.280, 930.880, 1006.480, 1082.080, 1157.680, 1233.280, 1308.880, 1384.480, 1460.080, 1535.680, 1611.280, 1686.880, 1762.480, 1838.080, 1913.680, 1989.280, 2064.880, 2140.480, 2216.080, 2291.680, 2367.280, 2442.880
+
+The chip's TopMetal2 grid crosses the block with horizontal ``VDD`` and
+``VSS`` straps, and a macro grid on this instance, which draws no stripes of
+its own, joins each strap to the TopMetal1 stripes of its net with TopVia2 at
+every crossing. The
+block draws nothing on TopMetal2, so the chip's straps and TopMetal2 fill
+together must bring that layer to the kit's minimum density of 25% over the
+block (rule TM2.c).
+
+.. list-table:: TopMetal2 over the block (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - TopMetal2 shapes of the block's supply nets
+     - 0
+   * - die
+     - 2470.560 x 1247.400 um, 3,081,776.5 um2
+   * - TopMetal2 the chip must draw over the die, 25% (TM2.c)
+     - 770,444.1 um2 or more
+
+The static IR drop below is the block's own share of the 3% limit per rail. It
+is computed with the TopMetal1 stripes themselves as ideal sources, as the note
+in the table says. The drop of the chip's grid down to TopVia2, and along each
+TopMetal1 stripe between the chip's TopMetal2 crossings, is not included and
+must be budgeted by the chip on top of the block's figure. The power is that of
+the sign-off workload in ``func_hi`` at the typical corner (1.2 V, 25 C). The
+sign-off run on the rebuilt database was not recorded, so its record check
+fails while its IR and power checks pass with the figures of run r10.
+
+.. list-table:: Static IR drop and power (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); sign-off report signoff/full/report.json)
+   :header-rows: 1
+   :widths: 25 60 15
+
+   * - figure
+     - value
+     - check
+   * - ``ir_drop_pct``
+     - 0.0499
+     - pass
+   * - ``ir_drop_mv``
+     - 0.599
+     - pass
+   * - ``ir drop/VDD``
+     - 0.04575 % (at most 3), 0.549 mV at clkbuf_0__00631_ (1171.66, 1217.65)
+     - pass
+   * - ``ir drop/VSS``
+     - 0.049917 % (at most 3), 0.599 mV at clkbuf_leaf_147__00620_ (2389.62, 654.245)
+     - pass
+   * - ``ir note``
+     - static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 33 pin shapes on TopMetal1
+     -
+   * - ``power_mw``
+     - 21.135
+     - pass
+   * - ``internal_power_mw``
+     - 17.763
+     - pass
+   * - ``switching_power_mw``
+     - 3.290
+     - pass
+   * - ``leakage_power_mw``
+     - 0.082
+     - pass
+   * - ``clock_power_mw``
+     - 3.574
+     - pass
+   * - ``sequential_power_mw``
+     - 7.016
+     - pass
+   * - ``combinational_power_mw``
+     - 1.453
+     - pass
+   * - ``macro_power_mw``
+     - 9.092
+     - pass
+   * - ``power total``
+     - 21.14 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
+     - pass
+   * - ``power note``
+     - activity comes from a run without cell delays, so glitch power is left out
+     -
+   * - run verdict
+     - FAIL (scratch_b2; not passed: record)
+     -
+
+Fill and density
+----------------
+
+The block's GDS holds its own fill on Activ, Metal1 to Metal5 and TopMetal1
+(datatype 22), because the abstract keeps the chip's fill out of the die.
+Nothing is drawn on TopMetal2. The kit's density deck, run on the filled GDS
+of run r10, passes every rule but TM2.c.
+
+.. list-table:: Global density of the filled GDS (run r10, the kit's density deck)
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's range
+   * - Activ
+     - 40.87%
+     - 35 to 55%
+   * - GatPoly
+     - 25.46%
+     - 15% or more
+   * - Metal1
+     - 41.78%
+     - 35 to 60%
+   * - Metal2
+     - 39.25%
+     - 35 to 60%
+   * - Metal3
+     - 41.91%
+     - 35 to 60%
+   * - Metal4
+     - 42.66%
+     - 35 to 60%
+   * - Metal5
+     - 42.47%
+     - 35 to 60%
+   * - TopMetal1
+     - 35.05%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.00%, fails TM2.c
+     - 25 to 70%
+
+No 800 um window misses its rule. The extraction and the views do not see the
+fill. Its effect was measured once with the fill extracted as a grounded net
+(run r10, ``make fill-effect``): the worst insertion delay of the clock-tree
+check grew from 2.741 to 2.862 ns and the worst skew from 0.411 to 0.510 ns,
+within the limits of 3.0 and 0.6 ns.
 
 Clocks
 ------
 
-``clk_core`` (120 MHz), ``clk_mem`` (100 MHz), ``hclk`` (60 MHz) and
-``scan_clk`` (25 MHz) come from pads with no PLL and are mutually asynchronous.
+The four clock ports come from pads with no PLL and are mutually asynchronous.
 The divided clocks are made inside the block from ``clk_core`` and
-``clk_mem``. The rate of the core
-and memory domains is chosen by RATE and changes only while the block is idle.
-The neighbours stay on the pad clocks and qualify every transfer with the
-``*_clk_en`` output of their interface, which is high in each pad-clock cycle
-that ends with an active edge of the block's domain clock, and low while the
-domain clock changes rate. The port budgets are a fixed fraction of the domain
-period: at half rate the neighbour has twice the time.
+``clk_mem``. The rate of the core and memory domains is chosen by RATE and
+changes only while the block is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - ``func_hi``
+     - ``func_lo``
+     - ``scan_shift``
+   * - ``clk_core``
+     - 120 MHz
+     - core domain
+     - core domain as ``clk_core_d2``, ``in_clk_en`` and ``out_clk_en``
+     - no register
+   * - ``clk_mem``
+     - 100 MHz
+     - memory domain
+     - memory domain as ``clk_mem_d2``, ``phy_clk_en``
+     - no register
+   * - ``hclk``
+     - 60 MHz
+     - register file
+     - register file
+     - no register
+   * - ``scan_clk``
+     - 25 MHz
+     - no register
+     - no register
+     - every register
+
+Insertion delay is given from the clock edge at the port to each register or
+SRAM clock pin. Through the divided legs in ``func_lo`` it counts from the pad
+port, through test mux, divider and rate mux. The dividers, the rate-mux
+registers and the lockup latches behind them belong to the clock network and
+are not sinks. The figures are nominal, without the 5% derate of the
+constraints. The block's own timing and the clock-tree check take them 5%
+longer on late paths (``clk_mem_d2`` at the slow corner reads 2.741 ns in the
+clock-tree check of run r10, 1.05 times 2.610 ns).
+
+.. list-table:: Insertion delay in ns, slow corner (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def with views/uvite_ctc_slow.spef)
+   :header-rows: 1
+
+   * - port
+     - mode
+     - clock
+     - sinks
+     - min
+     - mean
+     - max
+     - skew
+   * - ``clk_core``
+     - ``func_hi``
+     - ``clk_core``
+     - 658
+     - 1.805
+     - 1.889
+     - 2.067
+     - 0.263
+   * - ``clk_core``
+     - ``func_lo``
+     - ``clk_core``
+     - 4
+     - 1.932
+     - 2.022
+     - 2.067
+     - 0.135
+   * - ``clk_core``
+     - ``func_lo``
+     - ``clk_core_d2``
+     - 654
+     - 2.285
+     - 2.368
+     - 2.433
+     - 0.148
+   * - ``clk_core``
+     - ``func_lo``
+     - all
+     - 658
+     - 1.932
+     - 2.366
+     - 2.433
+     - 0.501
+   * - ``clk_core``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``clk_mem``
+     - ``func_hi``
+     - ``clk_mem``
+     - 2860
+     - 1.761
+     - 1.828
+     - 1.984
+     - 0.223
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem``
+     - 3
+     - 1.783
+     - 1.801
+     - 1.837
+     - 0.054
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem_d2``
+     - 2857
+     - 2.388
+     - 2.454
+     - 2.610
+     - 0.223
+   * - ``clk_mem``
+     - ``func_lo``
+     - all
+     - 2860
+     - 1.783
+     - 2.454
+     - 2.610
+     - 0.828
+   * - ``clk_mem``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``hclk``
+     - ``func_hi``
+     - ``hclk``
+     - 279
+     - 0.872
+     - 0.914
+     - 0.929
+     - 0.057
+   * - ``hclk``
+     - ``func_lo``
+     - ``hclk``
+     - 279
+     - 0.872
+     - 0.914
+     - 0.929
+     - 0.057
+   * - ``hclk``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``func_hi``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``func_lo``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``scan_shift``
+     - ``scan_clk``
+     - 3797
+     - 1.880
+     - 1.974
+     - 2.271
+     - 0.391
+
+.. list-table:: Insertion delay in ns, fast corner (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def with views/uvite_ctc_fast.spef)
+   :header-rows: 1
+
+   * - port
+     - mode
+     - clock
+     - sinks
+     - min
+     - mean
+     - max
+     - skew
+   * - ``clk_core``
+     - ``func_hi``
+     - ``clk_core``
+     - 658
+     - 0.701
+     - 0.753
+     - 0.798
+     - 0.096
+   * - ``clk_core``
+     - ``func_lo``
+     - ``clk_core``
+     - 4
+     - 0.752
+     - 0.783
+     - 0.798
+     - 0.045
+   * - ``clk_core``
+     - ``func_lo``
+     - ``clk_core_d2``
+     - 654
+     - 0.904
+     - 0.956
+     - 0.979
+     - 0.076
+   * - ``clk_core``
+     - ``func_lo``
+     - all
+     - 658
+     - 0.752
+     - 0.955
+     - 0.979
+     - 0.227
+   * - ``clk_core``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``clk_mem``
+     - ``func_hi``
+     - ``clk_mem``
+     - 2860
+     - 0.709
+     - 0.737
+     - 0.762
+     - 0.053
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem``
+     - 3
+     - 0.728
+     - 0.731
+     - 0.737
+     - 0.009
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem_d2``
+     - 2857
+     - 0.954
+     - 0.983
+     - 1.008
+     - 0.053
+   * - ``clk_mem``
+     - ``func_lo``
+     - all
+     - 2860
+     - 0.728
+     - 0.983
+     - 1.008
+     - 0.280
+   * - ``clk_mem``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``hclk``
+     - ``func_hi``
+     - ``hclk``
+     - 279
+     - 0.344
+     - 0.367
+     - 0.379
+     - 0.035
+   * - ``hclk``
+     - ``func_lo``
+     - ``hclk``
+     - 279
+     - 0.344
+     - 0.367
+     - 0.379
+     - 0.035
+   * - ``hclk``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``func_hi``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``func_lo``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``scan_shift``
+     - ``scan_clk``
+     - 3797
+     - 0.760
+     - 0.800
+     - 0.888
+     - 0.128
+
+In ``func_lo`` the pad branch of ``clk_core`` clocks four registers (the two
+interface clock-enable registers and the two stages of the clock unit's reset
+synchronizer) and that of ``clk_mem`` three. At the slow corner the mean of
+the divided tree lies 0.35 ns (core) and 0.65 ns (memory) behind that of the
+pad branch, so the skew over all registers of the port is
+larger than within each clock. This is by design, because the clock enables are
+timed on the pad clock.
+
+The port budgets of each interface count from the clock edge at one register,
+the register of that clock whose arrival is nearest the mean arrival of its
+registers. The chip balances its pad clocks so that each neighbour's registers
+see the edge when the block's reference register does, which is the port edge
+plus the insertion delay below. Any difference comes out of that interface's
+budget. Sign-off chooses the register in the same way from its own extraction
+and can name another register close to the same mean.
+
+.. list-table:: Registers of the port budgets and their insertion delay in ns (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - ports (count)
+     - register, slow
+     - slow
+     - register, fast
+     - fast
+   * - ``func_hi``
+     - ``clk_core``
+     - ``in_clk_en`` (1), ``out_clk_en`` (1), east (38), west (35)
+     - ``u_egress/fifo_data[4][26]$_DFFE_PP_/CLK``
+     - 1.885
+     - ``u_rbuf/capture[0][23]$_DFF_P_/CLK``
+     - 0.752
+   * - ``func_hi``
+     - ``clk_mem``
+     - ``phy_clk_en`` (1), south (165)
+     - ``u_phy_if/edac_data[25]$_DFF_PP0_/CLK``
+     - 1.827
+     - ``u_sched/g_queue[0].g_entry[2].row_stored[1]$_DFF_P_/CLK``
+     - 0.736
+   * - ``func_hi``
+     - ``hclk``
+     - north (87)
+     - ``u_ahb/edac_capture[1]$_DFFE_PP_/CLK``
+     - 0.914
+     - ``u_ahb/edac_capture[5]$_DFFE_PP_/CLK``
+     - 0.365
+   * - ``func_lo``
+     - ``clk_core``
+     - ``in_clk_en`` (1), ``out_clk_en`` (1)
+     - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
+     - 1.932
+     - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
+     - 0.752
+   * - ``func_lo``
+     - ``clk_core_d2``
+     - east (38), west (35)
+     - ``u_egress/out_tdata[7]$_DFFE_PP_/CLK``
+     - 2.367
+     - ``u_rbuf/capture[2][20]$_DFF_P_/CLK``
+     - 0.955
+   * - ``func_lo``
+     - ``clk_mem``
+     - ``phy_clk_en`` (1)
+     - ``u_clock/mem_fast_sync_stage1$_DFF_PP0_/CLK``
+     - 1.783
+     - ``u_clock/mem_rate_q$_DFFE_PP0P_/CLK``
+     - 0.727
+   * - ``func_lo``
+     - ``clk_mem_d2``
+     - south (165)
+     - ``u_phy_if/read_word[48]$_DFF_P_/CLK``
+     - 2.454
+     - ``u_sched/g_queue[1].g_entry[0].column_stored[4]$_DFF_P_/CLK``
+     - 0.983
+   * - ``func_lo``
+     - ``hclk``
+     - north (87)
+     - ``u_ahb/edac_capture[1]$_DFFE_PP_/CLK``
+     - 0.914
+     - ``u_ahb/edac_capture[5]$_DFFE_PP_/CLK``
+     - 0.365
+   * - ``scan_shift``
+     - ``scan_clk``
+     - ``in_clk_en`` (1), ``out_clk_en`` (1), ``phy_clk_en`` (1), east (38), north (87), resets (3), scan (16), south (165), west (35)
+     - ``u_ahb/edac_capture[0]$_DFFE_PP_/CLK``
+     - 1.972
+     - ``u_addrgen/read_pulse[2]$_DFFE_PP0P_/CLK``
+     - 0.799
+
+Clock enables
+-------------
+
+The neighbours stay on the pad clocks at both rates. ``in_clk_en`` and
+``out_clk_en`` (on ``clk_core``) and ``phy_clk_en`` (on ``clk_mem``) are
+registers of the test-muxed pad clock, one beside each pin. Each is high in
+every pad-clock cycle that ends with an active edge of the block's domain
+clock. It is always high in ``func_hi``, high in every second cycle in
+``func_lo``, and low while the domain clock changes rate (at most 8 cycles of
+the slower clock, 6.44 in the clock-mux bench of run r10).
+
+A neighbour acts only at a pad-clock rising edge that ends a cycle with the
+enable high. At that edge it samples the block's outputs, a transfer takes
+place if valid and ready are both high, and it updates its own outputs. At
+every other edge it holds its outputs and ignores the block's. At half rate a
+neighbour's output therefore has two pad-clock periods to reach the block.
+
+.. list-table:: ``func_lo``, west port (``phy_clk_en`` on ``clk_mem`` alike)
+   :header-rows: 1
+
+   * - ``clk_core`` rising edge
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - ``clk_core_d2`` rises at this edge
+     - yes
+     - no
+     - yes
+     - no
+     - yes
+     - no
+   * - ``in_clk_en`` in the cycle that ends at this edge
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - range compressor at this edge
+     - samples ``in_tready``, transfers, updates
+     - holds
+     - samples ``in_tready``, transfers, updates
+     - holds
+     - samples ``in_tready``, transfers, updates
+     - holds
+
+Each enable falls as soon as its datapath reset is asserted, without waiting
+for a clock edge (``rst_core_n`` for ``in_clk_en`` and ``out_clk_en``,
+``rst_mem_n`` for ``phy_clk_en``), and stays low until the clock unit has left
+reset. The enables keep their pad-clock budgets in both modes, since the
+neighbours sample them at every pad-clock edge (see Port timing).
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_mem_n`` must stay low for at least 200 ns and
-``hresetn`` for at least 50 ns, with the pad clocks running, because each
-reset is also sampled by the other domains. A reset of either datapath domain
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - released inside the block through
+     - ports while asserted
+   * - ``rst_core_n``
+     - 200 ns
+     - two-stage synchronizers in ``clk_core`` and the core-domain clock
+     - ``in_clk_en``, ``out_clk_en``, ``in_tready``, ``out_tvalid`` and
+       ``out_block_ready`` low
+   * - ``rst_mem_n``
+     - 200 ns
+     - two-stage synchronizers in ``clk_mem`` and the memory-domain clock
+     - ``phy_clk_en`` low, NOP on the command pins with ``phy_cke`` low;
+       ``in_tready``, ``out_tvalid`` and ``out_block_ready`` low within four
+       core-domain cycles
+   * - ``hresetn``
+     - 50 ns
+     - a two-stage synchronizer in ``hclk``
+     - ``ahb_hreadyout`` and ``ahb_hresp`` low
+
+Every reset is asserted asynchronously and needs the pad clocks running
+during the pulse, because each is also sampled by the other domains. The
+datapath resets must reach the other datapath domain's synchronizer (60 ns at
+the slowest, ``clk_mem_d2``) and the status synchronizer in ``hclk``, and
+``hresetn`` must last longer than two ``hclk`` cycles. In
+the functional modes the reset pins are bounded at 8.0 ns to every register
+they reach, with no hold check, so the chip drives them as asynchronous
+signals.
+
+The two datapath resets may be released in either order. A domain released
+first starts with its clear on and waits for the other. At power-on,
+``hresetn`` is released with or after the datapath resets, so that
+IRQ_STATUS.DATAPATH_RESET is not set. A later reset of either datapath domain
 empties the whole datapath and clears CTRL.ENABLE, so software must set ENABLE
 again and the range compressor must restart at pulse 0 of a frame.
-``rst_core_n`` leaves the SDRAM refresh running; ``rst_mem_n`` makes the block
-initialize the SDRAM again at the next start. ``hresetn`` alone stops the
-datapath at the next frame boundary and leaves the domains' configuration
+``rst_core_n`` leaves the SDRAM refresh running, and ``rst_mem_n`` makes the
+block initialize the SDRAM again at the next start. ``hresetn`` alone stops
+the datapath at the next frame boundary and leaves the domains' configuration
 unchanged.
 
-The AHB port holds ``ahb_hreadyout`` low while the register file is in reset,
-until the third ``hclk`` edge after ``hresetn`` rises, so a master that starts
-a transfer right after ``hresetn`` waits instead of losing it.
+``ahb_hreadyout`` falls at once when ``hresetn`` falls, because the
+synchronizer clears the register file asynchronously, and stays low while
+``hresetn`` is low. After ``hresetn`` rises, the release passes the two
+synchronizer stages and then the ready register, so ``ahb_hreadyout`` rises at
+the third ``hclk`` rising edge. A release that falls within the setup window of
+the first edge can add one edge. A transfer that the master starts in the first
+cycle after ``hresetn`` waits and then completes. Note that AHB-Lite would have
+``ahb_hreadyout`` high during reset, so a master that is not itself in reset
+sees it low.
+
+Port timing
+-----------
+
+Each budget is counted from the clock edge at the register of the port
+budgets (see Clocks). An input budget is the time from that edge to the input
+settling at the pin, taken by the neighbour and the chip's wires. An output
+budget is the time that the neighbour needs between the pin and its own
+capturing edge. The minimum delays are 0 ns, so an input must be held until
+the edge and an output can change right after it. Inputs are driven by
+``sg13g2_buf_2`` and every output carries 20 fF in the block's timing.
+
+.. list-table:: Port budgets in ns (the committed constraints of each mode)
+   :header-rows: 1
+
+   * - ports
+     - ``func_hi``
+     - ``func_lo``
+     - ``scan_shift``
+   * - ``in_`` data and handshake, in and out
+     - 3.3, ``clk_core``
+     - 6.6, ``clk_core_d2``
+     - 10.0, ``scan_clk``
+   * - ``out_`` data and handshake, in and out
+     - 3.8, ``clk_core``
+     - 7.6, ``clk_core_d2``
+     - 10.0, ``scan_clk``
+   * - ``phy_rdata``
+     - 5.0, ``clk_mem``
+     - 10.0, ``clk_mem_d2``
+     - 10.0, ``scan_clk``
+   * - other ``phy_`` outputs
+     - 4.5, ``clk_mem``
+     - 9.0, ``clk_mem_d2``
+     - 10.0, ``scan_clk``
+   * - ``in_clk_en``, ``out_clk_en``
+     - 3.3 and 3.8, ``clk_core``
+     - 3.3 and 3.8, ``clk_core``
+     - 10.0, ``scan_clk``
+   * - ``phy_clk_en``
+     - 4.5, ``clk_mem``
+     - 4.5, ``clk_mem``
+     - 10.0, ``scan_clk``
+   * - ``ahb_`` ports
+     - 9.2, ``hclk``
+     - 9.2, ``hclk``
+     - 10.0, ``scan_clk``
+   * - ``rst_core_n``, ``rst_mem_n``, ``hresetn``
+     - 8.0 to every register, no hold
+     - 8.0 to every register, no hold
+     - 10.0, ``scan_clk``
+
+The north budgets add up to more than the ``hclk`` period, so no path runs
+from an ``ahb_`` input to an ``ahb_`` output within one cycle. The ``scan_out``
+ports are not timed in the functional modes.
 
 SDRAM and PHY
 -------------
 
-The SDRAM must be set to burst length 8 (MODE) and must accept the programmed
-timings in 10 ns units. RD_LATENCY gives the number of memory-domain cycles from
-a READ leaving the block to its first word arriving at ``phy_rdata``, CAS
-latency and both PHY directions included. Write data leaves on the same edge as
-its WRITE.
+The SDRAM must be set to burst length 8, sequential (MODE), and must accept the
+programmed timings, which count full-rate cycles of 10 ns at either rate. A
+WRITE and its first data word leave the block on the same edge, and words 1 to
+7 follow on the next seven edges with ``phy_wdata_oe`` high.
 
-Test
-----
+RD_LATENCY (TIMING2 bits [19:16], 2 to 15, reset value 5) is the number of
+memory-domain cycles from the edge at which a READ leaves the block to the edge
+at which word 0 of its burst is sampled from ``phy_rdata``. Word ``k`` is
+sampled ``k`` cycles later. The count covers the CAS latency and both
+directions of the PHY. The memory domain takes RD_LATENCY at each start
+together with RATE, so software sets the value that fits the rate in use. A
+PHY whose registers advance only in cycles with ``phy_clk_en`` high needs the
+same value at both rates.
+
+Scan test
+---------
 
 In ``test_mode`` every register is clocked by ``scan_clk``, the reset
-synchronizers are bypassed so the tester drives the resets, and the SRAMs are
-disabled. There are eight scan chains from ``scan_in[i]`` to ``scan_out[i]``;
-``scan_en`` selects shift. The SRAMs' own BIST ports are tied inactive.
+synchronizers are bypassed so that the tester drives the resets, and the SRAMs
+are disabled with their BIST ports tied inactive. There are eight chains from
+``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` selects shift. Where a chain
+crosses from one clock domain to the next, a lockup latch stands between the
+two flip-flops.
+
+.. list-table:: Scan chains (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); scan_stitch/chains.txt, checked link by link against layout/final.def)
+   :header-rows: 1
+
+   * - chain
+     - in
+     - out
+     - flip-flops
+     - clock domains in shift order
+     - lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 474
+     - ``clk_core``
+     - none
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 474
+     - ``clk_core``, ``clk_core/front_end``, ``clk_core_d2``, ``clk_mem``
+     - ``scan_lockup_1_0``, ``scan_lockup_1_1``, ``scan_lockup_1_2``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 474
+     - ``clk_mem``
+     - none
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 474
+     - ``clk_mem``
+     - none
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 474
+     - ``clk_mem``
+     - none
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 474
+     - ``clk_mem``
+     - none
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 474
+     - ``clk_mem``
+     - none
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 475
+     - ``clk_mem``, ``clk_mem/front_end``, ``clk_mem_d2``, ``hclk``
+     - ``scan_lockup_7_3``, ``scan_lockup_7_4``, ``scan_lockup_7_5``
+
+The order of every flip-flop is written to ``build/integration/uvite_ctc.chains``
+with the figures. Each chain starts with a line ``chain N scan_in[N]
+scan_out[N] length L``, followed by one line per flip-flop in shift order with
+its position, instance and functional clock domain. Position 1 takes the bit
+from ``scan_in``, and the last position drives ``scan_out``. A line starting
+with ``lockup`` names a lockup latch between two positions, which holds no bit
+of its own. The order is read from the scan stitching and checked link by
+link against the routed DEF, and no link inverts the bit. A shift through
+every chain of the routed netlist passes (run r10, ``make scan-shift``).
+
+Shift runs at 25 MHz on ``scan_clk`` (40 ns, 1.2 ns setup uncertainty), and
+every port but the clocks, ``test_mode`` and ``scan_en`` has a 10 ns budget
+against ``scan_clk``. ``test_mode`` and ``scan_en`` are held at 1 as constants
+in ``scan_shift``, so the block's sign-off times no path from them.
+``test_mode`` must be set before the first shift edge and held for the whole
+test. The ``scan_shift`` timing model is written with ``scan_en`` free and the
+same 10 ns budget, and gives its setup and hold against ``scan_clk``, capture
+paths included (6.045 ns setup and 1.456 ns hold at the slow corner, in the
+database of run r10 rebuilt at c1d4a54). The chip times the switch of ``scan_en``
+with that model. No mode of the block's own sign-off times the capture cycle
+with ``scan_en`` low.
 
 Hand-off views
 --------------
 
-GDS, LEF, a Liberty timing model per corner, the netlist, SPEF, the constraints
-of each mode and the pin order are built by the layout flow once the design is
-routed. They are not yet built; the README says what is open.
+The views are built from the routed database by ``make views``. Each timing
+view is written in a session that has only its own corner loaded. The slow
+corner pairs ``sg13g2_stdcell_slow_1p08V_125C`` with the SRAM's
+``slow_1p08V_125C`` view and takes the extracted capacitance times 1.12. The
+fast corner pairs ``sg13g2_stdcell_fast_1p32V_m40C`` with the SRAM's
+``fast_1p32V_m55C`` view, the only fast SRAM view of the kit, and takes the
+capacitance times 0.88. The Uvite-CTC hand-off views document gives the
+details of each view and its check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - written by
+     - leaves out
+   * - ``uvite_ctc.gds``
+     - none
+     - the GDS stage of the layout flow, with the block's fill in its top cell
+     - TopMetal2. DRC and LVS treat the SRAMs as black boxes.
+   * - ``uvite_ctc.lef``
+     - none
+     - the layout tool, from the routed database
+     - the block's own shapes, which are replaced by a blockage of Metal1 to
+       TopMetal1 over the die
+   * - ``uvite_ctc_<mode>_<corner>.lib``, six models for ``func_hi``,
+       ``func_lo`` and ``scan_shift`` at each corner, compared with the
+       block's port timing by ``make model-compare``
+     - slow, fast
+     - a timing session of the layout tool per mode and corner, with that
+       corner's SPEF and the mode's constraints without their driving cells
+     - path exceptions with ``-through`` or ``-to``, the fill, and arcs on
+       ``test_mode``; ``scan_en`` has arcs only in the ``scan_shift`` models
+   * - ``uvite_ctc.v``
+     - none
+     - the layout tool, from the routed database
+     - fill cells, and every supply connection (an LVS netlist must add
+       ``VDD`` and ``VSS`` to every cell)
+   * - ``uvite_ctc_slow.spef``, ``uvite_ctc_fast.spef``
+     - one each
+     - the layout tool's extraction with the kit's nominal rules, scaled per
+       corner as sign-off scales it
+     - the fill
+   * - ``uvite_ctc_slow.sdf``, ``uvite_ctc_fast.sdf``
+     - one each
+     - a timing session of the layout tool with that corner's SPEF and no
+       constraints
+     - tie, antenna, decap and fill cells, which have no arcs, and the fill's
+       coupling
+   * - ``func_hi.sdc``, ``func_lo.sdc``, ``scan_shift.sdc``
+     - slow, for the choice of the port register
+     - the layout tool, reading back the committed constraints after the tree
+     - the comments of the committed files. The register of the port budgets
+       is the slow corner's and can differ at the fast corner.
+   * - ``uvite_ctc.pins``
+     - none
+     - a session that reads the routed DEF
+     - the supply pins

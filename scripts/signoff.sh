@@ -46,6 +46,10 @@ if ! make closure-report > "$out/closure.log" 2>&1; then
   echo "closure_report: FAIL, see $out/closure.log" | tee -a "$summary"
   misses+=("closure_report")
 fi
+if ! make integration-figures > "$out/integration.log" 2>&1; then
+  echo "integration_figures: FAIL, see $out/integration.log" | tee -a "$summary"
+  misses+=("integration_figures")
+fi
 if ! make fill-effect > "$out/fill_effect.log" 2>&1; then
   echo "fill_effect: FAIL, see $out/fill_effect.log" | tee -a "$summary"
   misses+=("fill_effect")
