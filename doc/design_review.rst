@@ -145,7 +145,9 @@ they are listed as M-1 to M-5.
        IR limit for the chip grid.
      - No change: the block has 3% per rail and is one level. The integration
        notes state the feed assumption.
-     - IR drop in sign-off with the crossings as sources (first full pass)
+     - IR drop in sign-off, which feeds each rail over its whole TopMetal1
+       pins, so the drop along a stripe between the chip's crossings is left
+       to the chip's budget (Uvite-CTC integration notes, section Supply; 0.050% in r10)
    * - R2-1
      - high
      - After a refresh the write queue holds bursts for banks 0 to 3; two
