@@ -102,3 +102,57 @@ modes = ["func_hi", "func_lo"]
 from = ["u_*"]
 to = ["scan_out*"]
 reason = "each scan output is driven by the last flip-flop of its chain, whatever its domain; outside scan test the outputs carry no functional data and the chip ignores them, so the functional modes take them out of timing by a false path"
+
+# design review findings of high severity, planted one by one
+[[fault]]
+patch = "tests/faults/dr-1_read_bus_timer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr-2_command_delay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr-3_region_overwrite.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr-6_handoff_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr-7_timers_one_step.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr-8_divided_leg_select.patch"
+command = "make clock-bench"
+says = "after a rising scan_clk edge"
+
+[[fault]]
+patch = "tests/faults/r2-1_no_trrd.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r2-2_core_reset_commands.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r2-3_config_follows_registers.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/m-1_no_trfc.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/m-2_refresh_splits_pair.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/m-3_refresh_starved.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/m-4_write_rest_ns_rate.patch"
+fails = "bench"
