@@ -33,7 +33,9 @@ they are listed as M-1 to M-5.
      - Murphi bank model (interrupted burst is an error); bench SDRAM model
        flags an interrupted burst and a split burst pair in every run;
        ``model_cases`` (refresh at every phase of a burst pair); ``workload``
-       throughput figures
+       throughput figures;
+       sign-off fault ``tests/faults/dr-1_read_bus_timer.patch``, caught by the
+       bench, ``workload``
    * - DR-2
      - high
      - A WRITE registered at edge C leaves at C+1, but its first word needs the
@@ -41,7 +43,9 @@ they are listed as M-1 to M-5.
      - ``ctc_phy_if`` delays every command by the four edges of the write-data
        pipeline, and read latency counts from the delayed command.
      - bench SDRAM model checks that each write word arrives with its command;
-       ``exit`` and ``workload`` bit-exact frames
+       ``exit`` and ``workload`` bit-exact frames;
+       sign-off fault ``tests/faults/dr-2_command_delay.patch``, caught by the
+       bench, ``workload``
    * - DR-3
      - high
      - With the east port stalled for more than a frame time, writes continue
@@ -52,7 +56,9 @@ they are listed as M-1 to M-5.
      - Murphi scheduler model (no tile overwritten before it is read);
        ``review`` (long east back-pressure, every tile bit-exact);
        ``model_cases`` (east port withheld for five frame times); the bench
-       SDRAM model's region-order check in every run
+       SDRAM model's region-order check in every run;
+       sign-off fault ``tests/faults/dr-3_region_overwrite.patch``, caught by the
+       bench, ``workload``
    * - DR-4
      - medium
      - With tile index ``gR/32 + r`` and row = index div 4, a 64 x 64 frame
@@ -80,7 +86,9 @@ they are listed as M-1 to M-5.
        (the other side through a synchronous clear), and the ports stay closed
        until both domains are out of reset.
      - ``reset_alone``, ``reset_handoff`` (each reset in each cycle around a
-       hand-off), ``reset_all``
+       hand-off), ``reset_all``;
+       sign-off fault ``tests/faults/dr-6_handoff_not_cleared.patch``, caught by the
+       bench, ``reset_alone``
    * - DR-7
      - high
      - Full-rate timing values give a 15.6 us refresh at half rate; half-rate
@@ -89,7 +97,9 @@ they are listed as M-1 to M-5.
        two.
      - bench SDRAM model checks tRCD, tRP, tRAS, tRC, tRRD, tWR and the refresh
        interval in nanoseconds; ``workload`` and ``exit`` switch rate with
-       traffic
+       traffic;
+       sign-off fault ``tests/faults/dr-7_timers_one_step.patch``, caught by the
+       bench, ``workload``
    * - DR-8
      - high
      - In ``scan_shift`` the divided leg carries ``scan_clk``/2 or chain data,
@@ -99,7 +109,9 @@ they are listed as M-1 to M-5.
      - clock bench (``test_mode`` puts ``scan_clk`` on every clock); ``make
        scan-shift`` on the routed netlist with the functional clocks held
        (every chain at its length, r07) and its bad input with the divided
-       leg's select tied low; sign-off ``scan_shift`` timing (r07)
+       leg's select tied low; sign-off ``scan_shift`` timing (r07);
+       sign-off fault ``tests/faults/dr-8_divided_leg_select.patch``, caught by the
+       ``make clock-bench``
    * - DR-9
      - medium
      - Software clears the enable and writes geometry 33 ns later, before the
@@ -158,7 +170,9 @@ they are listed as M-1 to M-5.
        models check it.
      - bench SDRAM model tRRD check in every run; ``cases_1``;
        ``model_cases`` (tRRD of 2, 3 and 15 cycles); Murphi bank and scheduler
-       models
+       models;
+       sign-off fault ``tests/faults/r2-1_no_trrd.patch``, caught by the
+       bench, ``workload``
    * - R2-2
      - high
      - ``rst_core_n`` clears the queues asynchronously near a memory clock edge,
@@ -168,7 +182,9 @@ they are listed as M-1 to M-5.
        released through a synchronizer, which also holds back new commands.
        The command path and its pipeline are under ``rst_mem_n`` alone.
      - ``reset_alone``, ``reset_handoff`` and ``cases_1``, with the SDRAM model
-       checking every command and the mode register
+       checking every command and the mode register;
+       sign-off fault ``tests/faults/r2-2_core_reset_commands.patch``, caught by the
+       bench, ``reset_alone``
    * - R2-3
      - high
      - ``hresetn`` alone during a half-rate frame clears geometry, read latency,
@@ -178,7 +194,9 @@ they are listed as M-1 to M-5.
        it outside the ``hclk`` reset. ``hresetn`` clears ENABLE, which stops
        the datapath at a frame boundary.
      - ``cases_1`` (``hresetn`` during a half-rate frame; the frame completes
-       bit-exactly at the same rate)
+       bit-exactly at the same rate);
+       sign-off fault ``tests/faults/r2-3_config_follows_registers.patch``, caught by the
+       bench, ``reset_alone``
    * - R2-4
      - medium
      - With a frame fully written and the east port paused, both domains stop
@@ -211,7 +229,9 @@ they are listed as M-1 to M-5.
        not applied before ACTIVATE.
      - AUTO REFRESH loads a tRFC counter that holds back ACTIVATE and the next
        AUTO REFRESH.
-     - both Murphi models; ``model_cases`` (T_RFC 63 at both rates)
+     - both Murphi models; ``model_cases`` (T_RFC 63 at both rates);
+       sign-off fault ``tests/faults/m-1_no_trfc.patch``, caught by the
+       bench, ``workload``
    * - M-2
      - high
      - A due refresh takes the slot of a burst's second column command and
@@ -219,7 +239,9 @@ they are listed as M-1 to M-5.
      - PRECHARGE ALL waits while a burst has issued only its first column
        command.
      - both Murphi models; ``model_cases`` (T_REFI of 17, 19, 23 and 29 at
-       both rates); the bench's burst-pair check in every run
+       both rates); the bench's burst-pair check in every run;
+       sign-off fault ``tests/faults/m-2_refresh_splits_pair.patch``, caught by the
+       bench, ``workload``
    * - M-3
      - high
      - A stream of writes keeps each bank's earliest precharge ahead of the
@@ -227,14 +249,18 @@ they are listed as M-1 to M-5.
      - A due refresh holds back new bursts; each refresh follows its request
        within the bound W of the interface.
      - both Murphi models; ``model_cases`` (write stream with the east port
-       withheld, T_WR and T_RP of 15)
+       withheld, T_WR and T_RP of 15);
+       sign-off fault ``tests/faults/m-3_refresh_starved.patch``, caught by the
+       bench, ``workload``
    * - M-4
      - high
      - One earliest-precharge counter of 7 + T_WR stepping by two at half rate
        lets PRECHARGE cut a write burst after five cycles.
      - Two counts: the rest of the burst in domain cycles, then T_WR in
        full-rate cycles.
-     - Murphi bank model; ``model_cases`` (half rate, T_WR 2 and 15)
+     - Murphi bank model; ``model_cases`` (half rate, T_WR 2 and 15);
+       sign-off fault ``tests/faults/m-4_write_rest_ns_rate.patch``, caught by the
+       bench, ``workload``
    * - M-5
      - medium
      - At a small queue depth the address generator requests a half again
