@@ -12,7 +12,10 @@ A table whose title names a database is copied unchanged from
 ``build/integration/figures.rst``, which ``make integration-figures`` writes
 from the routed database, its views, the scan stitching and a sign-off report
 (the target is defined in ``scripts/integration.mk``). The tables are refreshed
-on a later database by running the target again and copying them over. Every
+on a later database by running the target again and copying them over. The
+tables below come from the release run r13, ``make signoff`` on a clean
+checkout of commit fa40868 (``runs/r13_release.rst``); the run r12 with the
+release bars on d723d00 gave the same tables. Every
 other figure names the run that made it.
 
 Abstract and routing over the block
@@ -29,7 +32,7 @@ on Metal3 on the left and right edges. Their order and positions are listed in
 the pin-order view. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
 stripes described under Supply.
 
-.. list-table:: Abstract (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); views/uvite_ctc.lef)
+.. list-table:: Abstract (database at commit fa40868; views/uvite_ctc.lef)
    :header-rows: 1
 
    * - layer
@@ -67,7 +70,7 @@ The block's supply pins are vertical TopMetal1 stripes across the whole core
 height. Metal1 rails are tied straight to them, and the SRAMs' Metal4 supply
 pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
 
-.. list-table:: TopMetal1 supply stripes in um (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); special nets of layout/final.def)
+.. list-table:: TopMetal1 supply stripes in um (database at commit fa40868; special nets of layout/final.def)
    :header-rows: 1
 
    * - net
@@ -92,7 +95,7 @@ pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
      - 2442.880
      - 10.710 to 1236.690
 
-.. list-table:: Centre x of each TopMetal1 stripe in um (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def)
+.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit fa40868; layout/final.def)
    :header-rows: 1
    :widths: 10 90
 
@@ -111,7 +114,7 @@ block draws nothing on TopMetal2, so the chip's straps and TopMetal2 fill
 together must bring that layer to the kit's minimum density of 25% over the
 block (rule TM2.c).
 
-.. list-table:: TopMetal2 over the block (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def)
+.. list-table:: TopMetal2 over the block (database at commit fa40868; layout/final.def)
    :header-rows: 1
 
    * - item
@@ -128,11 +131,10 @@ is computed with the TopMetal1 stripes themselves as ideal sources, as the note
 in the table says. The drop of the chip's grid down to TopVia2, and along each
 TopMetal1 stripe between the chip's TopMetal2 crossings, is not included and
 must be budgeted by the chip on top of the block's figure. The power is that of
-the sign-off workload in ``func_hi`` at the typical corner (1.2 V, 25 C). The
-sign-off run on the rebuilt database was not recorded, so its record check
-fails while its IR and power checks pass with the figures of run r10.
+the sign-off workload in ``func_hi`` at the typical corner (1.2 V, 25 C), from
+the sign-off report of the release run r13, which passed every check.
 
-.. list-table:: Static IR drop and power (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); sign-off report signoff/full/report.json)
+.. list-table:: Static IR drop and power (database at commit fa40868; sign-off report signoff/full/report.json)
    :header-rows: 1
    :widths: 25 60 15
 
@@ -185,7 +187,7 @@ fails while its IR and power checks pass with the figures of run r10.
      - activity comes from a run without cell delays, so glitch power is left out
      -
    * - run verdict
-     - FAIL (scratch_b2; not passed: record)
+     - PASS (uvite_ctc; not passed: none)
      -
 
 Fill and density
@@ -194,7 +196,9 @@ Fill and density
 The block's GDS holds its own fill on Activ, Metal1 to Metal5 and TopMetal1
 (datatype 22), because the abstract keeps the chip's fill out of the die.
 Nothing is drawn on TopMetal2. The kit's density deck, run on the filled GDS
-of run r10, passes every rule but TM2.c.
+of run r10, passes every rule but TM2.c, and so does ``make density`` on the
+filled GDS of run r12, which differs from that of the release run r13 only
+in its time stamps.
 
 .. list-table:: Global density of the filled GDS (run r10, the kit's density deck)
    :header-rows: 1
@@ -232,7 +236,7 @@ of run r10, passes every rule but TM2.c.
 
 No 800 um window misses its rule. The extraction and the views do not see the
 fill. Its effect was measured once with the fill extracted as a grounded net
-(run r10, ``make fill-effect``): the worst insertion delay of the clock-tree
+(run r13, ``make fill-effect``, as in r10 and r12): the worst insertion delay of the clock-tree
 check grew from 2.741 to 2.862 ns and the worst skew from 0.411 to 0.510 ns,
 within the limits of 3.0 and 0.6 ns.
 
@@ -280,9 +284,9 @@ registers and the lockup latches behind them belong to the clock network and
 are not sinks. The figures are nominal, without the 5% derate of the
 constraints. The block's own timing and the clock-tree check take them 5%
 longer on late paths (``clk_mem_d2`` at the slow corner reads 2.741 ns in the
-clock-tree check of run r10, 1.05 times 2.610 ns).
+clock-tree check of run r13, 1.05 times 2.610 ns).
 
-.. list-table:: Insertion delay in ns, slow corner (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def with views/uvite_ctc_slow.spef)
+.. list-table:: Insertion delay in ns, slow corner (database at commit fa40868; layout/final.def with views/uvite_ctc_slow.spef)
    :header-rows: 1
 
    * - port
@@ -422,7 +426,7 @@ clock-tree check of run r10, 1.05 times 2.610 ns).
      - 2.271
      - 0.391
 
-.. list-table:: Insertion delay in ns, fast corner (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Insertion delay in ns, fast corner (database at commit fa40868; layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - port
@@ -578,7 +582,7 @@ plus the insertion delay below. Any difference comes out of that interface's
 budget. Sign-off chooses the register in the same way from its own extraction
 and can name another register close to the same mean.
 
-.. list-table:: Registers of the port budgets and their insertion delay in ns (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit fa40868; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - mode
@@ -661,7 +665,7 @@ registers of the test-muxed pad clock, one beside each pin. Each is high in
 every pad-clock cycle that ends with an active edge of the block's domain
 clock. It is always high in ``func_hi``, high in every second cycle in
 ``func_lo``, and low while the domain clock changes rate (at most 8 cycles of
-the slower clock, 6.44 in the clock-mux bench of run r10).
+the slower clock, 6.44 in the clock-mux bench of run r13).
 
 A neighbour acts only at a pad-clock rising edge that ends a cycle with the
 enable high. At that edge it samples the block's outputs, a transfer takes
@@ -845,7 +849,7 @@ are disabled with their BIST ports tied inactive. There are eight chains from
 crosses from one clock domain to the next, a lockup latch stands between the
 two flip-flops.
 
-.. list-table:: Scan chains (database of run r10 (commit 242b2f0 layout, rebuilt at 5e40c02); scan_stitch/chains.txt, checked link by link against layout/final.def)
+.. list-table:: Scan chains (database at commit fa40868; scan_stitch/chains.txt, checked link by link against layout/final.def)
    :header-rows: 1
 
    * - chain
@@ -911,7 +915,7 @@ from ``scan_in``, and the last position drives ``scan_out``. A line starting
 with ``lockup`` names a lockup latch between two positions, which holds no bit
 of its own. The order is read from the scan stitching and checked link by
 link against the routed DEF, and no link inverts the bit. A shift through
-every chain of the routed netlist passes (run r10, ``make scan-shift``).
+every chain of the routed netlist passes (run r13, ``make scan-shift``).
 
 Shift runs at 25 MHz on ``scan_clk`` (40 ns, 1.2 ns setup uncertainty), and
 every port but the clocks, ``test_mode`` and ``scan_en`` has a 10 ns budget
@@ -921,7 +925,7 @@ in ``scan_shift``, so the block's sign-off times no path from them.
 test. The ``scan_shift`` timing model is written with ``scan_en`` free and the
 same 10 ns budget, and gives its setup and hold against ``scan_clk``, capture
 paths included (6.045 ns setup and 1.456 ns hold at the slow corner, in the
-database of run r10 rebuilt at c1d4a54). The chip times the switch of ``scan_en``
+release run r13). The chip times the switch of ``scan_en``
 with that model. No mode of the block's own sign-off times the capture cycle
 with ``scan_en`` low.
 

@@ -892,7 +892,9 @@ than the registered row-hit flags and shared bypass need.
 
 The sign-off's size check allows up to 62,000 cells. That ceiling is twice the
 estimate of 31,000, because synthesis settings alone can move a count by half,
-and is not the planned size.
+and is not the planned size. The locked limit thus misstates the requirements'
+figure, and it stands in the pending list as the project row
+``locked_cells_limit``; the design is within both bounds.
 
 Floorplan
 ---------

@@ -265,10 +265,13 @@ output with its reason.
   These are bounded by ``set_max_delay`` and have no clocked check in the
   routed timing. They are compared in ``scan_shift``.
 
-The figures below come from ``make views model-compare model-compare-bad``
-with ``BUILD`` pointing at a routed database whose ``final.odb`` has the MD5
-``40c2387c88947aff8b8a02e516fdb20a``. Each entry is the range of the model's
-value minus the routed value, in ps, over every compared arc.
+The figures below come from ``make model-compare`` in the release run r13
+(``make signoff`` on a clean checkout of commit fa40868, whose ``final.odb``
+has the MD5 ``40c2387c88947aff8b8a02e516fdb20a``; ``runs/r13_release.rst``),
+equal line for line to those of r12, and from ``make model-compare-bad`` on
+r12's build, whose models equal r13's byte for byte (``runs/r12_release.rst``).
+Each entry is the range of the model's value minus the routed value, in ps,
+over every compared arc.
 
 .. list-table::
    :header-rows: 1
@@ -311,9 +314,9 @@ value minus the routed value, in ps, over every compared arc.
    * - ``scan_shift``
      - slow
      - 688
-     - 0.0 to +10.3
+     - 0.0 to +8.7
      - 0.0
-     - -1.0 to +1.8
+     - -1.0 to +1.7
      - -2.5 to +0.1
    * - ``scan_shift``
      - fast
@@ -323,9 +326,9 @@ value minus the routed value, in ps, over every compared arc.
      - -0.8 to +0.7
      - -1.0 to 0.0
 
-Every arc lay within the tolerance. The largest setup differences are on
-``ahb_hwdata[4:2]``, whose longest path ends on a rising data pin of a
-register whose setup for falling data is about 12 ps larger.
+Every arc lay within the tolerance. The largest setup difference is on
+``ahb_hwdata[2]`` in every model, whose longest path ends on a rising data pin
+of a register whose setup for falling data is about 12 ps larger.
 
 ``make model-compare-bad`` writes the slow ``func_hi`` model from the fast
 corner's SPEF and runs the same comparison on it, which must fail on values

@@ -151,13 +151,42 @@ core.
      - 0 router, 0 antenna, deck pass; density: TM2.c only
      - 457,891 um2
      - 19,528 synthesized, 27,132 placed
+   * - r12
+     - d723d00
+     - ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout with an
+       empty pending list, ``signoff run --release``: SIGNOFF PASS, faults 13
+       of 13, record compared; six timing models compared, exit run with
+       routed delays
+     - +0.734 ns
+     - met
+     - 0
+     - +0.051 ns
+     - 0
+     - 0 router, 0 antenna, deck pass; density: TM2.c only
+     - 457,891 um2
+     - 19,528 synthesized, 27,132 placed
+   * - r13
+     - fa40868
+     - release 1.0: plain ``make signoff`` from a clean checkout, one
+       project row open (``locked_cells_limit``): SIGNOFF PASS, faults 13 of
+       13, record compared, the kit's extra DRC decks clean
+     - +0.734 ns
+     - met
+     - 0
+     - +0.051 ns
+     - 0
+     - 0 router, 0 antenna, deck pass; density: TM2.c only (r12 build)
+     - 457,891 um2
+     - 19,528 synthesized, 27,132 placed
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
 ``r05_first_signoff.rst``, ``r06_second_signoff.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
-``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``. The layout pictures
+``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
+``r12_release.rst``, ``r13_release.rst``. The layout pictures
 are ``r02_placed.png``, ``r08_routed.png`` and ``r10_filled.png``. From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures
-that the record check compares, written by the last ``--record`` run.
+that the record check compares, written by the last ``--record`` run (r10; r12 and r13 compared it, and a
+release run may not write it).

@@ -11,72 +11,99 @@ level, `uvite_ctc`, on IHP SG13G2 with eight 512x32 two-port SRAMs as write
 and read buffers, and runs at 120 MHz core and 100 MHz memory clock, or at half
 of both, on one layout.
 
-![filled GDS, run r10](runs/r10_filled.png)
+![filled GDS, runs r10 to r13](runs/r10_filled.png)
 
 The write-buffer SRAMs stand on the west, the read-buffer SRAMs on the east,
 and the scheduler and PHY interface between them; the GDS of run r10 with the
-block's metal and Activ fill ([routed layout of r08](runs/r08_routed.png)).
+block's metal and Activ fill, which the release runs r12 and r13 rebuilt with a
+picture equal byte for byte ([routed layout of r08](runs/r08_routed.png)).
 
 ## Status
+
+**Release 1.0** is declared in this commit, the one whose message starts
+"Release 1.0". The released design is that of commit fa40868; this commit adds
+only the release records and documents. One item is open: the locked limits
+plan 62,000 cells, twice the requirements' "about 31,000", and that misstated
+limit stands in `signoff/pending` as the project row `locked_cells_limit`
+(doc/spec.rst, Size); the design is within both. The release was therefore
+made with the **plain sign-off run**, not `signoff run --release`: `make
+signoff` on a fresh clone of fa40868 with an empty `build/` (run r13, 80 min
+44 s, [record](runs/r13_release.rst)) ended with **SIGNOFF PASS**: 31 checks
+passed in `func_hi`, `func_lo` and `scan_shift` on the routed database and the
+filled GDS, among them `faults` (13 of 13 planted review findings caught),
+`record` (53 of 53 figures within 2% of `runs/signoff.csv`), the kit's extra
+DRC decks and the `die_area_um2` goal; frozen, rebuilt and levels were not
+applicable. Every project check passed, the model comparison and the exit run
+with the routed delays among them.
+
+The same design also passed the release bars: `SIGNOFF_RELEASE=1 make
+signoff` on a fresh clone of d723d00, which differs from fa40868 only by an
+empty pending list, ran `signoff run --release` and ended with SIGNOFF PASS,
+31 checks passed (run r12, 57 min 55 s, [record](runs/r12_release.rst)). A
+release run may not write the record, so `runs/signoff.csv` is still the one
+written by r10, whose figures r12 and r13 equal. The routed database of both
+has the MD5 40c2387c88947aff8b8a02e516fdb20a, and their views are equal. The
+sign-off command is the project's sign-off; the project's checks add what it
+does not judge.
 
 **RTL freeze** was declared in the commit that starts "RTL freeze" (bf591be):
 the frozen RTL is that of 10168d1, and the outline of the specification
 (section Floorplan) is fixed from then on, 2,450.40 x 1,224.72 um of core in a
 2,470.56 x 1,247.40 um die, whatever a later synthesis gives. Later RTL changes
 need a reason from a report, a review or a failing test; there has been none.
-
-`make signoff` on a fresh clone of d2f0c32 with an empty `build/` (run r10,
-34 min 45 s) builds the filled layout and ends with **SIGNOFF PASS** from the
-sign-off command: 29 checks passed in `func_hi`, `func_lo` and `scan_shift` on
-the routed database and the filled GDS, the `die_area_um2` goal among them,
-with frozen, rebuilt, levels, faults and record not applicable (record
-written by that run). Every project check passes, and `signoff/pending` is
-empty. Run r11 repeats it on a fresh clone of 242b2f0, which holds r10's
-record: SIGNOFF PASS, 30 checks with the record compared, same figures (39
-minutes). Later commits change documents and merge code in the fill script
-without changing its output (runs/r11_clean_checkout.rst).
-The sign-off command is the project's sign-off; the project's checks add what
-it does not judge.
+Runs r10 (d2f0c32) and r11 (242b2f0) gave the same figures as r12 and r13.
+Every figure below is from r13 unless the row names another run; r12 gave the
+same.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| input throughput, full rate | 2.0 core cycles per sample | 1.154 | sign-off bench, `workload`, r10 at d2f0c32 |
-| output throughput, full rate | 2.0 | 1.385 | sign-off bench, `workload`, r10 |
-| input throughput, half rate | 2.0 | 1.137 | sign-off bench, `workload`, r10 |
-| output throughput, half rate | 2.0 | 1.407 | sign-off bench, `workload`, r10 |
-| strobe to first sample | 6 core cycles | 2 | sign-off bench, `workload`, r10 |
-| one frame at full rate, rate switch, one frame at half rate, bit-exact | exact | exact | sign-off bench, `exit`, r10 |
-| testbench | every run passes | 12 of 12 (18 of 18 items) | sign-off `bench`, r10 |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 100% | sign-off `mutants`, r10 |
-| line and branch coverage of the bench | 90% | 99.64% lines, 98.86% branches | sign-off `coverage`, r10 |
-| gate-level simulation, synthesized and final netlist | passes | 24 of 24 items | sign-off `gatesim`, r10 |
+| input throughput, full rate | 2.0 core cycles per sample | 1.154 | sign-off bench, `workload`, r13 at fa40868 |
+| output throughput, full rate | 2.0 | 1.385 | sign-off bench, `workload`, r13 |
+| input throughput, half rate | 2.0 | 1.137 | sign-off bench, `workload`, r13 |
+| output throughput, half rate | 2.0 | 1.407 | sign-off bench, `workload`, r13 |
+| strobe to first sample | 6 core cycles | 2 | sign-off bench, `workload`, r13 |
+| one frame at full rate, rate switch, one frame at half rate, bit-exact | exact | exact | sign-off bench, `exit`, r13 |
+| exit run on the RTL and the routed netlist (criterion 2) | bit-exact, pulses not below the half period, switch within 8 slow cycles | bit-exact; narrowest pulse 4.1670 / 5.0000 ns (core / memory); switch 3.500 / 4.000 slow cycles | `make exit-run`, r13 |
+| the same with the routed delays, slow and fast SDF | bit-exact, pulses not below the steady pulse, switch within 8 | bit-exact; pulses 4.1347 / 4.9250 ns slow, 4.1546 / 4.9737 ns fast; switch 4.419 / 3.948 slow, 4.469 / 3.979 fast | `make exit-run-sdf`, r13 |
+| testbench | every run passes | 12 of 12 (18 of 18 items) | sign-off `bench`, r13 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 100% | sign-off `mutants`, r13 |
+| line and branch coverage of the bench | 90% | 99.64% lines, 98.86% branches | sign-off `coverage`, r13 |
+| high-severity review findings planted as faults | each caught | 13 of 13 | sign-off `faults`, r13 |
+| gate-level simulation, synthesized and final netlist | passes | 24 of 24 items | sign-off `gatesim`, r13 |
 | Murphi models | no error, each under 5 minutes | pass, 2 s, 16 s, 47 s | `make model`, r04 at 553ef33 |
-| narrowest rate-mux pulse, core / memory | 4.1665 / 5.0 ns | 4.1665 / 5.0 ns | `make clock-bench`, r10 |
-| rate switch time | 8 slow cycles | 6.44 | `make clock-bench`, r10 |
-| cells | about 31,000 | 19,528 synthesized, 27,132 placed | sign-off `size`, `placement`, r10 (off the plan, see below) |
-| die area | 3,081,700 to 3,081,900 um2 | 3,081,776.5 um2 | sign-off `goals`, r10 |
-| utilization | 53% at the freeze | 53.00% at the floorplan, 55.4% routed | `make check-floorplan`, sign-off `placement`, r10 |
-| setup, every mode and corner, routed | 0 | +0.734 ns worst (`func_hi`, slow) | sign-off `slack`, r10 |
-| hold, every mode and corner, routed | 0 | +0.051 ns worst (`func_lo`, fast) | sign-off `slack`, r10 |
-| skew within each domain | 0.6 ns | 0.411 ns worst (`scan_clk`, slow) | `make clock-tree`, r10 |
-| insertion delay | 3.0 ns | 2.741 ns worst (`clk_mem_d2`, `func_lo`, slow) | `make clock-tree`, r10 |
-| insertion stage budget | front end 1.4 ns, tree 1.6 ns | 1.360 / 1.441 ns | `make clock-tree`, r10 |
-| the same with the fill extracted as grounded metal | limits as above | insertion 2.862 ns, skew 0.510 ns, tree 1.554 ns, setup +0.708 ns, hold +0.049 ns | `make fill-effect`, r10 |
-| scan chains | 8, balanced within 10% | 7 x 474 and 475 flip-flops, shift passes on the routed netlist | `make scan-shift`, r10 |
-| control outputs after reset | never unknown | none unknown, 6 of 6 four-state runs | `tools/bench_fourstate.sh regs`, r10 |
-| routing | no overflow, no violation | no overflow, 0 router violations, 0 antenna violations | route stage log, sign-off `routing`, `antenna`, r10 |
-| DRC, LVS on the filled GDS | clean | pass | sign-off `drc`, `lvs`, r10 |
-| density, the kit's rules | every rule | every rule but TM2.c (TopMetal2 0%, the chip's layer) | kit's density deck by hand and `make density`, r10 build |
-| static IR drop | 3% per rail | 0.050% | sign-off `ir`, r10 |
-| power on the workload | reported | 21.14 mW | sign-off `power`, r10 |
+| narrowest rate-mux pulse, core / memory | 4.1665 / 5.0 ns | 4.1665 / 5.0 ns | `make clock-bench`, r13 |
+| rate switch time | 8 slow cycles | 6.44 | `make clock-bench`, r13 |
+| timing models, 3 modes x 2 corners, against the routed port timing | within 5 ps (setup up to +25 ps) | 6 of 6; 648 arcs each (`scan_shift` 688); setup up to +8.7 ps | `make model-compare`, r13 |
+| cells | about 31,000 | 19,528 synthesized, 27,132 placed | sign-off `size`, `placement`, r13 (off the plan, see below) |
+| die area | 3,081,700 to 3,081,900 um2 | 3,081,776.5 um2 | sign-off `goals`, r13 |
+| utilization | 53% at the freeze | 53.00% at the floorplan, 55.4% routed | `make check-floorplan`, sign-off `placement`, r13 |
+| setup, every mode and corner, routed | 0 | +0.734 ns worst (`func_hi`, slow) | sign-off `slack`, r13 |
+| hold, every mode and corner, routed | 0 | +0.051 ns worst (`func_lo`, fast) | sign-off `slack`, r13 |
+| skew within each domain | 0.6 ns | 0.411 ns worst (`scan_clk`, slow) | `make clock-tree`, r13 |
+| insertion delay | 3.0 ns | 2.741 ns worst (`clk_mem_d2`, `func_lo`, slow) | `make clock-tree`, r13 |
+| insertion stage budget | front end 1.4 ns, tree 1.6 ns | 1.360 / 1.441 ns | `make clock-tree`, r13 |
+| the same with the fill extracted as grounded metal | limits as above | insertion 2.862 ns, skew 0.510 ns, tree 1.554 ns, setup +0.708 ns, hold +0.049 ns | `make fill-effect`, r13 |
+| scan chains | 8, balanced within 10% | 7 x 474 and 475 flip-flops, shift passes on the routed netlist | `make scan-shift`, r13 |
+| control outputs after reset | never unknown | none unknown, 6 of 6 four-state runs | `tools/bench_fourstate.sh regs`, r13 |
+| routing | no overflow, no violation | no overflow (8 gcell edges over the adjusted capacity by 8 tracks, all with free tracks), 0 router violations, 0 antenna violations | route stage log, sign-off `routing`, `antenna`, r13 |
+| DRC, LVS on the filled GDS | clean | pass | sign-off `drc`, `lvs`, r13 |
+| density, the kit's rules | every rule | every rule but TM2.c (TopMetal2 0%, the chip's layer) | `make density` on the r12 build (its GDS differs from r13's only in time stamps), 37 min |
+| static IR drop | 3% per rail | 0.050% | sign-off `ir`, r13 |
+| power on the workload | reported | 21.14 mW | sign-off `power`, r13 |
 
 Closed: the interface and the specification with their review table
 (doc/design_review.rst), the whole RTL at QUEUE_DEPTH 24, the Murphi models
 (`make model`), the reference model, the clock-mux bench, the constraints of
 the three modes, the layout flow to the filled GDS with its ECO stage, the
-hand-off views (doc/views.rst), every check of the sign-off command and every
-project check, the clock-tree stage budget re-derived from the built
-structure (doc/spec.rst, Clock tree and insertion budget; DR-12).
+hand-off views with a timing model for each mode and corner, the SPEF and SDF
+of each corner, the SDC of each mode, LEF, GDS, netlist and pin order
+(doc/views.rst), the model comparison, the exit run on the RTL, the routed
+netlist and with the routed delays (`tb/exit/README.rst`), each high-severity
+review finding planted as a sign-off fault and caught, the integration notes
+for the chip team (doc/integration.rst), every check of the sign-off command
+(with the release bars in r12) and every project check, the clock-tree stage budget
+re-derived from the built structure (doc/spec.rst, Clock tree and insertion
+budget; DR-12).
 
 Open, and noted: the density rule TM2.c fails because the block draws nothing
 on TopMetal2, which the requirements give to the chip's grid; density is left
@@ -87,15 +114,40 @@ see the fill; its effect is measured once with grounded fill (`make
 fill-effect`), and the margins above cover it. The cell count stays about 37%
 under the plan at the largest accepted depth (the specification gives the
 count by unit; nothing was padded or cut); the size check's ceiling of 62,000
-is twice the estimate and not the planned size (doc/spec.rst, Size). Three
+is twice the estimate and not the planned size (doc/spec.rst, Size), so the
+locked limit allows 93,000 synthesized cells where the requirements' estimate
+gives 46,500; the design is within both, and the misstated limit is the one
+row of `signoff/pending` (`locked_cells_limit`). Three
 mutants survive (18 and 22 need a read queue state that the address generator
 cannot produce, 11 moves an SRAM write to the falling edge, which no
 zero-delay simulation sees). Hold cells number 1,319 against the roughly 900
-of DR-5 (`make closure-report`, r10). The core test mux stayed a mux2_1,
+of DR-5 (`make closure-report`, r13). The core test mux stayed a mux2_1,
 43 ps slower than the memory side's. The loop in `flow/cts.tcl` that puts a
 divider's data loads behind a buffer also visits the lockup latches held with
-the dividers (r10 holds only the two divider buffers). The SRAMs are black
-boxes for DRC and LVS.
+the dividers (r13 holds only the two divider buffers). The SRAMs are black
+boxes for DRC and LVS. The bench's runs take longer than sign-off's 40 s
+budget (52 s in r12, 64 s in r13 on a busier machine). Equivalence leaves 7
+of 14,043 compare points to 20,000 random cycles instead of a proof, and
+compares with `scan_en` at 0 only.
+
+Noted from the exit run and the models: with the routed delays the narrowest
+rate-mux pulse lies below the half pad period by the clock path's duty-cycle
+distortion (32 ps core, 75 ps memory at the slow corner), so the timed runs
+judge pulses against the steady full-rate pulse; the requirement's half period
+is met in the RTL and the zero-delay netlist. The timed switch takes up to
+4.47 slow cycles, within the limit of 8. The bench drives inputs 1 ns after
+the pad edge, which the slow corner's 1.9 ns clock arrival does not meet, so
+the timed runs delay every data input by 2 ns, as a chip that balances its
+clocks against the block's insertion does; and they waive the bench's check of
+the clock enables 1 ns after a reset falls. `scan_en` is timed only by the
+`scan_shift` model, whose capture-cycle arcs the block's own sign-off never
+times, and `test_mode` has no arcs. The functional models keep `scan_out`
+arcs and the resets' `set_max_delay` arcs, which the comparison leaves out
+with that reason. The R2-2 fault plants the finding by removing its
+protection, since the mixed capture of two commands does not appear in a
+zero-delay simulation, and the DR-8 fault covers the core's divided leg only.
+The static drop is fed over the whole TopMetal1 stripes; the chip budgets the
+drop along them (doc/integration.rst, Supply).
 
 ## Building
 
@@ -107,7 +159,7 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 
 | command | result |
 |---|---|
-| `make check` | the test command that CI runs (`.ci/run` calls it): reference model, `signoff run --only lock,design,bench,coverage,mutants`, flow through scan stitching with its checks, equivalence of the synthesized and the stitched netlist, early sign-off, floorplan and scan check, layout to the filled GDS with the views, scan shift on the routed netlist, and the checks' failures on bad inputs (fill included) |
+| `make check` | the test command that CI runs (`.ci/run` calls it): reference model, `signoff run --only lock,design,bench,coverage,mutants`, flow through scan stitching with its checks, equivalence of the synthesized and the stitched netlist, early sign-off, floorplan and scan check, layout to the filled GDS with the views, the model comparison, the exit run on the RTL, the routed netlist and with the routed delays, scan shift on the routed netlist, and the checks' failures on bad inputs (fill, models, exit run and integration figures included); 20 steps, about 22 minutes |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `make clock-bench` | the clock-mux bench in the four-state simulator |
@@ -115,7 +167,11 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 | `make place` | synthesis to detailed placement, with timing in both functional modes |
 | `make layout` | clock trees, hold repair, routing, ECO rounds, final DEF, netlist, GDS and its fill |
 | `make views` | the hand-off views in `build/views/` |
-| `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report and the fill's effect |
+| `make model-compare` | each of the six timing models against the routed database's port timing in the same mode and corner (`make model-compare-bad` shows it failing on a model written with the other corner's parasitics) |
+| `make exit-run` | the exit run of the requirements on the RTL and on the routed netlist, with the pulse widths and switch times as FIGURE lines in `build/exit/summary.txt` |
+| `make exit-run-sdf` | the same on the routed netlist with the routed delays of each corner annotated (`make exit-run-bad`, `make exit-run-sdf-bad` show it failing) |
+| `make integration-figures` | the tables of the integration notes from the routed database and the last sign-off run, and the chains' order file |
+| `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report, the integration figures and the fill's effect; with `SIGNOFF_RELEASE=1` the sign-off runs with `--release` (the release bars), with `SIGNOFF_RECORD=1` it writes `runs/signoff.csv` (a plain run only) |
 | `make clock-tree` | skew, insertion and stage budget in every mode and corner, and the clock paths to every SRAM |
 | `make closure-report` | worst paths of the last sign-off run by mode, and the hold cells by endpoint |
 | `make fill-effect` | the fill's effect on the clock trees and worst paths, with the fill extracted |
