@@ -6,6 +6,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
+# another file list, such as one naming a patched copy of the design and bench, replaces the bench's own
+bench_f=${BENCH_F:-tb/bench.f}
 
 runs=(workload exit regs reset_alone reset_handoff reset_all edac review cases_1 cases_2 model_cases deep_queues)
 if [ $# -gt 0 ]; then
@@ -22,7 +24,7 @@ models=(
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module uvite_ctc_tb -Mdir "$out/obj" -o uvite_ctc_tb \
-  -f tb/bench.f "${models[@]}" > "$out/build.log" 2>&1
+  -f "$bench_f" "${models[@]}" > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -n 40 "$out/build.log"
   echo "0 passed, ${#runs[@]} failed"

@@ -11,6 +11,8 @@ port_delay=${EXIT_PORT_DELAY_NS:-2.0}
 parallel=${EXIT_PARALLEL:-1}
 limit_s=${EXIT_TIMEOUT_S:-5400}
 threads=${EXIT_THREADS:-4}
+# another file list, such as one naming a patched copy of the design and bench, replaces the bench's own
+bench_f=${BENCH_F:-tb/bench.f}
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(
@@ -177,7 +179,7 @@ simulate() {
   case $run in
     rtl)
       description="RTL, no delays"
-      sources=(-f tb/bench.f)
+      sources=(-f "$bench_f")
       options+=(-nospecify)
       ;;
     bad)
@@ -195,7 +197,7 @@ simulate() {
       ;;
     *)
       [ -f "$netlist" ] || { echo "run $run: FAIL no netlist $netlist (make views)" | tee "$summary"; return 1; }
-      grep -v '^rtl/' tb/bench.f > "$dir/bench.f"
+      grep -v '^\(.*/\)\?rtl/[^/]*\.sv$' "$bench_f" > "$dir/bench.f"
       sources=(-f "$dir/bench.f" "$netlist")
       options+=(+define+EXIT_NETLIST)
       ;;
