@@ -21,13 +21,18 @@ models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
 )
-harness=(tb/clock/ctc_clock_monitor.sv tb/exit/exit_harness.sv)
+# the harness of another copy of the bench, with its own reference registers
+tb_dir=${EXIT_TB:-tb}
+harness=("$tb_dir/clock/ctc_clock_monitor.sv" "$tb_dir/exit/exit_harness.sv")
 netlist=$views/uvite_ctc.v
 
 # reference registers of the port constraints, as tb/exit/exit_harness.sv names them
 expected_references='clk_core u_wbuf\/u_ram0\/u_macro/A_CLK
 clk_mem u_sched\/g_queue[0].g_entry[9].bank_stored[0]$_DFF_P_/CLK
 hclk u_ahb\/edac_capture[0]$_DFFE_PP_/CLK'
+if [ -f "$tb_dir/exit/references.txt" ]; then
+  expected_references=$(cat "$tb_dir/exit/references.txt")
+fi
 
 # data inputs of the four ports, as the constraints list them
 data_inputs='^(in_tvalid|in_tdata|in_tuser|out_tready|out_block_start|phy_rdata|ahb_hsel|ahb_haddr|ahb_htrans|ahb_hwrite|ahb_hsize|ahb_hwdata|ahb_hready)(\[[0-9]+\])?$'
@@ -274,7 +279,7 @@ simulate() {
   # every line of the log must be one of the bench, the harness, the monitors
   # or the simulator's report of the delays, the checks and a failed run
   local unknown
-  unknown=$(grep -vE '^(run exit, clk_core period [0-9.]+ ns|[0-9.]+ ns: (ENABLE cleared|idle) with [0-9]+ frames in, [0-9]+ out|FIGURE [a-z_]+ -?[0-9.]+|errors: [0-9]+|BENCH (PASS|FAIL)|CHECK FAIL at [0-9.]+ ns: .*|stopping after [0-9]+ check failures|exit .*|EXIT (MUX|INPUT) .*|ERROR (core|mem) .*|\[sdf\] .*|\[tchk\] .*|ERROR: tb/uvite_ctc_tb_checks.svh:[0-9]+: run exit failed with [0-9]+ check failures| +Time: [0-9]+ +Scope: uvite_ctc_tb.end_run)$' "$log")
+  unknown=$(grep -vE '^(run exit, clk_core period [0-9.]+ ns|[0-9.]+ ns: (ENABLE cleared|idle) with [0-9]+ frames in, [0-9]+ out|FIGURE [a-z_]+ -?[0-9.]+|errors: [0-9]+|BENCH (PASS|FAIL)|CHECK FAIL at [0-9.]+ ns: .*|stopping after [0-9]+ check failures|exit .*|EXIT (MUX|INPUT) .*|ERROR (core|mem) .*|\[sdf\] .*|\[tchk\] .*|ERROR: ([^ ]*/)?tb/uvite_ctc_tb_checks.svh:[0-9]+: run exit failed with [0-9]+ check failures| +Time: [0-9]+ +Scope: uvite_ctc_tb.end_run)$' "$log")
   if [ -n "$unknown" ]; then
     echo "lines not understood: $(echo "$unknown" | wc -l)" >> "$summary"
     echo "$unknown" | head -n 5 | sed 's/^/  /' >> "$summary"
