@@ -307,8 +307,8 @@ foreach layer [list $signal_layer_bottom $signal_layer_top] {
 pass "signal routing $signal_layer_bottom to $signal_layer_top"
 
 # The next element of a chain: the cell whose scan input, or lockup latch
-# whose data input, the net reaches through buffers and inverters, or else the
-# scan output port.
+# whose data input, the net reaches through buffers, inverters and the hold
+# cells of a routed database, or else the scan output port.
 proc chain_step {net port_net} {
   set nets [list $net]
   set ended 0
@@ -328,7 +328,7 @@ proc chain_step {net port_net} {
       if {$pin eq "SCD" || ($pin eq "D" && $master eq $::scan_lockup_latch)} {
         return [list $inst 0]
       }
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]

@@ -11,6 +11,8 @@ def="${CLOCK_DEF:-build/layout/final.def}"
 spef_slow="${CLOCK_SPEF_SLOW:-build/views/uvite_ctc_slow.spef}"
 spef_fast="${CLOCK_SPEF_FAST:-build/views/uvite_ctc_fast.spef}"
 out="${CLOCK_OUT:-build/clock_tree}"
+# the constraints of each mode, from another folder for a patched copy
+sdc_dir="${CLOCK_SDC_DIR:-constraints}"
 session_timeout="${CLOCK_TIMEOUT:-1200}"
 modes="func_hi func_lo scan_shift"
 corners="slow fast"
@@ -62,7 +64,7 @@ fail() {
 session() {
   local dir="$1" layout="$2" mode="$3" corner="$4" parasitics="$5"
   CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_DEF="$layout" CLOCK_SPEF="$parasitics" \
-    CLOCK_SDC=constraints/$mode.sdc CLOCK_REPORT="$dir/${mode}_$corner.rpt" \
+    CLOCK_SDC="$sdc_dir/$mode.sdc" CLOCK_REPORT="$dir/${mode}_$corner.rpt" \
     timeout "$session_timeout" openroad -no_init -exit scripts/clock_tree.tcl > "$dir/${mode}_$corner.log" 2>&1
   echo $? > "$dir/${mode}_$corner.rc"
 }
