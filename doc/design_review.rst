@@ -269,3 +269,201 @@ they are listed as M-1 to M-5.
        first request to its hand-back.
      - Murphi scheduler model; ``model_cases`` (long row timings, each column
        written once per frame)
+
+Release 1.1 change
+------------------
+
+Release 1.1 keeps ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY while
+``hresetn`` is low, holds a transfer taken before the register file takes
+transfers, and times the release of ``hresetn`` against ``hclk``. The change
+was reviewed as the plan was, by working concrete cases through the patched
+RTL. They were read against the reset rules of AHB-Lite (AMBA 3 AHB-Lite
+Protocol Specification, chapter Clock and reset, section Reset), by which
+HRESETn is asserted asynchronously, released synchronously after a rising
+edge of HCLK, and every slave drives HREADYOUT high during reset, and against
+the reset rules of the Uvite-CTC specification (sections Resets, Constraints
+and Crossings). Each row gives a failing case of release 1.0, of a simpler fix
+or of the change itself. Edges are counted from the ``hclk`` edge after which
+``hresetn`` rises, as in the Uvite-CTC interface document (Resets). The bench
+run ``bus_reset`` holds the cases of the change; sign-off runs it as a bench
+of its own beside release 1.0's twelve runs, since a bench has twelve runs at
+most. The checks of the outputs during reset and of the wait states after it
+act in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ECO-1
+     - high
+     - Release 1.0 holds ``ahb_hreadyout`` low from the fall of ``hresetn``
+       until the third ``hclk`` edge after the release, when the register
+       file is ready to take transfers. An interconnect that returns the block's HREADYOUT during
+       reset, or a master that leaves reset before the block, stalls the
+       bus.
+     - ``ahb_hreadyout`` no longer depends on ``bus_ready``. It is low only
+       while a transfer is held or in a wait state of the register file, and
+       ``hresetn`` clears every term, so it is high and ``ahb_hresp`` OKAY
+       from the moment ``hresetn`` falls.
+     - the bench's check of ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY
+       1 ps after every fall of ``hresetn``, then at every ``hclk`` edge and
+       every change of either output until it rises, in every run;
+       ``bus_reset`` (``hresetn`` falling in the transfers of ECO-5); the RTL
+       assertion on both outputs while
+       ``hresetn`` is low;
+       sign-off fault ``eco/faults/eco-1_ready_low_in_reset.patch``, caught by
+       the bench, ``regs``
+   * - ECO-2
+     - high
+     - The simple fix, ``ahb_hreadyout`` high during reset and from the
+       release with nothing held, takes address phases at edges 1 to 3 while
+       the register file ignores the bus. The transfer is dropped with no
+       wait state: a write has no effect, and a read is answered OKAY with the
+       ID register, which the reset data index selects.
+     - The transfer is held in ``held_valid``, ``held_write``, ``held_index``
+       and ``held_fault``, with ``ahb_hreadyout`` low while it is held, and
+       passed to the register file in the first cycle with ``bus_ready``
+       high (edge 4), as if the master had started it then.
+     - ``bus_reset`` (reads of IRQ_ENABLE, GEOMETRY, RATE, STATUS and EDAC,
+       writes of IRQ_ENABLE, GEOMETRY and RATE, a read of an unmapped address
+       and an IDLE, each with its address phase at edge 1, 2, 3 and 4, checked
+       for that edge, the response, the data or write effect and the wait
+       states); the bench master's wait-state check in every run, which
+       allows at most the held wait states of the interface document's
+       table; the RTL assertion that a transfer taken before ``bus_ready`` is
+       held, which is disabled while ``ahb_rst_n`` is low and so checks only
+       edge 3;
+       sign-off fault ``eco/faults/eco-2_first_transfer_dropped.patch``,
+       caught by the bench, ``bus_reset``, ``regs`` and ``reset_alone``
+   * - ECO-3
+     - high
+     - Held registers released through the ``hclk`` synchronizer are still in
+       reset at edges 1 and 2 and drop the transfers taken there. Registers
+       cleared by ``hresetn`` directly need a synchronous release, but
+       release 1.0 bounds ``hresetn`` as an asynchronous input (8.0 ns
+       maximum delay, no hold check) and lists it as a reset crossing. With a
+       release inside their recovery or removal window, a transfer taken at
+       that edge can be missed or partly captured, so it is dropped or
+       carried out on the wrong register.
+     - The held registers are cleared by ``hresetn`` directly, and the
+       synchronous release is stated in the specification, the interface
+       document and the integration notes (Resets). In ``func_hi`` and
+       ``func_lo`` ``hresetn`` has the north input budget (9.2 ns maximum,
+       0 ns minimum against ``hclk``) in place of the 8.0 ns bound and the
+       hold false path, so its release gets recovery and removal checks. It
+       leaves the functional modes' reset-crossing entry, and the
+       ``scan_shift`` entry of the three reset pins stays. The register file
+       is still released through its synchronizer.
+     - sign-off timing, recovery and removal slack in ``func_hi`` and
+       ``func_lo`` (check slack); sign-off crossings; the bench releases
+       ``hresetn`` 1 ns after an ``hclk`` edge in every run
+   * - ECO-4
+     - medium
+     - An EDAC read or a configuration write in the first cycles, with a fix
+       that passes the held transfer on once ``ahb_rst_n`` rises (edge 3):
+       a RATE or TIMING write then has its data phase before the idle
+       synchronizers have filled and gets ERROR. With a fix that holds the
+       transfer but leaves the EDAC request decoded from the bus address
+       phase, as release 1.0 does, a read taken at edge 1 or 2 sends its
+       request while the handshake registers are in reset. The memory domain
+       captures and clears its counters, and the read is answered 0 at once
+       with STATUS.EDAC_STALE set.
+     - The held transfer is passed on at edge 4, where release 1.0 takes its
+       first transfer. The EDAC request and every data-phase decode come
+       from the transfer taken there, so the status and acknowledge
+       synchronizers have filled as in release 1.0. A GEOMETRY write's data
+       is held by the master through the wait states and checked in the data
+       phase after edge 4.
+     - ``bus_reset`` (reads of EDAC and STATUS, with STATUS read again after
+       the EDAC read, and writes of GEOMETRY and RATE read back, each at edges
+       1 to 4)
+   * - ECO-5
+     - medium
+     - ``hresetn`` falls in a transfer: in its address phase, its data phase,
+       a wait state of a GEOMETRY write or an EDAC read, either cycle of an
+       ERROR response or the wait of a held transfer. Held registers with a synchronous clear would keep
+       ``ahb_hreadyout`` low after the fall until the next ``hclk`` edge. An
+       EDAC read cut after its request has left loses the counts that the
+       memory domain captured for it.
+     - The held registers and the register file are cleared asynchronously,
+       so the outputs are high and OKAY at once and nothing held survives the
+       reset. The transfer is abandoned, as AHB-Lite has it. The lost EDAC
+       counts are the behaviour of release 1.0 and are stated in the
+       interface document (Resets). A held EDAC read cut before edge 4 has
+       sent no request.
+     - ``bus_reset`` (a cut in each of these places, the held wait being
+       that of a write started in the first cycle after an earlier pulse,
+       each followed by reads of the reset values); the every-run check of
+       ECO-1
+   * - ECO-6
+     - low
+     - An IDLE whose address phase is taken at edges 1 to 4, or one on the
+       bus during the held wait. A fix that holds on ``ahb_hsel`` alone, or
+       that keeps ``ahb_hreadyout`` low until ``bus_ready`` whenever the
+       block is selected, gives an IDLE wait states.
+     - Only an address phase with ``ahb_hsel``, ``ahb_htrans[1]`` and
+       ``ahb_hready`` high is held. During the held wait ``ahb_hready`` is
+       low, so no address phase is taken.
+     - ``bus_reset`` (an IDLE with write data at edges 1 to 4, IRQ_ENABLE
+       unchanged); the bench's check at every ``hclk`` edge outside the data
+       phase of a NONSEQ or SEQ transfer that the outputs give a zero-wait
+       OKAY, in every run; the RTL assertion against ``ahb_hreadyout`` low
+       outside a data phase. The bench's master leaves an idle cycle between
+       transfers, so no bench case puts the next transfer on the bus, IDLE or
+       NONSEQ, during a held wait.
+   * - ECO-7
+     - low
+     - ``hresetn`` alone at its minimum length while the datapath runs and
+       the north port carries back-to-back reads.
+     - No failing case found. ``hresetn`` reaches only the ``hclk`` reset
+       synchronizer and the held registers, so the datapath stops at the
+       frame boundary with its configuration copies as in release 1.0
+       (R2-3), and the EDAC request and the status of the memory reset behave
+       as before.
+     - ``bus_reset`` (``hresetn`` of 50 ns in mid-frame: one read cut, the
+       first read after it taken at edge 1 with the reset value, the frame
+       completed and the next frames bit-exact); ``cases_1`` and
+       ``reset_alone`` as for R2-3
+   * - ECO-8
+     - low
+     - Four-state start: before the first fall of ``hresetn`` the held
+       registers, and ``ahb_hreadyout`` with them, are unknown in a
+       four-state simulation, and a reset that is low from time zero without
+       a falling edge clears them only at the first ``hclk`` edge.
+     - No change. AHB-Lite asks for HREADYOUT high only during reset, and
+       the silicon clears the registers on the level of ``hresetn``. The
+       bench runs the clocks before the resets fall, so every reset net sees
+       a falling edge, and the check of ECO-1 starts at the first fall.
+     - four-state runs of the patched bench (``regs``, ``exit``,
+       ``reset_all``, ``reset_all`` from five random start states, and
+       ``bus_reset``); sign-off's gate simulation from random starts and from
+       all ones
+   * - ECO-9
+     - medium
+     - A master that is out of reset while the block's ``hresetn`` is still
+       low addresses the block. In release 1.1 the transfer gets a zero-wait
+       OKAY and is not carried out, where release 1.0 stalled it.
+     - None in the block, because AHB-Lite has masters drive IDLE during
+       reset. The interface document and the integration notes (Resets)
+       state that no master may address the block during its reset.
+     - ``bus_reset`` (a write addressed to the block while ``hresetn`` is
+       low, as a master outside that reset would drive it, gets a zero-wait
+       OKAY and leaves the register unchanged)
+   * - ECO-10
+     - medium
+     - The held registers are added by an ECO on the routed database of
+       release 1.0, whose chains are stitched. Left off a chain, scan could
+       neither load nor observe them, and the scan checks fail on a register
+       without a scan input.
+     - The ECO gives them the scan twin of their cell and stitches them onto
+       the end of chain 7, which ends on an ``hclk`` register, so no lockup
+       latch is needed. Chain 7 then holds 482 flip-flops against 474 in the
+       others, within the 10% balance.
+     - ``make eco-scan-shift`` (a shift through every chain of the ECO's
+       routed netlist at its listed length); ``make eco-check-floorplan``
+       (chains traced link by link in the ECO's routed DEF)

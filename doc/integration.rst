@@ -734,17 +734,37 @@ Resets
        core-domain cycles
    * - ``hresetn``
      - 50 ns
-     - a two-stage synchronizer in ``hclk``
-     - ``ahb_hreadyout`` and ``ahb_hresp`` low
+     - a two-stage synchronizer in ``hclk``, and in release 1.1 also directly
+       at the four registers that hold a transfer
+     - release 1.1: ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY; release
+       1.0: ``ahb_hreadyout`` and ``ahb_hresp`` low
 
 Every reset is asserted asynchronously and needs the pad clocks running
 during the pulse, because each is also sampled by the other domains. The
 datapath resets must reach the other datapath domain's synchronizer (60 ns at
 the slowest, ``clk_mem_d2``) and the status synchronizer in ``hclk``, and
-``hresetn`` must last longer than two ``hclk`` cycles. In
-the functional modes the reset pins are bounded at 8.0 ns to every register
-they reach, with no hold check, so the chip drives them as asynchronous
-signals.
+``hresetn`` must last longer than two ``hclk`` cycles. In the functional modes
+``rst_core_n`` and ``rst_mem_n`` are bounded at 8.0 ns to every register they
+reach, with no hold check, so the chip drives them as asynchronous signals.
+Release 1.0 treats ``hresetn`` in the same way.
+
+Release 1.1 needs ``hresetn`` released synchronously to ``hclk``, as AHB-Lite
+releases HRESETn. Its rising edge must reach the pin after an ``hclk`` rising
+edge and no later than 9.2 ns after it, counted as for the other north inputs
+from the edge at the register of the port budgets (see Port timing). Its
+assertion may stay asynchronous. The block needs this because four registers
+of the register file, which hold a transfer taken before the register file
+has left reset, are cleared by ``hresetn`` directly and take the first address
+phase after the release.
+
+A chip that releases ``hresetn`` asynchronously, as release 1.0 allows, can
+miss the recovery or removal time of those registers at an ``hclk`` edge. If
+a master starts a transfer in the cycle that ends at that edge, the registers
+can miss it or go metastable and capture part of it. The transfer is then
+dropped (a write has no effect, and a read is answered OKAY with data that is
+not the register's) or carried out on the wrong register. A release with no
+transfer at that edge does no harm. The register file itself still leaves
+reset through its synchronizer, so later transfers are not affected.
 
 The two datapath resets may be released in either order. A domain released
 first starts with its clear on and waits for the other. At power-on,
@@ -757,15 +777,26 @@ block initialize the SDRAM again at the next start. ``hresetn`` alone stops
 the datapath at the next frame boundary and leaves the domains' configuration
 unchanged.
 
-``ahb_hreadyout`` falls at once when ``hresetn`` falls, because the
-synchronizer clears the register file asynchronously, and stays low while
+In release 1.1 ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the
+moment ``hresetn`` falls until it rises, as AHB-Lite requires of a slave in
+reset, so an interconnect that returns the block's ready during reset and a
+master that leaves reset first both see the bus ready. Such a master must
+not address the block until ``hresetn`` has risen, because a transfer taken
+during the reset gets a zero-wait OKAY and is not carried out. After the
+release the block takes an address phase in every cycle. A transfer taken
+before the register file takes transfers waits in its data phase and then
+completes normally, at the same edge as in release 1.0. The Uvite-CTC
+interface document (Resets) gives the timing edge by edge.
+
+In release 1.0 ``ahb_hreadyout`` falls at once when ``hresetn`` falls, because
+the synchronizer clears the register file asynchronously, and stays low while
 ``hresetn`` is low. After ``hresetn`` rises, the release passes the two
 synchronizer stages and then the ready register, so ``ahb_hreadyout`` rises at
-the third ``hclk`` rising edge. A release that falls within the setup window of
-the first edge can add one edge. A transfer that the master starts in the first
-cycle after ``hresetn`` waits and then completes. Note that AHB-Lite would have
-``ahb_hreadyout`` high during reset, so a master that is not itself in reset
-sees it low.
+the third ``hclk`` rising edge. A release that falls within the setup window
+of the first edge can add one edge. A transfer that the master starts in the
+first cycle after ``hresetn`` waits and then completes. Note that AHB-Lite
+would have ``ahb_hreadyout`` high during reset, so a master that is not itself
+in reset sees it low.
 
 Port timing
 -----------
@@ -813,9 +844,13 @@ the edge and an output can change right after it. Inputs are driven by
      - 9.2, ``hclk``
      - 9.2, ``hclk``
      - 10.0, ``scan_clk``
-   * - ``rst_core_n``, ``rst_mem_n``, ``hresetn``
+   * - ``rst_core_n``, ``rst_mem_n``, and ``hresetn`` in release 1.0
      - 8.0 to every register, no hold
      - 8.0 to every register, no hold
+     - 10.0, ``scan_clk``
+   * - ``hresetn``, release 1.1
+     - 9.2, ``hclk``, as recovery and removal
+     - 9.2, ``hclk``, as recovery and removal
      - 10.0, ``scan_clk``
 
 The north budgets add up to more than the ``hclk`` period, so no path runs
@@ -916,6 +951,13 @@ with ``lockup`` names a lockup latch between two positions, which holds no bit
 of its own. The order is read from the scan stitching and checked link by
 link against the routed DEF, and no link inverts the bit. A shift through
 every chain of the routed netlist passes (run r13, ``make scan-shift``).
+
+Release 1.1 keeps these chains and adds the four registers that hold a
+transfer taken while the register file leaves reset (seven flip-flops, with
+the four-bit index) at the end of chain 7, between its last flip-flop of
+release 1.0 and ``scan_out[7]``. Chain 7 then holds 482 flip-flops, and the
+order of release 1.1 is written to ``build/eco11/chains.txt``. A shift through
+every chain of the ECO's routed netlist passes (``make eco-scan-shift``).
 
 Shift runs at 25 MHz on ``scan_clk`` (40 ns, 1.2 ns setup uncertainty), and
 every port but the clocks, ``test_mode`` and ``scan_en`` has a 10 ns budget

@@ -47,7 +47,9 @@ Clocks and resets
      - Memory-domain reset, asserted asynchronously. Minimum low time 200 ns.
    * - ``hresetn``
      - in
-     - Register-file reset, asserted asynchronously. Minimum low time 50 ns.
+     - Register-file reset (the AHB-Lite HRESETn), asserted asynchronously.
+       Minimum low time 50 ns. Release 1.1 needs it released synchronously
+       to ``hclk`` (see Resets).
    * - ``test_mode``
      - in
      - Scan test. Selects ``scan_clk`` for every clock, bypasses the reset
@@ -451,15 +453,86 @@ IRQ_STATUS.DATAPATH_RESET is set by a datapath reset seen while the register
 file is out of reset, so a power-on reset that releases ``hresetn`` last does
 not set it.
 
-No port accepts a transfer while the logic behind it is in reset:
+No port accepts a transfer that the logic behind it cannot take.
 ``in_tready``, ``out_tvalid`` and ``out_block_ready`` are low until both
 datapath domains are out of reset (after ``rst_mem_n`` falls they fall within
-four core-domain cycles, the time of the synchronizer that carries it), and
-``ahb_hreadyout`` is low from ``hresetn`` until the register file has left
-reset: it rises at the third ``hclk`` edge after ``hresetn`` rises. A transfer that the master starts in the first cycle after
-``hresetn`` therefore waits and then completes normally. A master that is not
-itself in reset during ``hresetn`` sees ``ahb_hreadyout`` low, where AHB-Lite
-would have it high.
+four core-domain cycles, the time of the synchronizer that carries it). The
+north port differs between the releases.
+
+In release 1.1 ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the
+moment ``hresetn`` falls until it rises, as AHB-Lite requires of a slave in
+reset (AMBA 3 AHB-Lite Protocol Specification, chapter Clock and reset,
+section Reset). After the release an address phase is taken in every cycle.
+The register file takes transfers from the fourth ``hclk`` edge after the
+release. A NONSEQ or SEQ transfer taken at an earlier edge is held, with wait
+states in its data phase, and is then carried out as if it had been taken at
+the fourth edge, with the right data or write effect and with ERROR only where
+it would get ERROR there. It completes at the same edge as in release 1.0, and
+only the cycles that it waits move from its address phase into its data
+phase. An IDLE transfer always gets a zero-wait OKAY. A transfer addressed to
+the block while ``hresetn`` is low also gets a zero-wait OKAY and is not
+carried out. AHB-Lite has every master drive IDLE during reset, and a master
+outside that reset must not address the block until ``hresetn`` has risen.
+
+.. list-table:: Release 1.1, transfers after ``hresetn`` (edge 0 is the ``hclk`` rising edge after which ``hresetn`` rises)
+   :header-rows: 1
+
+   * - address phase in the cycle that ends at edge
+     - held
+     - taken by the register file at edge
+     - wait states, read or write without a wait state of its own
+     - completes at edge
+   * - 1
+     - yes
+     - 4
+     - 3
+     - 5
+   * - 2
+     - yes
+     - 4
+     - 2
+     - 5
+   * - 3
+     - yes
+     - 4
+     - 1
+     - 5
+   * - 4
+     - no
+     - 4
+     - 0
+     - 5
+   * - ``k``, 5 or later
+     - no
+     - ``k``
+     - 0
+     - ``k + 1``
+
+Inside the block the first stage of the ``hclk`` reset synchronizer rises at
+edge 1 and its output at edge 2, which releases the register file, and the
+ready register rises at edge 3. A transfer with wait states of its own adds
+them after those of the table. A GEOMETRY write taken at edges 1 to 4
+completes at edge 6, with 4, 3, 2 or 1 wait states. An ERROR response has
+its first cycle in the cycle that ends at edge 5 and its second in the cycle
+that ends at edge 6. An EDAC read waits for the memory domain as usual, with
+its request sent at edge 4.
+
+A transfer in progress when ``hresetn`` falls is abandoned in both releases,
+and every register that it could have written is reset. An EDAC read cut
+after its request has left loses the counts that the memory domain captured
+for it.
+
+The table relies on ``hresetn`` being released synchronously to ``hclk``, as
+AHB-Lite releases it, within the input budget of the north port. The chip's
+side of this is given in the Uvite-CTC integration notes (Resets).
+
+In release 1.0 ``ahb_hreadyout`` is low from the fall of ``hresetn`` until
+the register file has left reset, and rises at the third ``hclk`` edge after
+``hresetn`` rises. A transfer that the master starts in the first cycle after
+``hresetn`` waits in its address phase and also completes at edge 5. A master
+that is not itself in reset during ``hresetn`` sees ``ahb_hreadyout`` low,
+where AHB-Lite would have it high. Release 1.0 takes a release of ``hresetn``
+at any time.
 
 Requests that meet
 ------------------

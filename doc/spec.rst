@@ -390,7 +390,13 @@ Resets
    * - ``ahb_rst_n``
      - ``hresetn`` (asynchronously)
      - through a synchronizer in ``hclk``
-     - register file and its crossings
+     - register file and its crossings, and the ready register ``bus_ready``,
+       which rises one ``hclk`` cycle after ``ahb_rst_n`` is released
+   * - ``hresetn`` itself, release 1.1 only
+     - ``hresetn`` (asynchronously)
+     - directly, synchronous to ``hclk`` as AHB-Lite releases it
+     - the held-transfer registers of ``ctc_ahb`` (``held_valid``,
+       ``held_write``, ``held_index``, ``held_fault``)
 
 The other domain's reset arrives as a synchronous clear, asserted and released
 through a synchronizer, because an asynchronous clear of the queues in the
@@ -409,7 +415,40 @@ and restart it after release, so no clock is needed during the pulse. The
 specified minimum of 200 ns covers those with more than a factor of three.
 ``hresetn`` needs only to reach the register file, which it resets
 asynchronously, and must be longer than two ``hclk`` cycles so that the
-release is clean. The specified minimum is 50 ns.
+release is clean. The specified minimum is 50 ns. The held-transfer registers
+of release 1.1 are also cleared asynchronously and add no condition, so the
+minimum is the same in both releases.
+
+The AHB port around ``hresetn``. In release 1.0 ``ahb_hreadyout`` is
+``bus_ready`` combined with the wait terms of the register file, so the port
+is not ready from the fall of ``hresetn`` until the register file takes
+transfers. AHB-Lite has every slave drive HREADYOUT high during reset (AMBA 3
+AHB-Lite Protocol Specification, chapter Clock and reset, section Reset), and
+an interconnect or a master that is out of reset before the block stalls on
+the low ready (ECO-1). In release 1.1 ``ahb_hreadyout`` is high and
+``ahb_hresp`` OKAY while ``hresetn`` is low, and an address phase is taken in
+every cycle after the release. The register file still leaves reset through
+its synchronizer and takes transfers from the same cycle as in release 1.0. A
+NONSEQ or SEQ transfer taken while ``bus_ready`` is low is held in the
+held-transfer registers, ``ahb_hreadyout`` is low while it is held, and it is
+passed to the register file in the first cycle with ``bus_ready`` high, as if
+the master had started it in that cycle (ECO-2). Its EDAC request, GEOMETRY
+range check, configuration check and ERROR response then come at the same
+cycles as in release 1.0, after the synchronizers of the register file have
+filled (ECO-4). The held data phase keeps ``ahb_hready`` low, so at most one
+transfer is held. ``ahb_hreadyout`` is the inverse of ``held_valid`` combined
+with the wait terms, all of which ``hresetn`` clears, so it is high from the
+moment ``hresetn`` falls. The cycle timing is given in the Uvite-CTC interface
+document (Resets).
+
+Release of ``hresetn``. The held-transfer registers are cleared by ``hresetn``
+directly, because registers released through the synchronizer would still be
+in reset at the first two ``hclk`` edges and would lose the transfers taken
+there (ECO-3). Release 1.1 therefore relies on ``hresetn`` being released
+synchronously to ``hclk``, as AHB-Lite gives it, and its release is timed
+against ``hclk`` with the north budget (see Constraints). The assertion stays
+asynchronous. Release 1.0 makes no such assumption and takes a release of
+``hresetn`` at any time.
 
 Run control
 -----------
@@ -586,6 +625,11 @@ Clock gates take ``scan_en`` as their test enable, so every register shifts.
 The scan ports are declared in the RTL with ``scan_out`` tied low, and the
 chains are stitched after global placement.
 
+Release 1.1 keeps the chains of release 1.0 and stitches the seven
+held-transfer flip-flops of ``ctc_ahb`` onto the end of chain 7, which ends on
+an ``hclk`` register, so no lockup latch is added. Chain 7 then holds 482
+flip-flops against 474 in the others.
+
 Constraints
 -----------
 
@@ -658,6 +702,9 @@ carries 20 fF.
    * - ``ahb_`` ports
      - 9.2 ns, ``hclk``
      - 9.2 ns, ``hclk``
+   * - ``hresetn``, release 1.1 only
+     - 9.2 ns, ``hclk``
+     - 9.2 ns, ``hclk``
 
 Minimum delays are 0 ns. In ``scan_shift`` every port but the clocks,
 ``test_mode`` and ``scan_en`` has 10 ns against ``scan_clk``. The clock
@@ -667,6 +714,14 @@ budgets add up to more than the ``hclk`` period, so no path may run from an
 ``ahb_`` input to an ``ahb_`` output within one cycle. This is why a GEOMETRY
 write takes a wait state and an EDAC read is answered from a register of
 ``hclk``.
+
+In release 1.1 ``hresetn`` is an input of the north port. Its release is timed
+against ``hclk`` with the north budget, as recovery and removal checks at each
+register that it releases directly: the two stages of the ``hclk`` reset
+synchronizer and the held-transfer registers. Its fall reaches
+``ahb_hreadyout`` and ``ahb_hresp`` only through asynchronous clears, and
+AHB-Lite gives the assertion no relation to ``hclk``. In release 1.0
+``hresetn`` is bounded as the datapath resets are (see Exceptions).
 
 .. list-table:: Exceptions
    :header-rows: 1
@@ -692,11 +747,15 @@ write takes a wait state and an EDAC read is answered from a register of
    * - false path to ``scan_out``
      - ``func_hi``, ``func_lo``
      - The scan outputs carry no functional data.
-   * - 8.0 ns maximum delay without clock latency from the three reset pins,
-       hold not checked
+   * - 8.0 ns maximum delay without clock latency from ``rst_core_n`` and
+       ``rst_mem_n``, and in release 1.0 from ``hresetn`` too, hold not
+       checked
      - ``func_hi``, ``func_lo``
      - The resets act asynchronously and are released through synchronizers.
-       The register file also samples the datapath resets for status.
+       The register file also samples the datapath resets for status. In
+       release 1.1 ``hresetn`` is released synchronously to ``hclk`` and has
+       the north input budget in place of this bound and of the hold false
+       path.
    * - 8.0 ns maximum delay without clock latency between the core, memory
        and ``hclk`` groups, both directions, hold not checked
      - ``func_hi``, ``func_lo``
@@ -724,10 +783,15 @@ source, so they are timed as ordinary paths and are not crossings.
      - to
      - scheme
      - reason
-   * - ``rst_core_n``, ``rst_mem_n``, ``hresetn``
+   * - ``rst_core_n``, ``rst_mem_n``, and ``hresetn`` in release 1.0
      - reset synchronizers in each clock that they clear
      - reset
      - asserted asynchronously, released through two stages
+   * - ``hresetn``, release 1.1
+     - the ``hclk`` reset synchronizer and the held-transfer registers
+     - none in ``func_hi`` and ``func_lo``
+     - released synchronously to ``hclk`` as AHB-Lite gives it, so it is
+       timed against ``hclk`` there and is no crossing
    * - ``rst_mem_n``, ``rst_core_n``
      - the other datapath domain's clear synchronizer
      - synchroniser
@@ -774,8 +838,8 @@ source, so they are timed as ordinary paths and are not crossings.
    * - the three reset pins
      - every register, through the synchronizer bypass
      - other
-     - ``scan_shift`` only, where the tester drives the resets against
-       ``scan_clk``
+     - ``scan_shift`` only, in both releases, where the tester drives the
+       resets against ``scan_clk``
 
 Model checking
 --------------
@@ -958,3 +1022,54 @@ a 20 um pitch across the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``).
 
 These figures are from the floorplan of run r06.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made by an ECO on the routed database of release 1.0, so that
+the rest of the block keeps its placement, clock tree and timing. Its sources
+are release 1.0's with the patches of ``eco/`` (the RTL of ``ctc_ahb`` and
+``uvite_ctc``, the testbench, and the constraints of ``func_hi`` and
+``func_lo``), and the patched RTL synthesized by release 1.0's script is the
+reference that the ECO netlist must equal. The ECO keeps the ports, the pins
+and their order, the outline, the place of every start cell and the clock
+tree, and lists the cells that it removes and the registers that it adds to
+the tree. It is signed off with its own configuration, which has the same
+locked limits and modes as release 1.0.
+
+The change of the netlist sets the ceilings on what the ECO may alter. The
+comparison of the patched netlist with release 1.0's routed one finds 24
+changed register inputs and output ports: the data inputs of ``data_phase``,
+``data_write``, ``data_index``, ``data_fault``, ``edac_pending`` and
+``edac_req_tgl``, ``ahb_hreadyout``, and the data and reset inputs of the
+seven new registers. Their fan-in cones hold 89 cells besides the 7 registers,
+and the 32 cells of release 1.0 that fed only the replaced cones are left
+without a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ceiling
+     - derivation
+   * - cells added
+     - 120
+     - 96 cells of the patched cones and registers, and one buffer or delay
+       cell for each of the 24 changed endpoints, for fanout or hold
+   * - cells removed
+     - 32
+     - the cells that the patched cones leave without a load, and no other
+   * - cells resized, cells moved
+     - 0
+     - no start cell changes or moves; new cells take the sites of fill and
+       decap cells
+   * - nets rerouted
+     - 240
+     - 158 nets whose pins the edit changes, and half as many again for the
+       delay cells of hold repair and for neighbours that the detailed router
+       rips up to clear its spacing rules around new pins
+
+The new registers are the scan twins of the synthesized cells and join the
+end of chain 7. Hold repair in the ECO adds delay cells only on the paths that
+the ECO changed, or where hold is missed, so release 1.0's margins elsewhere
+stay as they were.
