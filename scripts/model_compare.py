@@ -262,7 +262,12 @@ def read_conditions(path):
         if not name or not (generated or port):
             raise ParseError(f"{path}: unread clock: {line.strip()}")
         sources[name.group(1)] = (generated or port).group(1)
-    return {"load": float(loads[0]), "early": factors["early"], "late": factors["late"], "sources": sources}
+    # ports that a maximum delay bounds instead of a clock
+    bounded = set()
+    for ports in re.findall(r"^\s*set_max_delay [^\n]*-from \[get_ports \{([^}]*)\}\]", text, re.M):
+        bounded.update(ports.split())
+    return {"load": float(loads[0]), "early": factors["early"], "late": factors["late"], "sources": sources,
+            "bounded": bounded}
 
 
 def read_routed(path, mode, corner, sources):
@@ -300,10 +305,10 @@ def read_routed(path, mode, corner, sources):
     return arcs, ports
 
 
-def excluded(mode, port):
+def excluded(mode, port, bounded):
     if mode != "scan_shift" and port.startswith("scan_out["):
         return "the model keeps scan_out, which the mode's false path takes out of timing"
-    if mode != "scan_shift" and port in ("rst_core_n", "rst_mem_n", "hresetn"):
+    if mode != "scan_shift" and port in ("rst_core_n", "rst_mem_n", "hresetn") and port in bounded:
         return "the resets are bounded by set_max_delay, not timed to a clock"
     return None
 
@@ -344,7 +349,7 @@ def compare(mode, corner, library_path, routed_path, sdc_path, show_all):
     skipped = {}
     for key in keys:
         port, kind, clock = key
-        reason = excluded(mode, port)
+        reason = excluded(mode, port, conditions["bounded"])
         if reason:
             skipped.setdefault(reason, set()).add(port)
             continue
