@@ -149,7 +149,14 @@ $(ECO_PICTURE): $(ECO_FINAL_GDS) scripts/gds_picture.py
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/gds_picture.py $(ECO_FINAL_GDS) $@
 
-eco-picture: $(ECO_PICTURE)
+# the region that the ECO changed, its new cells outlined, before the fill
+ECO_REGION_PICTURE := $(ECO_DIR)/picture/eco_region.png
+
+$(ECO_REGION_PICTURE): $(ECO_MERGED_GDS) eco/eco_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON) eco/eco_picture.py $(ECO_FINAL_DEF) $(ECO_MERGED_GDS) $@
+
+eco-picture: $(ECO_PICTURE) $(ECO_REGION_PICTURE)
 
 eco-signoff:
 	BUILD=$(BUILD) SIGNOFF_CORES=$(SIGNOFF_CORES) eco/signoff.sh
