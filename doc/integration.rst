@@ -18,6 +18,28 @@ checkout of commit fa40868 (``runs/r13_release.rst``); the run r12 with the
 release bars on d723d00 gave the same tables. Every
 other figure names the run that made it.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed database of release 1.0, and is the
+release that the chip takes from now on. For the chip it changes the
+following, and nothing else:
+
+- ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while ``hresetn`` is low,
+  and a transfer started before the register file has left reset waits in its
+  data phase (Resets, and the Uvite-CTC interface document, Resets).
+- ``hresetn`` must be released synchronously to ``hclk``, within the north
+  input budget (Resets). Release 1.0 takes any release.
+- The timing models give ``hresetn`` setup and hold arcs against ``hclk``, and
+  chain 7 holds 482 flip-flops (Scan test). The abstract keeps its size, pins
+  and obstructions, and only the antenna attributes of 12 north pins differ
+  (Uvite-CTC hand-off views document, Release 1.1).
+
+The die, the pins and their order, the supply grid, the clock ports and the
+port budgets are those of release 1.0. The tables below whose titles name a
+database are release 1.0's (run r13). Release 1.1's sign-off run (r15, in
+``runs/``) gives its own figures, each within the same limits.
+
 Abstract and routing over the block
 -----------------------------------
 

@@ -507,3 +507,41 @@ Known limits
   can differ from sign-off by the spread of the registers around the mean.
 - The netlist has no supply connections.
 - The fast corner pairs cells at -40 C with the SRAM at -55 C.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from the ECO database ``build/eco11/final/final.odb``
+by ``make eco-views``, into ``build/eco11/views/``, by the same rules and
+scripts as release 1.0, with the patched constraints of ``build/eco11/src``.
+Its views differ from release 1.0's as the change implies (run r15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.0
+   * - ``uvite_ctc.lef``
+     - the same size, pins, pin shapes and obstructions; the antenna
+       attributes of 12 north pins differ (``ahb_hrdata[3]``, ``[20]``,
+       ``[23]``, ``[28]``, ``[30]``, ``ahb_hwdata[0]``, ``[4]``, ``[5]``,
+       ``[8]``, ``[16]``, ``[21]``, ``[23]``), whose nets the ECO's detailed
+       route took up and laid again beside its new pins
+   * - ``uvite_ctc.pins``
+     - equal
+   * - ``uvite_ctc_func_hi_*.lib``, ``uvite_ctc_func_lo_*.lib``
+     - ``hresetn`` has setup and hold arcs against ``hclk`` (the recovery and
+       removal of the registers that it releases), in place of release 1.0's
+       setup arc from the 8.0 ns maximum delay; the other arcs follow the new
+       extraction
+   * - ``uvite_ctc_scan_shift_*.lib``
+     - the arcs follow the new extraction; ``scan_out[7]`` leaves the seven
+       flip-flops added to chain 7
+   * - netlist, SPEF, SDF, SDC, GDS
+     - those of the ECO database
+
+The model comparison (``make eco-model-compare``) compares ``hresetn``'s arcs
+in ``func_hi`` and ``func_lo`` as well, since the patched constraints time it
+against ``hclk``: 650 arcs in each functional model and 688 in each
+``scan_shift`` model, every one within 5 ps, the largest difference +8.7 ps
+(``ahb_hwdata[2]`` setup, slow corners).
