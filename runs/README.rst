@@ -178,15 +178,44 @@ core.
      - 0 router, 0 antenna, deck pass; density: TM2.c only (r12 build)
      - 457,891 um2
      - 19,528 synthesized, 27,132 placed
+   * - r14
+     - 278309b, working checkout
+     - release 1.1 ECO on release 1.0's database, ``make eco-signoff``:
+       every sign-off check passed but ``record`` (no row yet), faults 15 of
+       15; the exit run with routed delays failed on the harness's reference
+       register
+     - +0.734 ns
+     - met
+     - 0
+     - +0.053 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 458,816 um2
+     - 19,564 synthesized, 27,201 placed
+   * - r15
+     - 13e3582
+     - release 1.1: ``SIGNOFF_RECORD=1 make eco-signoff`` from a clean
+       checkout, SIGNOFF PASS, faults 15 of 15, record written, every
+       project check passed
+     - +0.734 ns
+     - met
+     - 0
+     - +0.053 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 458,816 um2
+     - 19,564 synthesized, 27,201 placed
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
 ``r05_first_signoff.rst``, ``r06_second_signoff.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
-``r12_release.rst``, ``r13_release.rst``. The layout pictures
-are ``r02_placed.png``, ``r08_routed.png`` and ``r10_filled.png``. From r05 on, WNS is the worst setup slack over every mode
+``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
+r15). The layout pictures
+are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures
-that the record check compares, written by the last ``--record`` run (r10; r12 and r13 compared it, and a
-release run may not write it).
+that the record check compares, written by the last ``--record`` run of each configuration (r10 for
+``uvite_ctc``, which r12 and r13 compared, since a release run may not write
+it; r15 for ``uvite_ctc-eco11``).

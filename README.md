@@ -20,8 +20,67 @@ picture equal byte for byte ([routed layout of r08](runs/r08_routed.png)).
 
 ## Status
 
-**Release 1.0** is declared in this commit, the one whose message starts
-"Release 1.0". The released design is that of commit fa40868; this commit adds
+**Release 1.1** is declared in this commit, the one whose message starts
+"Release 1.1", beside release 1.0 below. It is an ECO on release 1.0's routed
+database: `ahb_hreadyout` is high and `ahb_hresp` OKAY while `hresetn` is low,
+as AHB-Lite asks of a slave in reset, and a transfer started before the
+register file has left reset waits in its data phase instead of its address
+phase (doc/interface.rst, Resets). The chip must release `hresetn`
+synchronously to `hclk` within the north budget (doc/integration.rst, Release
+1.1 and Resets). Release 1.0's RTL, testbench, constraints and flow are
+unchanged and `make layout` still builds its database; the patches in `eco/`
+are applied to a copy, and `eco/README.rst` describes the ECO stage, which
+keeps the ports, pins, outline, the place of every start cell and the clock
+tree. The release run r15, `SIGNOFF_RECORD=1 make eco-signoff` on a fresh
+clone of commit 13e3582 with an empty `build/` (83 min 30 s, [record](runs/r15_release11.rst)), rebuilt
+release 1.0's database (MD5 40c2387c88947aff8b8a02e516fdb20a, as in r13),
+made the ECO on it, and ended with **SIGNOFF PASS** for
+`signoff/uvite_ctc_eco11.toml`; every project check passed, and the run
+wrote the record's rows of release 1.1 to `runs/signoff.csv`. The commits
+after 13e3582 add the picture target of the changed region, documents and
+records only. Figures of release 1.1
+are from r15 and those of release 1.0 from r13.
+
+| figure | limit | release 1.0 (r13) | release 1.1 (r15) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 30 checks, `frozen` and `goals` among them; `lock` not applicable in the fresh clone (passed in r14), `record` written |
+| throughput, full and half rate, in / out | 2.0 cycles per sample | 1.154 / 1.385, 1.137 / 1.407 | 1.135 / 1.406, 1.117 / 1.416 (the bench releases the resets 1 ns after a clock edge now) |
+| cells added, removed, resized, moved by the ECO | at most 120, 32, 0, 0 (doc/spec.rst, Release 1.1 ECO) | - | 101, 32, 0, 0 |
+| nets rerouted by the ECO | at most 240 | - | 220 |
+| setup, every mode and corner | 0 | +0.734 ns | +0.734 ns (`func_hi`, slow) |
+| hold, every mode and corner | 0 | +0.051 ns | +0.053 ns (`func_lo`, fast) |
+| clock insertion | 3.0 ns | 2.741 ns | 2.756 ns (`clk_mem_d2`, `func_lo`, slow) |
+| skew within a domain | 0.6 ns | 0.411 ns | 0.419 ns (`scan_clk`, slow); `hclk` 0.060 to 0.095 ns |
+| insertion stage budget, front end and tree | 1.4 ns, 1.6 ns | 1.360 / 1.441 ns | 1.365 / 1.442 ns |
+| synthesized cells, registers | about 31,000 | 19,528, 3,793 | 19,564, 3,800 |
+| scan chains | 8, within 10% | 7 x 474 and 475 | 7 x 474 and 482 |
+| faults planted and caught | each | 13 of 13 | 15 of 15 (release 1.0's 13 and two of the change) |
+| testbench runs | every run passes | 12 of 12 | 12 of 12 and `bus_reset` (18 items) |
+| coverage, mutants | 90%; 85% and 70% | 99.64% / 98.86%; 90%, 100% | 99.65% / 98.88%; 90%, 100% |
+| exit run, RTL and routed netlist | bit-exact | bit-exact | bit-exact; pulses 4.1670 / 5.0000 ns, switch 3.500 / 3.500 slow cycles |
+| exit run, routed delays | bit-exact, pulses not below the steady pulse, switch within 8 | bit-exact | bit-exact; pulses 4.1392 / 4.9246 ns slow, 4.1560 / 4.9735 ns fast; switch 4.417 / 4.448 slow, 4.468 / 4.479 fast |
+| timing models against the routed port timing | within 5 ps | 6 of 6, 648 arcs | 6 of 6, 650 arcs (`hresetn` added), largest +8.7 ps |
+| power on the workload, static IR drop | -, 3% | 21.14 mW, 0.050% | 21.17 mW, 0.050% |
+
+![the north middle of the ECO's GDS before fill, the 101 cells that the ECO added outlined, run r15](runs/r15_eco_region.png)
+
+Open in release 1.1, besides release 1.0's items below: the ECO finds its
+changed endpoints by random simulation, which the sign-off proof of the result
+backs (a rare difference would fail `equiv`, not pass unseen); the bench's
+master leaves an idle cycle between transfers, so no case puts a transfer on
+the bus during a held wait; the timed exit runs check the outputs 5 ns after
+`hresetn` falls rather than 1 ps; `hclk`'s skew rose by 35 ps where the new
+registers joined its leaves, and the front-end stage keeps 35 ps to its
+budget. CI runs the patched testbench (`make eco-bench`) and the netlist
+patch, but not the ECO layout, which `make signoff` and `make eco-signoff`
+build. Not run on the ECO database: the kit's density decks (`make density`),
+the fill's effect, the closure report and the integration figures, so the
+integration notes' generated tables are release 1.0's. The run `bus_reset` is
+an extra bench of the ECO's configuration, which a `--release` run leaves
+out; r15 was a plain run.
+
+**Release 1.0** was declared in commit abb49c0, the one whose message starts
+"Release 1.0". The released design is that of commit fa40868; abb49c0 added
 only the release records and documents. One item is open: the locked limits
 plan 62,000 cells, twice the requirements' "about 31,000", and that misstated
 limit stands in `signoff/pending` as the project row `locked_cells_limit`
@@ -159,7 +218,7 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 
 | command | result |
 |---|---|
-| `make check` | the test command that CI runs (`.ci/run` calls it): reference model, `signoff run --only lock,design,bench,coverage,mutants`, flow through scan stitching with its checks, equivalence of the synthesized and the stitched netlist, early sign-off, floorplan and scan check, layout to the filled GDS with the views, the model comparison, the exit run on the RTL, the routed netlist and with the routed delays, scan shift on the routed netlist, and the checks' failures on bad inputs (fill, models, exit run and integration figures included); 20 steps, about 22 minutes |
+| `make check` | the test command that CI runs (`.ci/run` calls it): reference model, `signoff run --only lock,design,bench,coverage,mutants`, flow through scan stitching with its checks, equivalence of the synthesized and the stitched netlist, early sign-off, floorplan and scan check, layout to the filled GDS with the views, the model comparison, the exit run on the RTL, the routed netlist and with the routed delays, release 1.1's patched testbench and netlist patch, scan shift on the routed netlist, and the checks' failures on bad inputs (fill, models, exit run and integration figures included); 22 steps, 52 minutes on a machine shared with a sign-off run (about 30 unshared) |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `make clock-bench` | the clock-mux bench in the four-state simulator |
@@ -171,12 +230,15 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 | `make exit-run` | the exit run of the requirements on the RTL and on the routed netlist, with the pulse widths and switch times as FIGURE lines in `build/exit/summary.txt` |
 | `make exit-run-sdf` | the same on the routed netlist with the routed delays of each corner annotated (`make exit-run-bad`, `make exit-run-sdf-bad` show it failing) |
 | `make integration-figures` | the tables of the integration notes from the routed database and the last sign-off run, and the chains' order file |
-| `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report, the integration figures and the fill's effect; with `SIGNOFF_RELEASE=1` the sign-off runs with `--release` (the release bars), with `SIGNOFF_RECORD=1` it writes `runs/signoff.csv` (a plain run only) |
+| `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report, the integration figures and the fill's effect, then release 1.1's `make eco-signoff`; with `SIGNOFF_RELEASE=1` the sign-off runs with `--release` (the release bars), with `SIGNOFF_RECORD=1` it writes `runs/signoff.csv` (a plain run only) |
 | `make clock-tree` | skew, insertion and stage budget in every mode and corner, and the clock paths to every SRAM |
 | `make closure-report` | worst paths of the last sign-off run by mode, and the hold cells by endpoint |
 | `make fill-effect` | the fill's effect on the clock trees and worst paths, with the fill extracted |
 | `make density` | the sign-off DRC with the kit's density rules, in `signoff/density.toml` |
 | `make picture`, `make routed-picture`, `make filled-picture` | the placed design, the routed design, the filled GDS |
+| `make eco-bench`, `make eco-bench-fourstate` | release 1.1: the patched testbench on the patched RTL, every run and in four states |
+| `make eco-layout`, `make eco-views` | release 1.1: the ECO on release 1.0's routed database to the filled GDS, and its views in `build/eco11/views/` |
+| `make eco-signoff` | release 1.1: the ECO database, its views, the project checks on it and `signoff run signoff/uvite_ctc_eco11.toml` (`make signoff` runs it after release 1.0's) |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 is redone only when the content of its inputs changes.
@@ -192,6 +254,7 @@ is redone only when the content of its inputs changes.
 | `flow/` | the layout stages |
 | `tools/` | everything that names the implementation tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations (release 1.0, release 1.1's ECO, density), the locked limits and the pending list |
+| `eco/` | release 1.1: the patches, the ECO stage and its make include (`eco/README.rst`) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
