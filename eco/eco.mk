@@ -84,8 +84,8 @@ $(ECO_CHAIN_LIST): $(ECO_ROUTE) eco/eco_chains.py
 	$(PYTHON) eco/eco_chains.py $(BUILD)/scan_stitch/chains.txt $(ECO_DIR)/edit/chain.txt $@
 
 # hold in each mode with both corners, then each mode with the fast corner alone
-$(ECO_DIR)/repair/inputs.md5: $(ECO_ROUTE) $(ECO_PATCH) eco/eco_repair.tcl eco/eco_place.tcl flow/corners.tcl flow/corner.tcl flow/hold_repair.tcl flow/spef_corner.tcl $(SETTINGS) FORCE
-	$(call stamp,$(ECO_ROUTE) $(ECO_DIR)/patch/patch_endpoints.txt eco/eco_repair.tcl eco/eco_place.tcl flow/corners.tcl flow/corner.tcl flow/hold_repair.tcl flow/spef_corner.tcl $(SETTINGS) $(ECO_SDC_MODES))
+$(ECO_DIR)/repair/inputs.md5: $(ECO_ROUTE) $(ECO_PATCH) eco/eco_repair.tcl eco/eco_place.tcl flow/corners.tcl flow/corner.tcl flow/spef_corner.tcl $(SETTINGS) FORCE
+	$(call stamp,$(ECO_ROUTE) $(ECO_DIR)/patch/patch_endpoints.txt eco/eco_repair.tcl eco/eco_place.tcl flow/corners.tcl flow/corner.tcl flow/spef_corner.tcl $(SETTINGS) $(ECO_SDC_MODES))
 
 $(ECO_REPAIR): $(ECO_DIR)/repair/inputs.md5
 	@previous=$(ECO_ROUTE); for pass in both fast; do for mode in $(MODES); do \

@@ -1,19 +1,10 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
-source $::env(FLOW_DIR)/hold_repair.tcl
 source [file dirname [info script]]/eco_place.tcl
 set_thread_count $route_threads
 
-read_db $::env(ECO_START)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_MODE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+eco_session $::env(ECO_START) $::env(SDC_MODE)
 set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -187,25 +178,11 @@ foreach inst $new_insts {
     continue
   }
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 1e12
+  set leaves {}
   foreach sibling [dict get $clock_siblings $name] {
-    set leaf [[[$block findInst $sibling] findITerm CLK] getNet]
-    set sinks [expr {[llength [$leaf getITerms]] - 1}]
-    if {$sinks >= $fanout_limit} {
-      continue
-    }
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
-    }
+    lappend leaves [[[$block findInst $sibling] findITerm CLK] getNet]
   }
+  lassign [eco_nearest_net $leaves $x $y $fanout_limit] best best_distance
   if {$best eq ""} {
     error "eco: no leaf of the clock of $name has room"
   }
@@ -285,23 +262,7 @@ foreach inst $order {
   touch $chain_net
   set chain_net [[$inst findITerm Q] getNet]
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 1e12
-  foreach net $enable_nets {
-    if {[llength [$net getITerms]] - 1 >= $fanout_limit} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-  }
+  set best [lindex [eco_nearest_net $enable_nets $x $y $fanout_limit] 0]
   [$inst findITerm SCE] connect $best
   touch $best
   puts $chain_report "[string map {\\ {}} [$inst getName]] $::env(ECO_CHAIN_CLOCK)"

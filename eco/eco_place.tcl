@@ -1,3 +1,40 @@
+# A session of an ECO step on a routed database, with one mode's constraints.
+proc eco_session {database sdc} {
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top \
+    -clock $::clock_layer_bottom-$::signal_layer_top
+  set_dont_use $::dont_use
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Of the nets with fewer loads than the limit, the one whose driver stands
+# nearest to x, y, and that distance.
+proc eco_nearest_net {nets x y limit} {
+  set best ""
+  set best_distance 1e12
+  foreach net $nets {
+    if {[llength [$net getITerms]] - 1 >= $limit} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  list $best $best_distance
+}
+
 # Legalizes the cells that an ECO step added without moving a cell that was
 # there before. The fill and decap cells around the new cells come out, every
 # other cell is locked while the new ones are legalized, and the fill cells

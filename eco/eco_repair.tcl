@@ -8,20 +8,11 @@ if {[info exists ::env(ECO_CORNER)]} {
   source $::env(FLOW_DIR)/corners.tcl
   set corners {slow fast}
 }
-source $::env(FLOW_DIR)/hold_repair.tcl
 source $::env(FLOW_DIR)/spef_corner.tcl
 source [file dirname [info script]]/eco_place.tcl
 set_thread_count $route_threads
 
-read_db $::env(STAGE_IN)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_MODE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
-set_dont_use $dont_use
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+eco_session $::env(STAGE_IN) $::env(SDC_MODE)
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set mode $::env(MODE)
 set block [ord::get_db_block]

@@ -17,20 +17,7 @@ if ! make eco-layout eco-views eco-picture; then
   exit 1
 fi
 
-misses=()
-project_check() {
-  local key=$1
-  shift
-  local log=$out/$key.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    echo "$key: pass ($((SECONDS - start)) s)" | tee -a "$summary"
-  else
-    echo "$key: FAIL ($((SECONDS - start)) s), see $log" | tee -a "$summary"
-    grep -i 'fail' "$log" | head -8 | sed 's/^/  /' | tee -a "$summary"
-    misses+=("$key")
-  fi
-}
+source scripts/project_checks.sh
 
 project_check eco11_scan_shift make eco-scan-shift
 project_check eco11_fourstate_reset make eco-bench-fourstate ECO_FOURSTATE_RUNS="regs bus_reset"
@@ -45,14 +32,7 @@ signoff run signoff/uvite_ctc_eco11.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RELE
 verdict=$(tail -n 1 "$build/signoff/eco11.log")
 
 status=0
-for key in "${misses[@]}"; do
-  if grep -q "^$key[[:space:]]" signoff/pending; then
-    echo "$key: listed in signoff/pending" | tee -a "$summary"
-  else
-    echo "$key: missed and not listed in signoff/pending" | tee -a "$summary"
-    status=1
-  fi
-done
+misses_listed || status=1
 echo "sign-off of release 1.1: $verdict" | tee -a "$summary"
 case $verdict in
   "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;

@@ -136,6 +136,16 @@ The model comparison passes 6 of 6 models, 650 arcs in each functional model
 (``hresetn``'s recovery and removal arcs included) and 688 in each
 ``scan_shift`` model, every arc within 5 ps, the largest +8.7 ps.
 
+After r15 the ECO scripts were tidied: the session set-up that the edit and
+the repair shared, and the search for the nearest net with room that the clock
+and scan hook-up shared, each became one procedure in ``eco/eco_place.tcl``,
+an unused include went, and the two sign-off scripts now share their project
+check and pending-list procedures (``scripts/project_checks.sh``, seen to fail
+on an unlisted miss). ``make eco-layout`` then rebuilt the edit, repair and
+final databases byte for byte as before (``final.odb`` MD5
+``117e18376b4f815a02ad2e643dad5481``), so r15's figures hold for the scripts
+as they stand.
+
 Not run or not checked
 ----------------------
 

@@ -17,20 +17,7 @@ if ! make layout views routed-picture filled-picture; then
   exit 1
 fi
 
-misses=()
-project_check() {
-  local key=$1
-  shift
-  local log=$out/$key.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    echo "$key: pass ($((SECONDS - start)) s)" | tee -a "$summary"
-  else
-    echo "$key: FAIL ($((SECONDS - start)) s), see $log" | tee -a "$summary"
-    grep -i 'fail' "$log" | head -8 | sed 's/^/  /' | tee -a "$summary"
-    misses+=("$key")
-  fi
-}
+source scripts/project_checks.sh
 
 project_check scan_shift make scan-shift
 project_check fourstate_reset tools/bench_fourstate.sh regs
@@ -57,14 +44,7 @@ if ! make fill-effect > "$out/fill_effect.log" 2>&1; then
 fi
 
 status=0
-for key in "${misses[@]}"; do
-  if grep -q "^$key[[:space:]]" signoff/pending; then
-    echo "$key: listed in signoff/pending" | tee -a "$summary"
-  else
-    echo "$key: missed and not listed in signoff/pending" | tee -a "$summary"
-    status=1
-  fi
-done
+misses_listed || status=1
 echo "sign-off: $verdict" | tee -a "$summary"
 case $verdict in
   "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;

@@ -38,7 +38,8 @@ made the ECO on it, and ended with **SIGNOFF PASS** for
 `signoff/uvite_ctc_eco11.toml`; every project check passed, and the run
 wrote the record's rows of release 1.1 to `runs/signoff.csv`. The commits
 after 13e3582 add the picture target of the changed region, documents and
-records only. Figures of release 1.1
+records, and tidy the ECO and sign-off scripts, after which `make eco-layout`
+rebuilt the ECO database byte for byte (`final.odb` MD5 117e18376b…). Figures of release 1.1
 are from r15 and those of release 1.0 from r13.
 
 | figure | limit | release 1.0 (r13) | release 1.1 (r15) |
