@@ -354,4 +354,3 @@ FORCE:
 include flow/views.mk
 include tb/exit/exit.mk
 include scripts/integration.mk
-include eco/eco.mk

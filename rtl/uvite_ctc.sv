@@ -452,6 +452,7 @@ module uvite_ctc #(
   ctc_ahb u_ahb (
     .ahb_clk          (ahb_clk),
     .ahb_rst_n        (ahb_rst_n),
+    .hresetn          (hresetn),
     .scan_en          (scan_en),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),

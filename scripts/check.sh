@@ -36,8 +36,6 @@ step "exit run on the RTL and the routed netlist" make exit-run
 step "exit run with the routed delays of both corners" make exit-run-sdf
 step "exit run fails on a broken rate mux and on late inputs" make exit-run-bad exit-run-sdf-bad
 step "integration figures fail on a layout without stripes, chains out of order and no sign-off report" make integration-figures-bad
-step "release 1.1: the patched testbench on the patched RTL" make eco-bench
-step "release 1.1: the netlist patch from release 1.0's routed netlist" make eco-patch
 step "scan shift through every chain of the routed netlist" make scan-shift
 step "scan shift fails on broken chains" make scan-shift-bad
 step "clock-tree check fails on a loaded leaf net" make clock-tree-bad

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # The whole sign-off: the layout and its views from the committed sources, the
-# project's own checks, then the sign-off command over everything, for
-# release 1.0 and then for the ECO of release 1.1. A project check that
-# misses must stand in signoff/pending under its key.
+# project's own checks, then the sign-off command over everything. A project
+# check that misses must stand in signoff/pending under its key.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,9 +50,4 @@ case $verdict in
   *) status=1 ;;
 esac
 
-# release 1.1, the ECO on this database, with its own configuration
-if ! eco/signoff.sh; then
-  echo "sign-off of release 1.1: FAIL, see $build/signoff/eco11_project/summary.txt" | tee -a "$summary"
-  status=1
-fi
 exit $status

@@ -18,6 +18,23 @@ sdc = ["constraints/func_lo.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# AHB-Lite releases hresetn synchronously to hclk, and the registers that
+# hold a transfer during the register file's reset take it directly, so its
+# release is timed with the north budget of the AHB port
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func_hi", "func_lo"]
+input_ns = [0.0, 9.2]
+
+# The bench has twelve runs at most, so the run of the AHB port during
+# reset is a bench of its own on the same top.
+[[extra_bench]]
+top = "uvite_ctc_tb"
+files = ["tb/uvite_ctc_tb_pkg.sv", "tb/sdram_model.sv", "tb/ahb_master.sv", "tb/west_source.sv", "tb/east_sink.sv", "tb/scoreboard.sv", "tb/uvite_ctc_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=bus_reset"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -49,9 +66,9 @@ reason = "in shift the reset synchronizers are bypassed and the tester drives th
 [[crossing]]
 scheme = "reset"
 modes = ["func_hi", "func_lo"]
-from = ["rst_core_n", "rst_mem_n", "hresetn"]
-to = ["u_reset.u_core_src_rstsync.*", "u_reset.u_mem_src_rstsync.*", "u_reset.u_core_rstsync.*", "u_reset.u_mem_rstsync.*", "u_reset.u_ahb_rstsync.*"]
-reason = "asserted asynchronously at the pin and released through a two-stage synchronizer in each clock that it clears"
+from = ["rst_core_n", "rst_mem_n"]
+to = ["u_reset.u_core_src_rstsync.*", "u_reset.u_mem_src_rstsync.*", "u_reset.u_core_rstsync.*", "u_reset.u_mem_rstsync.*"]
+reason = "asserted asynchronously at the pin and released through a two-stage synchronizer in each clock that it clears; hresetn, released synchronously to hclk as AHB-Lite gives it, is timed against hclk in these modes and is no crossing"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -155,4 +172,13 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/m-4_write_rest_ns_rate.patch"
+fails = "bench"
+
+# the change of release 1.1, undone in two ways
+[[fault]]
+patch = "tests/faults/eco-1_ready_low_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco-2_first_transfer_dropped.patch"
 fails = "bench"

@@ -4,6 +4,7 @@ module ahb_master
   import uvite_ctc_tb_pkg::*;
 (
   input  logic        hclk,
+  input  logic        hresetn,
   output logic        hsel,
   output logic [11:0] haddr,
   output logic [1:0]  htrans,
@@ -15,11 +16,38 @@ module ahb_master
   input  logic        hresp
 );
 
+  localparam int EDAC_WAIT_LIMIT = 8;
+
+  // The register file takes transfers from the fourth hclk edge after hresetn rises. A transfer taken at an
+  // earlier edge waits in its data phase until then, and completes at the same edge as one taken there.
+  localparam int FIRST_READY_EDGE = 4;
+
   bit busy;
   // set by a completed write of CTRL.ENABLE, cleared by the bench at rst_mem_n
   bit enable_written;
   bit start_now;
   int last_wait_states;
+  // hclk edge, counted from the release of hresetn, that took the last address phase
+  int last_address_edge;
+
+  // hclk edges since hresetn rose, as seen before the current edge
+  int edges_after_release;
+
+  always @(posedge hclk)
+    edges_after_release <= (hresetn !== 1'b1) ? 0 : (edges_after_release < 1000) ? edges_after_release + 1 : 1000;
+
+  // The master shares the bus reset, as in AHB-Lite: when hresetn falls it drops its transfer and drives
+  // IDLE at once. The dropped transfer has no defined data or effect.
+  bit in_transfer;
+  bit transfer_cut;
+
+  always @(negedge hresetn)
+    if (in_transfer) begin
+      transfer_cut = 1;
+      hsel = 0;
+      htrans = 2'b00;
+      hwrite = 0;
+    end
 
   // one request at a time, carried out by the bus process below
   bit request;
@@ -29,6 +57,7 @@ module ahb_master
   logic [2:0] request_size;
   logic [31:0] response_data;
   bit response_error;
+  bit response_cut;
 
   initial begin
     hsel = 0;
@@ -40,7 +69,8 @@ module ahb_master
   end
 
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          input logic [2:0] size, output logic [31:0] read_data, output bit error_response);
+                          input logic [2:0] size, output logic [31:0] read_data, output bit error_response,
+                          output bit cut);
     wait (!busy);
     busy = 1;
     request_write = write;
@@ -51,8 +81,33 @@ module ahb_master
     wait (!request);
     read_data = response_data;
     error_response = response_error;
+    cut = response_cut;
     busy = 0;
   endtask
+
+  function automatic string taken_after_release();
+    return (last_address_edge < FIRST_READY_EDGE)
+           ? $sformatf(", taken at hclk edge %0d after hresetn rose", last_address_edge) : "";
+  endfunction
+
+  // wait states of the transfer itself, and those of a transfer taken while the register file leaves reset
+  function automatic void check_wait_states(input int wait_states, input bit error_response);
+    int reset_waits;
+    reset_waits = (last_address_edge < FIRST_READY_EDGE) ? FIRST_READY_EDGE - last_address_edge : 0;
+    if (request_address == REG_GEOMETRY && request_write && request_size == 3'd2) begin
+      // a GEOMETRY write waits one cycle for its range check, OKAY or ERROR alike
+      if (wait_states != 1 + reset_waits)
+        fail($sformatf("ahb: GEOMETRY write took %0d wait states before %s, exactly %0d expected%s", wait_states,
+                       error_response ? "ERROR" : "OKAY", 1 + reset_waits, taken_after_release()));
+    end else if (request_address == REG_EDAC && !request_write) begin
+      if (wait_states < reset_waits || wait_states > EDAC_WAIT_LIMIT + reset_waits)
+        fail($sformatf("ahb: EDAC read took %0d wait states, %0d to %0d expected%s", wait_states, reset_waits,
+                       EDAC_WAIT_LIMIT + reset_waits, taken_after_release()));
+    end else if (wait_states != reset_waits) begin
+      fail($sformatf("ahb: %0d wait states before %s at 0x%03h, exactly %0d expected%s", wait_states,
+                     error_response ? "ERROR" : "OKAY", request_address, reset_waits, taken_after_release()));
+    end
+  endfunction
 
   initial begin
     forever begin
@@ -65,24 +120,33 @@ module ahb_master
         start_now = 0;
       else
         @(posedge hclk) #1;
+      // no transfer starts during the bus reset; a waiting one starts in the first cycle after it
+      wait (hresetn === 1'b1);
+      transfer_cut = 0;
+      in_transfer = 1;
       hsel = 1;
       haddr = request_address;
       htrans = 2'b10;
       hwrite = request_write;
       hsize = request_size;
-      do @(posedge hclk); while (!hready);
-      #1;
-      hsel = 0;
-      htrans = 2'b00;
-      hwrite = 0;
-      if (request_write)
-        hwdata = request_data;
+      do @(posedge hclk); while (!hready && !transfer_cut);
+      last_address_edge = edges_after_release + 1;
+      if (!transfer_cut) begin
+        #1;
+        hsel = 0;
+        htrans = 2'b00;
+        hwrite = 0;
+        if (request_write)
+          hwdata = request_data;
+      end
 
       // data phase
       wait_states = 0;
       error_response = 0;
-      forever begin
+      while (!transfer_cut) begin
         @(posedge hclk);
+        if (transfer_cut)
+          break;
         if (hready) begin
           if (hresp && !error_response)
             fail($sformatf("ahb: HRESP high without the first ERROR cycle at 0x%03h", request_address));
@@ -103,39 +167,57 @@ module ahb_master
           break;
         end
       end
-      if (request_write && request_address == REG_CTRL && request_data[0] && !error_response)
+      in_transfer = 0;
+      if (request_write && request_address == REG_CTRL && request_data[0] && !error_response && !transfer_cut)
         enable_written = 1;
       response_data = hrdata;
       response_error = error_response;
+      response_cut = transfer_cut;
       last_wait_states = wait_states;
-      // a GEOMETRY write waits one cycle for its range check, OKAY or ERROR alike
-      if (request_address == REG_GEOMETRY && request_write && request_size == 3'd2) begin
-        if (wait_states != 1)
-          fail($sformatf("ahb: GEOMETRY write took %0d wait states before %s, exactly 1 expected", wait_states,
-                         error_response ? "ERROR" : "OKAY"));
-      end else if (request_address == REG_EDAC && !request_write) begin
-        if (wait_states > 8)
-          fail($sformatf("ahb: EDAC read took %0d wait states, at most 8", wait_states));
-      end else if (wait_states > 0) begin
-        fail($sformatf("ahb: %0d wait states before %s at 0x%03h, none allowed", wait_states,
-                       error_response ? "ERROR" : "OKAY", request_address));
-      end
+
+      if (!transfer_cut)
+        check_wait_states(wait_states, error_response);
       request = 0;
     end
   end
 
+  // one IDLE transfer to this slave in the current cycle, with write data that must go nowhere
+  task automatic idle_transfer(input logic [11:0] address, input logic [31:0] data);
+    wait (!busy);
+    busy = 1;
+    hsel = 1;
+    haddr = address;
+    htrans = 2'b00;
+    hwrite = 1;
+    hsize = 3'd2;
+    do @(posedge hclk); while (!hready);
+    last_address_edge = edges_after_release + 1;
+    #1;
+    hsel = 0;
+    hwrite = 0;
+    hwdata = data;
+    @(posedge hclk);
+    busy = 0;
+  endtask
+
   task automatic write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error_response;
-    transfer(1, address, data, 3'd2, unused, error_response);
-    if (error_response)
+    bit cut;
+    transfer(1, address, data, 3'd2, unused, error_response, cut);
+    if (cut)
+      fail($sformatf("ahb: write of 0x%08h to 0x%03h dropped by hresetn", data, address));
+    else if (error_response)
       fail($sformatf("ahb: write of 0x%08h to 0x%03h got ERROR", data, address));
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data);
     bit error_response;
-    transfer(0, address, '0, 3'd2, data, error_response);
-    if (error_response)
+    bit cut;
+    transfer(0, address, '0, 3'd2, data, error_response, cut);
+    if (cut)
+      fail($sformatf("ahb: read of 0x%03h dropped by hresetn", address));
+    else if (error_response)
       fail($sformatf("ahb: read of 0x%03h got ERROR", address));
   endtask
 
@@ -150,8 +232,11 @@ module ahb_master
                               input logic [2:0] size);
     logic [31:0] unused;
     bit error_response;
-    transfer(write, address, data, size, unused, error_response);
-    if (!error_response)
+    bit cut;
+    transfer(write, address, data, size, unused, error_response, cut);
+    if (cut)
+      fail($sformatf("ahb: %s of 0x%03h dropped by hresetn", write ? "write" : "read", address));
+    else if (!error_response)
       fail($sformatf("ahb: %s of 0x%03h (size %0d) did not get ERROR", write ? "write" : "read", address, size));
   endtask
 

@@ -143,16 +143,17 @@ module uvite_ctc_tb;
 
   // bench components
   ahb_master ahb (
-    .hclk   (hclk),
-    .hsel   (ahb_hsel),
-    .haddr  (ahb_haddr),
-    .htrans (ahb_htrans),
-    .hwrite (ahb_hwrite),
-    .hsize  (ahb_hsize),
-    .hwdata (ahb_hwdata),
-    .hready (ahb_hreadyout),
-    .hrdata (ahb_hrdata),
-    .hresp  (ahb_hresp)
+    .hclk    (hclk),
+    .hresetn (hresetn),
+    .hsel    (ahb_hsel),
+    .haddr   (ahb_haddr),
+    .htrans  (ahb_htrans),
+    .hwrite  (ahb_hwrite),
+    .hsize   (ahb_hsize),
+    .hwdata  (ahb_hwdata),
+    .hready  (ahb_hreadyout),
+    .hrdata  (ahb_hrdata),
+    .hresp   (ahb_hresp)
   );
 
   sdram_model memory (

@@ -41,20 +41,49 @@
       core_edges_since_mem_reset++;
   end
 
-  // ahb_hreadyout is low during hresetn and at the first two hclk edges after its release, and high from the
-  // fourth, when no data phase can be in progress yet
-  int hclk_edges_since_release;
+  // AHB-Lite: every slave drives HREADYOUT high and HRESP OKAY during reset. Checked 1 ps after hresetn
+  // falls, at every hclk edge and at every change of the two outputs until it rises, from the first fall on.
+  // With the routed delays the clears take some time to reach the pins, so the first check waits 5 ns.
+`ifdef EXIT_DELAYS
+  localparam real ResetSettleNs = 5.0;
+`else
+  localparam real ResetSettleNs = 0.001;
+`endif
+
+  always @(negedge hresetn) begin
+    real fall;
+    bit reported;
+    fall = $realtime;
+    reported = 0;
+    #(ResetSettleNs);
+    while (hresetn === 1'b0) begin
+      if (!test_mode && !reported && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("ahb_hreadyout %b ahb_hresp %b %0.3f ns after hresetn fell, expected high and OKAY",
+                       ahb_hreadyout, ahb_hresp, $realtime - fall));
+        reported = 1;
+      end
+      @(posedge hclk, ahb_hreadyout, ahb_hresp, hresetn);
+      #0.001;
+    end
+  end
+
+  // Outside the data phase of a NONSEQ or SEQ transfer every hclk edge with hresetn high sees
+  // ahb_hreadyout high and ahb_hresp OKAY: an IDLE transfer, or none, gets a zero-wait OKAY.
+  bit bus_data_phase;
+  bit bus_idle_error_seen;
 
   always @(posedge hclk) begin
-    if (!hresetn)
-      hclk_edges_since_release = 0;
-    else if (hclk_edges_since_release < 1000)
-      hclk_edges_since_release++;
-    if (checks_armed && (!hresetn || hclk_edges_since_release <= 2) && ahb_hreadyout !== 1'b0)
-      fail($sformatf("ahb_hreadyout %b at hclk edge %0d after hresetn, expected low", ahb_hreadyout,
-                     hclk_edges_since_release));
-    if (checks_armed && hclk_edges_since_release == 4 && ahb_hreadyout !== 1'b1)
-      fail($sformatf("ahb_hreadyout %b at the fourth hclk edge after hresetn, expected high", ahb_hreadyout));
+    bit wrong;
+    wrong = checks_armed && !test_mode && hresetn === 1'b1 && !bus_data_phase
+            && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0);
+    if (wrong && !bus_idle_error_seen)
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b outside a data phase, expected a zero-wait OKAY", ahb_hreadyout,
+                     ahb_hresp));
+    bus_idle_error_seen = wrong;
+    if (hresetn !== 1'b1)
+      bus_data_phase = 0;
+    else if (ahb_hreadyout === 1'b1)
+      bus_data_phase = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
   end
 
   // From rst_mem_n to the first PRECHARGE ALL the command pins carry NOP. phy_cke stays low until software

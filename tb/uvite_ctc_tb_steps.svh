@@ -112,6 +112,14 @@
     ports_closed = 1;
   endtask
 
+  // AHB-Lite releases hresetn synchronously, so the bench raises it 1 ns after an hclk edge, as it drives its
+  // other inputs. A pulse is then up to one hclk period longer than the time it was asked to stay low.
+  task automatic release_bus_reset();
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+  endtask
+
   // power-on reset of every domain, then the reset values that the bench relies on
   // The clocks run for a few cycles before the resets fall, so that every reset net sees a falling edge
   // from whatever state the simulator starts in. The register file leaves reset last, so it starts with no
@@ -135,7 +143,7 @@
     memory.armed = 1;
     ports_closed = 1;
     #100;
-    hresetn = 1;
+    release_bus_reset();
     #100;
     wait_status(ST_IDLE, 1, 2000, "idle after power-on reset");
   endtask
@@ -193,7 +201,7 @@
       if (bus) begin
         hresetn = 0;
         #(bus_ns);
-        hresetn = 1;
+        release_bus_reset();
       end
     join
     if (core || mem) begin

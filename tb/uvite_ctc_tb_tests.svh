@@ -463,7 +463,7 @@
       begin
         hresetn = 0;
         #(AHB_RESET_NS);
-        hresetn = 1;
+        release_bus_reset();
       end
     join
     ports_closed = 1;
@@ -485,6 +485,352 @@
     wait_frames_out(1, 100000);
     stop_and_drain(50000);
     ahb.read_check(REG_EDAC, 0, 32'hffff_ffff);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
+  // hresetn as AHB-Lite gives it: ready and OKAY throughout the pulse, also where it cuts a transfer short,
+  // and transfers in each of the first four hclk cycles after the release
+  localparam logic [31:0] GEOMETRY_RESET = 32'h0004_0020;
+  localparam logic [31:0] GEOMETRY_BEFORE = 32'h0002_0003;
+  localparam logic [31:0] GEOMETRY_AFTER = 32'h0003_0005;
+  localparam logic [31:0] IRQ_ENABLE_BEFORE = 32'ha;
+  localparam logic [31:0] IRQ_ENABLE_AFTER = 32'h5;
+
+  typedef enum {
+    READ_IRQ_ENABLE,
+    READ_GEOMETRY,
+    READ_RATE,
+    READ_STATUS,
+    READ_EDAC,
+    WRITE_IRQ_ENABLE,
+    WRITE_GEOMETRY,
+    WRITE_RATE,
+    READ_UNMAPPED,
+    IDLE_WRITE
+  } first_access_t;
+
+  // STATUS once the datapath has stopped after a half-rate start: IDLE, INIT_DONE and RATE_LO. RATE_LO
+  // shows the core domain's copy of RATE, which hresetn does not reset.
+  localparam logic [31:0] STATUS_STOPPED_LO = (32'h1 << ST_IDLE) | (32'h1 << ST_INIT_DONE) | (32'h1 << ST_RATE_LO);
+
+  int bus_resets;
+
+  always @(negedge hresetn)
+    bus_resets++;
+
+  // values that differ from the reset values, so that each pulse is seen to reset them
+  task automatic set_before_bus_reset();
+    ahb.write(REG_IRQ_ENABLE, IRQ_ENABLE_BEFORE);
+    ahb.write(REG_GEOMETRY, GEOMETRY_BEFORE);
+    ahb.write(REG_RATE, 32'h1);
+  endtask
+
+  task automatic expect_read(input string what, input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    ahb.read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  task automatic check_bus_reset_values(input string what);
+    expect_read(what, REG_CTRL, 0);
+    expect_read(what, REG_IRQ_ENABLE, 0);
+    expect_read(what, REG_GEOMETRY, GEOMETRY_RESET);
+    expect_read(what, REG_RATE, 0);
+    expect_read(what, REG_STATUS, STATUS_STOPPED_LO);
+    expect_read(what, REG_EDAC, 0);
+    expect_read(what, REG_STATUS, STATUS_STOPPED_LO);
+  endtask
+
+  // hresetn falls fall_ns after the hclk edge that takes the address phase, or before it if negative; the
+  // outputs just before the fall show that the transfer was where it was planned to be. A held transfer
+  // starts in the first cycle after an hresetn pulse, and so waits for the register file.
+  task automatic cut_by_bus_reset(input string what, input bit held, input bit write, input logic [11:0] address,
+                                  input logic [31:0] data, input real fall_ns, input bit ready_before,
+                                  input bit error_before);
+    logic [31:0] unused;
+    bit error_response;
+    bit cut;
+    logic ready_seen;
+    logic resp_seen;
+    set_before_bus_reset();
+    if (held) begin
+      pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+    end else begin
+      @(posedge hclk);
+      #1;
+    end
+    fork
+      begin
+        ahb.start_now = 1;
+        ahb.transfer(write, address, data, 3'd2, unused, error_response, cut);
+      end
+      begin
+        #(HCLK_PERIOD - 1.0 + fall_ns);
+        ready_seen = ahb_hreadyout;
+        resp_seen = ahb_hresp;
+        pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+      end
+    join
+    if (!cut || ready_seen !== ready_before || resp_seen !== error_before)
+      fail($sformatf("hresetn in %s: transfer %s, ahb_hreadyout %b ahb_hresp %b before the fall, planned %b %b", what,
+                     cut ? "cut" : "not cut", ready_seen, resp_seen, ready_before, error_before));
+    check_bus_reset_values($sformatf("after hresetn in %s", what));
+  endtask
+
+  // A master outside the bus reset writes IRQ_ENABLE with an address phase taken while hresetn is low. The
+  // transfer gets a zero-wait OKAY and is not carried out, also not after the release.
+  task automatic write_during_bus_reset();
+    set_before_bus_reset();
+    @(posedge hclk);
+    #1;
+    fork
+      pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+      begin
+        @(posedge hclk);
+        #1;
+        ahb.hsel = 1;
+        ahb.haddr = REG_IRQ_ENABLE;
+        ahb.htrans = 2'b10;
+        ahb.hwrite = 1;
+        ahb.hsize = 3'd2;
+        @(posedge hclk);
+        if (hresetn !== 1'b0 || ahb_hreadyout !== 1'b1)
+          fail($sformatf("write during hresetn: address phase with hresetn %b ahb_hreadyout %b, planned 0 and 1",
+                         hresetn, ahb_hreadyout));
+        #1;
+        ahb.hsel = 0;
+        ahb.htrans = 2'b00;
+        ahb.hwrite = 0;
+        ahb.hwdata = IRQ_ENABLE_AFTER;
+      end
+    join
+    check_bus_reset_values("after a write during hresetn");
+  endtask
+
+  // one access whose address phase is taken at the end of the given cycle after hresetn rises
+  task automatic first_cycle_access(input int cycle, input first_access_t kind);
+    logic [31:0] value;
+    bit error_response;
+    bit cut;
+    string what;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error_expected;
+    write = 0;
+    data = 0;
+    error_expected = 0;
+    case (kind)
+      READ_IRQ_ENABLE: begin
+        what = "read of IRQ_ENABLE, reset value";
+        address = REG_IRQ_ENABLE;
+        expected = 0;
+      end
+      READ_GEOMETRY: begin
+        what = "read of GEOMETRY, reset value";
+        address = REG_GEOMETRY;
+        expected = GEOMETRY_RESET;
+      end
+      READ_RATE: begin
+        what = "read of RATE, reset value";
+        address = REG_RATE;
+        expected = 0;
+      end
+      READ_STATUS: begin
+        what = "read of STATUS, RATE_LO kept";
+        address = REG_STATUS;
+        expected = STATUS_STOPPED_LO;
+      end
+      READ_EDAC: begin
+        what = "read of EDAC";
+        address = REG_EDAC;
+        expected = 0;
+      end
+      WRITE_IRQ_ENABLE: begin
+        what = "write of IRQ_ENABLE";
+        write = 1;
+        address = REG_IRQ_ENABLE;
+        data = IRQ_ENABLE_AFTER;
+      end
+      WRITE_GEOMETRY: begin
+        what = "write of GEOMETRY";
+        write = 1;
+        address = REG_GEOMETRY;
+        data = GEOMETRY_AFTER;
+      end
+      WRITE_RATE: begin
+        what = "write of RATE";
+        write = 1;
+        address = REG_RATE;
+        data = 32'h1;
+      end
+      READ_UNMAPPED: begin
+        what = "read of an unmapped address";
+        address = 12'h03C;
+        error_expected = 1;
+      end
+      default: begin
+        what = "IDLE transfer to IRQ_ENABLE";
+        address = REG_IRQ_ENABLE;
+        data = IRQ_ENABLE_AFTER;
+      end
+    endcase
+    what = $sformatf("%s at hclk edge %0d after hresetn", what, cycle);
+
+    set_before_bus_reset();
+    pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+    repeat (cycle - 1) begin
+      @(posedge hclk);
+      #1;
+    end
+    cut = 0;
+    if (kind == IDLE_WRITE) begin
+      ahb.idle_transfer(address, data);
+    end else begin
+      ahb.start_now = 1;
+      ahb.transfer(write, address, data, 3'd2, value, error_response, cut);
+      if (error_response != error_expected)
+        fail($sformatf("%s: %s", what, error_response ? "ERROR" : "OKAY"));
+      else if (!write && !error_expected && value !== expected)
+        fail($sformatf("%s: 0x%08h, expected 0x%08h", what, value, expected));
+    end
+    if (cut || ahb.last_address_edge != cycle)
+      fail($sformatf("%s: address phase %s at edge %0d", what, cut ? "cut" : "taken", ahb.last_address_edge));
+
+    // the write effect, and the core domain's RATE_LO unchanged by a write of RATE
+    case (kind)
+      WRITE_IRQ_ENABLE: expect_read(what, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER);
+      WRITE_GEOMETRY: expect_read(what, REG_GEOMETRY, GEOMETRY_AFTER);
+      WRITE_RATE: begin
+        expect_read(what, REG_RATE, 32'h1);
+        expect_read(what, REG_STATUS, STATUS_STOPPED_LO);
+      end
+      READ_EDAC, READ_UNMAPPED: expect_read(what, REG_STATUS, STATUS_STOPPED_LO);
+      IDLE_WRITE: expect_read(what, REG_IRQ_ENABLE, 0);
+      default: begin
+      end
+    endcase
+  endtask
+
+  // hresetn low for exactly its minimum length, placed so that it rises 1 ns after an hclk edge
+  task automatic minimum_bus_reset();
+    int cycles;
+    cycles = int'($ceil((AHB_RESET_NS - 1.0) / HCLK_PERIOD));
+    @(posedge hclk);
+    #(cycles * HCLK_PERIOD + 1.0 - AHB_RESET_NS);
+    hresetn = 0;
+    #(AHB_RESET_NS);
+    hresetn = 1;
+  endtask
+
+  // back-to-back reads of IRQ_ENABLE, each judged by whether hresetn came before it
+  bit north_traffic_on;
+  bit north_traffic_done;
+  int north_reads_cut;
+  int north_reads_after;
+  int north_first_edge;
+
+  task automatic north_traffic(input int resets_before);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit error_response;
+    bit cut;
+    north_traffic_done = 0;
+    north_reads_cut = 0;
+    north_reads_after = 0;
+    while (north_traffic_on) begin
+      ahb.transfer(0, REG_IRQ_ENABLE, 0, 3'd2, value, error_response, cut);
+      if (cut) begin
+        north_reads_cut++;
+        continue;
+      end
+      expected = (bus_resets == resets_before) ? IRQ_ENABLE_BEFORE : 0;
+      if (error_response || value !== expected)
+        fail($sformatf("north traffic: IRQ_ENABLE read %s 0x%08h, taken at hclk edge %0d after hresetn, expected 0x%08h",
+                       error_response ? "ERROR" : "OKAY", value, ahb.last_address_edge, expected));
+      if (bus_resets != resets_before) begin
+        if (north_reads_after == 0)
+          north_first_edge = ahb.last_address_edge;
+        north_reads_after++;
+      end
+    end
+    north_traffic_done = 1;
+  endtask
+
+  task automatic test_bus_reset();
+    config_t c;
+    int frames;
+    int resets;
+    watchdog_ns = 400000;
+    power_on();
+
+    // a half-rate start leaves RATE_LO set in the core domain and the SDRAM initialized
+    c = default_config();
+    c.range_blocks = 1;
+    c.pulse_groups = 1;
+    c.rate_lo = 1;
+    configure(c);
+    source.budget = frame_samples(c);
+    start_datapath();
+    wait_frames_out(1, 100000);
+    stop_and_drain(20000);
+    expect_read("stopped at half rate", REG_STATUS, STATUS_STOPPED_LO);
+
+    // hresetn in an address phase, a data phase, the wait states of a GEOMETRY write, an EDAC read and a write
+    // held after hresetn, and each cycle of an ERROR response
+    cut_by_bus_reset("an address phase", 0, 1, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER, -8.0, 1, 0);
+    cut_by_bus_reset("a data phase", 0, 1, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER, 8.0, 1, 0);
+    cut_by_bus_reset("the wait state of a GEOMETRY write", 0, 1, REG_GEOMETRY, GEOMETRY_AFTER, 8.0, 0, 0);
+    cut_by_bus_reset("a wait state of an EDAC read", 0, 0, REG_EDAC, 0, HCLK_PERIOD + 8.0, 0, 0);
+    cut_by_bus_reset("the first cycle of an ERROR response", 0, 1, REG_ID, 32'h1, 8.0, 0, 1);
+    cut_by_bus_reset("the second cycle of an ERROR response", 0, 1, REG_ID, 32'h1, HCLK_PERIOD + 8.0, 1, 1);
+    cut_by_bus_reset("a wait state of a write held after hresetn", 1, 1, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER,
+                     HCLK_PERIOD + 8.0, 0, 0);
+    write_during_bus_reset();
+
+    // reads and writes in each of the first four cycles after hresetn
+    for (int cycle = 1; cycle <= 4; cycle++)
+      for (int kind = READ_IRQ_ENABLE; kind <= IDLE_WRITE; kind++)
+        first_cycle_access(cycle, first_access_t'(kind));
+
+    // hresetn alone at its minimum length in mid-frame, cutting a read of back-to-back north traffic
+    c = default_config();
+    c.range_blocks = 1;
+    c.pulse_groups = 1;
+    configure(c);
+    source.budget = -1;
+    sink.stall_percent = 10;
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 100000);
+    wait (board.in_pulse == 16);
+    frames = board.frames_in;
+    ahb.write(REG_IRQ_ENABLE, IRQ_ENABLE_BEFORE);
+    resets = bus_resets;
+    north_traffic_on = 1;
+    fork
+      north_traffic(resets);
+    join_none
+    #200;
+    wait (ahb.in_transfer);
+    minimum_bus_reset();
+    #300;
+    north_traffic_on = 0;
+    wait (north_traffic_done);
+    if (north_reads_cut != 1 || north_reads_after == 0 || north_first_edge != 1)
+      fail($sformatf("north traffic: %0d reads cut by hresetn and %0d after it, the first at hclk edge %0d; planned 1, 1 or more, 1",
+                     north_reads_cut, north_reads_after, north_first_edge));
+    expect_read("after hresetn in mid-frame", REG_CTRL, 0);
+    expect_read("after hresetn in mid-frame", REG_GEOMETRY, GEOMETRY_RESET);
+    wait_status(ST_IDLE, 1, 100000, "idle after hresetn in mid-frame");
+    if (board.frames_in != frames + 1 || board.in_pulse != 0 || board.in_bin != 0 || board.pending_frames() != 0)
+      fail($sformatf("hresetn in mid-frame: %0d frames in (pulse %0d bin %0d), %0d not sent; expected %0d and none",
+                     board.frames_in, board.in_pulse, board.in_bin, board.pending_frames(), frames + 1));
+    configure(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 2, 100000);
+    stop_and_drain(50000);
     figure("out_start_latency_cycles", sink.latency_max);
   endtask
 
@@ -1239,6 +1585,7 @@
       "reset_alone": test_reset_alone();
       "reset_handoff": test_reset_handoff();
       "reset_all": test_reset_all();
+      "bus_reset": test_bus_reset();
       "edac": test_edac();
       "review": test_review();
       "cases_1": test_cases_1();

@@ -160,7 +160,7 @@ module exit_harness;
   int arrival_edges [3] = '{0, 0, 0};
 
 `ifdef EXIT_NETLIST
-  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/edac_capture[0]$_DFFE_PP_ .CLK,
+  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/ahb_irq$_DFF_PP0_ .CLK,
                            uvite_ctc_tb.dut.\u_sched/g_queue[0].g_entry[9].bank_stored[0]$_DFF_P_ .CLK,
                            uvite_ctc_tb.dut.\u_wbuf/u_ram0/u_macro .A_CLK};
 
