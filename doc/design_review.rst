@@ -316,7 +316,7 @@ act in every run.
        ``bus_reset`` (``hresetn`` falling in the transfers of ECO-5); the RTL
        assertion on both outputs while
        ``hresetn`` is low;
-       sign-off fault ``eco/faults/eco-1_ready_low_in_reset.patch``, caught by
+       sign-off fault ``tests/faults/eco-1_ready_low_in_reset.patch``, caught by
        the bench, ``regs``
    * - ECO-2
      - high
@@ -338,7 +338,7 @@ act in every run.
        table; the RTL assertion that a transfer taken before ``bus_ready`` is
        held, which is disabled while ``ahb_rst_n`` is low and so checks only
        edge 3;
-       sign-off fault ``eco/faults/eco-2_first_transfer_dropped.patch``,
+       sign-off fault ``tests/faults/eco-2_first_transfer_dropped.patch``,
        caught by the bench, ``bus_reset``, ``regs`` and ``reset_alone``
    * - ECO-3
      - high

@@ -979,7 +979,8 @@ transfer taken while the register file leaves reset (seven flip-flops, with
 the four-bit index) at the end of chain 7, between its last flip-flop of
 release 1.0 and ``scan_out[7]``. Chain 7 then holds 482 flip-flops, and the
 order of release 1.1 is written to ``build/eco11/chains.txt``. A shift through
-every chain of the ECO's routed netlist passes (``make eco-scan-shift``).
+every chain of the ECO's routed netlist passes (``make eco-scan-shift`` at
+commit 13e3582).
 
 Shift runs at 25 MHz on ``scan_clk`` (40 ns, 1.2 ns setup uncertainty), and
 every port but the clocks, ``test_mode`` and ``scan_en`` has a 10 ns budget

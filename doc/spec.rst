@@ -1028,9 +1028,10 @@ Release 1.1 ECO
 
 Release 1.1 is made by an ECO on the routed database of release 1.0, so that
 the rest of the block keeps its placement, clock tree and timing. Its sources
-are release 1.0's with the patches of ``eco/`` (the RTL of ``ctc_ahb`` and
-``uvite_ctc``, the testbench, and the constraints of ``func_hi`` and
-``func_lo``), and the patched RTL synthesized by release 1.0's script is the
+are release 1.0's with the patches of ``eco/`` in its design commit 13e3582
+(the RTL of ``ctc_ahb`` and ``uvite_ctc``, the testbench, and the constraints
+of ``func_hi`` and ``func_lo``), which the present sources hold, and the
+patched RTL synthesized by release 1.0's script is the
 reference that the ECO netlist must equal. The ECO keeps the ports, the pins
 and their order, the outline, the place of every start cell and the clock
 tree, and lists the cells that it removes and the registers that it adds to

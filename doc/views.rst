@@ -512,7 +512,7 @@ Release 1.1
 -----------
 
 Release 1.1 is built from the ECO database ``build/eco11/final/final.odb``
-by ``make eco-views``, into ``build/eco11/views/``, by the same rules and
+by ``make eco-views`` at its design commit 13e3582, into ``build/eco11/views/``, by the same rules and
 scripts as release 1.0, with the patched constraints of ``build/eco11/src``.
 Its views differ from release 1.0's as the change implies (run r15):
 

@@ -20,27 +20,44 @@ picture equal byte for byte ([routed layout of r08](runs/r08_routed.png)).
 
 ## Status
 
-**Release 1.1** is declared in this commit, the one whose message starts
-"Release 1.1", beside release 1.0 below. It is an ECO on release 1.0's routed
-database: `ahb_hreadyout` is high and `ahb_hresp` OKAY while `hresetn` is low,
-as AHB-Lite asks of a slave in reset, and a transfer started before the
-register file has left reset waits in its data phase instead of its address
-phase (doc/interface.rst, Resets). The chip must release `hresetn`
-synchronously to `hclk` within the north budget (doc/integration.rst, Release
-1.1 and Resets). Release 1.0's RTL, testbench, constraints and flow are
-unchanged and `make layout` still builds its database; the patches in `eco/`
-are applied to a copy, and `eco/README.rst` describes the ECO stage, which
-keeps the ports, pins, outline, the place of every start cell and the clock
-tree. The release run r15, `SIGNOFF_RECORD=1 make eco-signoff` on a fresh
-clone of commit 13e3582 with an empty `build/` (83 min 30 s, [record](runs/r15_release11.rst)), rebuilt
-release 1.0's database (MD5 40c2387c88947aff8b8a02e516fdb20a, as in r13),
-made the ECO on it, and ended with **SIGNOFF PASS** for
-`signoff/uvite_ctc_eco11.toml`; every project check passed, and the run
-wrote the record's rows of release 1.1 to `runs/signoff.csv`. The commits
-after 13e3582 add the picture target of the changed region, documents and
-records, and tidy the ECO and sign-off scripts, after which `make eco-layout`
-rebuilt the ECO database byte for byte (`final.odb` MD5 117e18376b…). Figures of release 1.1
-are from r15 and those of release 1.0 from r13.
+The sources on `main` are release 1.1's: its RTL, testbench and constraints
+patches were folded into `rtl/`, `tb/` and `constraints/` in commit 73b0cf8,
+and the main sign-off configuration took what release 1.1's own configuration
+added (the `hresetn` budget, the reset crossing, the `bus_reset` bench and the
+two faults of the change). Work towards release 1.2 (power per mode and the
+hold repair at the SRAM inputs) starts from them. Earlier releases are rebuilt
+from their own commits:
+
+| release | design commit | declared in | rebuild from a clean clone | `final.odb` MD5 | sign-off run |
+|---|---|---|---|---|---|
+| 1.0 | fa40868 | abb49c0 | `make layout` | 40c2387c88947aff8b8a02e516fdb20a | r13, `make signoff` |
+| 1.1 | 13e3582 | 5769e0c | `make eco-layout` | 117e18376b4f815a02ad2e643dad5481 | r15, `SIGNOFF_RECORD=1 make eco-signoff` |
+
+The locked limits now hold release 1.1's testbench, which fails on release
+1.0's RTL, so the sign-off runs of both old releases pass only in a clone that
+has no locked limits beside it, as r15 had; `lock` is then not applicable.
+Rebuilding the database and comparing its MD5 is the check that an old
+release is reproduced.
+
+**Release 1.1** was declared in commit 5769e0c, beside release 1.0 below. It
+is an ECO on release 1.0's routed database: `ahb_hreadyout` is high and
+`ahb_hresp` OKAY while `hresetn` is low, as AHB-Lite asks of a slave in reset,
+and a transfer started before the register file has left reset waits in its
+data phase instead of its address phase (doc/interface.rst, Resets). The chip
+must release `hresetn` synchronously to `hclk` within the north budget
+(doc/integration.rst, Release 1.1 and Resets). At 13e3582 the patches in
+`eco/` were applied to a copy of release 1.0's sources, and the ECO stage
+(`eco/README.rst` there) kept the ports, pins, outline, the place of every
+start cell and the clock tree. The release run r15, `SIGNOFF_RECORD=1 make
+eco-signoff` on a fresh clone of commit 13e3582 with an empty `build/` (83 min
+30 s, [record](runs/r15_release11.rst)), rebuilt release 1.0's database (MD5
+40c2387c88947aff8b8a02e516fdb20a, as in r13), made the ECO on it, and ended
+with **SIGNOFF PASS** for its configuration `signoff/uvite_ctc_eco11.toml`;
+every project check passed, and the run wrote the record's rows of release 1.1
+to `runs/signoff.csv`. The commits after 13e3582 up to caba14b add a picture
+target, documents and records, and tidy the ECO scripts, after which `make
+eco-layout` rebuilt the ECO database byte for byte. Figures of release 1.1 are
+from r15 and those of release 1.0 from r13.
 
 | figure | limit | release 1.0 (r13) | release 1.1 (r15) |
 |---|---|---|---|
@@ -72,9 +89,8 @@ master leaves an idle cycle between transfers, so no case puts a transfer on
 the bus during a held wait; the timed exit runs check the outputs 5 ns after
 `hresetn` falls rather than 1 ps; `hclk`'s skew rose by 35 ps where the new
 registers joined its leaves, and the front-end stage keeps 35 ps to its
-budget. CI runs the patched testbench (`make eco-bench`) and the netlist
-patch, but not the ECO layout, which `make signoff` and `make eco-signoff`
-build. Not run on the ECO database: the kit's density decks (`make density`),
+budget. CI ran the patched testbench and the netlist patch, but not the ECO
+layout, which `make eco-signoff` built. Not run on the ECO database: the kit's density decks (`make density`),
 the fill's effect, the closure report and the integration figures, so the
 integration notes' generated tables are release 1.0's. The run `bus_reset` is
 an extra bench of the ECO's configuration, which a `--release` run leaves
@@ -231,15 +247,12 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 | `make exit-run` | the exit run of the requirements on the RTL and on the routed netlist, with the pulse widths and switch times as FIGURE lines in `build/exit/summary.txt` |
 | `make exit-run-sdf` | the same on the routed netlist with the routed delays of each corner annotated (`make exit-run-bad`, `make exit-run-sdf-bad` show it failing) |
 | `make integration-figures` | the tables of the integration notes from the routed database and the last sign-off run, and the chains' order file |
-| `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report, the integration figures and the fill's effect, then release 1.1's `make eco-signoff`; with `SIGNOFF_RELEASE=1` the sign-off runs with `--release` (the release bars), with `SIGNOFF_RECORD=1` it writes `runs/signoff.csv` (a plain run only) |
+| `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report, the integration figures and the fill's effect; with `SIGNOFF_RELEASE=1` the sign-off runs with `--release` (the release bars), with `SIGNOFF_RECORD=1` it writes `runs/signoff.csv` (a plain run only) |
 | `make clock-tree` | skew, insertion and stage budget in every mode and corner, and the clock paths to every SRAM |
 | `make closure-report` | worst paths of the last sign-off run by mode, and the hold cells by endpoint |
 | `make fill-effect` | the fill's effect on the clock trees and worst paths, with the fill extracted |
 | `make density` | the sign-off DRC with the kit's density rules, in `signoff/density.toml` |
 | `make picture`, `make routed-picture`, `make filled-picture` | the placed design, the routed design, the filled GDS |
-| `make eco-bench`, `make eco-bench-fourstate` | release 1.1: the patched testbench on the patched RTL, every run and in four states |
-| `make eco-layout`, `make eco-views` | release 1.1: the ECO on release 1.0's routed database to the filled GDS, and its views in `build/eco11/views/` |
-| `make eco-signoff` | release 1.1: the ECO database, its views, the project checks on it and `signoff run signoff/uvite_ctc_eco11.toml` (`make signoff` runs it after release 1.0's) |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 is redone only when the content of its inputs changes.
@@ -255,7 +268,6 @@ is redone only when the content of its inputs changes.
 | `flow/` | the layout stages |
 | `tools/` | everything that names the implementation tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations (release 1.0, release 1.1's ECO, density), the locked limits and the pending list |
-| `eco/` | release 1.1: the patches, the ECO stage and its make include (`eco/README.rst`) |
+| `signoff/` | the sign-off configurations (main, density), the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
