@@ -12,6 +12,7 @@ SDC_FUNC_LO ?= constraints/func_lo.sdc
 SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 SIGNOFF := signoff/uvite_ctc.toml
+SIGNOFF_LO := signoff/uvite_ctc_lo.toml
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
@@ -30,7 +31,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: filled-picture fill-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: power-windows-bad filled-picture fill-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -322,6 +323,19 @@ early: $(PLACED_DEF)
 # everything from the committed sources to the end of the sign-off run
 signoff:
 	BUILD=$(BUILD) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
+
+# the power windows' check on the recorded frames of release 1.1: a window
+# that reaches the drain, or one that is too short, must fail
+power-windows-bad:
+	@python3 scripts/power_windows.py $(SIGNOFF) tests/power_windows/workload_frames.txt --from-ns 36000 --to-ns 151000 \
+	  || { echo "power windows: a window on the steady frames failed"; exit 1; }
+	@if python3 scripts/power_windows.py $(SIGNOFF) tests/power_windows/workload_frames.txt --from-ns 36000 --to-ns 200000; then \
+	  echo "power windows: a window into the drain passed"; exit 1; fi
+	@if python3 scripts/power_windows.py $(SIGNOFF_LO) tests/power_windows/workload_frames.txt --from-ns 260000 --to-ns 555000; then \
+	  echo "power windows: a window over the rate switch passed"; exit 1; fi
+	@if python3 scripts/power_windows.py $(SIGNOFF_LO) tests/power_windows/workload_frames.txt --from-ns 400000 --to-ns 555000; then \
+	  echo "power windows: a short window passed"; exit 1; fi
+	@echo "power windows: every bad window failed"
 
 signoff-function:
 	signoff run $(SIGNOFF) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function

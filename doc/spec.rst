@@ -1023,6 +1023,65 @@ a 20 um pitch across the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 
 These figures are from the floorplan of run r06.
 
+Power
+-----
+
+The requirements give ``func_lo`` half the data rate and half the power
+budget of ``func_hi``. This is read as two budgets, each a fixed number in
+milliwatts. ``func_hi`` may take at most B, the power of release 1.1 in
+``func_hi`` over the full-rate frames, and ``func_lo`` at most B/2 over the
+half-rate frames. A ratio of the two figures of one database can't serve as
+the target, because part of the power does not follow the rate: ``hclk`` runs
+at 60 MHz in both modes, the pad clocks toggle ahead of the dividers and rate
+muxes, refresh follows time, and leakage is constant. Such a ratio could only
+be met by spending more power in ``func_hi``.
+
+Power is measured by sign-off's power check at the typical corner, with the
+extracted parasitics of the routed database and the activity of the
+``workload`` run on the routed netlist. The check gives one figure for each
+configuration, so ``signoff/uvite_ctc.toml`` (``func_hi``) and
+``signoff/uvite_ctc_lo.toml`` (``func_lo``) share every other setting in
+``signoff/uvite_ctc.common.toml`` and differ only in the mode, the window and
+the ``power_mw`` goal.
+
+The windows are those over which the bench measures throughput. At full rate
+it counts from the end of frame 0 on the west port to the end of frame 3, and
+at half rate, after the drain and the rate switch, from the end of frame 5 to
+the end of frame 8. On the routed netlist of release 1.1 these frames end at
+35,208 and 151,417 ns, and at 322,781 and 555,683 ns (run r16), so the
+configurations count from 36,000 to 151,000 ns and from 323,000 to
+555,000 ns. ``scripts/power_windows.py`` runs sign-off's activity run again
+with ``+progress`` after each sign-off, and fails if a window reaches outside
+its frames, covers less than 90% of them, or spans a stop of the datapath.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - ``func_hi`` power, full-rate window
+     - at most 33.865 mW (B)
+     - release 1.1 in ``func_hi`` on the same window (run r16)
+   * - ``func_lo`` power, half-rate window
+     - at most 16.932 mW (B/2)
+     - the requirements, Clocks
+   * - hold cells
+     - at most 974
+     - release 1.1 has 1,319, of which 1,036 stand on SRAM inputs; the
+       repair's extra 0.4 ns of hold on the SRAM clock pins is about one of
+       the three delay cells on each such path, so 1,319 - 1,036 / 3
+   * - cell area
+     - below 458,816 um2
+     - release 1.1
+
+In release 1.1, 1.245 mW of ``func_lo``'s 17.710 mW does not follow the rate
+(r16): 0.533 mW in 119 clock-tree cells of ``hclk`` and of the pad clocks,
+0.605 mW in 204 registers of the ``hclk`` domain and the clock unit, and
+0.082 mW of leakage. ``func_lo`` therefore lies above B/2 by 0.78 mW, about
+half of that part plus the switching of registers that are clocked while they
+hold their value.
+
 Release 1.1 ECO
 ---------------
 

@@ -205,6 +205,19 @@ core.
      - 0 router, 0 antenna, deck pass
      - 458,816 um2
      - 19,564 synthesized, 27,201 placed
+   * - r16
+     - 73b0cf8, working checkout
+     - power per mode on release 1.1's database, sign-off's power check
+       alone: ``func_hi`` 33.865 mW on the full-rate frames (B),
+       ``func_lo`` 17.710 mW on the half-rate frames (B/2 is 16.932)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 458,816 um2
+     - 19,564 synthesized, 27,201 placed
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
@@ -212,7 +225,7 @@ Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
 ``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
-r15). The layout pictures
+r15), ``r16_power_baseline.rst``. The layout pictures
 are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures

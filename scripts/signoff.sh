@@ -26,8 +26,24 @@ project_check clock_mux make clock-bench
 project_check model_compare make model-compare
 project_check exit_run make exit-run exit-run-sdf
 
-signoff run signoff/uvite_ctc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RELEASE:+--release} ${SIGNOFF_RECORD:+--record} --out "$build/signoff/full" | tee "$build/signoff/full.log"
+# The two configurations differ only in the mode and window of their power
+# figure, and run side by side, each on a copy of the project.
+signoff run signoff/uvite_ctc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RELEASE:+--release} ${SIGNOFF_RECORD:+--record} --out "$build/signoff/full" > "$build/signoff/full.log" 2>&1 &
+main_run=$!
+signoff run signoff/uvite_ctc_lo.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_RELEASE:+--release} ${SIGNOFF_RECORD:+--record} --out "$build/signoff/full_lo" > "$build/signoff/full_lo.log" 2>&1 &
+lo_run=$!
+wait $main_run
+wait $lo_run
+cat "$build/signoff/full.log" "$build/signoff/full_lo.log"
 verdict=$(tail -n 1 "$build/signoff/full.log")
+verdict_lo=$(tail -n 1 "$build/signoff/full_lo.log")
+
+project_check power_window_func_hi python3 scripts/power_windows.py signoff/uvite_ctc.toml "$out/frames_func_hi.txt" --run "$build/signoff/full/activity"
+project_check power_window_func_lo python3 scripts/power_windows.py signoff/uvite_ctc_lo.toml "$out/frames_func_lo.txt" --run "$build/signoff/full_lo/activity"
+if ! python3 scripts/power_breakdown.py func_hi="$build/signoff/full" func_lo="$build/signoff/full_lo" --rate-from func_hi --rate-to func_lo > "$out/power_breakdown.md" 2>&1; then
+  echo "power_breakdown: FAIL, see $out/power_breakdown.md" | tee -a "$summary"
+  misses+=("power_breakdown")
+fi
 # reports beside the sign-off, which fail only when they cannot be made
 if ! make closure-report > "$out/closure.log" 2>&1; then
   echo "closure_report: FAIL, see $out/closure.log" | tee -a "$summary"
@@ -44,10 +60,13 @@ fi
 
 status=0
 misses_listed || status=1
-echo "sign-off: $verdict" | tee -a "$summary"
-case $verdict in
-  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-  *) status=1 ;;
-esac
+echo "sign-off, func_hi power: $verdict" | tee -a "$summary"
+echo "sign-off, func_lo power: $verdict_lo" | tee -a "$summary"
+for result in "$verdict" "$verdict_lo"; do
+  case $result in
+    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+    *) status=1 ;;
+  esac
+done
 
 exit $status
