@@ -218,6 +218,18 @@ core.
      -
      - 458,816 um2
      - 19,564 synthesized, 27,201 placed
+   * - r17
+     - 13e3582's GDS, working checkout
+     - the kit's density decks on release 1.1's filled GDS: every rule but
+       TM2.c (TopMetal2, left to the chip), as in release 1.0
+     -
+     -
+     -
+     -
+     -
+     - density: TM2.c only
+     - 458,816 um2
+     - 19,564 synthesized, 27,201 placed
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
@@ -225,7 +237,7 @@ Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
 ``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
-r15), ``r16_power_baseline.rst``. The layout pictures
+r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``. The layout pictures
 are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures

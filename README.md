@@ -76,6 +76,7 @@ from r15 and those of release 1.0 from r13.
 | testbench runs | every run passes | 12 of 12 | 12 of 12 and `bus_reset` (18 items) |
 | coverage, mutants | 90%; 85% and 70% | 99.64% / 98.86%; 90%, 100% | 99.65% / 98.88%; 90%, 100% |
 | exit run, RTL and routed netlist | bit-exact | bit-exact | bit-exact; pulses 4.1670 / 5.0000 ns, switch 3.500 / 3.500 slow cycles |
+| density decks (`make density`) | every rule but TM2.c, left to the chip | TM2.c only (r10) | TM2.c only (r17) |
 | exit run, routed delays | bit-exact, pulses not below the steady pulse, switch within 8 | bit-exact | bit-exact; pulses 4.1392 / 4.9246 ns slow, 4.1560 / 4.9735 ns fast; switch 4.417 / 4.448 slow, 4.468 / 4.479 fast |
 | timing models against the routed port timing | within 5 ps | 6 of 6, 648 arcs | 6 of 6, 650 arcs (`hresetn` added), largest +8.7 ps |
 | power on the workload, static IR drop | -, 3% | 21.14 mW, 0.050% | 21.17 mW, 0.050% |
@@ -90,8 +91,9 @@ the bus during a held wait; the timed exit runs check the outputs 5 ns after
 `hresetn` falls rather than 1 ps; `hclk`'s skew rose by 35 ps where the new
 registers joined its leaves, and the front-end stage keeps 35 ps to its
 budget. CI ran the patched testbench and the netlist patch, but not the ECO
-layout, which `make eco-signoff` built. Not run on the ECO database: the kit's density decks (`make density`),
-the fill's effect, the closure report and the integration figures, so the
+layout, which `make eco-signoff` built. The kit's density decks ran later on
+its GDS (run r17, [record](runs/r17_release11_density.rst)): every rule passes
+but TM2.c, as in release 1.0. Not run on the ECO database: the fill's effect, the closure report and the integration figures, so the
 integration notes' generated tables are release 1.0's. The run `bus_reset` is
 an extra bench of the ECO's configuration, which a `--release` run leaves
 out; r15 was a plain run.
