@@ -467,3 +467,81 @@ act in every run.
      - ``make eco-scan-shift`` (a shift through every chain of the ECO's
        routed netlist at its listed length); ``make eco-check-floorplan``
        (chains traced link by link in the ECO's routed DEF)
+Release 1.2 plan
+----------------
+
+Release 1.2 is a new layout of release 1.1's design with power measured and
+budgeted per mode and the hold repair at the SRAM inputs planned instead of
+padded. The plan was reviewed before the work, by recomputing its budgets and
+working its checks through the sign-off configuration and the lock. Rows RTL-n
+below the plan rows hold the review of the RTL change of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P-1
+     - high
+     - A target of ``func_lo`` power at most half of ``func_hi`` power on the
+       same database cannot be met. Release 1.1 has 1.245 mW in ``func_lo``
+       that does not follow the rate (``hclk``, the pad clocks ahead of the
+       dividers, leakage), so the ratio is 0.523 (17.710 against 33.865 mW),
+       and every saving in logic that follows the rate lowers both figures
+       alike. The ratio could only be met by spending more in ``func_hi``.
+     - Two fixed budgets: ``func_hi`` at most B, release 1.1's ``func_hi``
+       figure on the full-rate frames (33.865 mW), and ``func_lo`` at most
+       B/2 (16.932 mW) on the half-rate frames (specification, Power).
+     - the ``power_mw`` goals of ``signoff/uvite_ctc.toml`` and
+       ``signoff/uvite_ctc_lo.toml``; run r16 (baseline)
+   * - P-2
+     - high
+     - Sign-off gives one power figure per configuration, in one mode over
+       one window. Two ``power_mw`` goals in one configuration would both be
+       held to that one figure, so a per-mode budget can't be judged there.
+     - A second configuration, equal to the main one but for ``[power]`` and
+       its goal; the shared settings stand in
+       ``signoff/uvite_ctc.common.toml``, and ``make signoff`` runs both in
+       full, each of which must end SIGNOFF PASS.
+     - ``scripts/signoff.sh``; the release run of 1.2
+   * - P-3
+     - medium
+     - A lock on the whole of ``tb/`` would hold the exit harness's
+       reference registers, the scan bench's cell names and the bench file
+       list, which name netlist cells and RTL files that a new layout or an
+       RTL change moves. Release 1.2's own layout would then fail the lock.
+     - The lock holds the seven files of the bench and the three that the
+       top includes; ``tb/exit/``, ``tb/scan/``, ``tb/clock/``,
+       ``tb/bench.f`` and ``tb/README.rst`` stay free, and the harness's
+       reference registers follow the new views.
+     - sign-off's ``lock`` (11 files compared); the exit run with routed
+       delays, whose check of the reference registers fails when they
+       differ from the written constraints (seen in CI of 73b0cf8's layout)
+   * - P-4
+     - medium
+     - A hold-cell ceiling taken as release 1.1's count less all cells at
+       SRAM inputs (283) or less two thirds of them (628) cannot be met,
+       because the inputs need about 1 ns of hold at the slow corner, which
+       is two delay cells. The extra 0.4 ns of the repair is about one cell
+       of three on each SRAM input path.
+     - At most 974 hold cells, 1,319 - 1,036 / 3, with the count made by the
+       closure report's rule (repair names and delay or buffer cells).
+     - ``make closure-report`` (hold cells by endpoint); the README's row of
+       hold cells
+   * - P-5
+     - medium
+     - The lock now holds release 1.1's bench, which fails on release 1.0's
+       RTL, so a sign-off run of release 1.0 or 1.1 from its own commit
+       fails ``lock`` when the lock is beside the clone, although the release
+       is unchanged.
+     - An old release is shown reproduced by rebuilding its database from a
+       clean clone of its design commit and comparing the ``final.odb``
+       MD5; its sign-off passes only without the present lock beside the
+       clone, as r15 ran.
+     - the README's table of releases (``make layout`` at fa40868,
+       40c2387c…; ``make eco-layout`` at 13e3582, 117e1837…), reproduced in
+       r13 and r15
