@@ -186,6 +186,68 @@ puts "cts: [expr {[llength $front_end] / 2}] front-end pins on their muxes, $dir
 global_connect
 detailed_placement
 
+# SRAM clock pins one stage up the tree
+# Each SRAM clock pin has a leaf buffer of its own, so the SRAM samples its
+# inputs after the registers that launch them, and every input needs that
+# much more hold delay. A pin moves onto its leaf buffer's input, and the
+# buffer goes, where the clock reaches that input no earlier than the earliest
+# register on a leaf in scan_shift. The spread over all trees then stays as
+# built, but a moved read port can lead its own domain's registers in the
+# functional modes, which widens that clock's skew alone.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_CTS)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc clock_arrival {pin} {
+  set latest 0.0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return $latest
+}
+
+set earliest_register 1.0
+foreach pin [all_registers -clock_pins] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[llength $driver] == 1 && [string match clkbuf_leaf_* [get_full_name $driver]] && $master ne $sram_master} {
+    set earliest_register [expr {min($earliest_register, [clock_arrival $pin])}]
+  }
+}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+set advanced 0
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    set leaf_net [$iterm getNet]
+    if {![$iterm isInputSignal] || $leaf_net eq "NULL" || [$leaf_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$leaf getName]] || [llength [loads_of $leaf]] != 1} {
+      continue
+    }
+    set input [[$leaf findITerm A] getNet]
+    set arrival [clock_arrival [get_pins [$leaf getName]/A]]
+    if {$arrival < $earliest_register} {
+      puts "cts: [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] stays on its leaf, [format %.3f [expr {$arrival * 1e9}]] ns against [format %.3f [expr {$earliest_register * 1e9}]] ns at the earliest register"
+      continue
+    }
+    $iterm connect $input
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    incr advanced
+  }
+}
+puts "cts: $advanced SRAM clock pins moved ahead of their leaf buffers"
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC_HI)

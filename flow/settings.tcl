@@ -101,9 +101,9 @@ set front_end_sizes {*_d2_mux/u_cell sg13g2_mux2_2}
 set divider_load_buffer sg13g2_buf_2
 
 # hold repair
-# The SRAM inputs need about 1 ns of hold at the slow corner, so their clock
-# pins carry this much more hold uncertainty while the repair runs.
-set sram_hold_margin 0.4
+# Of the delay cells, sd3 gives the most delay per um2 and per unit of
+# switching energy, but with sd3 alone the repair pads small remainders with
+# buffers. The three together gave the least cell area at placement.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Placement parasitics miss the routed wires by up to 0.1 ns on hold, and
 # cells are easier to add now than once the rows are routed.
