@@ -466,11 +466,26 @@ module ctc_ahb (
   // event counters
   logic [16:0] underrun_sum;
   logic [16:0] line_err_sum;
+  logic        count_window;
+  logic        count_clk;
 
   assign underrun_sum = ((write_allowed && (data_index == RegUnderruns)) ? 17'd0 : 17'(underruns)) + 17'(underrun_step);
   assign line_err_sum = ((write_allowed && (data_index == RegLineErrors)) ? 17'd0 : 17'(line_errors)) + 17'(line_err_step);
 
-  always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
+  // the counters hold unless an event is seen or one of them is written; the
+  // gate also runs in reset, as the configuration gate does
+  assign count_window = (underrun_late != underrun_seen) || (line_err_late != line_err_seen)
+                     || (data_phase && data_write && ((data_index == RegUnderruns) || (data_index == RegLineErrors)))
+                     || !bus_ready;
+
+  ctc_cell_icg u_count_gate (
+    .clk         (ahb_clk),
+    .enable      (count_window),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
       underruns   <= '0;
       line_errors <= '0;

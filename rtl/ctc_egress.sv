@@ -2,6 +2,7 @@ module ctc_egress (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_clear,
+  input  logic        scan_en,
   output logic        out_tvalid,
   input  logic        out_tready,
   output logic [31:0] out_tdata,
@@ -42,6 +43,7 @@ module ctc_egress (
   logic        fifo_last [Depth];
   logic [Depth-1:0] fifo_write;
   logic [Depth-1:0] fifo_read;
+  logic [Depth-1:0] fifo_clk;
   logic [31:0] head_data;
   logic        head_first;
   logic        head_last;
@@ -138,14 +140,27 @@ module ctc_egress (
   assign push      = flight_valid[2];
   assign pop       = fifo_count != '0 && (!out_full || handshake);
 
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < Depth; i++) begin
-      if (push && fifo_write[i]) begin
-        fifo_data[i]  <= rb_rd_data;
-        fifo_first[i] <= flight_first[2];
-        fifo_last[i]  <= flight_last[2];
-      end
+  for (genvar i = 0; i < Depth; i++) begin : g_fifo_entry
+    ctc_cell_icg u_entry_gate (
+      .clk         (core_clk),
+      .enable      (push && fifo_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk[i])
+    );
+
+    logic [31:0] data_stored;
+    logic        first_stored;
+    logic        last_stored;
+
+    always_ff @(posedge fifo_clk[i]) begin
+      data_stored  <= rb_rd_data;
+      first_stored <= flight_first[2];
+      last_stored  <= flight_last[2];
     end
+
+    assign fifo_data[i]  = data_stored;
+    assign fifo_first[i] = first_stored;
+    assign fifo_last[i]  = last_stored;
   end
 
   always_comb begin

@@ -378,8 +378,21 @@ module ctc_phy_if (
   logic [63:0] corrected_data;
   logic decode_corrected;
   logic decode_uncorrectable;
+  logic read_word_load;
+  logic read_word_clk;
 
-  always_ff @(posedge mem_clk) begin
+  // only a word captured ahead of a burst cycle is decoded and used, so the
+  // pin register runs from the arrival of word 0 to the end of the burst
+  assign read_word_load = read_arrives || burst_active;
+
+  ctc_cell_icg u_read_word_gate (
+    .clk         (mem_clk),
+    .enable      (read_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk) begin
     read_word <= phy_rdata;
   end
 

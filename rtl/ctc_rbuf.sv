@@ -1,5 +1,6 @@
 module ctc_rbuf (
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        mem_clk,
   input  logic        mem_rst_n,
   input  logic        wr_en,
@@ -18,7 +19,10 @@ module ctc_rbuf (
   logic [1:0]  write_enable;
   logic [8:0]  write_addr [2];
   logic [63:0] write_data [2];
+  logic [1:0]  write_clk;
   logic [3:0]  read_enable;
+  logic [3:0]  read_applied;
+  logic [3:0]  capture_clk;
   logic [8:0]  read_addr [2];
   logic [31:0] macro_out [4];
   logic [31:0] capture [4];
@@ -36,23 +40,36 @@ module ctc_rbuf (
     end
   end
 
-  always_ff @(posedge mem_clk) begin
-    for (int t = 0; t < 2; t++) begin
-      if (wr_en && wr_slot == 1'(t)) begin
-        write_addr[t] <= wr_addr;
-        write_data[t] <= wr_data;
-      end
+  for (genvar t = 0; t < 2; t++) begin : g_write_slot
+    ctc_cell_icg u_write_gate (
+      .clk         (mem_clk),
+      .enable      (wr_en && wr_slot == 1'(t)),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk[t])
+    );
+
+    logic [8:0]  addr_stored;
+    logic [63:0] data_stored;
+
+    always_ff @(posedge write_clk[t]) begin
+      addr_stored <= wr_addr;
+      data_stored <= wr_data;
     end
+
+    assign write_addr[t] = addr_stored;
+    assign write_data[t] = data_stored;
   end
 
   // core side input registers
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_enable <= '0;
+      read_enable  <= '0;
+      read_applied <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         read_enable[i] <= rd_en && {rd_slot, rd_odd} == 2'(i);
       end
+      read_applied <= read_enable;
     end
   end
 
@@ -141,9 +158,23 @@ module ctc_rbuf (
 
   // verilator lint_on PINCONNECTEMPTY
 
-  // capture registers load every cycle, so nothing sits between macro and register
-  always_ff @(posedge core_clk) begin
-    capture <= macro_out;
+  // capture registers load after each read of their macro, on a gated clock,
+  // so nothing sits between macro and register
+  for (genvar i = 0; i < 4; i++) begin : g_capture
+    ctc_cell_icg u_capture_gate (
+      .clk         (core_clk),
+      .enable      (read_applied[i]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[i])
+    );
+
+    logic [31:0] captured;
+
+    always_ff @(posedge capture_clk[i]) begin
+      captured <= macro_out[i];
+    end
+
+    assign capture[i] = captured;
   end
 
   assign rd_data = capture[read_select_captured];

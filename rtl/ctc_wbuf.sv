@@ -1,5 +1,6 @@
 module ctc_wbuf (
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        wr_en,
@@ -18,7 +19,10 @@ module ctc_wbuf (
   logic [3:0]  write_enable;
   logic [8:0]  write_addr [2];
   logic [31:0] write_data [2];
+  logic [1:0]  write_clk;
   logic [1:0]  read_enable;
+  logic [1:0]  read_applied;
+  logic [1:0]  capture_clk;
   logic [8:0]  read_addr [2];
   logic [31:0] macro_out [4];
   logic [31:0] capture [4];
@@ -37,22 +41,35 @@ module ctc_wbuf (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (wr_en && wr_half == 1'(h)) begin
-        write_addr[h] <= wr_addr;
-        write_data[h] <= wr_data;
-      end
+  for (genvar h = 0; h < 2; h++) begin : g_write_half
+    ctc_cell_icg u_write_gate (
+      .clk         (core_clk),
+      .enable      (wr_en && wr_half == 1'(h)),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk[h])
+    );
+
+    logic [8:0]  addr_stored;
+    logic [31:0] data_stored;
+
+    always_ff @(posedge write_clk[h]) begin
+      addr_stored <= wr_addr;
+      data_stored <= wr_data;
     end
+
+    assign write_addr[h] = addr_stored;
+    assign write_data[h] = data_stored;
   end
 
   // memory side input registers
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
-      read_enable <= '0;
+      read_enable  <= '0;
+      read_applied <= '0;
     end else begin
       read_enable[0] <= rd_en && !rd_half;
       read_enable[1] <= rd_en && rd_half;
+      read_applied   <= read_enable;
     end
   end
 
@@ -141,9 +158,24 @@ module ctc_wbuf (
 
   // verilator lint_on PINCONNECTEMPTY
 
-  // capture registers load every cycle, so nothing sits between macro and register
-  always_ff @(posedge mem_clk) begin
-    capture <= macro_out;
+  // capture registers load after each read of their pair, on a gated clock,
+  // so nothing sits between macro and register
+  for (genvar h = 0; h < 2; h++) begin : g_capture_half
+    ctc_cell_icg u_capture_gate (
+      .clk         (mem_clk),
+      .enable      (read_applied[h]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[h])
+    );
+
+    logic [63:0] captured;
+
+    always_ff @(posedge capture_clk[h]) begin
+      captured <= {macro_out[2*h+1], macro_out[2*h]};
+    end
+
+    assign capture[2*h]   = captured[31:0];
+    assign capture[2*h+1] = captured[63:32];
   end
 
   assign rd_data = read_half_captured ? {capture[3], capture[2]} : {capture[1], capture[0]};

@@ -246,6 +246,7 @@ module uvite_ctc #(
 
   ctc_wbuf u_wbuf (
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .wr_en      (wb_wr_en),
@@ -412,6 +413,7 @@ module uvite_ctc #(
 
   ctc_rbuf u_rbuf (
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .mem_clk    (mem_clk),
     .mem_rst_n  (mem_rst_n),
     .wr_en      (rb_wr_en),
@@ -431,6 +433,7 @@ module uvite_ctc #(
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .core_clear      (core_clear),
+    .scan_en         (scan_en),
     .out_tvalid      (out_tvalid),
     .out_tready      (out_tready),
     .out_tdata       (out_tdata),
