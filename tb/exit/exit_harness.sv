@@ -160,9 +160,9 @@ module exit_harness;
   int arrival_edges [3] = '{0, 0, 0};
 
 `ifdef EXIT_NETLIST
-  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/ahb_irq$_DFF_PP0_ .CLK,
-                           uvite_ctc_tb.dut.\u_sched/g_queue[0].g_entry[9].bank_stored[0]$_DFF_P_ .CLK,
-                           uvite_ctc_tb.dut.\u_wbuf/u_ram0/u_macro .A_CLK};
+  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/cfg_init_wait[12]$_DFFE_PP0P_ .CLK,
+                           uvite_ctc_tb.dut.\u_wbuf/g_capture_half[0].captured[12]$_DFF_P_ .CLK,
+                           uvite_ctc_tb.dut.\u_egress/fifo_count[2]$_DFF_PP0_ .CLK};
 
   for (genvar clock = 0; clock < 3; clock++) begin : g_arrival
     realtime last_pad_rise;
