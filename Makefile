@@ -58,8 +58,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 
 synth: $(NETLIST)
 
-$(BUILD)/floorplan/inputs.md5: $(NETLIST) flow/floorplan.tcl $(SETTINGS) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl $(SETTINGS))
+$(BUILD)/floorplan/inputs.md5: $(NETLIST) flow/floorplan.tcl flow/pins_release11.txt $(SETTINGS) FORCE
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/pins_release11.txt $(SETTINGS))
 
 $(FLOORPLAN): $(BUILD)/floorplan/inputs.md5
 	$(STAGE_ENV) NETLIST=$(NETLIST) $(PNR) flow/floorplan.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }

@@ -200,7 +200,29 @@ foreach port [get_ports *] {
     error "floorplan: port [get_full_name $port] is in no pin group"
   }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Every pin stands where release 1.1 has it, so that the chip takes a later
+# release in place. The groups above still hold each pin to its interface.
+set pin_table [open $::env(FLOW_DIR)/pins_release11.txt]
+set tabled {}
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line] || [lindex $line 0] eq "edge"} {
+    continue
+  }
+  lassign $line side index name layer x y
+  if {$name ni $placed_ports} {
+    error "floorplan: the pin table names $name, which is no port"
+  }
+  set size [expr {$side in {left right} ? [list $pin_length $pin_width] : [list $pin_width $pin_length]}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  lappend tabled $name
+}
+close $pin_table
+foreach port $placed_ports {
+  if {$port ni $tabled} {
+    error "floorplan: port $port has no place in the pin table"
+  }
+}
+puts "floorplan: [llength $tabled] pins placed from release 1.1's pin table"
 
 write_db $::env(STAGE_DIR)/floorplan.odb
 write_def $::env(STAGE_DIR)/floorplan.def

@@ -21,6 +21,9 @@ set pair_gap_density 30
 # pins, as fractions of the edge from its left or lower end
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+# pin shapes of release 1.1, across and along the edge
+set pin_width 0.2
+set pin_length 0.72
 set pin_groups {
   ingress     left   0.44 0.56 {in_*}
   egress      right  0.43 0.57 {out_*}
