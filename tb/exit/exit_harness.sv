@@ -160,9 +160,12 @@ module exit_harness;
   int arrival_edges [3] = '{0, 0, 0};
 
 `ifdef EXIT_NETLIST
-  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/cfg_init_wait[12]$_DFFE_PP0P_ .CLK,
-                           uvite_ctc_tb.dut.\u_wbuf/g_capture_half[0].captured[12]$_DFF_P_ .CLK,
-                           uvite_ctc_tb.dut.\u_egress/fifo_count[2]$_DFF_PP0_ .CLK};
+  // The hclk reference register sits behind the error counters' clock gate,
+  // which stays closed in this run, so its arrival is taken at the gate's
+  // clock input, earlier by the gate and one leaf buffer.
+  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/u_count_gate/u_cell .CLK,
+                           uvite_ctc_tb.dut.\u_phy_if/command_out[10]$_DFF_PP0_ .CLK,
+                           uvite_ctc_tb.dut.\u_egress/rb_free_tgl[0]$_DFFE_PP0P_ .CLK};
 
   for (genvar clock = 0; clock < 3; clock++) begin : g_arrival
     realtime last_pad_rise;
