@@ -466,7 +466,9 @@ act in every run.
        others, within the 10% balance.
      - ``make eco-scan-shift`` (a shift through every chain of the ECO's
        routed netlist at its listed length); ``make eco-check-floorplan``
-       (chains traced link by link in the ECO's routed DEF)
+       (chains traced link by link in the ECO's routed DEF), both at commit
+       13e3582; from release 1.2 the sources hold the registers and
+       ``make scan-shift`` and ``make check-floorplan`` cover them
 Release 1.2 plan
 ----------------
 

@@ -545,6 +545,22 @@ in the channel. Those inputs need 1.0 to 1.1 ns of hold on data and 0.85 to
 (DR-5), so the flow budgets two delay cells for each of about 450 active input
 pins, about 900 cells and 15,000 um2.
 
+Measured on release 1.0's routed database, the 416 timed SRAM inputs needed
+-0.666 ns (slow) and -0.280 ns (fast) of hold before repair, worst case, and
+their clock pins arrive 0.11 to 0.27 ns (slow) and 0.05 to 0.11 ns (fast)
+after the registers that launch the inputs, one leaf buffer later. The fast
+corner binds the repair, because a delay cell gives about 2.3 times more delay
+at slow than at fast. Releases 1.0 and 1.1 repaired with 0.4 ns of extra hold
+uncertainty on the SRAM clock pins, which left every SRAM input at least
+0.46 ns (fast) and 1.04 ns (slow) over at sign-off with 3 to 7 delay cells per
+pin (1,044 cells on these paths). From release 1.2 the repair uses the
+Liberty hold and the constraints' 0.05 ns alone, with the flow's margins of
+0.1 ns at placement and 0.06 ns on extracted wires, and each SRAM clock pin
+whose leaf buffer's input is reached no earlier than the earliest register
+takes the clock there. On release 1.0's RTL that gave 557 cells on SRAM input
+paths, mostly one or two per pin, with the SRAM inputs at +0.136 ns (slow) and
++0.067 ns (fast).
+
 Clock tree and insertion budget
 -------------------------------
 
@@ -628,7 +644,8 @@ chains are stitched after global placement.
 Release 1.1 keeps the chains of release 1.0 and stitches the seven
 held-transfer flip-flops of ``ctc_ahb`` onto the end of chain 7, which ends on
 an ``hclk`` register, so no lockup latch is added. Chain 7 then holds 482
-flip-flops against 474 in the others.
+flip-flops against 474 in the others. Release 1.2 is laid out anew, so its
+chains are stitched by placement again from all registers.
 
 Constraints
 -----------
@@ -1074,6 +1091,17 @@ its frames, covers less than 90% of them, or spans a stop of the datapath.
    * - cell area
      - below 458,816 um2
      - release 1.1
+
+Register banks that load on some cycles only are clocked through a clock
+gate whose enable is their load condition, with ``scan_en`` as its test
+enable: the write-buffer and read-buffer write registers (per half and per
+slot) and their capture registers (one cycle after a read of their pair or
+macro), the egress FIFO entries, the PHY's read word, and the register file's
+underrun and line-error counters. Synchronizer stages and the EDAC capture
+register, a crossing destination, are not gated. The SRAM ports' read and
+write enables follow the write select whatever the port enable, because the
+power check would count accesses at the square of their rate if they were
+derived from it.
 
 In release 1.1, 1.245 mW of ``func_lo``'s 17.710 mW does not follow the rate
 (r16): 0.533 mW in 119 clock-tree cells of ``hclk`` and of the pad clocks,
