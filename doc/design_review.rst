@@ -547,3 +547,50 @@ below the plan rows hold the review of the RTL change of this release.
      - the README's table of releases (``make layout`` at fa40868,
        40c2387c…; ``make eco-layout`` at 13e3582, 117e1837…), reproduced in
        r13 and r15
+
+The RTL change of release 1.2, the clock gates on register banks that load on
+some cycles only, was reviewed by working cases through the old and new RTL
+side by side, with probes that compared the old and new write buffer, read
+buffer, PHY interface and register file cycle by cycle under random traffic,
+reads and writes in one cycle, a phase of ``scan_en`` and resets in mid
+traffic (267,600 compares; each probe failed on three broken versions of the
+gates), and with the timing of every gate enable on the placed layout. No
+finding changes the behaviour at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RTL-1
+     - low
+     - A datapath reset falls between a read of a buffer macro and its
+       capture. ``read_applied`` is cleared, so the capture register keeps
+       its old word and the buffer's read data differs from the old RTL's
+       until the next read of that macro (seen once in the probe).
+     - None needed: the only readers, the egress read pipeline and the PHY's
+       write-data pipeline, are cleared by the same reset, so the word is
+       never used.
+     - the probe of the buffers; ``reset_all`` and ``reset_alone``
+   * - RTL-2
+     - low
+     - The read buffer's path from macro to gated capture register has the
+       least setup margin of the gated banks, +0.51 ns in ``func_hi`` at the
+       slow corner (placement parasitics), because the macro's access takes
+       6.95 ns of the 8.333 ns period and the gated capture clock arrives
+       0.41 ns before the macro clock.
+     - None needed: the path is met at sign-off in every mode and corner.
+     - sign-off ``slack`` (run r18)
+   * - RTL-3
+     - low
+     - Sign-off's port reference for ``hclk`` is the error counter
+       ``u_ahb/line_errors[3]``, whose clock gate stays closed in the exit
+       run, so the timed exit run sees no edge at the reference register.
+     - The exit harness takes the ``hclk`` arrival at that gate's clock
+       input, early by the gate and one leaf buffer, which the harness's
+       document states.
+     - ``make exit-run-sdf`` (run r18)
