@@ -18,6 +18,31 @@ checkout of commit fa40868 (``runs/r13_release.rst``); the run r12 with the
 release bars on d723d00 gave the same tables. Every
 other figure names the run that made it.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's design, and the chip can take it
+in place of release 1.1. For the chip it changes the following:
+
+- Power is given per mode, at the typical corner on the workload: 31.2 mW in
+  ``func_hi`` on the full-rate frames and 16.4 mW in ``func_lo`` on the
+  half-rate frames (run r18), against release 1.1's 33.9 and 17.7 mW
+  (run r16). The chip's budget for the block in ``func_lo`` is half of
+  ``func_hi``'s (Uvite-CTC specification, Power).
+- Register banks that load on some cycles only are clock-gated, with
+  ``scan_en`` as the gates' test enable, as the existing gates were. The
+  behaviour at the ports is unchanged cycle for cycle.
+- The six timing models are written from the new database, and the port
+  constraints refer to the registers that the new layout puts nearest the
+  mean clock arrival. Release 1.2's run r18 regenerated the tables of these
+  notes in its build (``build/integration/figures.rst``), but they were not
+  copied over, so the tables below whose titles name a database are still
+  release 1.0's (run r13).
+- The abstract keeps the die, every pin's place, layer and shape, the pin
+  order and the obstructions of release 1.1; only antenna attributes differ.
+  The scan chains are stitched anew: 475 or 476 flip-flops each, in an order
+  that the chains file of the release gives.
+
 Release 1.1
 -----------
 

@@ -230,6 +230,20 @@ core.
      - density: TM2.c only
      - 458,816 um2
      - 19,564 synthesized, 27,201 placed
+   * - r18
+     - b2f115e
+     - release 1.2: ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout
+       beside the locked limits: SIGNOFF PASS in both configurations
+       (``func_hi`` 31.205 mW, ``func_lo`` 16.392 mW), faults 15 of 15,
+       record written; ``clock_tree`` and ``model_compare`` missed
+     - +0.672 ns
+     - met
+     - 0
+     - +0.039 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 448,257 um2
+     - 18,642 synthesized
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
@@ -237,7 +251,7 @@ Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
 ``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
-r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``. The layout pictures
+r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``. The layout pictures
 are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures

@@ -11,27 +11,81 @@ level, `uvite_ctc`, on IHP SG13G2 with eight 512x32 two-port SRAMs as write
 and read buffers, and runs at 120 MHz core and 100 MHz memory clock, or at half
 of both, on one layout.
 
-![filled GDS, runs r10 to r13](runs/r10_filled.png)
+![filled GDS of release 1.2, run r18](runs/r18_filled.png)
 
 The write-buffer SRAMs stand on the west, the read-buffer SRAMs on the east,
-and the scheduler and PHY interface between them; the GDS of run r10 with the
-block's metal and Activ fill, which the release runs r12 and r13 rebuilt with a
-picture equal byte for byte ([routed layout of r08](runs/r08_routed.png)).
+and the scheduler and PHY interface between them; the GDS of release 1.2's
+run r18 with the block's metal and Activ fill ([release 1.0's, run
+r10](runs/r10_filled.png), [routed layout of r08](runs/r08_routed.png)).
 
 ## Status
 
-The sources on `main` are release 1.1's: its RTL, testbench and constraints
-patches were folded into `rtl/`, `tb/` and `constraints/` in commit 73b0cf8,
-and the main sign-off configuration took what release 1.1's own configuration
-added (the `hresetn` budget, the reset crossing, the `bus_reset` bench and the
-two faults of the change). Work towards release 1.2 (power per mode and the
-hold repair at the SRAM inputs) starts from them. Earlier releases are rebuilt
-from their own commits:
+**Release 1.2** is a new layout of release 1.1's design, run r18
+([record](runs/r18_release12.rst)): `SIGNOFF_RECORD=1 make signoff` on a
+fresh clone of commit b2f115e with an empty `build/`, beside the locked
+limits. Power is measured and budgeted per mode (doc/spec.rst, Power):
+`func_hi` may take B, release 1.1's figure on the full-rate frames, and
+`func_lo` half of it on the half-rate frames, each judged by its own sign-off
+configuration. Clock gates on the register banks that load on some cycles
+only took `func_lo` from 17.710 mW to 16.392 mW, under its budget of
+16.932 mW. The hold repair at the SRAM inputs lost its 0.4 ns of padding and
+uses sign-off's view, which took the hold cells from 1,319 to 952 and the cell
+area below release 1.1's. Every pin stands where release 1.1 has it, so the
+chip takes 1.2 in place. Both configurations ended with **SIGNOFF PASS**
+(30 checks each, 15 of 15 faults, record written), and the power windows'
+check passed in both modes.
+
+| figure | target | release 1.1 (r15; power r16) | release 1.2 (r18) |
+|---|---|---|---|
+| sign-off, `func_hi` power configuration | SIGNOFF PASS | PASS (its own ECO configuration) | PASS, 30 checks, `lock` with the locked bench and `goals` among them, record written |
+| sign-off, `func_lo` power configuration | SIGNOFF PASS | - | PASS, 30 checks, record written |
+| `func_hi` power, full-rate frames | at most B = 33.865 mW | 33.865 mW | 31.205 mW |
+| `func_lo` power, half-rate frames | at most B/2 = 16.932 mW | 17.710 mW | 16.392 mW |
+| hold cells | at most 974 | 1,319 | 952 |
+| cell area | below 458,816 um2 | 458,816 um2 | 448,257 um2 |
+| setup, every mode and corner | 0 | +0.734 ns | +0.672 ns |
+| hold, every mode and corner | 0 | +0.053 ns | +0.039 ns |
+| clock insertion | 3.0 ns | 2.756 ns | 2.820 ns (`clk_core_d2`, `func_lo`, slow) |
+| skew within a domain | 0.6 ns | 0.419 ns | 0.239 ns (`scan_clk`, slow) |
+| stage budget, front end and tree | 1.4 ns, 1.6 ns | 1.365 / 1.442 ns | 1.601 ns (`hclk` in `scan_shift`, slow: **missed**, listed) / 1.463 ns; 1.357 ns on the core and memory trees |
+| pins, pin order, outline | release 1.1's | - | equal; the LEF differs only in antenna attributes |
+| synthesized cells, registers | about 31,000 | 19,564, 3,800 | 18,642, 3,806 |
+| scan chains | 8, within 10% | 7 x 474 and 482 | 475 to 476 |
+| faults planted and caught | each | 15 of 15 | 15 of 15 in each configuration |
+| coverage, mutants | 90%; 85% and 70% | 99.65% / 98.88%; 90%, 100% | 99.6% / 98.9%; 86.7%, 100% |
+| static IR drop | 3% | 0.050% | 0.084% |
+| throughput, full and half rate, in / out | 2.0 cycles per sample | 1.135 / 1.406, 1.117 / 1.416 | 1.135 / 1.406, 1.117 / 1.416 |
+| exit run, RTL and routed netlist | bit-exact | bit-exact | bit-exact; 4.1670 / 5.0000 ns, switch 3.500 / 3.500 |
+| exit run, routed delays | bit-exact, pulses not below the steady pulse, switch within 8 | bit-exact | bit-exact; 4.1228 / 4.9358 ns slow, 4.1516 / 4.9763 ns fast; switch 4.412 / 4.447 slow, 4.467 / 4.479 fast |
+| timing models against the routed port timing | within 5 ps | 6 of 6 | 5 of 6; six `scan_shift` slow output arcs at +5.2 to +6.6 ps (**missed**, listed) |
+| density decks | every rule but TM2.c | TM2.c only (r17) | not run |
+
+Open in release 1.2: two project checks miss and stand in `signoff/pending`.
+The front-end stage of the `hclk` tree in `scan_shift` at the slow corner is
+1.601 ns against the 1.4 ns budget, because the tree builder delays the
+scan_clk branch ahead of the `hclk` test mux to balance the short `hclk` tree
+to the others; every skew, insertion and tree stage is within its limit. Six
+`ahb_hrdata` output arcs of the `scan_shift` slow model lie 5.2 to 6.6 ps above
+the routed value, against a 5 ps tolerance. A mutant that the locked bench
+leaves alive (`u_ahb.line_err_late` without reset) gets no new test, because
+the bench is locked; the mutant score stays at the bar. The timed exit run
+takes the `hclk` arrival at the error counters' clock gate input, since
+sign-off's `hclk` reference register sits behind that gate (tb/exit). The SRAM
+ports' read and write enables were not tied to their port enables, because the
+power check multiplies the probabilities of the macro's enables as if
+independent and would then report about 6 mW too little in `func_lo`. Not
+run on release 1.2: the kit's density decks, and the integration notes' tables
+were not copied from the run (they remain release 1.0's).
+
+The sources on `main` hold release 1.1's RTL, testbench and constraints since
+commit 73b0cf8, where its patches were folded into `rtl/`, `tb/` and
+`constraints/`. Each release is rebuilt from its own commit:
 
 | release | design commit | declared in | rebuild from a clean clone | `final.odb` MD5 | sign-off run |
 |---|---|---|---|---|---|
 | 1.0 | fa40868 | abb49c0 | `make layout` | 40c2387c88947aff8b8a02e516fdb20a | r13, `make signoff` |
 | 1.1 | 13e3582 | 5769e0c | `make eco-layout` | 117e18376b4f815a02ad2e643dad5481 | r15, `SIGNOFF_RECORD=1 make eco-signoff` |
+| 1.2 | b2f115e | this commit | `make layout` | fd645b18d2b72d7b21441df340467038 | r18, `SIGNOFF_RECORD=1 make signoff` |
 
 The locked limits now hold release 1.1's testbench, which fails on release
 1.0's RTL, so the sign-off runs of both old releases pass only in a clone that
