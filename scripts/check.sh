@@ -7,39 +7,28 @@ passed=0
 failed=0
 listed=0
 
-step() {
-  local name="$1"
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
-
-# a step whose miss stands in signoff/pending under KEY is reported, and
-# counted as listed rather than failed
-listed_step() {
+# A step whose miss stands in signoff/pending under its key is reported, and
+# counted as listed rather than failed. A plain step has no key.
+keyed_step() {
   local key="$1"
-  shift
-  local name="$1"
-  shift
+  local name="$2"
+  shift 2
   echo "=== $name"
   local start=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
     echo "=== $name: pass ($((SECONDS - start)) s)"
-  elif grep -q "^$key[[:space:]]" signoff/pending; then
+  elif [ -n "$key" ] && grep -q "^$key[[:space:]]" signoff/pending; then
     listed=$((listed + 1))
     echo "=== $name: FAIL, listed in signoff/pending as $key ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
   fi
+}
+
+step() {
+  keyed_step "" "$@"
 }
 
 step "reference model" make model-check
@@ -52,7 +41,7 @@ step "floorplan and scan check" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-bad
 step "flow check fails on an unmatched constraint" make check-flow-bad
 step "layout to GDS and the hand-off views" make layout views
-listed_step model_compare "timing models against the routed port timing" make model-compare
+keyed_step model_compare "timing models against the routed port timing" make model-compare
 step "model comparison fails on a model from the wrong corner" make model-compare-bad
 step "exit run on the RTL and the routed netlist" make exit-run
 step "exit run with the routed delays of both corners" make exit-run-sdf
