@@ -83,7 +83,8 @@ adds. The breakdown by part of both modes is written by
 Hold and clocks
 ---------------
 
-952 hold cells by the closure report's rule (release 1.1: 1,319), cell area
+893 hold cells by the closure report's rule, 657 of them on the paths into 406
+SRAM input pins (release 1.1: 1,319 and 1,036), cell area
 448,257 um2. Skew is at most 0.239 ns (``scan_clk``, slow), insertion at most
 2.820 ns (``clk_core_d2`` in ``func_lo``, slow). The tree stage is within
 1.6 ns everywhere (1.463 ns), and the front-end stage within 1.4 ns on the
@@ -102,6 +103,16 @@ Not run or not met
 - The kit's density decks (``make density``) were not run on this GDS.
 - The integration notes' tables were regenerated in the run's build but not
   copied into the notes.
+- The closure report, the integration figures and the fill's effect ran after
+  sign-off without failure (93 min for the whole run). The closure report's
+  hold-cell table::
+
+    group                                              sd1     sd2     sd3   buf_1   buf_2   cells   pins
+    SRAM inputs                                          9      25     480      62      81     657    406
+    crossings                                            3       0       0       4       0       7     15
+    scan                                                 6       1       2       2       0      11     14
+    other                                               79      48       3      87       1     218    159
+    total                                               97      74     485     155      82     893
 - Mutants: 86.7% (26 of 30, the bar), control 100%. The survivors include
   ``u_ahb.line_err_late`` without reset and an inverted gated clock at a
   write-buffer macro; the bench is locked, so no test was added.
