@@ -97,7 +97,10 @@ foreach {clock_pin driver} $front_end {
 }
 
 # The port nets run a few microns to the test muxes, so the buffers that the
-# builder puts on them only add a stage to every insertion delay.
+# builder shares between them only add a stage to every insertion delay. A
+# buffer on a port net goes when all it drives ends in the clock unit, unless
+# it heads a chain of two or more single buffers: such a chain is the balancing delay that
+# brings the short hclk tree to the others in scan_shift, and stays.
 proc loads_of {buffer} {
   set output [$buffer findITerm X]
   lsearch -all -inline -not [[$output getNet] getITerms] $output
@@ -105,6 +108,38 @@ proc loads_of {buffer} {
 
 proc in_clock_unit {inst} {
   string match u_clock/* [string map {\\ {}} [$inst getName]]
+}
+
+proc is_tree_buffer {inst} {
+  string match clkbuf_* [$inst getName]
+}
+
+proc ends_in_clock_unit {inst} {
+  if {[in_clock_unit $inst]} {
+    return 1
+  }
+  if {![is_tree_buffer $inst]} {
+    return 0
+  }
+  foreach load [loads_of $inst] {
+    if {![ends_in_clock_unit [$load getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc is_delay_chain {inst} {
+  set length 0
+  while {[is_tree_buffer $inst]} {
+    set loads [loads_of $inst]
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+    incr length
+  }
+  expr {$length > 1}
 }
 
 set bypassed 0
@@ -115,28 +150,7 @@ foreach port $clock_ports {
     set net [[$block findBTerm $port] getNet]
     foreach iterm [$net getITerms] {
       set buffer [$iterm getInst]
-      if {![string match clkbuf_* [$buffer getName]]} {
-        continue
-      }
-      # a buffer goes if it drives only the clock unit, directly or through
-      # one more of the builder's buffers
-      set local 1
-      foreach load [loads_of $buffer] {
-        set inst [$load getInst]
-        if {[in_clock_unit $inst]} {
-          continue
-        }
-        if {![string match clkbuf_* [$inst getName]]} {
-          set local 0
-          continue
-        }
-        foreach next [loads_of $inst] {
-          if {![in_clock_unit [$next getInst]]} {
-            set local 0
-          }
-        }
-      }
-      if {!$local} {
+      if {![is_tree_buffer $buffer] || ![ends_in_clock_unit $buffer] || [is_delay_chain $buffer]} {
         continue
       }
       set output [[$buffer findITerm X] getNet]
@@ -247,6 +261,30 @@ foreach inst $srams {
   }
 }
 puts "cts: $advanced SRAM clock pins moved ahead of their leaf buffers"
+
+# hclk's scan_shift target
+# The chain that balances the hclk tree in scan_shift lies ahead of its test
+# mux, where DR-12 counts it as front end. Its buffers nearest the mux go
+# until the mux output is within the target, so hclk's registers lead the
+# core and memory trees in scan_shift by as much, within the skew limit and
+# DR-11. This comes after the SRAM pins, whose rule holds for the functional
+# modes and must not see the earlier hclk leaves.
+set hclk_scan_input [[ord::get_db_block] findInst u_clock/u_ahb_test_mux/u_cell]
+set hclk_scan_input [$hclk_scan_input findITerm A1]
+set trimmed 0
+while {[clock_arrival [get_pins u_clock/u_ahb_test_mux/u_cell/X]] > $hclk_scan_front_end * 1e-9} {
+  set chain_net [$hclk_scan_input getNet]
+  set buffer [[$chain_net getFirstOutput] getInst]
+  if {![is_tree_buffer $buffer] || [llength [loads_of $buffer]] != 1} {
+    break
+  }
+  $hclk_scan_input connect [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $chain_net
+  estimate_parasitics -placement
+  incr trimmed
+}
+puts "cts: $trimmed buffers taken off the hclk balancing chain, test mux output at [format %.3f [expr {[clock_arrival [get_pins u_clock/u_ahb_test_mux/u_cell/X]] * 1e9}]] ns in scan_shift"
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -87,6 +87,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.3
+# The hclk test mux's output in scan_shift, at placement and the slow corner,
+# against DR-12's 1.4 ns front end, leaving room for extraction.
+set hclk_scan_front_end 1.3
 # Clock nets run on Metal5 and TopMetal1, the low-resistance layers, and reach
 # their pins through via stacks; on Metal3 and up the divided clocks' insertion
 # was 3.06 ns at the slow corner, against 3.0.
