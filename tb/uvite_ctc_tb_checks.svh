@@ -11,6 +11,19 @@
   // no port may accept while the logic behind it is in reset or stopped by one
   bit port_error_seen;
 
+  // The stream ports close 1 ns after rst_core_n falls. With the routed delays the clears take the corner's
+  // longest path from rst_core_n to the three ports, plus a margin, which the run reads from its delay file.
+`ifdef EXIT_DELAYS
+  real core_reset_settle_ns;
+
+  initial begin
+    if (!$value$plusargs("core_reset_settle_ns=%f", core_reset_settle_ns) || core_reset_settle_ns <= 0.0)
+      $fatal(1, "a run with delays needs +core_reset_settle_ns, the wait after rst_core_n falls");
+  end
+`else
+  localparam real core_reset_settle_ns = 1.0;
+`endif
+
   // The core side sees rst_mem_n through its clear synchronizer, so the ports may stay open for four
   // core-domain edges after it falls. Those edges are the clk_core edges that end a cycle with in_clk_en high.
   // An edge in the same time step as the fall is not counted.
@@ -25,7 +38,7 @@
   always @(posedge clk_core) begin
     bit closed;
     closed = ports_closed
-             || (!rst_core_n && $realtime - core_reset_fall > 1.0)
+             || (!rst_core_n && $realtime - core_reset_fall > core_reset_settle_ns)
              || (!rst_mem_n && core_edges_since_mem_reset >= 4 && $realtime > mem_reset_fall
                  && $realtime != mem_reset_fall_seen);
     if (checks_armed && closed && (in_tready !== 1'b0 || out_tvalid !== 1'b0 || out_block_ready !== 1'b0)) begin
@@ -43,11 +56,18 @@
 
   // AHB-Lite: every slave drives HREADYOUT high and HRESP OKAY during reset. Checked 1 ps after hresetn
   // falls, at every hclk edge and at every change of the two outputs until it rises, from the first fall on.
-  // With the routed delays the clears take some time to reach the pins, so the first check waits 5 ns.
+  // With the routed delays the clears take some time to reach the pins, so the first check waits for the
+  // corner's longest path from hresetn to the two outputs plus a margin, which the run reads from its delay
+  // file and passes in. A timed run without it stops.
 `ifdef EXIT_DELAYS
-  localparam real ResetSettleNs = 5.0;
+  real reset_settle_ns;
+
+  initial begin
+    if (!$value$plusargs("reset_settle_ns=%f", reset_settle_ns) || reset_settle_ns <= 0.0)
+      $fatal(1, "a run with delays needs +reset_settle_ns, the wait after hresetn falls");
+  end
 `else
-  localparam real ResetSettleNs = 0.001;
+  localparam real reset_settle_ns = 0.001;
 `endif
 
   always @(negedge hresetn) begin
@@ -55,7 +75,7 @@
     bit reported;
     fall = $realtime;
     reported = 0;
-    #(ResetSettleNs);
+    #(reset_settle_ns);
     while (hresetn === 1'b0) begin
       if (!test_mode && !reported && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         fail($sformatf("ahb_hreadyout %b ahb_hresp %b %0.3f ns after hresetn fell, expected high and OKAY",

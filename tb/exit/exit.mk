@@ -16,4 +16,4 @@ exit-run-bad:
 	$(EXIT_RUN) bad
 
 exit-run-sdf-bad:
-	$(EXIT_RUN) late
+	EXIT_PARALLEL=2 $(EXIT_RUN) late late_clear

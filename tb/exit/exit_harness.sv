@@ -160,10 +160,7 @@ module exit_harness;
   int arrival_edges [3] = '{0, 0, 0};
 
 `ifdef EXIT_NETLIST
-  // The hclk reference register sits behind the error counters' clock gate,
-  // which stays closed in this run, so its arrival is taken at the gate's
-  // clock input, earlier by the gate and one leaf buffer.
-  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/u_count_gate/u_cell .CLK,
+  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/edac_capture[22]$_DFFE_PP_ .CLK,
                            uvite_ctc_tb.dut.\u_phy_if/command_out[10]$_DFF_PP0_ .CLK,
                            uvite_ctc_tb.dut.\u_egress/rb_free_tgl[0]$_DFFE_PP0P_ .CLK};
 
@@ -219,6 +216,19 @@ module exit_harness;
       fall = $realtime;
       wait (uvite_ctc_tb.phy_clk_en === 1'b0);
       if ($realtime - fall > reset_to_enables[1]) reset_to_enables[1] = $realtime - fall;
+    end
+  end
+
+  // longest time from a fall of hresetn to ahb_hreadyout high and ahb_hresp OKAY
+  real reset_to_ready = 0.0;
+
+  initial begin
+    forever begin
+      realtime fall;
+      @(negedge uvite_ctc_tb.hresetn);
+      fall = $realtime;
+      wait ((uvite_ctc_tb.ahb_hreadyout === 1'b1 && uvite_ctc_tb.ahb_hresp === 1'b0) || uvite_ctc_tb.hresetn !== 1'b0);
+      if (uvite_ctc_tb.hresetn === 1'b0 && $realtime - fall > reset_to_ready) reset_to_ready = $realtime - fall;
     end
   end
 
@@ -303,6 +313,7 @@ module exit_harness;
     if (TIMED) judge_inputs();
     $display("exit reset to clock enables at 0: rst_core_n %.3f ns, rst_mem_n %.3f ns", reset_to_enables[0],
              reset_to_enables[1]);
+    $display("exit reset to bus ready: hresetn %.3f ns", reset_to_ready);
     $display("exit scan_clk: first rise %.3f ns, period %.3f ns", scan_rise, scan_period);
     $display("FIGURE exit_min_pulse_core_ns %.4f", narrowest(u_core_monitor.min_high, u_core_monitor.min_low));
     $display("FIGURE exit_min_pulse_mem_ns %.4f", narrowest(u_mem_monitor.min_high, u_mem_monitor.min_low));
