@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs +test=exit with the rate-mux harness of tb/exit in poppy.
-# usage: tools/exit_run.sh rtl|netlist|slow|fast|slow_port|fast_port|bad|late ...
+# usage: tools/exit_run.sh rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear ...
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,6 +8,7 @@ cd "$root"
 out=$(realpath -m "${EXIT_OUT:-build/exit}")
 views=$(realpath -m "${EXIT_VIEWS:-build/views}")
 port_delay=${EXIT_PORT_DELAY_NS:-2.0}
+reset_margin=${EXIT_RESET_MARGIN_NS:-0.1}
 parallel=${EXIT_PARALLEL:-1}
 limit_s=${EXIT_TIMEOUT_S:-5400}
 threads=${EXIT_THREADS:-4}
@@ -27,27 +28,36 @@ harness=("$tb_dir/clock/ctc_clock_monitor.sv" "$tb_dir/exit/exit_harness.sv")
 netlist=$views/uvite_ctc.v
 
 # reference registers of the port constraints, as tb/exit/exit_harness.sv names them
-expected_references='clk_core u_wbuf\/u_ram0\/u_macro/A_CLK
-clk_mem u_sched\/g_queue[0].g_entry[9].bank_stored[0]$_DFF_P_/CLK
-hclk u_ahb\/edac_capture[0]$_DFFE_PP_/CLK'
-if [ -f "$tb_dir/exit/references.txt" ]; then
-  expected_references=$(cat "$tb_dir/exit/references.txt")
+if [ ! -f "$tb_dir/exit/references.txt" ]; then
+  echo "exit_run: FAIL no reference list $tb_dir/exit/references.txt" >&2
+  exit 1
 fi
+expected_references=$(cat "$tb_dir/exit/references.txt")
+
+# the harness must measure at the same registers
+while read -r clock pin; do
+  instance=$(echo "${pin%/*}" | sed 's|\\/|/|g')
+  if ! grep -qF "\\$instance .${pin##*/}" "$tb_dir/exit/exit_harness.sv"; then
+    echo "exit_run: FAIL $tb_dir/exit/exit_harness.sv does not measure $clock at $pin"
+    exit 1
+  fi
+done <<< "$expected_references"
 
 # data inputs of the four ports, as the constraints list them
 data_inputs='^(in_tvalid|in_tdata|in_tuser|out_tready|out_block_start|phy_rdata|ahb_hsel|ahb_haddr|ahb_htrans|ahb_hwrite|ahb_hsize|ahb_hwdata|ahb_hready)(\[[0-9]+\])?$'
 
 if [ $# -eq 0 ]; then
-  echo "usage: tools/exit_run.sh rtl|netlist|slow|fast|slow_port|fast_port|bad|late ..."
+  echo "usage: tools/exit_run.sh rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear ..."
   exit 1
 fi
 for run in "$@"; do
   case $run in
-    rtl|netlist|slow|fast|slow_port|fast_port|bad|late) ;;
+    rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear) ;;
     *) echo "exit_run: no run $run"; exit 1 ;;
   esac
 done
 command -v poppy > /dev/null || { echo "exit_run: FAIL no command poppy"; exit 1; }
+command -v laypnr > /dev/null || { echo "exit_run: FAIL no command laypnr"; exit 1; }
 mkdir -p "$out" || { echo "exit_run: FAIL cannot make $out"; exit 1; }
 
 # Violations of synchronizer first stages are expected. So are those of the
@@ -168,6 +178,67 @@ port_sdf() {
   echo "$(echo "$loaded" | wc -l) of $(echo "$ports" | wc -l) data input bits with a load, $(grep -c '(INTERCONNECT' "$target") entries, $delay ns"
 }
 
+# The wait of the bench's reset check: the longest path from a falling hresetn
+# to ahb_hreadyout and ahb_hresp, with the values of the delay file that the
+# simulator takes, plus the margin. Prints the wait and what it is made of.
+reset_settle() {
+  local corner=$1 mtm=$2 sdf=$3 dir=$4
+  local picked=$dir/reset_delay.sdf
+  if [ "$mtm" = min ]; then
+    sed -E 's/\((-?[0-9.]+):-?[0-9.]*:(-?[0-9.]+)\)/(\1::\1)/g' "$sdf" > "$picked"
+  else
+    sed -E 's/\((-?[0-9.]+):-?[0-9.]*:(-?[0-9.]+)\)/(\2::\2)/g' "$sdf" > "$picked"
+  fi
+  if grep -oE '\([-0-9.:]*\)' "$picked" | grep -qvE '^\(\)$|^\((-?[0-9.]+)::\1\)$'; then
+    echo "the $mtm values of $sdf could not be picked"
+    return 1
+  fi
+  FLOW_DIR=flow RESET_CORNER=$corner RESET_NETLIST=$netlist RESET_SDF=$picked \
+    timeout 600 laypnr -exit tb/exit/reset_delay.tcl > "$dir/reset_delay.log" 2>&1
+  local status=$?
+  rm -f "$picked"
+  if [ $status -ne 0 ]; then
+    echo "the reset delay session failed with exit status $status ($dir/reset_delay.log)"
+    return 1
+  fi
+  local delays
+  delays=$(sed -n 's/^reset_delay: \(hresetn\|rst_core_n\) \([a-z_]*\) \([0-9]*\.[0-9]*\) ns$/\1 \2 \3/p' "$dir/reset_delay.log")
+  if [ "$(echo "$delays" | cut -d' ' -f1,2 | sort | tr '\n' ' ')" != "hresetn ahb_hreadyout hresetn ahb_hresp rst_core_n in_tready rst_core_n out_block_ready rst_core_n out_tvalid " ]; then
+    echo "no delay from hresetn to the bus outputs and from rst_core_n to the stream ports in $dir/reset_delay.log"
+    return 1
+  fi
+  echo "$delays" | awk -v margin="$reset_margin" '
+    $3 > longest[$1] { longest[$1] = $3 }
+    { text[$1] = text[$1] sprintf("%s %.4f ns, ", $2, $3) }
+    END {
+      printf "%.4f %.4f (hresetn to %srst_core_n to %smargin %.3f ns)\n", longest["hresetn"] + margin,
+             longest["rst_core_n"] + margin, text["hresetn"], text["rst_core_n"], margin
+    }
+  '
+}
+
+# hresetn's entries of the delay file, held back by the given time
+clear_sdf() {
+  local sdf=$1 delay=$2 target=$3
+  {
+    printf '(DELAYFILE\n (SDFVERSION "3.0")\n (DESIGN "uvite_ctc")\n (DIVIDER .)\n (TIMESCALE 1ns)\n'
+    printf ' (CELL\n  (CELLTYPE "uvite_ctc")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n'
+    awk -v delay="$delay" '
+      $1 == "(INTERCONNECT" && $2 == "hresetn" {
+        printf "    (INTERCONNECT %s %s (%s::%s) (%s::%s))\n", $2, $3, delay, delay, delay, delay
+      }
+    ' "$sdf"
+    printf '   )\n  )\n )\n)\n'
+  } > "$target"
+  local entries
+  entries=$(grep -c '(INTERCONNECT' "$target")
+  if [ "$entries" -eq 0 ]; then
+    echo "no entry of hresetn in $sdf"
+    return 1
+  fi
+  echo "$entries entries, $delay ns"
+}
+
 simulate() {
   local run=$1
   local dir=$out/$run
@@ -179,7 +250,7 @@ simulate() {
   local options=(--top uvite_ctc_tb --top exit_harness --timescale 1ns/1ps --threads "$threads" +test=exit
                  +period_ns=8.333)
   local sources=()
-  local description corner="" mtm="" delay=""
+  local description corner="" mtm="" delay="" reset_line=""
 
   case $run in
     rtl)
@@ -213,7 +284,7 @@ simulate() {
       description="routed netlist $netlist, no delays"
       options+=(-nospecify)
       ;;
-    slow*|fast*|late)
+    slow*|fast*|late*)
       corner=${run%%_*}
       delay=""
       [ "$run" = "${corner}_port" ] && delay=$port_delay
@@ -221,6 +292,11 @@ simulate() {
       if [ "$run" = late ]; then
         corner=fast
         delay=5.0
+      fi
+      # as slow_port, with the clears reaching the design only as the reset check begins
+      if [ "$run" = late_clear ]; then
+        corner=slow
+        delay=$port_delay
       fi
       mtm=max
       [ "$corner" = fast ] && mtm=min
@@ -231,12 +307,31 @@ simulate() {
                 -tchk_report "$dir/timing_checks.tsv")
       # the harness measures the clock arrival at these registers
       local references
-      references=$(grep -o -- '-clock \[get_clocks {[a-z_]*}\] .*-reference_pin \[get_pins {[^}]*}\]' "$views/func_hi.sdc" |
-        sed 's/-clock \[get_clocks {\([a-z_]*\)}\].*-reference_pin \[get_pins {\([^}]*\)}\]/\1 \2/' | sort -u)
+      references=$(grep -o -- '-clock \[get_clocks {[a-z0-9_]*}\] .*-reference_pin \[get_pins {[^}]*}\]' "$views/func_hi.sdc" |
+        sed 's/-clock \[get_clocks {\([a-z0-9_]*\)}\].*-reference_pin \[get_pins {\([^}]*\)}\]/\1 \2/' | sort -u)
       if [ "$references" != "$expected_references" ]; then
         echo "run $run: FAIL the port constraints in $views/func_hi.sdc refer to other registers than the harness:" | tee "$summary"
         echo "$references" | tee -a "$summary"
         return 1
+      fi
+
+      local settle
+      if ! settle=$(reset_settle "$corner" "$mtm" "$sdf" "$dir"); then
+        echo "run $run: FAIL $settle" | tee "$summary"
+        return 1
+      fi
+      local bus_wait core_wait
+      read -r bus_wait core_wait _ <<< "$settle"
+      options+=(+reset_settle_ns="$bus_wait" +core_reset_settle_ns="$core_wait")
+      reset_line="reset checks: bus outputs from $bus_wait ns after hresetn falls, stream ports from $core_wait ns after rst_core_n falls ${settle#* * }"
+      if [ "$run" = late_clear ]; then
+        local held
+        if ! held=$(clear_sdf "$sdf" "$bus_wait" "$dir/clear_delays.sdf"); then
+          echo "run $run: FAIL $held" | tee "$summary"
+          return 1
+        fi
+        description="$description, hresetn held back by the wait of the reset check ($held)"
+        options+=(-sdf "$mtm:uvite_ctc_tb.dut=$dir/clear_delays.sdf")
       fi
 
       awk -f tb/scan/netlist_flat.awk "$netlist" > "$dir/netlist.rec"
@@ -275,6 +370,7 @@ simulate() {
   if [ "$status" -eq 124 ]; then
     reasons+=("timed out after $limit_s s")
   fi
+  [ -z "$reset_line" ] || echo "$reset_line" >> "$summary"
 
   # every line of the log must be one of the bench, the harness, the monitors
   # or the simulator's report of the delays, the checks and a failed run
@@ -379,6 +475,18 @@ simulate() {
     reasons+=("the late inputs were not caught alone")
   fi
 
+  # the held-back clear must fail the reset check, and nothing else
+  if [ "$run" = late_clear ]; then
+    local reset_fails
+    reset_fails=$(grep -cE '^CHECK FAIL at [0-9.]+ ns: ahb_hreadyout . ahb_hresp . [0-9.]+ ns after hresetn fell' "$log")
+    if [ "$reset_fails" -gt 0 ] && [ ${#reasons[@]} -eq 1 ] && [ "${reasons[0]}" = "$reset_fails failed bench checks" ]; then
+      echo "verdict: PASS, the reset check fails the held-back clear, as it must" >> "$summary"
+      cat "$summary"
+      return 0
+    fi
+    reasons+=("the held-back clear was not caught alone")
+  fi
+
   if [ ${#reasons[@]} -eq 0 ]; then
     echo "verdict: PASS" >> "$summary"
   else
@@ -411,7 +519,7 @@ done
 # one summary over every run in the folder
 for summary in "$out"/*/summary.txt; do
   [ -f "$summary" ] || continue
-  sed -n '1p;/^time:/p;/^bit-exact:/p;/^FIGURE exit_/p;/^verdict:/p' "$summary"
+  sed -n '1p;/^time:/p;/^reset check:/p;/^bit-exact:/p;/^FIGURE exit_/p;/^verdict:/p' "$summary"
   echo
 done > "$out/summary.txt"
 
