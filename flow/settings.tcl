@@ -121,7 +121,7 @@ set hold_margin 0.06
 set port_hold_cell sg13g2_dlygate4sd1_1
 
 # routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 # Decap cells fill the free sites where they fit, for the kit's Activ and
