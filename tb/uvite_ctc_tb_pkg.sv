@@ -110,6 +110,24 @@ package uvite_ctc_tb_pkg;
     int half;
   } half_t;
 
+  // one transfer of a pipelined sequence on the AHB port: the request, what the bench plans for it (an
+  // address edge of 0 is not judged), and what the master saw
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0] size;
+    bit error_expected;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int planned_edge;
+    logic [31:0] read_data;
+    bit error_response;
+    bit cut;
+    int wait_states;
+    int address_edge;
+  } ahb_transfer_t;
+
   // error reporting shared by every bench component
   int unsigned error_count;
   int unsigned error_limit = 20;

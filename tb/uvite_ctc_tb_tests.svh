@@ -759,10 +759,135 @@
     north_traffic_done = 1;
   endtask
 
+  // pipelined sequences, built in the master's list
+  function automatic void queue_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                         input bit error_expected, input logic [31:0] expected,
+                                         input int planned_edge, input logic [2:0] size = 3'd2,
+                                         input logic [31:0] mask = 32'hffff_ffff);
+    ahb_transfer_t t;
+    t.write = write;
+    t.address = address;
+    t.data = data;
+    t.size = size;
+    t.error_expected = error_expected;
+    t.expected = expected;
+    t.mask = mask;
+    t.planned_edge = planned_edge;
+    ahb.pipeline.push_back(t);
+  endfunction
+
+  function automatic int pipeline_cut();
+    int cut;
+    cut = 0;
+    foreach (ahb.pipeline[i])
+      cut += int'(ahb.pipeline[i].cut);
+    return cut;
+  endfunction
+
+  localparam int PIPELINED_KINDS = 5;
+
+  // A pipelined sequence whose first address phase is taken at the given edge after hresetn. The first
+  // transfer is held while the register file leaves reset, and the next address phase waits on the bus
+  // through its wait states. The edges follow the interface document (Resets): a held transfer completes at
+  // edge 5, a GEOMETRY write at edge 6 and an ERROR response at edge 6.
+  task automatic pipelined_after_reset(input int cycle, input int kind);
+    string what;
+    ahb.pipeline.delete();
+    case (kind)
+      0: begin
+        what = "write of IRQ_ENABLE, then reads";
+        queue_transfer(1, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER, 0, 0, cycle);
+        queue_transfer(0, REG_IRQ_ENABLE, 0, 0, IRQ_ENABLE_AFTER, 5);
+        queue_transfer(0, REG_GEOMETRY, 0, 0, GEOMETRY_RESET, 6);
+        queue_transfer(0, REG_RATE, 0, 0, 0, 7);
+      end
+      1: begin
+        what = "read of RATE, then writes and reads";
+        queue_transfer(0, REG_RATE, 0, 0, 0, cycle);
+        queue_transfer(1, REG_RATE, 32'h1, 0, 0, 5);
+        queue_transfer(0, REG_RATE, 0, 0, 32'h1, 6);
+        queue_transfer(1, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER, 0, 0, 7);
+        queue_transfer(0, REG_IRQ_ENABLE, 0, 0, IRQ_ENABLE_AFTER, 8);
+        queue_transfer(0, REG_STATUS, 0, 0, STATUS_STOPPED_LO, 9);
+      end
+      2: begin
+        what = "write of GEOMETRY, then GEOMETRY again";
+        queue_transfer(1, REG_GEOMETRY, GEOMETRY_AFTER, 0, 0, cycle);
+        queue_transfer(0, REG_GEOMETRY, 0, 0, GEOMETRY_AFTER, 6);
+        queue_transfer(1, REG_GEOMETRY, GEOMETRY_BEFORE, 0, 0, 7);
+        queue_transfer(0, REG_GEOMETRY, 0, 0, GEOMETRY_BEFORE, 9);
+      end
+      3: begin
+        // the EDAC read waits for the memory domain, so the edges after it are not planned
+        what = "read of EDAC, then reads and a write";
+        queue_transfer(0, REG_EDAC, 0, 0, 0, cycle);
+        queue_transfer(0, REG_STATUS, 0, 0, STATUS_STOPPED_LO, 0);
+        queue_transfer(1, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER, 0, 0, 0);
+        queue_transfer(0, REG_IRQ_ENABLE, 0, 0, IRQ_ENABLE_AFTER, 0);
+      end
+      default: begin
+        what = "read of an unmapped address, then a write and reads";
+        queue_transfer(0, 12'h03C, 0, 1, 0, cycle);
+        queue_transfer(1, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER, 0, 0, 6);
+        queue_transfer(0, REG_IRQ_ENABLE, 0, 0, IRQ_ENABLE_AFTER, 7);
+        queue_transfer(1, REG_ID, 32'h1, 1, 0, 8);
+        queue_transfer(0, REG_ID, 0, 0, ID_VALUE, 10);
+        queue_transfer(0, REG_RATE, 0, 0, 0, 11);
+      end
+    endcase
+
+    set_before_bus_reset();
+    pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+    repeat (cycle - 1) begin
+      @(posedge hclk);
+      #1;
+    end
+    ahb.start_now = 1;
+    ahb.run_pipeline();
+    if (pipeline_cut() != 0)
+      fail($sformatf("pipelined %s from hclk edge %0d after hresetn: %0d transfers not completed", what, cycle,
+                     pipeline_cut()));
+  endtask
+
+  // A pipelined sequence of random register accesses while frames run, judged against the register values
+  // that the bench keeps, and closed by reads of the two registers written. Configuration writes are
+  // refused with ERROR, GEOMETRY after its wait state.
+  task automatic pipelined_traffic(input config_t c, input int length, inout logic [31:0] irq_enable);
+    ahb.pipeline.delete();
+    repeat (length) begin
+      logic [31:0] value;
+      value = 32'($urandom);
+      case ($urandom_range(11))
+        0: queue_transfer(0, REG_ID, 0, 0, ID_VALUE, 0);
+        1: begin
+          queue_transfer(1, REG_IRQ_ENABLE, value, 0, 0, 0);
+          irq_enable = value & 32'hf;
+        end
+        2: queue_transfer(0, REG_IRQ_ENABLE, 0, 0, irq_enable, 0);
+        3: queue_transfer(0, REG_CTRL, 0, 0, 32'h1, 0);
+        4: queue_transfer(1, REG_GEOMETRY, GEOMETRY_AFTER, 1, 0, 0);
+        5: queue_transfer(0, REG_GEOMETRY, 0, 0, geometry_word(c.range_blocks, c.pulse_groups), 0);
+        6: queue_transfer(1, REG_TIMING0, value, 1, 0, 0);
+        7: queue_transfer(0, REG_EDAC, 0, 0, 0, 0);
+        8: queue_transfer(0, 12'h03C, 0, 1, 0, 0);
+        9: queue_transfer(0, REG_ID, 0, 1, 0, 0, 3'd1);
+        10: queue_transfer(0, REG_STATUS, 0, 0, (32'h1 << ST_CORE_RUN) | (32'h1 << ST_MEM_RUN)
+                           | (32'h1 << ST_INIT_DONE), 0, 3'd2, 32'h7f);
+        default: queue_transfer(1, REG_ID, value, 1, 0, 0);
+      endcase
+    end
+    queue_transfer(0, REG_IRQ_ENABLE, 0, 0, irq_enable, 0);
+    queue_transfer(0, REG_GEOMETRY, 0, 0, geometry_word(c.range_blocks, c.pulse_groups), 0);
+    ahb.run_pipeline();
+    if (pipeline_cut() != 0)
+      fail($sformatf("pipelined traffic: %0d transfers not completed", pipeline_cut()));
+  endtask
+
   task automatic test_bus_reset();
     config_t c;
     int frames;
     int resets;
+    logic [31:0] irq_enable;
     watchdog_ns = 400000;
     power_on();
 
@@ -794,6 +919,13 @@
     for (int cycle = 1; cycle <= 4; cycle++)
       for (int kind = READ_IRQ_ENABLE; kind <= IDLE_WRITE; kind++)
         first_cycle_access(cycle, first_access_t'(kind));
+
+    // pipelined sequences whose first transfer waits while the register file leaves reset
+    for (int cycle = 1; cycle <= 4; cycle++)
+      for (int kind = 0; kind < PIPELINED_KINDS; kind++)
+        pipelined_after_reset(cycle, kind);
+    figure("pipelined_transfers_after_reset", ahb.pipelined_done);
+    figure("pipelined_held_after_reset", ahb.pipelined_held);
 
     // hresetn alone at its minimum length in mid-frame, cutting a read of back-to-back north traffic
     c = default_config();
@@ -831,6 +963,45 @@
     start_datapath();
     wait_frames_out(board.frames_out + 2, 100000);
     stop_and_drain(50000);
+
+    // pipelined sequences in traffic, then hresetn inside one of them and a pipelined sequence from the first
+    // cycle after it, whose first transfer is held
+    irq_enable = IRQ_ENABLE_BEFORE;
+    ahb.write(REG_IRQ_ENABLE, irq_enable);
+    start_datapath();
+    repeat (8)
+      pipelined_traffic(c, 12, irq_enable);
+    wait (board.in_pulse == 16);
+    frames = board.frames_in;
+    ahb.pipeline.delete();
+    repeat (24)
+      queue_transfer(0, REG_IRQ_ENABLE, 0, 0, irq_enable, 0);
+    fork
+      ahb.run_pipeline();
+      begin
+        #200;
+        minimum_bus_reset();
+      end
+    join
+    if (pipeline_cut() == 0 || pipeline_cut() == 24)
+      fail($sformatf("pipelined reads cut by hresetn: %0d of 24 cut, some before and after it planned",
+                     pipeline_cut()));
+    ahb.pipeline.delete();
+    queue_transfer(1, REG_IRQ_ENABLE, IRQ_ENABLE_AFTER, 0, 0, 1);
+    queue_transfer(0, REG_IRQ_ENABLE, 0, 0, IRQ_ENABLE_AFTER, 5);
+    queue_transfer(0, REG_CTRL, 0, 0, 0, 6);
+    queue_transfer(0, REG_GEOMETRY, 0, 0, GEOMETRY_RESET, 7);
+    queue_transfer(0, REG_ID, 0, 0, ID_VALUE, 8);
+    ahb.start_now = 1;
+    ahb.run_pipeline();
+    if (pipeline_cut() != 0)
+      fail($sformatf("pipelined sequence after hresetn in traffic: %0d transfers not completed", pipeline_cut()));
+    wait_status(ST_IDLE, 1, 100000, "idle after hresetn in a pipelined sequence");
+    if (board.frames_in != frames + 1 || board.in_pulse != 0 || board.in_bin != 0 || board.pending_frames() != 0)
+      fail($sformatf("hresetn in a pipelined sequence: %0d frames in (pulse %0d bin %0d), %0d not sent; expected %0d and none",
+                     board.frames_in, board.in_pulse, board.in_bin, board.pending_frames(), frames + 1));
+    figure("pipelined_transfers", ahb.pipelined_done);
+    figure("pipelined_held", ahb.pipelined_held);
     figure("out_start_latency_cycles", sink.latency_max);
   endtask
 
