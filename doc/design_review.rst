@@ -594,3 +594,71 @@ finding changes the behaviour at the ports.
        input, early by the gate and one leaf buffer, which the harness's
        document states.
      - ``make exit-run-sdf`` (run r18)
+
+Release 1.3 plan
+----------------
+
+Release 1.3 closes release 1.2's two missed project checks at their cause,
+adds the testbench's missing cases, and takes the hand-off views, the density
+decks and the integration notes from the released database. The plan was
+reviewed once, by reading, against the requirements and the project at
+release 1.2 before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H-1
+     - high
+     - Moving the whole ``hclk`` balancing delay below its test mux would
+       take the ``hclk`` tree stage to about 2.3 ns against DR-12's 1.6 ns,
+       and would move ``hclk``'s insertion for the chip.
+     - The delay stays ahead of the test mux. The builder's shared root and
+       first buffer on ``scan_clk`` are taken out instead, which lowers every
+       ``scan_shift`` insertion by about 0.3 ns, and the chain is cut back
+       from the mux only while its output passes 1.3 ns. ``hclk``'s
+       functional insertion stays within 0.01 ns of release 1.2's.
+     - clock-tree check and fill-effect run of each attempt (run r19) and of
+       the release run r20; the integration notes' Clocks tables of release
+       1.3
+   * - H-2
+     - medium
+     - A lower ``hclk`` target judged on the placed database can pass there
+       and fail once routed and filled.
+     - Only routed and filled attempts count. Attempt 2 passed the clock-tree
+       check and failed the tree stage with the fill (1.614 ns), which
+       attempt 3 fixed at its cause, the global route's TopMetal1 capacity
+       over the SRAMs.
+     - run r19 (three attempts with clock-tree check, fill effect and power)
+   * - H-3
+     - medium
+     - The timing models have no arc from ``hresetn`` to ``ahb_hreadyout``,
+       so they cannot give the reset check's wait.
+     - The timed exit runs read the longest path from each reset to its
+       outputs from the corner's SDF, in the layout tool, and wait that long
+       plus 0.1 ns; a run fails when a path is missing.
+     - ``make exit-run-sdf exit-run-sdf-bad`` (the ``late_clear`` run), run
+       r20
+   * - H-4
+     - medium
+     - The six ``scan_shift`` model arcs differ from the functional models'
+       in the clock path only, so their fix follows item 1's database.
+     - The model values are exact at the tables' index points; the difference
+       is the interpolation along the load axis, whose kept points the model
+       generator chooses. On release 1.3's database every arc lies within
+       5 ps. The generator's choice is not controlled, which stays a listed
+       weakness.
+     - ``make model-compare`` on release 1.3's database (runs r19, r20)
+   * - H-5
+     - high
+     - Release 1.2 was called signed off with two project checks failing,
+       against the requirements (Verification and sign-off).
+     - The README states that release 1.2 is not signed off, beside its two
+       SIGNOFF PASS results, and gives release 1.3's status under the same
+       rule.
+     - README, status of releases 1.2 and 1.3

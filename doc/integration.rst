@@ -13,10 +13,36 @@ A table whose title names a database is copied unchanged from
 from the routed database, its views, the scan stitching and a sign-off report
 (the target is defined in ``scripts/integration.mk``). The tables are refreshed
 on a later database by running the target again and copying them over. The
-tables below come from the release run r13, ``make signoff`` on a clean
-checkout of commit fa40868 (``runs/r13_release.rst``); the run r12 with the
-release bars on d723d00 gave the same tables. Every
-other figure names the run that made it.
+tables below come from release 1.3's run r20, ``SIGNOFF_RECORD=1 make
+signoff`` on a clean checkout of commit f75df6a (``runs/r20_release13.rst``).
+Every other figure names the run that made it.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's design, and the chip can take it
+in place of release 1.2. The RTL is unchanged, so the behaviour at the ports
+is the same cycle for cycle. For the chip it changes the following:
+
+- The abstract keeps the die, every pin's place, layer and shape, the pin
+  order and the obstructions of release 1.2; only antenna attributes differ.
+- ``hclk``'s insertion in the functional modes stays within 0.01 ns of
+  release 1.2's (1.194 ns against 1.187 ns, slow corner), and the other
+  functional clocks move by the new routing only, within the limits of the
+  tables below. The chip balances ``hclk`` against the block's reference
+  register as before.
+- The port constraints take ``hclk``'s reference among the registers whose
+  clock passes no clock gate (``u_ahb/edac_capture[22]`` in the views),
+  since a gated register may see no clock for long spells. The timing models
+  are written from the new database.
+- In ``scan_shift`` the builder's shared buffers ahead of the test muxes are
+  gone, so ``scan_clk``'s insertion is about 0.3 ns shorter than in release
+  1.2 (2.247 ns against 2.557 ns at the slow corner). The chip's scan clock
+  must be balanced against the new figure.
+- Power on the workload is 31.1 mW in ``func_hi`` and 16.3 mW in ``func_lo``
+  (run r20), within the budgets of release 1.2.
+- The scan chains are stitched anew, as in every layout, in the order that
+  the chains file of the release gives.
 
 Release 1.2
 -----------
@@ -34,10 +60,9 @@ in place of release 1.1. For the chip it changes the following:
   behaviour at the ports is unchanged cycle for cycle.
 - The six timing models are written from the new database, and the port
   constraints refer to the registers that the new layout puts nearest the
-  mean clock arrival. Release 1.2's run r18 regenerated the tables of these
-  notes in its build (``build/integration/figures.rst``), but they were not
-  copied over, so the tables below whose titles name a database are still
-  release 1.0's (run r13).
+  mean clock arrival. Its run r18 regenerated the tables of these notes in
+  its build, but they were not copied over, so the notes kept release 1.0's
+  tables until release 1.3.
 - The abstract keeps the die, every pin's place, layer and shape, the pin
   order and the obstructions of release 1.1; only antenna attributes differ.
   The scan chains are stitched anew: 475 or 476 flip-flops each, in an order
@@ -61,8 +86,7 @@ following, and nothing else:
   (Uvite-CTC hand-off views document, Release 1.1).
 
 The die, the pins and their order, the supply grid, the clock ports and the
-port budgets are those of release 1.0. The tables below whose titles name a
-database are release 1.0's (run r13). Release 1.1's sign-off run (r15, in
+port budgets are those of release 1.0. Release 1.1's sign-off run (r15, in
 ``runs/``) gives its own figures, each within the same limits.
 
 Abstract and routing over the block
@@ -79,7 +103,7 @@ on Metal3 on the left and right edges. Their order and positions are listed in
 the pin-order view. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
 stripes described under Supply.
 
-.. list-table:: Abstract (database at commit fa40868; views/uvite_ctc.lef)
+.. list-table:: Abstract (database at commit f75df6a; views/uvite_ctc.lef)
    :header-rows: 1
 
    * - layer
@@ -117,7 +141,7 @@ The block's supply pins are vertical TopMetal1 stripes across the whole core
 height. Metal1 rails are tied straight to them, and the SRAMs' Metal4 supply
 pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
 
-.. list-table:: TopMetal1 supply stripes in um (database at commit fa40868; special nets of layout/final.def)
+.. list-table:: TopMetal1 supply stripes in um (database at commit f75df6a; special nets of layout/final.def)
    :header-rows: 1
 
    * - net
@@ -142,7 +166,7 @@ pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
      - 2442.880
      - 10.710 to 1236.690
 
-.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit fa40868; layout/final.def)
+.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit f75df6a; layout/final.def)
    :header-rows: 1
    :widths: 10 90
 
@@ -161,7 +185,7 @@ block draws nothing on TopMetal2, so the chip's straps and TopMetal2 fill
 together must bring that layer to the kit's minimum density of 25% over the
 block (rule TM2.c).
 
-.. list-table:: TopMetal2 over the block (database at commit fa40868; layout/final.def)
+.. list-table:: TopMetal2 over the block (database at commit f75df6a; layout/final.def)
    :header-rows: 1
 
    * - item
@@ -179,9 +203,9 @@ in the table says. The drop of the chip's grid down to TopVia2, and along each
 TopMetal1 stripe between the chip's TopMetal2 crossings, is not included and
 must be budgeted by the chip on top of the block's figure. The power is that of
 the sign-off workload in ``func_hi`` at the typical corner (1.2 V, 25 C), from
-the sign-off report of the release run r13, which passed every check.
+the sign-off report of the release run r20, which passed every check.
 
-.. list-table:: Static IR drop and power (database at commit fa40868; sign-off report signoff/full/report.json)
+.. list-table:: Static IR drop and power (database at commit f75df6a; sign-off report signoff/full/report.json)
    :header-rows: 1
    :widths: 25 60 15
 
@@ -189,49 +213,52 @@ the sign-off report of the release run r13, which passed every check.
      - value
      - check
    * - ``ir_drop_pct``
-     - 0.0499
+     - 0.0775
      - pass
    * - ``ir_drop_mv``
-     - 0.599
+     - 0.930
      - pass
    * - ``ir drop/VDD``
-     - 0.04575 % (at most 3), 0.549 mV at clkbuf_0__00631_ (1171.66, 1217.65)
+     - 0.0775 % (at most 3), 0.93 mV at clkbuf_3_0_0__00648_ (1166.86, 1232.77)
      - pass
    * - ``ir drop/VSS``
-     - 0.049917 % (at most 3), 0.599 mV at clkbuf_leaf_147__00620_ (2389.62, 654.245)
+     - 0.056833 % (at most 3), 0.682 mV at u_egress/g_fifo_entry[1].data_stored[14]$_DFF_P_ (2378.34, 525.117)
      - pass
    * - ``ir note``
      - static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 33 pin shapes on TopMetal1
      -
    * - ``power_mw``
-     - 21.135
+     - 31.122
      - pass
    * - ``internal_power_mw``
-     - 17.763
+     - 26.932
      - pass
    * - ``switching_power_mw``
-     - 3.290
+     - 4.108
      - pass
    * - ``leakage_power_mw``
      - 0.082
      - pass
    * - ``clock_power_mw``
-     - 3.574
+     - 4.604
      - pass
    * - ``sequential_power_mw``
-     - 7.016
+     - 8.502
      - pass
    * - ``combinational_power_mw``
-     - 1.453
+     - 1.791
      - pass
    * - ``macro_power_mw``
-     - 9.092
+     - 16.226
      - pass
    * - ``power total``
-     - 21.14 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
+     - 31.12 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
      - pass
    * - ``power note``
      - activity comes from a run without cell delays, so glitch power is left out
+     -
+   * - ``power note``
+     - activity is counted from 36000 to 151000 ns of the run's 679385
      -
    * - run verdict
      - PASS (uvite_ctc; not passed: none)
@@ -242,50 +269,59 @@ Fill and density
 
 The block's GDS holds its own fill on Activ, Metal1 to Metal5 and TopMetal1
 (datatype 22), because the abstract keeps the chip's fill out of the die.
-Nothing is drawn on TopMetal2. The kit's density deck, run on the filled GDS
-of run r10, passes every rule but TM2.c, and so does ``make density`` on the
-filled GDS of run r12, which differs from that of the release run r13 only
-in its time stamps.
+Nothing is drawn on TopMetal2. The kit's density decks (``make density``)
+pass every rule but TM2.c on the filled GDS of release 1.3, as on those of
+releases 1.0, 1.1 and 1.2. The deck ran on the GDS built from release 1.3's
+sources in the working checkout, whose database has the MD5 of run r20's and
+whose GDS equals r20's record for record once the time stamps are set aside
+(``runs/r20_release13.rst``).
 
-.. list-table:: Global density of the filled GDS (run r10, the kit's density deck)
+.. list-table:: Global density of the filled GDS of release 1.3 (the kit's density deck)
    :header-rows: 1
 
    * - layer
      - density
      - kit's range
    * - Activ
-     - 40.87%
+     - 40.91%
      - 35 to 55%
    * - GatPoly
-     - 25.46%
+     - 25.56%
      - 15% or more
    * - Metal1
-     - 41.78%
+     - 41.82%
      - 35 to 60%
    * - Metal2
-     - 39.25%
+     - 39.67%
      - 35 to 60%
    * - Metal3
-     - 41.91%
+     - 41.94%
      - 35 to 60%
    * - Metal4
-     - 42.66%
+     - 43.02%
      - 35 to 60%
    * - Metal5
-     - 42.47%
+     - 42.69%
      - 35 to 60%
    * - TopMetal1
-     - 35.05%
+     - 35.18%
      - 25 to 70%
    * - TopMetal2
      - 0.00%, fails TM2.c
      - 25 to 70%
 
 No 800 um window misses its rule. The extraction and the views do not see the
-fill. Its effect was measured once with the fill extracted as a grounded net
-(run r13, ``make fill-effect``, as in r10 and r12): the worst insertion delay of the clock-tree
-check grew from 2.741 to 2.862 ns and the worst skew from 0.411 to 0.510 ns,
-within the limits of 3.0 and 0.6 ns.
+fill. Its effect is measured in each release run with the fill extracted as a
+grounded net (``make fill-effect``). In release 1.3's run r20 the fill added
+11.7% to the capacitance of all nets and 17.2% to that of the clock nets. The
+worst insertion delay of the clock-tree check grew from 2.791 to 2.883 ns
+(``clk_core_d2``, ``func_lo``, slow), the worst skew from 0.245 to 0.265 ns
+(``scan_clk``), and the worst tree stage from 1.476 to 1.563 ns, within the
+limits of 3.0, 0.6 and 1.6 ns; the clock-tree check passed with the fill.
+The worst setup slack fell from 0.678 to 0.655 ns in ``func_hi`` and the
+``func_lo`` clock-enable outputs lost up to 0.245 ns of their 3.1 ns; hold
+moved by less than 0.01 ns. Release 1.0's run r13 measured 2.741 to 2.862 ns
+and 0.411 to 0.510 ns.
 
 Clocks
 ------
@@ -330,10 +366,10 @@ port, through test mux, divider and rate mux. The dividers, the rate-mux
 registers and the lockup latches behind them belong to the clock network and
 are not sinks. The figures are nominal, without the 5% derate of the
 constraints. The block's own timing and the clock-tree check take them 5%
-longer on late paths (``clk_mem_d2`` at the slow corner reads 2.741 ns in the
-clock-tree check of run r13, 1.05 times 2.610 ns).
+longer on late paths (``clk_mem_d2`` at the slow corner reads 2.715 ns in the
+clock-tree check of run r20, 1.05 times 2.585 ns).
 
-.. list-table:: Insertion delay in ns, slow corner (database at commit fa40868; layout/final.def with views/uvite_ctc_slow.spef)
+.. list-table:: Insertion delay in ns, slow corner (database at commit f75df6a; layout/final.def with views/uvite_ctc_slow.spef)
    :header-rows: 1
 
    * - port
@@ -347,35 +383,35 @@ clock-tree check of run r13, 1.05 times 2.610 ns).
    * - ``clk_core``
      - ``func_hi``
      - ``clk_core``
-     - 658
-     - 1.805
-     - 1.889
-     - 2.067
-     - 0.263
+     - 662
+     - 1.966
+     - 2.027
+     - 2.114
+     - 0.148
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 1.932
-     - 2.022
-     - 2.067
-     - 0.135
+     - 2.007
+     - 2.037
+     - 2.080
+     - 0.073
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core_d2``
-     - 654
-     - 2.285
-     - 2.368
-     - 2.433
+     - 658
+     - 2.510
+     - 2.571
+     - 2.658
      - 0.148
    * - ``clk_core``
      - ``func_lo``
      - all
-     - 658
-     - 1.932
-     - 2.366
-     - 2.433
-     - 0.501
+     - 662
+     - 2.007
+     - 2.568
+     - 2.658
+     - 0.651
    * - ``clk_core``
      - ``scan_shift``
      - none
@@ -387,35 +423,35 @@ clock-tree check of run r13, 1.05 times 2.610 ns).
    * - ``clk_mem``
      - ``func_hi``
      - ``clk_mem``
-     - 2860
-     - 1.761
-     - 1.828
-     - 1.984
-     - 0.223
+     - 2862
+     - 1.880
+     - 1.959
+     - 2.073
+     - 0.194
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem``
      - 3
-     - 1.783
-     - 1.801
-     - 1.837
-     - 0.054
+     - 1.961
+     - 1.973
+     - 1.997
+     - 0.036
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem_d2``
-     - 2857
-     - 2.388
-     - 2.454
-     - 2.610
-     - 0.223
+     - 2859
+     - 2.391
+     - 2.471
+     - 2.585
+     - 0.194
    * - ``clk_mem``
      - ``func_lo``
      - all
-     - 2860
-     - 1.783
-     - 2.454
-     - 2.610
-     - 0.828
+     - 2862
+     - 1.961
+     - 2.470
+     - 2.585
+     - 0.624
    * - ``clk_mem``
      - ``scan_shift``
      - none
@@ -427,19 +463,19 @@ clock-tree check of run r13, 1.05 times 2.610 ns).
    * - ``hclk``
      - ``func_hi``
      - ``hclk``
-     - 279
-     - 0.872
-     - 0.914
-     - 0.929
-     - 0.057
+     - 286
+     - 1.007
+     - 1.067
+     - 1.137
+     - 0.130
    * - ``hclk``
      - ``func_lo``
      - ``hclk``
-     - 279
-     - 0.872
-     - 0.914
-     - 0.929
-     - 0.057
+     - 286
+     - 1.007
+     - 1.067
+     - 1.137
+     - 0.130
    * - ``hclk``
      - ``scan_shift``
      - none
@@ -467,13 +503,13 @@ clock-tree check of run r13, 1.05 times 2.610 ns).
    * - ``scan_clk``
      - ``scan_shift``
      - ``scan_clk``
-     - 3797
-     - 1.880
-     - 1.974
-     - 2.271
-     - 0.391
+     - 3810
+     - 1.907
+     - 2.004
+     - 2.140
+     - 0.234
 
-.. list-table:: Insertion delay in ns, fast corner (database at commit fa40868; layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Insertion delay in ns, fast corner (database at commit f75df6a; layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - port
@@ -487,35 +523,35 @@ clock-tree check of run r13, 1.05 times 2.610 ns).
    * - ``clk_core``
      - ``func_hi``
      - ``clk_core``
-     - 658
-     - 0.701
-     - 0.753
-     - 0.798
-     - 0.096
+     - 662
+     - 0.770
+     - 0.812
+     - 0.842
+     - 0.072
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 0.752
-     - 0.783
-     - 0.798
-     - 0.045
+     - 0.808
+     - 0.823
+     - 0.842
+     - 0.035
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core_d2``
-     - 654
-     - 0.904
-     - 0.956
-     - 0.979
-     - 0.076
+     - 658
+     - 0.992
+     - 1.034
+     - 1.057
+     - 0.065
    * - ``clk_core``
      - ``func_lo``
      - all
-     - 658
-     - 0.752
-     - 0.955
-     - 0.979
-     - 0.227
+     - 662
+     - 0.808
+     - 1.033
+     - 1.057
+     - 0.249
    * - ``clk_core``
      - ``scan_shift``
      - none
@@ -527,35 +563,35 @@ clock-tree check of run r13, 1.05 times 2.610 ns).
    * - ``clk_mem``
      - ``func_hi``
      - ``clk_mem``
-     - 2860
-     - 0.709
-     - 0.737
-     - 0.762
-     - 0.053
+     - 2862
+     - 0.749
+     - 0.783
+     - 0.809
+     - 0.060
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem``
      - 3
-     - 0.728
-     - 0.731
-     - 0.737
-     - 0.009
+     - 0.792
+     - 0.796
+     - 0.804
+     - 0.011
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem_d2``
-     - 2857
-     - 0.954
-     - 0.983
-     - 1.008
-     - 0.053
+     - 2859
+     - 0.962
+     - 0.996
+     - 1.022
+     - 0.060
    * - ``clk_mem``
      - ``func_lo``
      - all
-     - 2860
-     - 0.728
-     - 0.983
-     - 1.008
-     - 0.280
+     - 2862
+     - 0.792
+     - 0.995
+     - 1.022
+     - 0.230
    * - ``clk_mem``
      - ``scan_shift``
      - none
@@ -567,19 +603,19 @@ clock-tree check of run r13, 1.05 times 2.610 ns).
    * - ``hclk``
      - ``func_hi``
      - ``hclk``
-     - 279
-     - 0.344
-     - 0.367
-     - 0.379
-     - 0.035
+     - 286
+     - 0.398
+     - 0.416
+     - 0.433
+     - 0.034
    * - ``hclk``
      - ``func_lo``
      - ``hclk``
-     - 279
-     - 0.344
-     - 0.367
-     - 0.379
-     - 0.035
+     - 286
+     - 0.398
+     - 0.416
+     - 0.433
+     - 0.034
    * - ``hclk``
      - ``scan_shift``
      - none
@@ -607,11 +643,11 @@ clock-tree check of run r13, 1.05 times 2.610 ns).
    * - ``scan_clk``
      - ``scan_shift``
      - ``scan_clk``
-     - 3797
-     - 0.760
-     - 0.800
-     - 0.888
-     - 0.128
+     - 3810
+     - 0.761
+     - 0.802
+     - 0.854
+     - 0.093
 
 In ``func_lo`` the pad branch of ``clk_core`` clocks four registers (the two
 interface clock-enable registers and the two stages of the clock unit's reset
@@ -629,7 +665,7 @@ plus the insertion delay below. Any difference comes out of that interface's
 budget. Sign-off chooses the register in the same way from its own extraction
 and can name another register close to the same mean.
 
-.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit fa40868; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit f75df6a; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - mode
@@ -642,66 +678,66 @@ and can name another register close to the same mean.
    * - ``func_hi``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), east (38), west (35)
-     - ``u_egress/fifo_data[4][26]$_DFFE_PP_/CLK``
-     - 1.885
-     - ``u_rbuf/capture[0][23]$_DFF_P_/CLK``
-     - 0.752
+     - ``u_egress/g_fifo_entry[2].data_stored[2]$_DFF_P_/CLK``
+     - 2.021
+     - ``u_egress/g_fifo_entry[1].data_stored[22]$_DFF_P_/CLK``
+     - 0.810
    * - ``func_hi``
      - ``clk_mem``
      - ``phy_clk_en`` (1), south (165)
-     - ``u_phy_if/edac_data[25]$_DFF_PP0_/CLK``
-     - 1.827
-     - ``u_sched/g_queue[0].g_entry[2].row_stored[1]$_DFF_P_/CLK``
-     - 0.736
+     - ``u_wbuf/g_capture_half[1].captured[20]$_DFF_P_/CLK``
+     - 1.958
+     - ``u_wbuf/g_capture_half[0].captured[58]$_DFF_P_/CLK``
+     - 0.782
    * - ``func_hi``
      - ``hclk``
-     - north (87)
-     - ``u_ahb/edac_capture[1]$_DFFE_PP_/CLK``
-     - 0.914
-     - ``u_ahb/edac_capture[5]$_DFFE_PP_/CLK``
-     - 0.365
+     - north (87), resets (1)
+     - ``u_ahb/g_gray_sync[3].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
+     - 1.067
+     - ``u_ahb/irq_enable[3]$_DFFE_PP0P_/CLK``
+     - 0.416
    * - ``func_lo``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1)
-     - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
-     - 1.932
-     - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
-     - 0.752
+     - ``u_clock/core_fast_sync_stage1$_DFF_PP0_/CLK``
+     - 1.965
+     - ``u_clock/core_fast_sync_stage1$_DFF_PP0_/CLK``
+     - 0.795
    * - ``func_lo``
      - ``clk_core_d2``
      - east (38), west (35)
-     - ``u_egress/out_tdata[7]$_DFFE_PP_/CLK``
-     - 2.367
-     - ``u_rbuf/capture[2][20]$_DFF_P_/CLK``
-     - 0.955
+     - ``u_wbuf/g_write_half[1].data_stored[25]$_DFF_P_/CLK``
+     - 2.571
+     - ``u_egress/g_fifo_entry[0].data_stored[11]$_DFF_P_/CLK``
+     - 1.034
    * - ``func_lo``
      - ``clk_mem``
      - ``phy_clk_en`` (1)
-     - ``u_clock/mem_fast_sync_stage1$_DFF_PP0_/CLK``
-     - 1.783
-     - ``u_clock/mem_rate_q$_DFFE_PP0P_/CLK``
-     - 0.727
+     - ``u_reset/u_mem_src_rstsync/sync_stage1$_DFF_PN0_/CLK``
+     - 1.961
+     - ``u_reset/u_mem_src_rstsync/sync_stage1$_DFF_PN0_/CLK``
+     - 0.792
    * - ``func_lo``
      - ``clk_mem_d2``
      - south (165)
-     - ``u_phy_if/read_word[48]$_DFF_P_/CLK``
-     - 2.454
-     - ``u_sched/g_queue[1].g_entry[0].column_stored[4]$_DFF_P_/CLK``
-     - 0.983
+     - ``u_wbuf/g_capture_half[0].captured[12]$_DFF_P_/CLK``
+     - 2.471
+     - ``u_sched/g_queue[0].g_entry[5].tag_stored[4]$_DFF_P_/CLK``
+     - 0.996
    * - ``func_lo``
      - ``hclk``
-     - north (87)
-     - ``u_ahb/edac_capture[1]$_DFFE_PP_/CLK``
-     - 0.914
-     - ``u_ahb/edac_capture[5]$_DFFE_PP_/CLK``
-     - 0.365
+     - north (87), resets (1)
+     - ``u_ahb/g_gray_sync[3].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
+     - 1.067
+     - ``u_ahb/irq_enable[3]$_DFFE_PP0P_/CLK``
+     - 0.416
    * - ``scan_shift``
      - ``scan_clk``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), ``phy_clk_en`` (1), east (38), north (87), resets (3), scan (16), south (165), west (35)
-     - ``u_ahb/edac_capture[0]$_DFFE_PP_/CLK``
-     - 1.972
-     - ``u_addrgen/read_pulse[2]$_DFFE_PP0P_/CLK``
-     - 0.799
+     - ``u_phy_if/uncorr_gray[0]$_DFFE_PP0P_/CLK``
+     - 2.002
+     - ``u_sched/entry_started[0][23]$_DFF_PP0_/CLK``
+     - 0.802
 
 Clock enables
 -------------
@@ -931,7 +967,7 @@ are disabled with their BIST ports tied inactive. There are eight chains from
 crosses from one clock domain to the next, a lockup latch stands between the
 two flip-flops.
 
-.. list-table:: Scan chains (database at commit fa40868; scan_stitch/chains.txt, checked link by link against layout/final.def)
+.. list-table:: Scan chains (database at commit f75df6a; scan_stitch/chains.txt, checked link by link against layout/final.def)
    :header-rows: 1
 
    * - chain
@@ -943,49 +979,49 @@ two flip-flops.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 474
+     - 475
      - ``clk_core``
      - none
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 474
+     - 476
      - ``clk_core``, ``clk_core/front_end``, ``clk_core_d2``, ``clk_mem``
      - ``scan_lockup_1_0``, ``scan_lockup_1_1``, ``scan_lockup_1_2``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 474
+     - 476
      - ``clk_mem``
      - none
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 474
+     - 476
      - ``clk_mem``
      - none
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 474
+     - 475
      - ``clk_mem``
      - none
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 474
+     - 476
      - ``clk_mem``
      - none
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 474
+     - 476
      - ``clk_mem``
      - none
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 475
+     - 476
      - ``clk_mem``, ``clk_mem/front_end``, ``clk_mem_d2``, ``hclk``
      - ``scan_lockup_7_3``, ``scan_lockup_7_4``, ``scan_lockup_7_5``
 
@@ -997,7 +1033,7 @@ from ``scan_in``, and the last position drives ``scan_out``. A line starting
 with ``lockup`` names a lockup latch between two positions, which holds no bit
 of its own. The order is read from the scan stitching and checked link by
 link against the routed DEF, and no link inverts the bit. A shift through
-every chain of the routed netlist passes (run r13, ``make scan-shift``).
+every chain of the routed netlist passes (run r20, ``make scan-shift``).
 
 Release 1.1 keeps these chains and adds the four registers that hold a
 transfer taken while the register file leaves reset (seven flip-flops, with
@@ -1014,8 +1050,8 @@ in ``scan_shift``, so the block's sign-off times no path from them.
 ``test_mode`` must be set before the first shift edge and held for the whole
 test. The ``scan_shift`` timing model is written with ``scan_en`` free and the
 same 10 ns budget, and gives its setup and hold against ``scan_clk``, capture
-paths included (6.045 ns setup and 1.456 ns hold at the slow corner, in the
-release run r13). The chip times the switch of ``scan_en``
+paths included (2.629 ns setup and 1.469 ns hold at the slow corner, in the
+release run r20; 6.045 ns and 1.456 ns in release 1.0's run r13). The chip times the switch of ``scan_en``
 with that model. No mode of the block's own sign-off times the capture cycle
 with ``scan_en`` low.
 

@@ -592,8 +592,17 @@ the tree holds the reserve for fill and later repairs.
 
 On a divided leg the front end holds five cells, about 0.2 ns each and 0.4 ns
 for the divider, or 1.3 ns in all. In ``scan_shift`` the ``hclk`` front end
-also carries the delay that brings the short ``hclk`` tree to the common
-target of DR-11. The core and memory trees have six buffers from the root to
+also carries the chain of buffers that brings the short ``hclk`` tree to the
+common target of DR-11. Two measures keep it within its budget. The builder's
+root and first buffer on ``scan_clk``, which it shares between the three test
+muxes, are taken out, so every ``scan_shift`` insertion falls by about 0.3 ns
+and the chain starts at the port. The chain is then cut back, from the test
+mux, until the mux output lies within 1.3 ns at placement and the slow corner,
+which leaves ``hclk`` ahead of the other trees in ``scan_shift`` by what was
+cut, within DR-11 and the skew limit. Release 1.2 had neither and measured
+1.601 ns; release 1.3 needs no cut and measures 1.287 ns (1.293 ns with the
+fill, run r20). The functional modes are unchanged, so ``hclk``'s insertion
+for the chip is as before. The core and memory trees have six buffers from the root to
 a register or an SRAM clock pin.
 The first division of the budget (1.2 ns front end, 0.9 ns trunk, 0.8 ns
 leaves and gates) assumed a front end of four cells and a boundary between

@@ -244,6 +244,34 @@ core.
      - 0 router, 0 antenna, deck pass
      - 448,257 um2
      - 18,642 synthesized
+   * - r19
+     - 0b3446e to 00b484e
+     - three attempts at ``hclk``'s ``scan_shift`` front end, each routed and
+       filled with clock-tree check, fill effect and power: attempt 1 and 3
+       pass, attempt 2 misses the tree stage with the fill (1.614 ns); density
+       decks on release 1.2's GDS, TM2.c only
+     - not signed off
+     - not signed off
+     - -
+     - -
+     - 0
+     - 0 router
+     - -
+     - -
+   * - r20
+     - f75df6a
+     - release 1.3: ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout
+       beside the locked limits: SIGNOFF PASS in both configurations
+       (``func_hi`` 31.122 mW, ``func_lo`` 16.320 mW), faults 15 of 15, every
+       project check passed, record written
+     - +0.691 ns
+     - met
+     - 0
+     - +0.042 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 447,879 um2
+     - 18,642 synthesized
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
@@ -251,8 +279,8 @@ Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
 ``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
-r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``. The layout pictures
-are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
+r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``. The layout pictures
+are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png``, ``r18_filled.png``, ``r20_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures
 that the record check compares, written by the last ``--record`` run of each configuration (r10 for

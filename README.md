@@ -11,14 +11,77 @@ level, `uvite_ctc`, on IHP SG13G2 with eight 512x32 two-port SRAMs as write
 and read buffers, and runs at 120 MHz core and 100 MHz memory clock, or at half
 of both, on one layout.
 
-![filled GDS of release 1.2, run r18](runs/r18_filled.png)
+![filled GDS of release 1.3, run r20](runs/r20_filled.png)
 
 The write-buffer SRAMs stand on the west, the read-buffer SRAMs on the east,
-and the scheduler and PHY interface between them; the GDS of release 1.2's
-run r18 with the block's metal and Activ fill ([release 1.0's, run
-r10](runs/r10_filled.png), [routed layout of r08](runs/r08_routed.png)).
+and the scheduler and PHY interface between them; the GDS of release 1.3's
+run r20 with the block's metal and Activ fill ([release 1.2's, run
+r18](runs/r18_filled.png), [release 1.0's, run r10](runs/r10_filled.png),
+[routed layout of r08](runs/r08_routed.png)).
 
 ## Status
+
+**Release 1.3** is signed off. It is a new layout of release 1.2's design,
+with no RTL change, made by run r20 ([record](runs/r20_release13.rst)):
+`SIGNOFF_RECORD=1 make signoff` on a fresh clone of commit f75df6a with an
+empty `build/`, beside the locked limits. Both power configurations ended
+with **SIGNOFF PASS** (30 checks each, `lock` among them, 15 of 15 faults,
+record rewritten), the power windows' check passed in both modes, and every
+project check passed, with `locked_cells_limit` the only row of
+`signoff/pending`. The chip takes 1.3 in place of 1.2: pins, pin order,
+outline and abstract equal release 1.2's (antenna attributes aside), and the
+integration notes (doc/integration.rst, Release 1.3) give what changes for
+the chip, with their tables copied from r20.
+
+What 1.3 changes against release 1.2:
+
+- `hclk`'s front-end stage in `scan_shift` closed at its cause
+  ([r19](runs/r19_hclk_front_end.rst)). The tree builder's root and first
+  buffer on `scan_clk`, shared by the three test muxes, are taken out, so
+  every `scan_shift` insertion falls by about 0.3 ns. The chain that balances
+  the `hclk` tree stays ahead of its test mux, with a cut-back rule that was
+  not needed here. One of three recorded attempts missed the tree stage with
+  the fill, by a trunk net's detour over a write-buffer SRAM. The cure was
+  the global router's full TopMetal1 capacity over the SRAMs.
+- The six `scan_shift` model arcs of r18 are within 5 ps. Their difference
+  was the model's interpolation along the load axis, whose points the model
+  generator chooses (r19).
+- The port constraints take `hclk`'s reference among the registers whose
+  clock passes no clock gate, and the exit harness measures at its clock pin.
+- The timed exit runs wait, after `hresetn` and after `rst_core_n` fall, for
+  each corner's longest path to the outputs, read from the SDF, plus 0.1 ns.
+- The testbench puts AHB-Lite transfers on the bus in pipeline, so an address
+  phase waits through the held wait after `hresetn`. The four surviving
+  mutants have written reasons (tb/README.rst, Faults that no stimulus
+  reaches). None could be killed, so the score stays at 26 of 30.
+- The kit's density decks ran on release 1.2's GDS and on release 1.3's, and
+  both fail only TM2.c.
+
+| figure | target | release 1.2 (r18) | release 1.3 (r20) |
+|---|---|---|---|
+| sign-off, `func_hi` and `func_lo` configurations | SIGNOFF PASS | PASS, PASS | PASS, PASS (30 checks each, record written) |
+| project checks | every one passes | `clock_tree`, `model_compare` failed | all pass |
+| signed off (requirements, Verification and sign-off) | | **no** | **yes** |
+| `func_hi` / `func_lo` power | at most 33.865 / 16.932 mW | 31.205 / 16.392 mW | 31.122 / 16.320 mW |
+| hold cells | at most 974 | 893 | 825 (654 on SRAM inputs) |
+| cell area | below 458,816 um2 | 448,257 um2 | 447,879 um2 |
+| setup, hold | 0 | +0.672, +0.039 ns | +0.691, +0.042 ns |
+| skew, insertion | 0.6, 3.0 ns | 0.239, 2.820 ns | 0.245, 2.791 ns; with the fill 0.265, 2.883 ns |
+| front end, tree (DR-12) | 1.4, 1.6 ns | 1.601 (`hclk`, `scan_shift`), 1.463 ns | 1.315, 1.476 ns; `hclk` in `scan_shift` 1.287 ns; with the fill 1.320, 1.563 ns |
+| timing models | within 5 ps | 5 of 6 | 6 of 6 |
+| scan chains | 8 within 10% | 475 to 476 | 475 to 476 |
+| coverage, mutants | 90%; 85%, 70% | 99.6 / 98.9%; 86.7%, 100% | 99.6 / 98.9%; 86.7%, 100% |
+| static IR drop | 3% | 0.084% | 0.078% |
+| throughput, full and half rate, in / out | 2.0 cycles per sample | 1.135 / 1.406, 1.117 / 1.416 | the same |
+| exit run, routed delays | bit-exact | bit-exact | bit-exact; 4.1173 / 4.9360 ns slow, 4.1502 / 4.9764 ns fast |
+| density decks | every rule but TM2.c | TM2.c only (r19) | TM2.c only (r20) |
+
+Open in release 1.3: the model generator's reduced load axis leaves up to
+3.5 ps of interpolation in the `scan_shift` slow output arcs, so a later
+layout may take an arc past the 5 ps tolerance with exact values at every
+index point. The timed exit runs' wait after `rst_core_n` has no bad run of
+its own. The bench's runs take 59 s against sign-off's 40 s guide. The cell
+count stays below the plan and the `locked_cells_limit` row stands.
 
 **Release 1.2** is a new layout of release 1.1's design, run r18
 ([record](runs/r18_release12.rst)): `SIGNOFF_RECORD=1 make signoff` on a
@@ -33,7 +96,10 @@ uses sign-off's view, which took the hold cells from 1,319 to 893 and the cell
 area below release 1.1's. Every pin stands where release 1.1 has it, so the
 chip takes 1.2 in place. Both configurations ended with **SIGNOFF PASS**
 (30 checks each, 15 of 15 faults, record written), and the power windows'
-check passed in both modes.
+check passed in both modes. Release 1.2 is nevertheless **not signed off**:
+by the requirements (Verification and sign-off) a design is signed off only
+when the sign-off command passes and the project's own scripts pass, and two
+of them, `clock_tree` and `model_compare`, failed in r18.
 
 | figure | target | release 1.1 (r15; power r16) | release 1.2 (r18) |
 |---|---|---|---|
@@ -60,7 +126,8 @@ check passed in both modes.
 | timing models against the routed port timing | within 5 ps | 6 of 6 | 5 of 6; six `scan_shift` slow output arcs at +5.2 to +6.6 ps (**missed**, listed) |
 | density decks | every rule but TM2.c | TM2.c only (r17) | not run |
 
-Open in release 1.2: two project checks miss and stand in `signoff/pending`.
+Open in release 1.2, and closed or answered in release 1.3: two project
+checks missed and stood in `signoff/pending`.
 The front-end stage of the `hclk` tree in `scan_shift` at the slow corner is
 1.601 ns against the 1.4 ns budget, because the tree builder delays the
 scan_clk branch ahead of the `hclk` test mux to balance the short `hclk` tree
@@ -85,7 +152,8 @@ commit 73b0cf8, where its patches were folded into `rtl/`, `tb/` and
 |---|---|---|---|---|---|
 | 1.0 | fa40868 | abb49c0 | `make layout` | 40c2387c88947aff8b8a02e516fdb20a | r13, `make signoff` |
 | 1.1 | 13e3582 | 5769e0c | `make eco-layout` | 117e18376b4f815a02ad2e643dad5481 | r15, `SIGNOFF_RECORD=1 make eco-signoff` |
-| 1.2 | b2f115e | this commit | `make layout` | fd645b18d2b72d7b21441df340467038 | r18, `SIGNOFF_RECORD=1 make signoff` |
+| 1.2 | b2f115e | 5dbb72c | `make layout` | fd645b18d2b72d7b21441df340467038 | r18, `SIGNOFF_RECORD=1 make signoff` |
+| 1.3 | f75df6a | this commit | `make layout` | 49e1e67303b1f0b472b87d4f711abf1f | r20, `SIGNOFF_RECORD=1 make signoff` |
 
 The locked limits now hold release 1.1's testbench, which fails on release
 1.0's RTL, so the sign-off runs of both old releases pass only in a clone that
