@@ -112,21 +112,26 @@ module ahb_master
     end
   endfunction
 
+  // The first address phase of a request is driven in the current cycle with start_now, else after the next
+  // edge. No transfer starts during the bus reset; a waiting one starts in the first cycle after it.
+  task automatic enter_address_phase();
+    if (start_now)
+      start_now = 0;
+    else
+      @(posedge hclk) #1;
+    wait (hresetn === 1'b1);
+    transfer_cut = 0;
+    in_transfer = 1;
+  endtask
+
   initial begin
     forever begin
       int wait_states;
       bit error_response;
       wait (request);
 
-      // address phase, held until hready; start_now drives it in the current cycle
-      if (start_now)
-        start_now = 0;
-      else
-        @(posedge hclk) #1;
-      // no transfer starts during the bus reset; a waiting one starts in the first cycle after it
-      wait (hresetn === 1'b1);
-      transfer_cut = 0;
-      in_transfer = 1;
+      // address phase, held until hready
+      enter_address_phase();
       hsel = 1;
       haddr = request_address;
       htrans = 2'b10;
@@ -232,13 +237,7 @@ module ahb_master
       pipeline[i].wait_states = 0;
       pipeline[i].address_edge = -1;
     end
-    if (start_now)
-      start_now = 0;
-    else
-      @(posedge hclk) #1;
-    wait (hresetn === 1'b1);
-    transfer_cut = 0;
-    in_transfer = 1;
+    enter_address_phase();
     address_index = -1;
     data_index = -1;
     next = 0;
