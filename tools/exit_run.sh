@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs +test=exit with the rate-mux harness of tb/exit in poppy.
-# usage: tools/exit_run.sh rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear ...
+# usage: tools/exit_run.sh rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear|late_core_clear ...
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -47,12 +47,12 @@ done <<< "$expected_references"
 data_inputs='^(in_tvalid|in_tdata|in_tuser|out_tready|out_block_start|phy_rdata|ahb_hsel|ahb_haddr|ahb_htrans|ahb_hwrite|ahb_hsize|ahb_hwdata|ahb_hready)(\[[0-9]+\])?$'
 
 if [ $# -eq 0 ]; then
-  echo "usage: tools/exit_run.sh rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear ..."
+  echo "usage: tools/exit_run.sh rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear|late_core_clear ..."
   exit 1
 fi
 for run in "$@"; do
   case $run in
-    rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear) ;;
+    rtl|netlist|slow|fast|slow_port|fast_port|bad|late|late_clear|late_core_clear) ;;
     *) echo "exit_run: no run $run"; exit 1 ;;
   esac
 done
@@ -217,26 +217,35 @@ reset_settle() {
   '
 }
 
-# hresetn's entries of the delay file, held back by the given time
+# a reset's entries of the delay file, with both edges or the fall alone held
+# back by the given time; a rise not held keeps the file's own delay
 clear_sdf() {
-  local sdf=$1 delay=$2 target=$3
+  local sdf=$1 reset=$2 delay=$3 edges=$4 target=$5
   {
     printf '(DELAYFILE\n (SDFVERSION "3.0")\n (DESIGN "uvite_ctc")\n (DIVIDER .)\n (TIMESCALE 1ns)\n'
     printf ' (CELL\n  (CELLTYPE "uvite_ctc")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n'
-    awk -v delay="$delay" '
-      $1 == "(INTERCONNECT" && $2 == "hresetn" {
+    awk -v reset="$reset" -v delay="$delay" -v edges="$edges" '
+      $1 == "(INTERCONNECT" && $2 == reset && edges == "both" {
         printf "    (INTERCONNECT %s %s (%s::%s) (%s::%s))\n", $2, $3, delay, delay, delay, delay
+      }
+      $1 == "(INTERCONNECT" && $2 == reset && edges == "fall" && $4 ~ /^\([-0-9.:]+\)$/ {
+        printf "    (INTERCONNECT %s %s %s (%s::%s))\n", $2, $3, $4, delay, delay
       }
     ' "$sdf"
     printf '   )\n  )\n )\n)\n'
   } > "$target"
-  local entries
+  local entries found
   entries=$(grep -c '(INTERCONNECT' "$target")
-  if [ "$entries" -eq 0 ]; then
-    echo "no entry of hresetn in $sdf"
+  found=$(awk -v reset="$reset" '$1 == "(INTERCONNECT" && $2 == reset' "$sdf" | wc -l)
+  if [ "$entries" -eq 0 ] || [ "$entries" -ne "$found" ]; then
+    echo "$entries of $found entries of $reset in $sdf held back"
     return 1
   fi
-  echo "$entries entries, $delay ns"
+  if [ "$edges" = fall ]; then
+    echo "$entries entries, fall $delay ns, rise as in the delay file"
+  else
+    echo "$entries entries, $delay ns"
+  fi
 }
 
 simulate() {
@@ -294,7 +303,7 @@ simulate() {
         delay=5.0
       fi
       # as slow_port, with the clears reaching the design only as the reset check begins
-      if [ "$run" = late_clear ]; then
+      if [ "$run" = late_clear ] || [ "$run" = late_core_clear ]; then
         corner=slow
         delay=$port_delay
       fi
@@ -326,11 +335,26 @@ simulate() {
       reset_line="reset checks: bus outputs from $bus_wait ns after hresetn falls, stream ports from $core_wait ns after rst_core_n falls ${settle#* * }"
       if [ "$run" = late_clear ]; then
         local held
-        if ! held=$(clear_sdf "$sdf" "$bus_wait" "$dir/clear_delays.sdf"); then
+        if ! held=$(clear_sdf "$sdf" hresetn "$bus_wait" both "$dir/clear_delays.sdf"); then
           echo "run $run: FAIL $held" | tee "$summary"
           return 1
         fi
         description="$description, hresetn held back by the wait of the reset check ($held)"
+        options+=(-sdf "$mtm:uvite_ctc_tb.dut=$dir/clear_delays.sdf")
+      fi
+
+      # The stream ports are judged only at clk_core edges, so rst_core_n's fall
+      # is held back by one clk_core period beyond the wait, which puts a judged
+      # edge before its clear can reach them. Only the fall is held, so the
+      # release meets the reset synchronizer as it does in slow_port.
+      if [ "$run" = late_core_clear ]; then
+        local core_period=8.334 core_held held
+        core_held=$(awk -v wait="$core_wait" -v period="$core_period" 'BEGIN {printf "%.4f", wait + period}')
+        if ! held=$(clear_sdf "$sdf" rst_core_n "$core_held" fall "$dir/clear_delays.sdf"); then
+          echo "run $run: FAIL $held" | tee "$summary"
+          return 1
+        fi
+        description="$description, rst_core_n's fall held back by the wait of the stream check and a clk_core period of $core_period ns ($held)"
         options+=(-sdf "$mtm:uvite_ctc_tb.dut=$dir/clear_delays.sdf")
       fi
 
@@ -485,6 +509,18 @@ simulate() {
       return 0
     fi
     reasons+=("the held-back clear was not caught alone")
+  fi
+
+  # the held-back fall of rst_core_n must fail the stream-port check, and nothing else
+  if [ "$run" = late_core_clear ]; then
+    local port_fails
+    port_fails=$(grep -cE '^CHECK FAIL at [0-9.]+ ns: ports open while they must be closed: .* \(rst_core_n 0 fell [0-9.]+ ns ago' "$log")
+    if [ "$port_fails" -gt 0 ] && [ ${#reasons[@]} -eq 1 ] && [ "${reasons[0]}" = "$port_fails failed bench checks" ]; then
+      echo "verdict: PASS, the stream-port check fails the held-back clear, as it must" >> "$summary"
+      cat "$summary"
+      return 0
+    fi
+    reasons+=("the held-back clear of rst_core_n was not caught alone")
   fi
 
   if [ ${#reasons[@]} -eq 0 ]; then
