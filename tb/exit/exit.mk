@@ -16,4 +16,4 @@ exit-run-bad:
 	$(EXIT_RUN) bad
 
 exit-run-sdf-bad:
-	EXIT_PARALLEL=2 $(EXIT_RUN) late late_clear
+	EXIT_PARALLEL=2 $(EXIT_RUN) late late_clear late_core_clear

@@ -232,6 +232,20 @@ module exit_harness;
     end
   end
 
+  // longest time from a fall of rst_core_n to the stream ports closed
+  real reset_to_closed = 0.0;
+
+  initial begin
+    forever begin
+      realtime fall;
+      @(negedge uvite_ctc_tb.rst_core_n);
+      fall = $realtime;
+      wait ((uvite_ctc_tb.in_tready === 1'b0 && uvite_ctc_tb.out_tvalid === 1'b0
+             && uvite_ctc_tb.out_block_ready === 1'b0) || uvite_ctc_tb.rst_core_n !== 1'b0);
+      if (uvite_ctc_tb.rst_core_n === 1'b0 && $realtime - fall > reset_to_closed) reset_to_closed = $realtime - fall;
+    end
+  end
+
   // delay of the data inputs added in the router's delay file, if any
   real port_delay = 0.0;
 
@@ -314,6 +328,7 @@ module exit_harness;
     $display("exit reset to clock enables at 0: rst_core_n %.3f ns, rst_mem_n %.3f ns", reset_to_enables[0],
              reset_to_enables[1]);
     $display("exit reset to bus ready: hresetn %.3f ns", reset_to_ready);
+    $display("exit reset to stream ports closed: rst_core_n %.3f ns", reset_to_closed);
     $display("exit scan_clk: first rise %.3f ns, period %.3f ns", scan_rise, scan_period);
     $display("FIGURE exit_min_pulse_core_ns %.4f", narrowest(u_core_monitor.min_high, u_core_monitor.min_low));
     $display("FIGURE exit_min_pulse_mem_ns %.4f", narrowest(u_mem_monitor.min_high, u_mem_monitor.min_low));
