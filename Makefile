@@ -10,6 +10,8 @@ RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FUNC_HI ?= constraints/func_hi.sdc
 SDC_FUNC_LO ?= constraints/func_lo.sdc
 SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
+# sourced by the functional modes' constraints
+SDC_SOURCED := constraints/ungated_mean_arrival.tcl
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 SIGNOFF := signoff/uvite_ctc.toml
 SIGNOFF_LO := signoff/uvite_ctc_lo.toml
@@ -44,15 +46,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SYNTH_DIR)/inputs.md5: $(RTL) tools/synth.tcl $(SDC_FUNC_HI) FORCE
-	$(call stamp,$(RTL) tools/synth.tcl $(SDC_FUNC_HI),QUEUE_DEPTH=$(QUEUE_DEPTH))
+$(SYNTH_DIR)/inputs.md5: $(RTL) tools/synth.tcl $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(SDC_FUNC_HI) $(SDC_SOURCED),QUEUE_DEPTH=$(QUEUE_DEPTH))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.md5
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH) THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) SYNTH_SDC=$(SDC_FUNC_HI) \
-	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	SYNTH_DIR=$(SYNTH_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH) THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) SYNTH_SDC=$(SDC_FUNC_HI) SYNTH_BY_UNIT=1 \
-	  $(SYNTH) > $(SYNTH_DIR)/synth_by_unit.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth_by_unit.log; exit 1; }
+	  $(SYNTH_UNITS) > $(SYNTH_DIR)/synth_by_unit.log 2>&1 || { rm -f $@; tail -20 $(SYNTH_DIR)/synth_by_unit.log; exit 1; }
 	@cat $(SYNTH_DIR)/cell_counts_by_unit.rpt
 	@grep '^total' $(SYNTH_DIR)/cell_counts.rpt | sed 's/^total/flat netlist/'
 
@@ -78,22 +80,22 @@ $(BUILD)/pdn/inputs.md5: $(SCAN_SWAP) flow/pdn.tcl $(SETTINGS) FORCE
 $(PDN): $(BUILD)/pdn/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(SCAN_SWAP) $(PNR) flow/pdn.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 
-$(BUILD)/place_global/inputs.md5: $(PDN) flow/place_global.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
-	$(call stamp,$(PDN) flow/place_global.tcl $(SETTINGS) $(SDC_FUNC_HI))
+$(BUILD)/place_global/inputs.md5: $(PDN) flow/place_global.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
+	$(call stamp,$(PDN) flow/place_global.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED))
 
 $(PLACE_GLOBAL): $(BUILD)/place_global/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(PDN) $(PNR) flow/place_global.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep '^place_global:' $(@D)/log
 
-$(BUILD)/scan_stitch/inputs.md5: $(PLACE_GLOBAL) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
-	$(call stamp,$(PLACE_GLOBAL) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI))
+$(BUILD)/scan_stitch/inputs.md5: $(PLACE_GLOBAL) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
+	$(call stamp,$(PLACE_GLOBAL) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED))
 
 $(SCAN_STITCH): $(BUILD)/scan_stitch/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(PLACE_GLOBAL) $(PNR) flow/scan_stitch.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep '^scan_stitch:' $(@D)/log
 
-$(BUILD)/place_detail/inputs.md5: $(SCAN_STITCH) flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
-	$(call stamp,$(SCAN_STITCH) flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC_HI))
+$(BUILD)/place_detail/inputs.md5: $(SCAN_STITCH) flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
+	$(call stamp,$(SCAN_STITCH) flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED))
 
 $(PLACE_DETAIL): $(BUILD)/place_detail/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(SCAN_STITCH) $(PNR) flow/place_detail.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
@@ -108,7 +110,7 @@ ECO := $(BUILD)/eco/eco.odb
 FINAL_DEF := $(BUILD)/layout/final.def
 FINAL_GDS := $(BUILD)/layout/final.gds
 MODES := func_hi func_lo scan_shift
-SDC_MODES := $(SDC_FUNC_HI) $(SDC_FUNC_LO) $(SDC_SCAN_SHIFT)
+SDC_MODES := $(SDC_FUNC_HI) $(SDC_FUNC_LO) $(SDC_SCAN_SHIFT) $(SDC_SOURCED)
 ECO_ROUNDS ?= 2
 
 $(BUILD)/cts/inputs.md5: $(PLACE_DETAIL) flow/cts.tcl $(SETTINGS) $(SDC_MODES) FORCE
@@ -130,8 +132,8 @@ $(HOLD): $(BUILD)/hold/inputs.md5
 	  previous=$(@D)/hold_$$mode.odb; \
 	done; cp $$previous $@
 
-$(BUILD)/route/inputs.md5: $(HOLD) flow/route.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_FUNC_HI) FORCE
-	$(call stamp,$(HOLD) flow/route.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_FUNC_HI))
+$(BUILD)/route/inputs.md5: $(HOLD) flow/route.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
+	$(call stamp,$(HOLD) flow/route.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED))
 
 $(ROUTE): $(BUILD)/route/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(HOLD) $(PNR) flow/route.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
@@ -246,7 +248,7 @@ SDC_func_hi = $(SDC_FUNC_HI)
 SDC_func_lo = $(SDC_FUNC_LO)
 
 $(BUILD)/timing/%.md5: $(PLACE_DETAIL) flow/report_timing.tcl $(SETTINGS) FORCE
-	$(call stamp,$(PLACE_DETAIL) flow/report_timing.tcl $(SETTINGS) $(SDC_$*),$*)
+	$(call stamp,$(PLACE_DETAIL) flow/report_timing.tcl $(SETTINGS) $(SDC_$*) $(SDC_SOURCED),$*)
 
 $(BUILD)/timing/timing_%.rpt: $(BUILD)/timing/%.md5
 	$(STAGE_ENV) STAGE_IN=$(PLACE_DETAIL) MODE=$* SDC_MODE=$(SDC_$*) \
@@ -289,7 +291,7 @@ check-floorplan-bad: $(PLACED_DEF)
 	@echo "check-floorplan-bad: the check fails on the taller die, as it must"
 
 # flow through global placement and scan stitching, with its checks in each mode
-$(BUILD)/check_flow.ok: $(SCAN_STITCH) flow/check_flow.tcl $(SDC_FUNC_HI) $(SDC_FUNC_LO) $(SDC_SCAN_SHIFT)
+$(BUILD)/check_flow.ok: $(SCAN_STITCH) flow/check_flow.tcl $(SDC_FUNC_HI) $(SDC_FUNC_LO) $(SDC_SCAN_SHIFT) $(SDC_SOURCED)
 	@rm -f $@
 	for mode in func_hi=$(SDC_FUNC_HI) func_lo=$(SDC_FUNC_LO) scan_shift=$(SDC_SCAN_SHIFT); do \
 	  FLOW_DIR=flow STAGE_IN=$(SCAN_STITCH) CHECK_MODE=$${mode%%=*} CHECK_SDC=$${mode#*=} \

@@ -94,50 +94,10 @@ set_output_delay {*}$outside -max 4.5 [get_ports phy_clk_en]
 set_output_delay {*}$outside -min 0.0 [get_ports phy_clk_en]
 
 # north port
-# A gated register keeps no clock while its gate is closed, as the error
-# counters' gate is for whole runs, so it cannot serve as the reference. The
-# reference is the ungated register nearest the mean, ranked by its largest
-# offset over the session's corners as at_mean_arrival ranks.
-proc at_ungated_mean_arrival {clock} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return [list -clock $clock]
-  }
-  set corners [lmap scene [get_scenes] {expr {[string match *_p_Scene $scene] ? [get_name $scene] : $scene}}]
-  foreach corner $corners {
-    set mean($corner) [mean_clock_arrival $clock $corner]
-  }
-  set ranked {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-
-    # back through buffers and inverters to the test mux
-    set gated 0
-    set from $pin
-    while {!$gated} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $from] -filter "direction == output"]
-      if {[llength $driver] != 1} break
-      set cell [get_cells -of_objects $driver]
-      set gated [get_property $cell is_clock_gate]
-      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} break
-      set from [get_pins -of_objects $cell -filter "direction == input"]
-    }
-    if {$gated} continue
-
-    set offset 0.0
-    foreach corner $corners {
-      tee -quiet -variable text [list report_arrival -scene $corner -digits 6 $pin]
-      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) " $text -> early late]} {
-        error "at_ungated_mean_arrival: no rising arrival of $clock at [get_full_name $pin]"
-      }
-      set offset [expr {max($offset, abs(($early + $late) / 2 - $mean($corner)))}]
-    }
-    lappend ranked [list $offset [get_full_name $pin] $pin]
-  }
-  if {![llength $ranked]} {
-    error "at_ungated_mean_arrival: $clock reaches no ungated register"
-  }
-  list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-}
+# The reference procedure is shared with the other functional mode. Its path
+# counts from the project root, where every reader of these files runs, so
+# that copies of them elsewhere still find it.
+source constraints/ungated_mean_arrival.tcl
 
 set outside [at_ungated_mean_arrival hclk]
 set north_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

@@ -664,7 +664,12 @@ Each sign-off mode has its own constraints file (``func_hi.sdc``,
 sign-off read alike. The files name only ports and leaf pins of the flat
 netlist and may be read before or after the clock tree is built. After the
 tree, each port delay counts from the register of its clock whose arrival is
-nearest the mean arrival of that clock's registers.
+nearest the mean arrival of that clock's registers. For ``hclk`` only
+registers whose clock passes no clock gate are taken, by a procedure that both
+functional modes source from ``constraints/ungated_mean_arrival.tcl``. The
+path is written from the project root, because every reader of the
+constraints runs there and the flow reads copies of them from other folders.
+A reader that cannot find the procedure stops with an error.
 
 .. list-table::
    :header-rows: 1

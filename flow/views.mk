@@ -128,8 +128,8 @@ $(VIEWS_WORK)/scan_shift_model.sdc: $(VIEWS_SDC_scan_shift) flow/views.mk
 
 # timing model of each mode and corner, with only that corner loaded
 define model_lib
-$(VIEWS_WORK)/lib_$(1)_$(2).md5: $(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_ARC_CHECK) $(VIEWS_WORK)/$(1)_model.sdc $(call views_spef,$(2)) FORCE
-	$$(call stamp,$(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_ARC_CHECK) $(VIEWS_WORK)/$(1)_model.sdc $(call views_spef,$(2)),$(1) $(2) $(VIEWS_PARASITICS))
+$(VIEWS_WORK)/lib_$(1)_$(2).md5: $(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_ARC_CHECK) $(VIEWS_WORK)/$(1)_model.sdc $(SDC_SOURCED) $(call views_spef,$(2)) FORCE
+	$$(call stamp,$(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_ARC_CHECK) $(VIEWS_WORK)/$(1)_model.sdc $(SDC_SOURCED) $(call views_spef,$(2)),$(1) $(2) $(VIEWS_PARASITICS))
 
 $(VIEWS)/uvite_ctc_$(1)_$(2).lib: $(VIEWS_WORK)/lib_$(1)_$(2).md5
 	$$(call view_run,lib,$(2),VIEW_MODE=$(1) VIEW_SDC=$(VIEWS_WORK)/$(1)_model.sdc VIEW_SPEF=$(call views_spef,$(2)) VIEW_PYTHON=$(PYTHON) VIEW_ARC_CHECK=$(VIEWS_ARC_CHECK),$(PNR))
@@ -139,8 +139,8 @@ $(foreach mode,func_hi func_lo,$(eval $(call model_sdc,$(mode))))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call model_lib,$(mode),$(corner)))))
 
 # constraints of each mode as the tool reads them after the tree
-$(VIEWS_WORK)/sdc_%.md5: $(VIEWS_IN) $(VIEWS_SCRIPT) $(call views_spef,slow) FORCE
-	$(call stamp,$(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_SDC_$*) $(call views_spef,slow),$* $(VIEWS_PARASITICS))
+$(VIEWS_WORK)/sdc_%.md5: $(VIEWS_IN) $(VIEWS_SCRIPT) $(SDC_SOURCED) $(call views_spef,slow) FORCE
+	$(call stamp,$(VIEWS_IN) $(VIEWS_SCRIPT) $(VIEWS_SDC_$*) $(SDC_SOURCED) $(call views_spef,slow),$* $(VIEWS_PARASITICS))
 
 $(VIEWS_SDCS): $(VIEWS)/%.sdc: $(VIEWS_WORK)/sdc_%.md5
 	$(call view_run,sdc,slow,VIEW_SDC=$(VIEWS_SDC_$*) VIEW_SPEF=$(call views_spef,slow),$(PNR))
@@ -161,8 +161,8 @@ COMPARE_CASES := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(mode)_%))
 COMPARE_ROUTED := $(COMPARE_CASES:%=$(COMPARE)/%.txt)
 
 define compare_routed
-$(COMPARE)/$(1)_$(2).md5: $(VIEWS_IN) scripts/model_compare.tcl $(VIEWS_SCRIPT) $(VIEWS_WORK)/$(1)_model.sdc $(call views_spef,$(2)) FORCE
-	$$(call stamp,$(VIEWS_IN) scripts/model_compare.tcl $(VIEWS_SCRIPT) $(VIEWS_WORK)/$(1)_model.sdc $(call views_spef,$(2)),$(1) $(2))
+$(COMPARE)/$(1)_$(2).md5: $(VIEWS_IN) scripts/model_compare.tcl $(VIEWS_SCRIPT) $(VIEWS_WORK)/$(1)_model.sdc $(SDC_SOURCED) $(call views_spef,$(2)) FORCE
+	$$(call stamp,$(VIEWS_IN) scripts/model_compare.tcl $(VIEWS_SCRIPT) $(VIEWS_WORK)/$(1)_model.sdc $(SDC_SOURCED) $(call views_spef,$(2)),$(1) $(2))
 
 $(COMPARE)/$(1)_$(2).txt: $(COMPARE)/$(1)_$(2).md5
 	@rm -f $$@
