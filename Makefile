@@ -24,6 +24,7 @@ FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
 SCAN_SWAP := $(BUILD)/scan_swap/scan.odb
 PDN := $(BUILD)/pdn/pdn.odb
 PLACE_GLOBAL := $(BUILD)/place_global/global.odb
+SPARE := $(BUILD)/spare/spare.odb
 SCAN_STITCH := $(BUILD)/scan_stitch/stitched.odb
 PLACE_DETAIL := $(BUILD)/place_detail/placed.odb
 PLACED_DEF := $(BUILD)/place_detail/placed.def
@@ -33,7 +34,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: power-windows-bad filled-picture fill-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: spare-check spare-check-bad power-windows-bad filled-picture fill-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -87,11 +88,19 @@ $(PLACE_GLOBAL): $(BUILD)/place_global/inputs.md5
 	$(STAGE_ENV) STAGE_IN=$(PDN) $(PNR) flow/place_global.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep '^place_global:' $(@D)/log
 
-$(BUILD)/scan_stitch/inputs.md5: $(PLACE_GLOBAL) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
-	$(call stamp,$(PLACE_GLOBAL) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED))
+# spare gates and flops, after the scan swap and ahead of the chains and trees
+$(BUILD)/spare/inputs.md5: $(PLACE_GLOBAL) flow/spare_cells.tcl scripts/spare_sites.py $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
+	$(call stamp,$(PLACE_GLOBAL) flow/spare_cells.tcl scripts/spare_sites.py $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED))
+
+$(SPARE): $(BUILD)/spare/inputs.md5
+	$(STAGE_ENV) STAGE_IN=$(PLACE_GLOBAL) PYTHON=$(PYTHON) $(PNR) flow/spare_cells.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep '^spare_cells: [0-9]* groups\|^spare_sites:' $(@D)/log
+
+$(BUILD)/scan_stitch/inputs.md5: $(SPARE) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
+	$(call stamp,$(SPARE) flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED))
 
 $(SCAN_STITCH): $(BUILD)/scan_stitch/inputs.md5
-	$(STAGE_ENV) STAGE_IN=$(PLACE_GLOBAL) $(PNR) flow/scan_stitch.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	$(STAGE_ENV) STAGE_IN=$(SPARE) $(PNR) flow/scan_stitch.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep '^scan_stitch:' $(@D)/log
 
 $(BUILD)/place_detail/inputs.md5: $(SCAN_STITCH) flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC_HI) $(SDC_SOURCED) FORCE
@@ -216,6 +225,24 @@ scan-shift: $(FINAL_DEF)
 
 scan-shift-bad: $(FINAL_DEF)
 	SCAN_BAD=1 SCAN_NETLIST=$(BUILD)/layout/final.v SCAN_CHAINS=$(BUILD)/scan_stitch/chains.txt SCAN_OUT=$(BUILD)/scan_shift tools/scan_shift.sh
+
+# spare cells of the routed database against the specification's pitch and
+# share, with their table for the hand-off; and the same with a group taken out
+SPARE_CHECK = SETTINGS=flow/settings.tcl SPARE_DB=$(BUILD)/layout/final.odb SPARE_SDC=$(SDC_FUNC_HI) $(PNR) scripts/spare_check.tcl
+
+spare-check: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/spare_check
+	SPARE_TABLE=$(BUILD)/spare_check/spare_cells.csv $(SPARE_CHECK) > $(BUILD)/spare_check/log 2>&1 \
+	  || { grep '^spare_check:' $(BUILD)/spare_check/log | tail -20; exit 1; }
+	@grep '^spare_check:' $(BUILD)/spare_check/log | grep -v ' group [0-9]* at '
+
+spare-check-bad: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/bad
+	@if SPARE_BAD=1 $(SPARE_CHECK) > $(BUILD)/bad/spare_check.log 2>&1; then \
+	  echo "spare-check-bad: the check passed a database with a group taken out"; exit 1; \
+	fi
+	@grep 'bad database\|FAIL' $(BUILD)/bad/spare_check.log | head -4
+	@echo "spare-check-bad: the check fails with a group taken out, as it must"
 
 # skew, insertion and the clock structure of the routed layout, each mode and corner
 CLOCK_TREE_ENV = CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SLOW=$(BUILD)/views/uvite_ctc_slow.spef \

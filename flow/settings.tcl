@@ -129,3 +129,27 @@ set antenna_margin 10
 # route, which then keeps its Metal1 clear of theirs.
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
+
+# spare cells
+# Derived in the specification, Spare cells. A group holds the gates below,
+# with every input on a tie cell of its own group, and a scan flop of each
+# clock domain that has registers within the pitch.
+set spare_prefix spare_
+set spare_pitch 300.0
+set spare_pick_margin 10.0
+set spare_gates {
+  sg13g2_inv_1 2
+  sg13g2_nand2_1 1
+  sg13g2_nor2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_4 1
+  sg13g2_dlygate4sd3_1 1
+  sg13g2_dlygate4sd1_1 1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low {sg13g2_tielo L_LO}
+set spare_tie_high {sg13g2_tiehi L_HI}
+set spare_tie_fanout 8

@@ -31,6 +31,7 @@ ROUNDING = 0.00015
 HOLD_NAME = re.compile(r'^(eco_)?hold\d+$')
 HOLD_MASTER = re.compile(r'^sg13g2_(dlygate4sd[123]_1|buf_\d+)$')
 DELAY_MASTER = re.compile(r'^sg13g2_dlygate')
+SPARE_PREFIX = 'spare_'
 PASSING = re.compile(r'^sg13g2_(buf|inv)_\d+$')
 MACRO_MASTER = re.compile(r'^RM_')
 BIT = re.compile(r'\[\d+\]')
@@ -599,7 +600,9 @@ def hold_section(def_path, masters, nets, crossings_path, budget, out):
     crossings = read_crossings(crossings_path)
     holds = {name: master for name, master in masters.items() if is_hold_cell(name, master)}
     named_other = sorted(n for n, m in masters.items() if HOLD_NAME.match(n) and n not in holds)
-    unnamed_delay = sorted(n for n, m in masters.items() if DELAY_MASTER.match(m) and n not in holds)
+    spare_delay = sorted(n for n, m in masters.items() if DELAY_MASTER.match(m) and n.startswith(SPARE_PREFIX))
+    unnamed_delay = sorted(n for n, m in masters.items()
+                           if DELAY_MASTER.match(m) and n not in holds and not n.startswith(SPARE_PREFIX))
     if not holds:
         raise Failure(f'{def_path}: no hold cells by the rule')
 
@@ -669,7 +672,8 @@ def hold_section(def_path, masters, nets, crossings_path, budget, out):
     out.append('A hold cell is an instance named hold<N> or eco_hold<N> (the names the repair gives) of a delay '
                'cell sg13g2_dlygate4sd1_1, sd2_1 or sd3_1 or a buffer sg13g2_buf_<N>.')
     out.append(f'Delay cells under other names: {len(unnamed_delay)}. '
-               f'Cells named like hold cells but of another type: {len(named_other)}.')
+               f'Cells named like hold cells but of another type: {len(named_other)}. '
+               f'Spare delay cells ({SPARE_PREFIX}*, inputs tied, counted as no hold cell): {len(spare_delay)}.')
     out.append('Each cell is followed forward through the hold cells, plain buffers and inverters it drives to '
                'the pins it finally drives (pins in the table). A cell that reaches several classes is counted once, '
                'in the first of SRAM inputs, crossings, scan, other, and within its class under the group it reaches '

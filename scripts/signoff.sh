@@ -19,6 +19,7 @@ fi
 source scripts/project_checks.sh
 
 project_check scan_shift make scan-shift
+project_check spare_cells make spare-check
 project_check fourstate_reset tools/bench_fourstate.sh regs
 project_check clock_tree make clock-tree
 project_check floorplan_and_chains make check-floorplan

@@ -1,0 +1,208 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $threads
+
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FUNC_HI)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# the cells as globally placed and the pins, each register with the clocks
+# that reach it in func_hi, as the stitcher sorts them
+set table [open $::env(STAGE_DIR)/cells.txt w]
+set core [$block getCoreArea]
+puts $table "core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
+set clock_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    puts $table "macro [$inst getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    error "spare_cells: [$inst getName] is already in the design"
+  }
+  set domain -
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]} {
+    set clocks [lmap clock [get_property [sta::db_to_sta_pin $clock_pin] clocks] {get_name $clock}]
+    set domain [join [lsort $clocks] +]
+    if {$domain eq ""} {
+      error "spare_cells: register [$inst getName] has no clock"
+    }
+    dict incr clock_nets $domain,[[$clock_pin getNet] getName]
+  }
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  puts $table "cell [$inst getName] [$master getName] $x $y $domain"
+}
+# every port gets a buffer beside its pin, after this stage for the scan ports
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [microns [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]]
+    set y [microns [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+    puts $table "cell [$bterm getName] port $x $y -"
+  }
+}
+close $table
+
+# A spare flop of a domain clocks from the net that most of the domain's
+# registers share, the ungated trunk, so that the tree builder makes it a
+# sink of one of the domain's leaves.
+set domain_net {}
+foreach {key count} $clock_nets {
+  set domain [lindex [split $key ,] 0]
+  if {![dict exists $domain_net $domain] || $count > [lindex [dict get $domain_net $domain] 1]} {
+    dict set domain_net $domain [list [join [lrange [split $key ,] 1 end] ,] $count]
+  }
+}
+dict for {domain entry} $domain_net {
+  puts "spare_cells: domain $domain clocks its spare flops from [lindex $entry 0] ([lindex $entry 1] registers)"
+}
+
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+set radius [expr {$spare_pitch - $spare_pick_margin}]
+puts [exec $python scripts/spare_sites.py $::env(STAGE_DIR)/cells.txt $::env(STAGE_DIR)/sites.txt \
+  --radius $radius --pitch $spare_pitch --macro-halo [expr {max($sram_halo_x, $sram_halo_y) + 10.0}]]
+
+set tie_low [$db findMaster [lindex $spare_tie_low 0]]
+set tie_high [$db findMaster [lindex $spare_tie_high 0]]
+set flop_master [$db findMaster $spare_flop]
+set scan_enable [$block findNet scan_en]
+
+# ties of one kind for a group, a new one every spare_tie_fanout inputs
+proc tie_input {iterm group kind} {
+  upvar #0 ties ties
+  set key $group,$kind
+  if {![dict exists $ties $key] || [lindex [dict get $ties $key] 1] >= $::spare_tie_fanout} {
+    set block [ord::get_db_block]
+    set index [expr {[dict exists $ties $key] ? [lindex [dict get $ties $key] 2] + 1 : 0}]
+    set spec [expr {$kind eq "low" ? $::spare_tie_low : $::spare_tie_high}]
+    set name [format "%sg%02d_tie%s_%d" $::spare_prefix $group $kind $index]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $spec 0]] $name]
+    set net [odb::dbNet_create $block [format "%sg%02d_%s_%d" $::spare_prefix $group $kind $index]]
+    [$tie findITerm [lindex $spec 1]] connect $net
+    dict lappend ::group_ties $group $tie
+    dict set ties $key [list $net 0 $index $tie]
+  }
+  lassign [dict get $ties $key] net used index tie
+  $iterm connect $net
+  dict set ties $key [list $net [expr {$used + 1}] $index $tie]
+}
+
+# each group's cells in three abutting rows about its site; detailed
+# placement legalizes them among the design's cells
+proc place_group {cells x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set height [$site getHeight]
+  set pitch [$site getWidth]
+  set rows {{} {} {}}
+  set widths {0 0 0}
+  foreach inst $cells {
+    set row [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+    lset rows $row [concat [lindex $rows $row] [list $inst]]
+    lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
+  }
+  set core [$block getCoreArea]
+  set base [expr {[$core yMin] + (round($y * $dbu) - [$core yMin]) / $height * $height - $height}]
+  foreach row $rows width $widths offset {0 1 2} {
+    set left [expr {round($x * $dbu) - $width / 2}]
+    set left [expr {[$core xMin] + ($left - [$core xMin]) / $pitch * $pitch}]
+    foreach inst $row {
+      $inst setLocation $left [expr {$base + $offset * $height}]
+      $inst setPlacementStatus PLACED
+      incr left [[$inst getMaster] getWidth]
+    }
+  }
+}
+
+set ties {}
+set group_ties {}
+set groups 0
+set counts {}
+set sites [open $::env(STAGE_DIR)/sites.txt]
+while {[gets $sites line] >= 0} {
+  set domains [lassign $line group x y]
+  set cells {}
+  foreach {name count} $spare_gates {
+    set master [$db findMaster $name]
+    for {set i 0} {$i < $count} {incr i} {
+      set inst [odb::dbInst_create $block $master [format "%sg%02d_%s_%d" $spare_prefix $group [string map {sg13g2_ {}} $name] $i]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          tie_input $iterm $group low
+        }
+      }
+      $inst setDoNotTouch 1
+      lappend cells $inst
+      dict incr counts $name
+    }
+  }
+
+  # spare flops stay free of dont_touch, which stops the tree builder, and
+  # join scan_en and the chains as every other flop
+  foreach domain $domains {
+    if {$domain eq "-"} {
+      continue
+    }
+    set label [string map {+ _} $domain]
+    set flop [odb::dbInst_create $block $flop_master [format "%sg%02d_flop_%s" $spare_prefix $group $label]]
+    set q [odb::dbNet_create $block [format "%sg%02d_flop_%s_q" $spare_prefix $group $label]]
+    [$flop findITerm Q] connect $q
+    [$flop findITerm SCD] connect $q
+    set held [$scan_enable isDoNotTouch]
+    $scan_enable setDoNotTouch 0
+    [$flop findITerm SCE] connect $scan_enable
+    $scan_enable setDoNotTouch $held
+    [$flop findITerm CLK] connect [$block findNet [lindex [dict get $domain_net $domain] 0]]
+    tie_input [$flop findITerm D] $group low
+    tie_input [$flop findITerm RESET_B] $group high
+    lappend cells $flop
+    dict incr counts $spare_flop
+  }
+
+  lappend cells {*}[dict get $group_ties $group]
+  place_group $cells $x $y
+  incr groups
+  puts "spare_cells: group $group at ($x, $y), [llength $cells] cells, flops for [join $domains {, }]"
+}
+close $sites
+
+# Repair may neither size nor remove the spare gates and ties, nor buffer the
+# tie nets. The flops stay free, as the tree builder needs.
+foreach net [$block getNets] {
+  if {[string match $spare_prefix*_low_* [$net getName]] || [string match $spare_prefix*_high_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+set area 0.0
+set total 0
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    set master [$inst getMaster]
+    if {![$master isSequential]} {
+      $inst setDoNotTouch 1
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr total
+  }
+}
+puts "spare_cells: $groups groups, $total cells with their ties, [format %.1f $area] um2"
+dict for {name count} $counts {
+  puts "spare_cells: $count $name"
+}
+
+global_connect
+
+write_db $::env(STAGE_DIR)/spare.odb
+write_def $::env(STAGE_DIR)/spare.def
