@@ -408,6 +408,134 @@ every port by name and carry none of the committed files' comments, so the
 reasons for each constraint stand in the committed files under
 ``constraints/``.
 
+Each ``-reference_pin`` of a written file names the register that the views'
+session chose for that clock. The session reads the constraints before the
+SPEF, so the choice is made at the slow corner before the extracted
+parasitics are annotated. Sign-off chooses again in each mode and at each
+corner, from its own extraction, and the written files are delivered as they
+are. The table below gives, for every clock with a reference register, the
+register that the written file names, sign-off's register at each corner, and
+the clock's arrival at the written file's register minus its arrival at
+sign-off's, in ps. Both arrivals are sign-off's own, midway between early and
+late, from the ``sink`` and ``reference`` lines of its timing table
+(``sta.tsv``) of that mode and corner, so no timing session of the project is
+involved. A positive difference means that the written file counts that
+clock's port budgets from a later clock arrival than sign-off does, so its
+inputs arrive later and its outputs are required later by that amount. In
+``func_lo``, ``clk_core`` and ``clk_mem`` time only the clock enables
+(``in_clk_en``, ``out_clk_en``, ``phy_clk_en``), and the other ports of the
+west, east and south interfaces count from the divided clocks.
+
+The table is written by ``scripts/reference_table.py`` (``make
+reference-table``) into ``build/reference_table/references.rst`` and copied
+from there unchanged. The script reads the written files in ``build/views/``
+and the timing folder of a sign-off run (``build/signoff/full/timing`` unless
+``REFERENCE_TIMING`` names another), and rebuilds neither. ``make signoff``
+writes the table after its sign-off run. The script stops without a table on
+a missing file, corner or line, on a line that it cannot read, on a clock
+with more than one reference register, and on a written register that
+sign-off does not time as a register of that clock. ``make
+reference-table-bad`` shows it failing.
+
+The table below is a placeholder. It comes from the trial layout try4 and its
+sign-off run, which are not recorded runs, and must be replaced by the table
+of the release run.
+
+.. list-table:: Reference registers (trial layout try4 and its sign-off run)
+   :header-rows: 1
+   :widths: 10 10 22 18 7 18 7 18 7
+
+   * - mode
+     - clock
+     - register in the written SDC
+     - sign-off's register, slow
+     - slow, ps
+     - sign-off's register, typ
+     - typ, ps
+     - sign-off's register, fast
+     - fast, ps
+   * - ``func_hi``
+     - ``clk_core``
+     - ``u_wbuf/g_write_half[0].data_stored[0]$_DFF_P_``
+     - ``u_egress/g_fifo_entry[2].data_stored[19]$_DFF_P_``
+     - -57.9
+     - ``u_egress/g_fifo_entry[4].first_stored$_DFF_P_``
+     - -31.8
+     - ``u_rbuf/g_capture[2].captured[27]$_DFF_P_``
+     - -17.4
+   * - ``func_hi``
+     - ``clk_mem``
+     - ``u_rbuf/g_write_slot[1].data_stored[14]$_DFF_P_``
+     - ``u_addrgen/act_t_rp[2]$_DFF_PP0_``
+     - -16.7
+     - ``u_phy_if/phy_wdata[9]$_DFF_PP0_``
+     - -5.7
+     - ``u_addrgen/wr_req_row[0]$_DFFE_PP0P_``
+     - -0.1
+   * - ``func_hi``
+     - ``hclk``
+     - ``u_ahb/g_gray_sync[0].u_line_err_sync/sync_stage1$_DFF_PP0_``
+     - ``u_ahb/edac_capture[10]$_DFFE_PP_``
+     - +32.5
+     - ``u_ahb/data_index[1]$_DFFE_PP0P_``
+     - +13.2
+     - ``spare_g25_flop_hclk``
+     - +0.9
+   * - ``func_lo``
+     - ``clk_core``
+     - ``u_clock/in_clk_en$_DFF_PP0_``
+     - ``u_clock/core_fast_enable$_DFF_PP0_``
+     - +112.1
+     - ``u_clock/core_fast_enable$_DFF_PP0_``
+     - +76.2
+     - ``u_clock/core_fast_enable$_DFF_PP0_``
+     - +50.1
+   * - ``func_lo``
+     - ``clk_core_d2``
+     - ``u_wbuf/g_write_half[0].data_stored[0]$_DFF_P_``
+     - ``u_rbuf/read_addr[1][1]$_DFFE_PP_``
+     - -61.7
+     - ``spare_g04_flop_clk_core``
+     - -34.7
+     - ``spare_g10_flop_clk_core``
+     - -19.7
+   * - ``func_lo``
+     - ``clk_mem``
+     - ``u_clock/mem_fast_enable$_DFF_PP0_``
+     - ``u_clock/mem_fast_sync_stage1$_DFF_PP0_``
+     - +0.3
+     - ``u_clock/mem_fast_sync_stage1$_DFF_PP0_``
+     - +0.3
+     - ``u_clock/mem_fast_sync_stage1$_DFF_PP0_``
+     - +0.3
+   * - ``func_lo``
+     - ``clk_mem_d2``
+     - ``u_rbuf/g_write_slot[1].data_stored[14]$_DFF_P_``
+     - ``u_sched/g_queue[1].g_entry[18].row_stored[6]$_DFF_P_``
+     - -17.5
+     - ``u_wbuf/g_capture_half[1].captured[20]$_DFF_P_``
+     - -6.3
+     - ``u_sched/g_queue[0].g_entry[19].row_stored[11]$_DFF_P_``
+     - -0.4
+   * - ``func_lo``
+     - ``hclk``
+     - ``u_ahb/g_gray_sync[0].u_line_err_sync/sync_stage1$_DFF_PP0_``
+     - ``u_ahb/edac_capture[10]$_DFFE_PP_``
+     - +32.5
+     - ``u_ahb/data_index[1]$_DFFE_PP0P_``
+     - +13.2
+     - ``spare_g25_flop_hclk``
+     - +0.9
+   * - ``scan_shift``
+     - ``scan_clk``
+     - ``u_rbuf/g_write_slot[1].addr_stored[4]$_DFF_P_``
+     - ``u_sched/g_queue[0].g_entry[5].tag_stored[3]$_DFF_P_``
+     - -28.8
+     - ``u_addrgen/last_block[0]$_DFF_PP0_``
+     - -10.8
+     - ``u_ahb/cfg_init_wait[7]$_DFFE_PP0P_``
+     - -4.4
+
 Pin order
 ---------
 
@@ -442,6 +570,13 @@ Building
    * - ``model-compare-bad``
      - the comparison on a model from the wrong corner's SPEF and the arc
        check on a model without ``scan_in[0]`` arcs, both of which must fail
+   * - ``reference-table``
+     - the table of reference registers (see Constraints), into
+       ``build/reference_table/``
+   * - ``reference-table-bad``
+     - the same table from sign-off timing without its reference lines, a
+       written SDC with a reference pin cut off and a missing written SDC,
+       each of which must stop it
 
 Each view is also a target under its own path, for example
 ``build/views/uvite_ctc_func_lo_fast.lib``. Every run prints ``views: NAME written``.
@@ -502,9 +637,10 @@ Known limits
   for rising and falling data differ.
 - A model's clock-to-output is right at the chip only with the block's 5%
   cell-delay derate applied to it (see Timing model).
-- Each written SDC names the reference register chosen at the slow corner.
-  Sign-off chooses it at each corner, so a fast-corner run of the written SDC
-  can differ from sign-off by the spread of the registers around the mean.
+- Each written SDC names one reference register for each clock, chosen at
+  the slow corner before the parasitics are read. Its clock arrival differs
+  from that of sign-off's register at each corner by the amounts given under
+  Constraints, and port timing from the written SDC moves by the same amount.
 - The netlist has no supply connections.
 - The fast corner pairs cells at -40 C with the SRAM at -55 C.
 

@@ -213,3 +213,52 @@ else
 model-compare model-compare-bad:
 	@echo "$@: the comparison needs the routed database's SPEF, not VIEWS_PARASITICS=$(VIEWS_PARASITICS)"; exit 1
 endif
+
+# The written constraints name the reference register that the views' session
+# picks, which can differ from sign-off's at each of its corners. The table
+# reads the views and a sign-off run as they stand and rebuilds neither.
+REFERENCE_VIEWS ?= $(BUILD)/views
+REFERENCE_TIMING ?= $(BUILD)/signoff/full/timing
+REFERENCE_RUN ?= views and sign-off run full at commit $(shell git rev-parse --short HEAD)
+REFERENCE_CORNERS := slow typ fast
+REFERENCE_OUT := $(BUILD)/reference_table
+REFERENCE_BAD := $(REFERENCE_OUT)/bad
+REFERENCE_TABLE = $(PYTHON) scripts/reference_table.py --modes $(VIEWS_MODES) --corners $(REFERENCE_CORNERS)
+
+.PHONY: reference-table reference-table-bad
+
+reference-table:
+	$(REFERENCE_TABLE) --views $(REFERENCE_VIEWS) --timing $(REFERENCE_TIMING) --run "$(REFERENCE_RUN)" \
+	  --out $(REFERENCE_OUT)/references.rst
+
+# Sign-off's func_hi timing at the slow corner without its reference lines, a
+# written func_lo SDC with a reference pin cut off and no scan_shift SDC must
+# each stop the table, and each be named. The other inputs are linked.
+reference-table-bad:
+	@rm -rf $(REFERENCE_BAD)
+	@for input in $(REFERENCE_TIMING)/func_hi $(REFERENCE_VIEWS)/func_hi.sdc $(REFERENCE_VIEWS)/func_lo.sdc; do \
+	  test -e $$input || { echo "reference-table-bad: no input $$input"; exit 1; }; \
+	done
+	@for tsv in $(REFERENCE_TIMING)/*/*/sta.tsv; do \
+	  corner=$$(basename $$(dirname $$tsv)); mode=$$(basename $$(dirname $$(dirname $$tsv))); \
+	  copy=$(REFERENCE_BAD)/timing/$$mode/$$corner/sta.tsv; mkdir -p $$(dirname $$copy) || exit 1; \
+	  case $$mode/$$corner in \
+	    func_hi/slow_*) echo "awk -f tests/cases/signoff_without_references.awk $$tsv > $$copy"; \
+	      awk -f tests/cases/signoff_without_references.awk $$tsv > $$copy ;; \
+	    *) ln -s "$$(realpath $$tsv)" $$copy ;; \
+	  esac || exit 1; \
+	done
+	@mkdir -p $(REFERENCE_BAD)/views
+	ln -s "$$(realpath $(REFERENCE_VIEWS)/func_hi.sdc)" $(REFERENCE_BAD)/views/func_hi.sdc
+	sed -f tests/cases/reference_pin_cut.sed $(REFERENCE_VIEWS)/func_lo.sdc > $(REFERENCE_BAD)/views/func_lo.sdc
+	@if $(REFERENCE_TABLE) --views $(REFERENCE_BAD)/views --timing $(REFERENCE_BAD)/timing --run "bad inputs" \
+	  --out $(REFERENCE_BAD)/references.rst > $(REFERENCE_BAD)/run.log 2>&1; then \
+	  echo "reference-table-bad: the table was made from the bad inputs"; exit 1; \
+	fi
+	@grep 'FAIL' $(REFERENCE_BAD)/run.log | cut -c1-160 | head -8
+	@for text in 'func_hi/slow_[^ ]*/sta.tsv holds no reference line' 'func_lo.sdc:[0-9]*: unparsed reference' \
+	  'cannot read [^ ]*/scan_shift.sdc'; do \
+	  grep -q "$$text" $(REFERENCE_BAD)/run.log || { echo "reference-table-bad: not named: $$text"; exit 1; }; \
+	done
+	@test ! -e $(REFERENCE_BAD)/references.rst || { echo "reference-table-bad: a table was left behind"; exit 1; }
+	@echo "reference-table-bad: the table fails on each bad input, as it must"

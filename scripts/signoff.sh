@@ -54,6 +54,10 @@ if ! make integration-figures > "$out/integration.log" 2>&1; then
   echo "integration_figures: FAIL, see $out/integration.log" | tee -a "$summary"
   misses+=("integration_figures")
 fi
+if ! make reference-table reference-table-bad > "$out/reference_table.log" 2>&1; then
+  echo "reference_table: FAIL, see $out/reference_table.log" | tee -a "$summary"
+  misses+=("reference_table")
+fi
 if ! make fill-effect > "$out/fill_effect.log" 2>&1; then
   echo "fill_effect: FAIL, see $out/fill_effect.log" | tee -a "$summary"
   misses+=("fill_effect")

@@ -1,0 +1,3 @@
+# sign-off's timing table without its reference lines
+BEGIN { FS = "\t" }
+$1 != "reference"

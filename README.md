@@ -371,7 +371,8 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 | `make exit-run` | the exit run of the requirements on the RTL and on the routed netlist, with the pulse widths and switch times as FIGURE lines in `build/exit/summary.txt` |
 | `make exit-run-sdf` | the same on the routed netlist with the routed delays of each corner annotated (`make exit-run-bad`, `make exit-run-sdf-bad` show it failing) |
 | `make integration-figures` | the tables of the integration notes from the routed database and the last sign-off run, and the chains' order file |
-| `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report, the integration figures and the fill's effect; with `SIGNOFF_RELEASE=1` the sign-off runs with `--release` (the release bars), with `SIGNOFF_RECORD=1` it writes `runs/signoff.csv` (a plain run only) |
+| `make reference-table` | the reference register of each clock in the written constraints against sign-off's at each corner, from the views and the last sign-off run (`make reference-table-bad` shows it failing) |
+| `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report, the integration figures, the reference-register table and the fill's effect; with `SIGNOFF_RELEASE=1` the sign-off runs with `--release` (the release bars), with `SIGNOFF_RECORD=1` it writes `runs/signoff.csv` (a plain run only) |
 | `make clock-tree` | skew, insertion and stage budget in every mode and corner, and the clock paths to every SRAM |
 | `make closure-report` | worst paths of the last sign-off run by mode, and the hold cells by endpoint |
 | `make fill-effect` | the fill's effect on the clock trees and worst paths, with the fill extracted |
