@@ -139,6 +139,23 @@ puts "place_global: $members cells of u_clock held under the clock pins"
 # whose chains come later, are left out here.
 buffer_ports -buffer_cell $port_buffer
 
+# Setup repair rebuilds cones of logic through a port buffer and can leave a
+# port on a gate (out_tready once went to a nand3 and an inverter), so the
+# port buffers are kept as the scan ports' are.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "place_global: $held port buffers kept from repair"
+
 # scan_en gets its tree by place when the chains are stitched, not from the
 # placer's repair
 set_dont_touch [get_nets scan_en]
