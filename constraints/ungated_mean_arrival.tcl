@@ -1,7 +1,8 @@
 # A gated register keeps no clock while its gate is closed, as the error
-# counters' gate is for whole runs, so it cannot serve as the reference. The
-# reference is the ungated register nearest the mean, ranked by its largest
-# offset over the session's corners as at_mean_arrival ranks.
+# counters' gate is for whole runs, so it cannot serve as the reference, nor
+# can a spare flip-flop, whose clock a metal fix may move. The reference is
+# the ungated register nearest the mean, ranked by its largest offset over
+# the session's corners as at_mean_arrival ranks.
 proc at_ungated_mean_arrival {clock} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return [list -clock $clock]
@@ -13,6 +14,7 @@ proc at_ungated_mean_arrival {clock} {
   set ranked {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {[string match spare_* [get_full_name $pin]]} continue
 
     # back through buffers and inverters to the test mux
     set gated 0
