@@ -241,6 +241,8 @@ spare-check-bad: $(FINAL_DEF)
 	@if SPARE_BAD=1 $(SPARE_CHECK) > $(BUILD)/bad/spare_check.log 2>&1; then \
 	  echo "spare-check-bad: the check passed a database with a group taken out"; exit 1; \
 	fi
+	@grep -q 'FAIL design cell .* from the nearest complete group' $(BUILD)/bad/spare_check.log \
+	  || { echo "spare-check-bad: the check failed, but not on the distance to a group"; tail -5 $(BUILD)/bad/spare_check.log; exit 1; }
 	@grep 'bad database\|FAIL' $(BUILD)/bad/spare_check.log | head -4
 	@echo "spare-check-bad: the check fails with a group taken out, as it must"
 

@@ -35,33 +35,53 @@ proc physical {master} {
   expr {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]}
 }
 
-# a bad database: the group nearest to the most design cells taken out
+# a bad database: the group taken out that is the only one within the pitch
+# of the most design cells
 if {[info exists ::env(SPARE_BAD)] && $::env(SPARE_BAD)} {
-  set centres {}
+  set members {}
   foreach inst [$block getInsts] {
-    if {[regexp "^${spare_prefix}g(\\d+)_" [$inst getName]] -> group} {
-      dict lappend centres $group [center $inst]
+    if {[regexp "^${spare_prefix}g(\\d+)_" [$inst getName] -> group]} {
+      dict lappend members $group [center $inst]
     }
   }
-  set nearest {}
+  set centres {}
+  dict for {group places} $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach place $places {
+      set sum_x [expr {$sum_x + [lindex $place 0]}]
+      set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+    dict set centres $group [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+  }
+  set alone {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [physical $master] || [string match $spare_prefix* [$inst getName]]} continue
     lassign [center $inst] x y
-    set best {}
-    dict for {group places} $centres {
-      lassign [lindex $places 0] gx gy
-      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $group $distance]
+    set near {}
+    dict for {group centre} $centres {
+      if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $spare_pitch} {
+        lappend near $group
       }
     }
-    dict incr nearest [lindex $best 0]
+    if {[llength $near] == 1} {
+      dict incr alone [lindex $near 0]
+    }
   }
-  set taken [lindex [lsort -integer -decreasing -stride 2 -index 1 $nearest] 0]
+  if {![dict size $alone]} {
+    error "spare_check: no group is the only one within the pitch of a design cell"
+  }
+  set taken [lindex [lsort -integer -decreasing -stride 2 -index 1 $alone] 0]
   set removed 0
   foreach inst [$block getInsts] {
     if {[string match [format "%sg%s_*" $spare_prefix $taken] [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
       incr removed
     }

@@ -144,6 +144,12 @@ def main():
                 if clear(*trial[index]) and covered:
                     moved = trial
         sites = moved
+    while True:
+        reached = manhattan(sites, points) <= radius
+        own = (reached & (reached.sum(axis=0) == 1)).sum(axis=1)
+        if own.min() > 0:
+            break
+        sites = numpy.delete(sites, int(numpy.argmin(own)), axis=0)
 
     # registers still move in legalization, so a domain counts a step
     # beyond the pitch
