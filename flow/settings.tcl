@@ -102,8 +102,11 @@ set clock_wire_layer Metal5
 set front_end_registers {*_div_q*}
 # The divided legs run through five cells ahead of their trees. The mux
 # behind each divider gets the stronger cell, and the divider's data loads go
-# behind a buffer, so that its output drives the mux alone.
-set front_end_sizes {*_d2_mux/u_cell sg13g2_mux2_2}
+# behind a buffer, so that its output drives the mux alone. The core and
+# memory test muxes, which clock the dividers, get it too: repair left one of
+# them at drive 1 in a trial layout, and the memory leg's front end reached
+# 1.468 ns against 1.4.
+set front_end_sizes {*_d2_mux/u_cell sg13g2_mux2_2 u_core_test_mux/u_cell sg13g2_mux2_2 u_mem_test_mux/u_cell sg13g2_mux2_2}
 set divider_load_buffer sg13g2_buf_2
 
 # hold repair
@@ -150,6 +153,22 @@ set spare_gates {
   sg13g2_dlygate4sd1_1 1
 }
 set spare_flop sg13g2_sdfrbpq_1
+# The pad legs ahead of the rate muxes clock only the clock unit's and reset
+# unit's own registers, whose mean the port enables are held to in func_lo,
+# so no spare flop takes its clock there.
+set spare_clock_excluded {u_clock/u_core_test_mux/u_cell u_clock/u_mem_test_mux/u_cell}
+# A generated clock belongs to its master's domain, as in the crossing
+# analysis: the divided clocks' own registers are synchronizers in the clock
+# unit, on legs ahead of the trees.
+set spare_master_clocks {clk_core_d2 clk_core clk_mem_d2 clk_mem}
+set spare_keepout_margin 40.0
+# The memory domain's registers stand all over the die, so its trunk already
+# spans it and its spare flops join the trunk. The channels' clock gates feed
+# local banks, and far spare flops on them stretched the memory tree to
+# 1.657 ns against DR-12's 1.6 (trial layout). The core and hclk trunks span
+# less, and their spare flops join the nearest register's net: on the core
+# trunk they stretched the core tree to 1.666 ns.
+set spare_trunk_domains {clk_mem}
 set spare_tie_low {sg13g2_tielo L_LO}
 set spare_tie_high {sg13g2_tiehi L_HI}
 set spare_tie_fanout 8

@@ -18,7 +18,8 @@ proc microns {value} {
 set table [open $::env(STAGE_DIR)/cells.txt w]
 set core [$block getCoreArea]
 puts $table "core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
-set clock_nets {}
+set domain_registers {}
+set trunk_counts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
@@ -32,12 +33,34 @@ foreach inst [$block getInsts] {
   set domain -
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin ne "NULL" && [$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]} {
-    set clocks [lmap clock [get_property [sta::db_to_sta_pin $clock_pin] clocks] {get_name $clock}]
+    set clocks {}
+    foreach clock [get_property [sta::db_to_sta_pin $clock_pin] clocks] {
+      set clock [get_name $clock]
+      lappend clocks [expr {[dict exists $spare_master_clocks $clock] ? [dict get $spare_master_clocks $clock] : $clock}]
+    }
+    set clocks [lsort -unique $clocks]
     set domain [join [lsort $clocks] +]
     if {$domain eq ""} {
       error "spare_cells: register [$inst getName] has no clock"
     }
-    dict incr clock_nets $domain,[[$clock_pin getNet] getName]
+    set front_end 0
+    foreach pattern $front_end_registers {
+      if {[string match u_clock/$pattern [string map {\\ {}} [$inst getName]]]} {
+        set front_end 1
+      }
+    }
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string map {\\ {}} [[$iterm getInst] getName]] in $spare_clock_excluded} {
+        set front_end 1
+      }
+    }
+    dict incr trunk_counts $domain,[[$clock_pin getNet] getName]
+    if {!$front_end} {
+      set box [$inst getBBox]
+      set unit [expr {[string match u_clock/* [string map {\\ {}} [$inst getName]]] ? "clock_unit" : "design"}]
+      dict lappend domain_registers $domain,$unit [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [$clock_pin getNet]]
+    }
   }
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -52,26 +75,51 @@ foreach bterm [$block getBTerms] {
     puts $table "cell [$bterm getName] port $x $y -"
   }
 }
-close $table
-
-# A spare flop of a domain clocks from the net that most of the domain's
-# registers share, the ungated trunk, so that the tree builder makes it a
-# sink of one of the domain's leaves.
-set domain_net {}
-foreach {key count} $clock_nets {
-  set domain [lindex [split $key ,] 0]
-  if {![dict exists $domain_net $domain] || $count > [lindex [dict get $domain_net $domain] 1]} {
-    dict set domain_net $domain [list [join [lrange [split $key ,] 1 end] ,] $count]
+# the clock unit's region, where a group would push the front-end cells apart
+foreach region [$block getRegions] {
+  if {[$region getName] eq "clock_unit"} {
+    foreach box [$region getBoundaries] {
+      puts $table "keepout clock_unit [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
+    }
   }
 }
-dict for {domain entry} $domain_net {
-  puts "spare_cells: domain $domain clocks its spare flops from [lindex $entry 0] ([lindex $entry 1] registers)"
+close $table
+
+# A spare flop of a domain in spare_trunk_domains takes the net that most of
+# that domain's registers share; any other takes the clock net of the nearest
+# register of its domain, so that the tree builder puts it in that register's
+# leaf cluster. The clock unit's own registers sit on the pad legs ahead of
+# the rate muxes, so they are taken only for a domain that has no other.
+set trunk_net {}
+foreach {key count} $trunk_counts {
+  set domain [lindex [split $key ,] 0]
+  if {![dict exists $trunk_net $domain] || $count > [lindex [dict get $trunk_net $domain] 1]} {
+    dict set trunk_net $domain [list [join [lrange [split $key ,] 1 end] ,] $count]
+  }
+}
+proc nearest_clock_net {domain x y} {
+  if {$domain in $::spare_trunk_domains} {
+    return [[ord::get_db_block] findNet [lindex [dict get $::trunk_net $domain] 0]]
+  }
+  set best {}
+  set key $domain,design
+  if {![dict exists $::domain_registers $key]} {
+    set key $domain,clock_unit
+  }
+  foreach register [dict get $::domain_registers $key] {
+    lassign $register rx ry net
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  lindex $best 1
 }
 
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 set radius [expr {$spare_pitch - $spare_pick_margin}]
 puts [exec $python scripts/spare_sites.py $::env(STAGE_DIR)/cells.txt $::env(STAGE_DIR)/sites.txt \
-  --radius $radius --pitch $spare_pitch --macro-halo [expr {max($sram_halo_x, $sram_halo_y) + 10.0}]]
+  --radius $radius --pitch $spare_pitch --keepout-margin $spare_keepout_margin --macro-halo [expr {max($sram_halo_x, $sram_halo_y) + 10.0}]]
 
 set tie_low [$db findMaster [lindex $spare_tie_low 0]]
 set tie_high [$db findMaster [lindex $spare_tie_high 0]]
@@ -164,7 +212,8 @@ while {[gets $sites line] >= 0} {
     $scan_enable setDoNotTouch 0
     [$flop findITerm SCE] connect $scan_enable
     $scan_enable setDoNotTouch $held
-    [$flop findITerm CLK] connect [$block findNet [lindex [dict get $domain_net $domain] 0]]
+    set clock_net [nearest_clock_net $domain [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    [$flop findITerm CLK] connect $clock_net
     tie_input [$flop findITerm D] $group low
     tie_input [$flop findITerm RESET_B] $group high
     lappend cells $flop
@@ -175,6 +224,11 @@ while {[gets $sites line] >= 0} {
   place_group $cells $x $y
   incr groups
   puts "spare_cells: group $group at ($x, $y), [llength $cells] cells, flops for [join $domains {, }]"
+  foreach inst $cells {
+    if {[[$inst getMaster] isSequential]} {
+      puts "spare_cells:   [$inst getName] clocked from [[[$inst findITerm CLK] getNet] getName]"
+    }
+  }
 }
 close $sites
 

@@ -68,8 +68,8 @@ if {$estimated} {
   read_spef $spef
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 
-  # Unconnected macro outputs and unused inputs carry no wire, so only a
-  # driver with a load counts as missing.
+  # Unconnected macro outputs, unused inputs and the open outputs of spare
+  # gates carry no wire, so only a driver with a load counts as missing.
   set missing {}
   foreach line [lrange [split $text \n] 1 end] {
     set name [string trim $line]
@@ -85,7 +85,7 @@ if {$estimated} {
     } elseif {$port ne "" && [find_object nets $name] ne ""} {
       set ends [llength [get_pins -quiet -of_objects [find_object nets $name]]]
     }
-    if {$ends ne "0"} {
+    if {$ends eq "unknown" || $ends > 0} {
       lappend missing $name
     }
   }

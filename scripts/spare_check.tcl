@@ -26,9 +26,15 @@ proc area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
+# a generated clock counts in its master's domain, as the layout stage counts it
 proc domain_of {inst} {
   set pin [$inst findITerm CLK]
-  join [lsort [lmap clock [get_property [sta::db_to_sta_pin $pin] clocks] {get_name $clock}]] +
+  set clocks {}
+  foreach clock [get_property [sta::db_to_sta_pin $pin] clocks] {
+    set clock [get_name $clock]
+    lappend clocks [expr {[dict exists $::spare_master_clocks $clock] ? [dict get $::spare_master_clocks $clock] : $clock}]
+  }
+  join [lsort -unique $clocks] +
 }
 
 proc physical {master} {
@@ -227,7 +233,10 @@ dict for {group members} $groups {
     $group $gx $gy [llength $members] $extent [expr {[llength $domains] ? [join [lsort $domains] {, }] : "none"}]]
 }
 
-# a group holds a spare flop of every domain with a register within the pitch
+# a group holds a spare flop of every domain with a register within half the
+# pitch; beyond that the layout leaves it out where the domain's registers
+# keep a flop within the pitch, as the last check below measures
+set left_out 0
 foreach entry $complete {
   lassign $entry gx gy group
   set own {}
@@ -238,14 +247,24 @@ foreach entry $complete {
   }
   dict for {domain places} $registers {
     if {$domain in $own} continue
+    set nearest inf
+    set name {}
     foreach place $places {
-      if {abs([lindex $place 0] - $gx) + abs([lindex $place 1] - $gy) <= $spare_pitch} {
-        fail "group $group has no spare flop of $domain, whose register [lindex $place 2] lies within the pitch"
-        break
+      set distance [expr {abs([lindex $place 0] - $gx) + abs([lindex $place 1] - $gy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set name [lindex $place 2]
       }
+    }
+    if {$nearest <= $spare_pitch / 2} {
+      fail "group $group has no spare flop of $domain, whose register $name lies within half the pitch"
+    } elseif {$nearest <= $spare_pitch} {
+      incr left_out
     }
   }
 }
+
+puts "spare_check: $left_out flops left out of groups whose nearest register of the domain lies beyond half the pitch"
 
 # the largest distance from a design cell to the centre of a complete group,
 # and from a register to a spare flop of its own domain

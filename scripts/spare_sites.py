@@ -5,7 +5,8 @@ Reads the cell and pin table that flow/spare_cells.tcl writes and chooses the
 fewest sites it can find such that every cell, pin and free row place lies
 within the radius of one, then moves each site into the logic around it. A
 site takes a spare flip-flop of every clock domain that has a register within
-the pitch. Writes one line per group: index, x, y (um) and the domains.
+the pitch, but for a flop that no register of its domain needs. Writes one
+line per group: index, x, y (um) and the domains.
 """
 
 import argparse
@@ -15,7 +16,7 @@ import numpy
 
 
 def read_table(path):
-    cells, macros, core = [], [], None
+    cells, macros, keepouts, core = [], [], [], None
     with open(path) as table:
         for line in table:
             fields = line.split()
@@ -25,13 +26,15 @@ def read_table(path):
                 core = [float(value) for value in fields[1:5]]
             elif fields[0] == 'macro':
                 macros.append([float(value) for value in fields[2:6]])
+            elif fields[0] == 'keepout':
+                keepouts.append([float(value) for value in fields[2:6]])
             elif fields[0] == 'cell':
                 cells.append((float(fields[3]), float(fields[4]), fields[5]))
             else:
                 raise SystemExit('spare_sites: unknown line in %s: %s' % (path, line.strip()))
     if core is None or not cells:
         raise SystemExit('spare_sites: %s holds no core or no cells' % path)
-    return cells, macros, core
+    return cells, macros, keepouts, core
 
 
 def main():
@@ -42,9 +45,10 @@ def main():
     parser.add_argument('--pitch', type=float, required=True)
     parser.add_argument('--step', type=float, default=20.0)
     parser.add_argument('--macro-halo', type=float, default=20.0)
+    parser.add_argument('--keepout-margin', type=float, default=40.0)
     arguments = parser.parse_args()
 
-    cells, macros, core = read_table(arguments.table)
+    cells, macros, keepouts, core = read_table(arguments.table)
     step = arguments.step
     radius = arguments.radius
 
@@ -52,8 +56,11 @@ def main():
     halo = arguments.macro_halo
 
     def clear(x, y):
-        return all(not (left - halo < x < right + halo and bottom - halo < y < top + halo)
-                   for left, bottom, right, top in macros)
+        margin = arguments.keepout_margin
+        return (all(not (left - halo < x < right + halo and bottom - halo < y < top + halo)
+                    for left, bottom, right, top in macros)
+                and all(not (left - margin < x < right + margin and bottom - margin < y < top + margin)
+                        for left, bottom, right, top in keepouts))
 
     # free places for a site, in the rows and clear of the SRAMs
     free = numpy.array([[x, y] for y in numpy.arange(core[1] + step / 2, core[3], step)
@@ -159,13 +166,26 @@ def main():
         if domain != '-':
             registers.setdefault(domain, []).append([x, y])
     registers = {domain: numpy.array(places) for domain, places in registers.items()}
+    carried = [set() for _ in sites]
+    for domain, places in sorted(registers.items()):
+        reach = manhattan(sites, places)
+        nearest = reach.min(axis=1)
+        kept = [index for index in range(len(sites)) if nearest[index] <= reach_domain]
+        # A flop whose nearest register of its domain is beyond half the
+        # pitch serves few fixes and stretches that domain's clock tree, so
+        # it goes wherever every register keeps a flop of its domain within
+        # the radius.
+        for index in sorted(kept, key=lambda index: -nearest[index]):
+            if nearest[index] <= arguments.pitch / 2:
+                break
+            rest = [other for other in kept if other != index]
+            if rest and (reach[rest].min(axis=0) <= radius).all():
+                kept = rest
+        for index in kept:
+            carried[index].add(domain)
     with open(arguments.sites, 'w') as out:
         for index, (x, y) in enumerate(sites):
-            near = set()
-            for domain, places in sorted(registers.items()):
-                if (numpy.abs(places[:, 0] - x) + numpy.abs(places[:, 1] - y) <= reach_domain).any():
-                    near.add(domain)
-            out.write('%d %.2f %.2f %s\n' % (index, x, y, ' '.join(sorted(near)) or '-'))
+            out.write('%d %.2f %.2f %s\n' % (index, x, y, ' '.join(sorted(carried[index])) or '-'))
 
     distance = manhattan(sites, points).min(axis=0)
     print('spare_sites: %d groups, every cell and free place within %.1f um of a site (radius %.0f)'
