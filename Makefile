@@ -34,7 +34,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: spare-check spare-check-bad power-windows-bad filled-picture fill-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: spare-check spare-check-bad power-windows-bad filled-picture fill-bad fill-base fill-base-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -196,6 +196,20 @@ fill-bad: $(MERGED_GDS)
 	fi
 	@grep 'closer than' $(BUILD)/bad/fill.log | head -3
 	@echo "fill-bad: the check refuses fill too close to the wires, as it must"
+
+# base-layer fill of the merged GDS and of a copy with other wires and vias,
+# equal shape for shape, and unequal under a keep-out around every instance
+fill-base: $(MERGED_GDS)
+	$(PYTHON) scripts/fill_base.py --threads $(THREADS) --out $(BUILD)/fill_base $(MERGED_GDS)
+
+fill-base-bad: $(MERGED_GDS)
+	@mkdir -p $(BUILD)/bad
+	@if $(PYTHON) scripts/fill_base.py --threads $(THREADS) --bad --out $(BUILD)/bad/fill_base $(MERGED_GDS) \
+	  > $(BUILD)/bad/fill_base.log 2>&1; then \
+	  echo "fill-base-bad: Activ fill kept away from the via cells passed the check"; exit 1; \
+	fi
+	@grep 'fill differs' $(BUILD)/bad/fill_base.log || { tail -5 $(BUILD)/bad/fill_base.log; exit 1; }
+	@echo "fill-base-bad: the check refuses base-layer fill that follows the vias, as it must"
 
 # the kit's density rules on the filled GDS, in a configuration of their own
 density: $(FINAL_GDS)

@@ -1039,13 +1039,7 @@ TopMetal1, clock nets Metal5 to TopMetal1, and Metal1 carries the cells' pins an
 rails.
 
 Free row sites take decap cells (``sg13g2_decap_8`` and ``_4``) ahead of plain
-fill cells, placed before the detailed route. The block carries its own metal
-and Activ fill in its GDS, drawn by ``scripts/fill.py`` from the kit's fill
-rules, and nothing on TopMetal2. Every density rule of the kit then passes
-except the TopMetal2 minimum (TM2.c), which the chip's grid and fill meet over
-the block. Sign-off extracts the database, which holds no fill, so ``make
-fill-effect`` measures the fill's effect with the fill extracted as a grounded
-net, and the clock and timing margins are kept to cover it.
+fill cells, placed before the detailed route.
 
 The supply grid has Metal1 rails tied to TopMetal1 stripes of 2.2 um at a
 75.6 um pitch, which are the block's supply pins, and Metal5 straps of 2 um at
@@ -1053,6 +1047,57 @@ a 20 um pitch across the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``).
 
 These figures are from the floorplan of run r06.
+
+Fill and density
+----------------
+
+The block carries its own fill in its GDS (datatype 22) on Activ, Metal1 to
+Metal5 and TopMetal1, drawn by ``scripts/fill.py`` from the kit's fill rules
+into the merged GDS, and nothing on GatPoly or TopMetal2. Every density rule
+of the kit then passes except the TopMetal2 minimum (TM2.c), which the chip's
+grid and fill meet over the block.
+
+The fill of a base layer depends only on base-layer shapes and on the
+placement. A later fix confined to Metal1 to TopMetal1 and Via1 to TopVia1,
+such as one that rewires spare cells, then redraws the metal fill and leaves
+every base-layer shape of the release as it was. The placement is the outline
+of each instance whose cell draws a base layer: the standard cells, fill and
+decap cells included, and the SRAMs. The routed vias become via cells in the
+GDS, which draw only metal and cuts, so they are no part of it. The metal fill
+may follow the wires.
+
+.. list-table:: What the fill of each layer keeps away from
+   :header-rows: 1
+
+   * - layer
+     - fill keeps away from
+   * - Activ
+     - Activ, GatPoly, Cont, NWell, nBuLay, TRANS and the PWell block, and
+       the outline of every placed cell and SRAM
+   * - GatPoly
+     - not filled, the cells' own poly meets its minimum density
+   * - Metal1
+     - Metal1 wires and pins, TRANS, the SRAMs, and the outlines of the
+       logic cells (not fill, decap or via cells)
+   * - Metal2 to Metal4
+     - wires and pins of their own layer, TRANS and the SRAMs
+   * - Metal5, TopMetal1
+     - wires and pins of their own layer and TRANS
+   * - TopMetal2
+     - not filled, left to the chip
+
+The fill script refuses a rule that keeps base-layer fill away from a metal
+or via layer, or from instances other than those that draw a base layer.
+``make fill-base`` draws the base-layer fill on the merged GDS and on a copy
+that lacks every via instance and every second wire of each metal layer and
+has a via cell added on the first Activ fill shape. It fails unless the two
+fills are equal shape for shape. ``make fill-base-bad`` keeps the Activ fill
+away from every instance, via cells included, as release 1.3 did, and must
+fail.
+
+Sign-off extracts the database, which holds no fill, so ``make fill-effect``
+measures the fill's effect with the fill extracted as a grounded net, and the
+clock and timing margins are kept to cover it.
 
 Power
 -----

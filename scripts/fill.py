@@ -50,12 +50,26 @@ def figure(kit, value, where):
 
 def resolve(rules, kit):
     forbidden = {tuple(pair) for pair in rules["forbidden"]}
+    metal = set(rules["metal_stack"])
     layers = []
     for layer in rules["layers"]:
         name = layer["name"]
         if tuple(layer["fill"]) in forbidden or (layer["fill"][0], 0) in forbidden:
             raise FillError("%s: fill on forbidden layer %d/%d" % (name, *layer["fill"]))
         resolved = dict(layer)
+        resolved["base"] = layer["fill"][0] not in metal
+
+        # a metal-only change must leave the base layers' fill as it is
+        if resolved["base"]:
+            for avoid in layer["avoid"]:
+                wires = [pair for pair in avoid.get("layers", []) if pair[0] in metal]
+                if wires:
+                    raise FillError("%s: base-layer fill keeps away from metal or via layer %d/%d"
+                                    % (name, *wires[0]))
+                keep_out = rules["keep_outs"].get(avoid.get("instances"), {})
+                if "instances" in avoid and not keep_out.get("draws_base"):
+                    raise FillError("%s: base-layer fill keeps away from keep-out %s, which is not limited "
+                                    "to cells that draw base layers" % (name, avoid["instances"]))
         resolved["min_width"] = figure(kit, layer["min_width"], name)
         resolved["max_width"] = figure(kit, layer["max_width"], name)
         resolved["fill_space"] = figure(kit, layer["fill_space"], name)
@@ -111,11 +125,21 @@ def open_layout(path, top_name):
     return layout, layout.cell(top_name)
 
 
-def keep_out_regions(top, definitions):
+def base_cells(layout, metal):
+    # via cells of the routed nets draw only metal and cuts, placed cells also draw base layers
+    indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer not in metal]
+    return {cell.cell_index() for cell in layout.each_cell()
+            if any(not cell.begin_shapes_rec(index).at_end() for index in indexes)}
+
+
+def keep_out_regions(layout, top, definitions, metal):
     regions = {name: db.Region() for name in definitions}
+    placed = base_cells(layout, metal)
     for instance in top.each_inst():
         cell = instance.cell.name
         for name, definition in definitions.items():
+            if definition.get("draws_base") and instance.cell_index not in placed:
+                continue
             if any(fnmatch.fnmatch(cell, pattern) for pattern in definition["cells"]) \
                     and not any(fnmatch.fnmatch(cell, pattern) for pattern in definition.get("except", [])):
                 regions[name].insert(instance.bbox())
@@ -306,6 +330,10 @@ def main():
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", 4)))
     parser.add_argument("--bad", action="store_true",
                         help="draw Metal2 fill 0.30 um from the wires, which the check must refuse")
+    parser.add_argument("--bad-base", action="store_true",
+                        help="keep base-layer fill away from every instance, via cells too, "
+                             "which make fill-base must refuse")
+    parser.add_argument("--base-only", action="store_true", help="draw the base layers' fill alone")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -317,6 +345,14 @@ def main():
         for layer in layers:
             if layer["name"] == "Metal2":
                 layer["avoid"][0]["space"] = 0.30
+    if arguments.bad_base:
+        rules["keep_outs"]["every"] = {"cells": ["*"]}
+        for layer in layers:
+            for avoid in layer["avoid"]:
+                if layer["base"] and "instances" in avoid:
+                    avoid["instances"] = "every"
+    if arguments.base_only:
+        layers = [layer for layer in layers if layer["base"]]
     top_name = arguments.top or rules["top_cell"]
     layout, top = open_layout(arguments.input, top_name)
     dbu = layout.dbu
@@ -329,7 +365,7 @@ def main():
         if index is not None and not top.begin_shapes_rec(index).at_end():
             raise FillError("%s already holds fill on %d/%d" % (arguments.input, *layer["fill"]))
     forbidden_before = {tuple(pair): shape_count(layout, top, pair) for pair in rules["forbidden"]}
-    keep_outs = keep_out_regions(top, rules["keep_outs"])
+    keep_outs = keep_out_regions(layout, top, rules["keep_outs"], set(rules["metal_stack"]))
     print("fill: %s, top %s, die %.2f x %.2f um, read in %.0f s"
           % (arguments.input, top_name, die.width() * dbu, die.height() * dbu, time.time() - start))
 

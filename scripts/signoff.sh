@@ -26,6 +26,7 @@ project_check floorplan_and_chains make check-floorplan
 project_check clock_mux make clock-bench
 project_check model_compare make model-compare
 project_check exit_run make exit-run exit-run-sdf
+project_check fill_base make fill-base
 
 # The two configurations differ only in the mode and window of their power
 # figure, and run side by side, each on a copy of the project.

@@ -359,7 +359,7 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 
 | command | result |
 |---|---|
-| `make check` | the test command that CI runs (`.ci/run` calls it): reference model, `signoff run --only lock,design,bench,coverage,mutants`, flow through scan stitching with its checks, equivalence of the synthesized and the stitched netlist, early sign-off, floorplan and scan check, layout to the filled GDS with the views, the model comparison, the exit run on the RTL, the routed netlist and with the routed delays, release 1.1's patched testbench and netlist patch, scan shift on the routed netlist, and the checks' failures on bad inputs (fill, models, exit run and integration figures included); 22 steps, 52 minutes on a machine shared with a sign-off run (about 30 unshared) |
+| `make check` | the test command that CI runs (`.ci/run` calls it): reference model, `signoff run --only lock,design,bench,coverage,mutants`, flow through scan stitching with its checks, equivalence of the synthesized and the stitched netlist, early sign-off, floorplan and scan check, layout to the filled GDS with the views, the model comparison, the exit run on the RTL, the routed netlist and with the routed delays, release 1.1's patched testbench and netlist patch, scan shift on the routed netlist, and the checks' failures on bad inputs (fill, base-layer fill, models, exit run and integration figures included); 23 steps, 52 minutes on a machine shared with a sign-off run (about 30 unshared) |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `make clock-bench` | the clock-mux bench in the four-state simulator |
@@ -377,6 +377,7 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 | `make closure-report` | worst paths of the last sign-off run by mode, and the hold cells by endpoint |
 | `make fill-effect` | the fill's effect on the clock trees and worst paths, with the fill extracted |
 | `make density` | the sign-off DRC with the kit's density rules, in `signoff/density.toml` |
+| `make fill-base` | the base-layer fill drawn on the merged GDS and on a copy with other vias and wires, which must agree shape for shape (`make fill-base-bad` shows it failing on a keep-out around every instance, via cells included) |
 | `make picture`, `make routed-picture`, `make filled-picture` | the placed design, the routed design, the filled GDS |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
