@@ -37,7 +37,9 @@ expected_references=$(cat "$tb_dir/exit/references.txt")
 # the harness must measure at the same registers
 while read -r clock pin; do
   instance=$(echo "${pin%/*}" | sed 's|\\/|/|g')
-  if ! grep -qF "\\$instance .${pin##*/}" "$tb_dir/exit/exit_harness.sv"; then
+  # an escaped name when it holds a slash or bracket, a plain one otherwise
+  if ! grep -qF "\\$instance .${pin##*/}" "$tb_dir/exit/exit_harness.sv" \
+      && ! grep -qF "dut.$instance.${pin##*/}" "$tb_dir/exit/exit_harness.sv"; then
     echo "exit_run: FAIL $tb_dir/exit/exit_harness.sv does not measure $clock at $pin"
     exit 1
   fi
