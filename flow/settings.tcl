@@ -162,13 +162,9 @@ set spare_clock_excluded {u_clock/u_core_test_mux/u_cell u_clock/u_mem_test_mux/
 # unit, on legs ahead of the trees.
 set spare_master_clocks {clk_core_d2 clk_core clk_mem_d2 clk_mem}
 set spare_keepout_margin 40.0
-# The memory domain's registers stand all over the die, so its trunk already
-# spans it and its spare flops join the trunk. The channels' clock gates feed
-# local banks, and far spare flops on them stretched the memory tree to
-# 1.657 ns against DR-12's 1.6 (trial layout). The core and hclk trunks span
-# less, and their spare flops join the nearest register's net: on the core
-# trunk they stretched the core tree to 1.666 ns.
-set spare_trunk_domains {clk_mem}
+# Every spare flop takes the clock net of its nearest register of the domain,
+# whose tree it joins once the trees are built (flow/cts.tcl).
+set spare_trunk_domains {}
 set spare_tie_low {sg13g2_tielo L_LO}
 set spare_tie_high {sg13g2_tiehi L_HI}
 set spare_tie_fanout 8

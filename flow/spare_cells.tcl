@@ -97,23 +97,28 @@ foreach {key count} $trunk_counts {
     dict set trunk_net $domain [list [join [lrange [split $key ,] 1 end] ,] $count]
   }
 }
-proc nearest_clock_net {domain x y} {
+proc nearest_clock_nets {domain x y} {
   if {$domain in $::spare_trunk_domains} {
-    return [[ord::get_db_block] findNet [lindex [dict get $::trunk_net $domain] 0]]
+    return [list [[ord::get_db_block] findNet [lindex [dict get $::trunk_net $domain] 0]]]
   }
-  set best {}
   set key $domain,design
   if {![dict exists $::domain_registers $key]} {
     set key $domain,clock_unit
   }
+  set ranked {}
   foreach register [dict get $::domain_registers $key] {
     lassign $register rx ry net
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
+    lappend ranked [list [expr {abs($rx - $x) + abs($ry - $y)}] $net]
   }
-  lindex $best 1
+  set nets {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set net [lindex $entry 1]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+    if {[llength $nets] == 4} break
+  }
+  return $nets
 }
 
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
@@ -212,8 +217,11 @@ while {[gets $sites line] >= 0} {
     $scan_enable setDoNotTouch 0
     [$flop findITerm SCE] connect $scan_enable
     $scan_enable setDoNotTouch $held
-    set clock_net [nearest_clock_net $domain [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-    [$flop findITerm CLK] connect $clock_net
+    # the nets of the nearest registers, for the leaf that the flop joins
+    # once the trees are built
+    set clock_nets [nearest_clock_nets $domain [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    [$flop findITerm CLK] connect [lindex $clock_nets 0]
+    odb::dbStringProperty_create $flop spare_clock_nets [join [lmap net $clock_nets {$net getName}]]
     tie_input [$flop findITerm D] $group low
     tie_input [$flop findITerm RESET_B] $group high
     lappend cells $flop
