@@ -160,9 +160,9 @@ module exit_harness;
   int arrival_edges [3] = '{0, 0, 0};
 
 `ifdef EXIT_NETLIST
-  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/edac_capture[22]$_DFFE_PP_ .CLK,
-                           uvite_ctc_tb.dut.\u_phy_if/command_out[10]$_DFF_PP0_ .CLK,
-                           uvite_ctc_tb.dut.\u_egress/rb_free_tgl[0]$_DFFE_PP0P_ .CLK};
+  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/edac_ack_trusted$_DFF_PP0_ .CLK,
+                           uvite_ctc_tb.dut.spare_g11_flop_clk_mem.CLK,
+                           uvite_ctc_tb.dut.\u_clock/core_fast_sync_stage1$_DFF_PP0_ .CLK};
 
   for (genvar clock = 0; clock < 3; clock++) begin : g_arrival
     realtime last_pad_rise;
