@@ -662,3 +662,55 @@ release 1.2 before the work started.
        SIGNOFF PASS results, and gives release 1.3's status under the same
        rule.
      - README, status of releases 1.2 and 1.3
+   * - S-1
+     - high
+     - A spare flip-flop with its clock tied is filed by the stitcher under no
+       clock, never shifts in ``scan_shift``, cuts its chain from that point
+       and leaves sign-off an unclocked register; one put in before the scan
+       swap stops the swap.
+     - Spare flip-flops are put in after the scan swap and before the
+       stitching, clocked from a leaf of their domain's tree, with
+       ``scan_en`` on their scan enable and their scan input on a chain.
+     - ``make scan-shift`` through every chain, sign-off's ``constrained``
+       and ``slack``, and the spare-cell check's chain test (release run
+       r22)
+   * - S-2
+     - medium
+     - At 3% of the standard-cell area the cell area would pass the
+       specification's 458,816 um2, and a 1% allowance on the design's own
+       cells would halve the room.
+     - The bound holds on the total as sign-off counts it, the spare cells
+       take the room under it, and the specification derives the pitch from
+       that room.
+     - ``make spare-check`` (cell area and share) and sign-off's
+       ``cell_area_um2`` in run r22
+   * - S-3
+     - high
+     - The Activ fill kept away from every instance of the merged GDS, via
+       cells included, so a new via of a metal-only fix would move Activ
+       fill and change a base mask.
+     - The base layers' fill keeps away from base-layer shapes and the
+       outlines of the instances that draw base layers only; the fill script
+       refuses any other base-layer rule.
+     - ``make fill-base`` and ``make fill-base-bad``; the later fix's own
+       comparison of the base layers
+   * - S-4
+     - medium
+     - One flip-flop domain per region leaves a memory-side fix at a
+       write-buffer capture register 685 um or more from a memory-domain
+       spare flip-flop, and moving a spare flip-flop's clock by metal adds a
+       ninth sink to a leaf built for eight.
+     - Each group carries a spare flip-flop of every domain with a register
+       within half the pitch, and of those beyond it where a register needs
+       it; each register's distance to one of its own domain is measured.
+       A spare flip-flop joins a leaf that has room under the fanout limit.
+     - ``make spare-check`` (distance per domain), sign-off's
+       ``electrical`` (fanout) in run r22
+   * - S-5
+     - medium
+     - A fix that launches an SRAM input again needs about 0.28 ns of hold at
+       the fast corner, which one buffer cannot give by metal alone.
+     - Every group holds the hold repair's delay cells
+       ``dlygate4sd3_1`` and ``dlygate4sd1_1``.
+     - ``make spare-check`` (kinds of every complete group) and the
+       spare-cell table ``doc/spare_cells.csv``

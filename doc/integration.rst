@@ -17,6 +17,33 @@ tables below come from release 1.3's run r20, ``SIGNOFF_RECORD=1 make
 signoff`` on a clean checkout of commit f75df6a (``runs/r20_release13.rst``).
 Every other figure names the run that made it.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of release 1.3's design with spare cells in its
+base layers (Spare cells and metal-only fixes, below). The RTL is unchanged,
+so the behaviour at the ports is the same cycle for cycle. Release 1.4 is not
+signed off (README, Status): one sign-off item and DR-12's core tree with the
+fill counted miss their limits, so the chip keeps release 1.3 until a later
+release closes them. For the chip it would change the following:
+
+- The abstract keeps the die, every pin's place, layer and shape, the pin
+  order and the obstructions of release 1.3; only antenna attributes differ.
+- The block holds 33 groups of spare cells (539 cells, 7,940 um2), listed
+  in ``doc/spare_cells.csv``. The 47 spare flip-flops are on the scan
+  chains, which hold 481 to 483 flip-flops each.
+- The insertion delays at the slow corner move by the new trees (run r22
+  against r20): ``hclk`` 1.208 ns against 1.194 ns in the functional modes,
+  ``clk_core`` 2.269 against 2.219 ns and ``clk_mem`` 2.117 against 2.177 ns
+  in ``func_hi``, the divided clocks 2.969 and 2.858 ns against 2.791 and
+  2.715 ns in ``func_lo``, and ``scan_clk`` 2.294 against 2.247 ns. The chip
+  balances ``hclk`` and ``scan_clk`` against the new figures.
+- The port constraints name the registers that the new layout puts nearest
+  the mean clock arrival; a spare flip-flop can be one of them. The hand-off
+  views document lists each against sign-off's choice (Constraints).
+- Power on the workload is 31.2 mW in ``func_hi`` and 16.3 mW in ``func_lo``
+  (run r22), within the budgets of release 1.2.
+
 Release 1.3
 -----------
 
@@ -1055,6 +1082,37 @@ release run r20; 6.045 ns and 1.456 ns in release 1.0's run r13). The chip times
 with that model. No mode of the block's own sign-off times the capture cycle
 with ``scan_en`` low.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.4 the block carries spare cells in its base layers, for a
+logic fix found after the masks are cut (Uvite-CTC specification, Spare
+cells). A group holds two ``inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``,
+``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4``, the delay cells
+``dlygate4sd3_1`` and ``dlygate4sd1_1``, and a scan flip-flop of each clock
+domain whose registers stand near the group. Every gate input and each
+flip-flop's data and reset input is tied through a tie cell of the group,
+and the gate outputs are open. The spare flip-flops are on the scan chains
+and clocked from leaves of their domains' trees, so they shift in
+``scan_shift`` like every other flip-flop and hold 0 in the functional modes.
+Every spare instance and net is named ``spare_g<NN>_``, group ``NN``.
+
+``doc/spare_cells.csv`` lists each spare instance with its kind, group,
+centre (um, in the block's coordinates) and the clock domain of a
+flip-flop. It is written from the routed database of the release by ``make
+spare-check`` and committed as a view of the hand-off.
+
+A metal-only fix keeps every cell where it is and changes Metal1 to
+TopMetal1 and Via1 to TopVia1 only, with their fill: it lifts the spare
+inputs that it needs from their ties and wires the spare gates in. The masks
+of the front-end layers (Activ, GatPoly, the implants and wells, Cont) stay
+as released, because the block's Activ fill depends on base-layer shapes and
+on the placement alone (Fill and density). The masks of Metal1 to TopMetal1
+and of their vias, with their fill, are redrawn. TopMetal2 and TopVia2 carry
+nothing of the block and stay as the chip's. The abstract, the pins and the
+port order stay as released unless the fix changes a port's timing, which the
+fix's own views then give.
+
 Hand-off views
 --------------
 
@@ -1116,3 +1174,8 @@ details of each view and its check.
      - none
      - a session that reads the routed DEF
      - the supply pins
+   * - ``doc/spare_cells.csv``, the spare-cell table
+     - none
+     - ``make spare-check``, from the routed database, committed with the
+       release
+     - the design's own cells

@@ -1099,6 +1099,230 @@ Sign-off extracts the database, which holds no fill, so ``make fill-effect``
 measures the fill's effect with the fill extracted as a grounded net, and the
 clock and timing margins are kept to cover it.
 
+Spare cells
+-----------
+
+The block carries groups of spare gates and scan flip-flops in its base
+layers, so that a logic fix found after the masks are cut can be made on
+Metal1 to TopMetal1 and Via1 to TopVia1 alone. Every input of a spare gate is
+tied, its output is left open, and a fix lifts the inputs that it needs from
+their tie and wires the gate in by metal. The spare cells are put in by the
+layout flow (``flow/spare_cells.tcl``), not by synthesis, so the synthesized
+cell count of Size does not include them, and they are no logic added to
+reach a size.
+
+Content of a group
+~~~~~~~~~~~~~~~~~~
+
+The synthesized netlist (18,650 cells, run r21) is made of drive-1 gates but
+for its buffers: ``inv_1`` (3,285), ``a22oi_1`` (3,392), ``nand2_1`` (1,170),
+``o21ai_1`` (1,106), ``xnor2_1`` and ``xor2_1`` (1,079), ``a21oi_1`` (601),
+``nor2_1`` (543) and ``buf_2`` (832) lead, with 13 ``mux2_1``. A fix of a
+few gates is built from the same kinds, so a group holds the drive-1 cells
+below. An ``a22oi`` is two ``a21oi``-type terms and is built from the
+group's NAND and AOI cells, so it is not carried. Two inverters are carried,
+because a fix often needs a signal and its complement.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - use in a fix
+   * - ``sg13g2_inv_1``
+     - 2
+     - 5.44 each
+     - inversion, the commonest gate of the netlist
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 7.26 each
+     - two-input logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 9.07 each
+     - 2-1 AND-OR-INVERT and OR-AND-INVERT
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - a select, such as a forced value under a mode bit
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - parity, comparison, inversion under control
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.52
+     - drives the fix's wire across the pitch (below)
+   * - ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``
+     - 1 each
+     - 16.33, 14.52
+     - hold on a relaunched path
+   * - ``sg13g2_sdfrbpq_1``
+     - one for each clock domain with registers near the group (below)
+     - 63.50
+     - a new or moved state bit
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - as needed, at most 8 inputs each
+     - 7.26 each
+     - the ties of the group's inputs
+
+A fix that launches an SRAM input again meets the hold need measured there,
+about 0.28 ns at the fast corner (Timing budget of the SRAM paths). One
+``dlygate4sd3_1`` gives 0.31 to 0.33 ns at the fast corner with a light load,
+where the group's ``buf_4`` gives 0.10 to 0.12 ns, so each group carries the
+two delay cells that the hold repair uses. Both stand on the flow's
+not-to-be-used list, which keeps them out of synthesis and of every repair
+but the hold repair. The spare ones are there on purpose, and the closure
+report counts hold cells by the repair's names (``hold<N>``), so no spare
+cell is counted as a hold cell.
+
+The spare flip-flop is the design's own scan flip-flop with asynchronous
+reset. The layout stage gives it the clock net of its nearest register of
+its domain, and the stitcher puts it on a chain like any other flip-flop,
+with its scan enable on ``scan_en``, so that ``scan_clk`` reaches it in
+``scan_shift``. A tied clock would leave it unclocked in ``scan_shift``, cut
+its chain there and leave sign-off an unclocked register. The tree builder
+does not see the spare flip-flops: among its sinks, flip-flops up to the
+pitch away from their domain's registers drew the balanced trees out and past
+the stage budget of 1.6 ns (Clock tree and insertion budget), at 1.666 ns with
+them on the trunks and 1.657 ns on their nearest registers' nets (run r21).
+Once the trees stand, each joins the nearest leaf, among those of its nearest
+registers' clock nets, that feeds registers alone and has room under the
+fanout limit of 8, so that a fix that takes it adds no sink to a full leaf.
+A spare flip-flop whose nearest register is behind a clock gate shares that
+gate. Its data input is tied low and its reset input tied
+high through ``sg13g2_tiehi``, so that it is never reset and holds 0 after
+its first clock. The group's other inputs are tied low through
+``sg13g2_tielo``. No input is tied to a rail directly, so that a fix can lift
+any one input by metal alone, and a tie drives at most 8 inputs, the
+Liberty's fanout limit. The spare gates, the ties and the tie nets are marked
+``dont_touch``, so that repair neither sizes, removes nor buffers them. The
+flip-flops stay free of it, and repair may size them (4 of 47 were made
+``sdfrbpq_2`` in run r22).
+
+Every spare instance and net starts with ``spare_g<NN>_``, where ``NN`` is the
+group, so that an exception or a frozen-layout exception can name them and
+nothing else.
+
+Pitch
+~~~~~
+
+A fix reaches from its logic to a group and back, so at a pitch of P the
+added wire is about 2P. At the flow's signal wire estimate (2.07 ohm and
+0.173 fF per um), 600 um of wire is 0.104 pF and 1.24 kohm. At the slow
+corner the group's ``buf_4`` drives it in 0.34 ns (0.21 ns unloaded) with a
+0.18 ns output slew, and the wire's own delay is about 0.065 ns. A drive-1
+gate would take 0.59 to 0.84 ns with a slew near 1 ns. A fix of two gates
+and the buffer across 600 um thus costs about 0.7 ns at the slow corner. In
+``func_hi`` at the slow corner, 128 of the 9,872 setup endpoints of run r21
+have less than 0.7 ns of slack, all of them on the core clock's SRAM read
+paths, so such a fix closes on the other 99%.
+
+The pitch also sets the area. With the sites chosen as below and a
+flip-flop of every domain with a register within the pitch, a pitch of
+200 um takes 65 groups with 107 flip-flops (about 16,600 um2), 250 um takes
+44 groups with 77 flip-flops (about 11,500 um2) and 300 um takes 31 groups
+with 61 flip-flops (about 8,550 um2), on one placement of run r21. The room
+under the cell-area bound is about 11,000 um2 (below), so the pitch is
+300 um, the largest that the requirement allows and the only one of the
+three that fits. Distances are Manhattan, from a cell's centre to the centre
+of a group (the mean of its cells' centres). A group's cells lie within
+27 um of its centre but for group 27 in the dense centre, whose cells the
+legalizer spread over 127 um (run r22).
+
+Where the groups stand
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sites are chosen on the globally placed design, after the scan swap and
+before the chains are stitched and the trees built (``scripts/spare_sites.py``,
+called by the stage). Every cell, every pin and every free row place must lie
+within 290 um of a site, 10 um inside the pitch for the groups' spread. The
+free places are included because repair, hold and tree buffers come later
+and can stand wherever a row is free. The sites are taken on a 20 um grid
+clear of the SRAMs and their halos: the hardest place to reach first, from
+the site that reaches the most still uncovered, then a site is dropped
+wherever a neighbour can move to take over what it alone reached. Each site
+then moves to the mean of the cells nearest to it where that keeps the cover,
+so the groups sit in the logic. A group carries a spare flip-flop of every
+clock domain with a register within the pitch (counted 20 um wider at
+placement, since registers still move in legalization), but for a flip-flop
+whose nearest register of its domain lies beyond half the pitch, which goes
+wherever every register of the domain keeps a flip-flop within 290 um: such a
+flip-flop serves few fixes and only lengthens its clock's wiring. The divided
+clocks count in their master's domain, as in the crossing analysis, because
+their own registers are the clock unit's synchronizers on the legs ahead of
+the trees. Groups keep 40 um from the clock unit's region, whose front-end
+cells a group among them would push apart. The cells of a group
+are put in three abutting rows about its site and legalized by the detailed
+placement with the design's cells.
+
+On run r22's layout the groups fall by region as below. Each SRAM channel
+holds the write buffer's core-side input registers beside its memory-side
+capture registers, or the reverse in the read buffer, so each channel group
+carries a flip-flop of both domains.
+
+.. list-table:: Groups by region (run r22)
+   :header-rows: 1
+
+   * - region
+     - groups
+     - spare flip-flops
+   * - centre, between the SRAM columns (address generator, scheduler, PHY
+       interface)
+     - 10
+     - ``clk_mem`` in each, ``clk_core`` in 3, ``hclk`` in 1
+   * - SRAM channels and pair gaps, west and east
+     - 9
+     - ``clk_core`` and ``clk_mem`` in each
+   * - ingress strip, west edge
+     - 3
+     - ``clk_core`` in 1
+   * - egress strip, east edge
+     - 3
+     - ``clk_core`` in each, ``clk_mem`` in 2
+   * - south edge, under the columns and the PHY pins
+     - 3
+     - ``clk_mem`` in each
+   * - north edge, AHB, clock unit and test pins
+     - 5
+     - ``clk_core`` in 3, ``hclk`` in 2, ``clk_mem`` in 1
+
+Twelve flip-flops were left out of groups whose nearest register of the
+domain lies beyond half the pitch, so 47 remain (run r22).
+
+Size
+~~~~
+
+Sign-off counts the cell area of the design's cells and the spare cells
+together, without fill, decap and taps, and the specification's bound of
+458,816 um2 (Power) holds on that total. The design's own cells took
+447,879 um2 in release 1.3, which leaves about 10,900 um2, and the spare cells
+must be at least 1% of the standard-cell area, about 4,560 um2. The design's
+own area moved by up to 3,400 um2 between the trial layouts of run r21, so the
+spare cells are kept well under the room. Release 1.4 holds 33 groups of 539
+cells, 7,940 um2 or 1.75% of the cell area, beside 446,043 um2 of the
+design's own cells, 453,983 um2 in all (run r22).
+
+Sign-off takes the spare cells with one entry of its own: a spare flip-flop
+can end a scan chain, and its drive of the scan output is listed as a
+crossing of the functional modes by a ``[[crossing]]`` entry that names
+``spare_*`` alone, with the reason of the design's own last flip-flops. The
+structure, equivalence and RTL checks needed no entry: open outputs are no
+constant or unread nets, and the equivalence compares with ``scan_en`` at 0,
+where a spare flip-flop drives nothing.
+
+``make spare-check`` reads the routed database and reports the groups, the
+count and area of each kind, the spare share of the standard-cell area, the
+largest distance from a design cell to a complete group and from each
+domain's registers to a spare flip-flop of that domain, and checks the ties,
+the open outputs and the chains of the spare cells. It fails past the pitch,
+below 1%, at a cell area of 458,816 um2 or more, or on a group that lacks a
+flip-flop of a domain with a register within the pitch, and writes the
+spare-cell table of the hand-off (``doc/spare_cells.csv``). ``make
+spare-check-bad`` takes out the group that alone reaches the most design
+cells and must fail on the distance.
+
 Power
 -----
 

@@ -272,6 +272,36 @@ core.
      - 0 router, 0 antenna, deck pass
      - 447,879 um2
      - 18,642 synthesized
+   * - r21
+     - c77ed33 to a9b6541
+     - trial layouts with spare cells: group sites, cell area, port buffers
+       and seven placements of the spare flip-flops' clocks; none keeps
+       DR-12's core tree and insertion within limits with the fill
+     - not signed off
+     - not signed off
+     - -
+     - -
+     - 0
+     - 0 router
+     - 453,983 to 457,619 um2
+     - -
+   * - r22
+     - e8eb6f9
+     - release 1.4: ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout
+       beside the locked limits: SIGNOFF OPEN in both configurations on
+       ``clk_mem``'s port skew (0.506 ns against 0.5), listed;
+       ``func_hi`` 31.182 mW, ``func_lo`` 16.328 mW, faults 15 of 15; 33
+       spare groups, 7,940 um2; project check ``fill_base`` failed on a
+       script missing from the commit; DR-12 with the fill missed; not
+       signed off
+     - +0.705 ns
+     - met
+     - 0
+     - +0.077 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 453,983 um2 (7,940 of spare cells)
+     - 18,650 synthesized
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
@@ -279,8 +309,8 @@ Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
 ``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
-r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``. The layout pictures
-are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png``, ``r18_filled.png``, ``r20_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
+r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``, ``r21_spare_cells.rst``, ``r22_release14.rst``. The layout pictures
+are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png``, ``r18_filled.png``, ``r20_filled.png``, ``r22_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures
 that the record check compares, written by the last ``--record`` run of each configuration (r10 for

@@ -11,15 +11,98 @@ level, `uvite_ctc`, on IHP SG13G2 with eight 512x32 two-port SRAMs as write
 and read buffers, and runs at 120 MHz core and 100 MHz memory clock, or at half
 of both, on one layout.
 
-![filled GDS of release 1.3, run r20](runs/r20_filled.png)
+![filled GDS of release 1.4, run r22](runs/r22_filled.png)
 
 The write-buffer SRAMs stand on the west, the read-buffer SRAMs on the east,
-and the scheduler and PHY interface between them; the GDS of release 1.3's
-run r20 with the block's metal and Activ fill ([release 1.2's, run
-r18](runs/r18_filled.png), [release 1.0's, run r10](runs/r10_filled.png),
-[routed layout of r08](runs/r08_routed.png)).
+and the scheduler and PHY interface between them; the GDS of release 1.4's
+run r22 with the block's metal and Activ fill ([release 1.3's, run
+r20](runs/r20_filled.png), [release 1.2's, run r18](runs/r18_filled.png),
+[release 1.0's, run r10](runs/r10_filled.png), [routed layout of
+r08](runs/r08_routed.png)).
 
 ## Status
+
+**Release 1.4** is **not signed off**, and the chip keeps release 1.3. It is
+a new layout of release 1.3's design with spare cells in the base layers, so
+that a later logic fix can be made on the metal and via masks alone, and with
+no RTL or testbench change. Its run r22 ([record](runs/r22_release14.rst)) was
+`SIGNOFF_RECORD=1 make signoff` on a fresh clone of commit e8eb6f9 with an
+empty `build/`, beside the locked limits (release 1.3's testbench among
+them). Both configurations ended **SIGNOFF OPEN** (29 checks passed each, `lock` among them, 15 of 15 faults, record rewritten), open only on the `clocks` item below, which stands in `signoff/pending`. Two of release 1.3's targets are missed:
+
+- Sign-off's `clocks` check fails one item in both configurations:
+  `phy_clk_en` lies 0.506 ns after `clk_mem`'s mean arrival in `func_lo` at
+  the slow corner, against 0.5 ns. The clock unit's six pad-leg registers,
+  which set that mean, come 0.15 ns earlier than in release 1.3 on the
+  balancing chain that the tree builder made; no attempt was made on it
+  before the release run. It stands in `signoff/pending`.
+- DR-12's core tree stage and the divided core clock's insertion, with the
+  fill counted, are 1.732 and 3.121 ns against 1.6 and 3.0 ns (1.563 and 2.883 ns in
+  release 1.3). Without the fill every clock-tree figure passes. The spare
+  flip-flops stretched the balanced trees wherever the tree builder saw them,
+  and none of seven placements of their clocks on the network in the trial
+  layouts ([r21](runs/r21_spare_cells.rst)) kept both the core tree and the
+  insertion within their limits with the fill; the flow takes the one with
+  the best tree without the fill. This target has no check of its own
+  (`make fill-effect` reports it) and stays open.
+
+What 1.4 adds against release 1.3:
+
+- **Spare cells** (doc/spec.rst, Spare cells): 33 groups of two `inv_1`,
+  `nand2_1`, `nor2_1`, `a21oi_1`, `o21ai_1`, `mux2_1`, `xor2_1`, `buf_4`,
+  `dlygate4sd3_1` and `dlygate4sd1_1`, and 47 scan flip-flops, every input
+  on a tie cell of its group, 539 cells and 7,940 um2 (1.75% of the cell
+  area) beside 446,043 um2 of the design's own cells. They are put in by the
+  layout flow after the scan swap and before the chains and trees, so the
+  synthesized cell count does not include them. Every design cell lies within
+  286.8 um of a complete group and every register within 289.7 um of a spare
+  flip-flop of its domain, against a 300 um pitch. `make spare-check` measures
+  them on the routed database and writes `doc/spare_cells.csv`; `make
+  spare-check-bad` takes a group out and must fail.
+- **Base-layer fill** drawn from base-layer shapes and the placement only, so
+  that a metal-only fix leaves every base mask as released (doc/spec.rst,
+  Fill and density; `make fill-base`, `make fill-base-bad`).
+- Port buffers are kept from repair, which once left `out_tready` on a gate.
+- The `hclk` reference procedure stands once, in
+  `constraints/ungated_mean_arrival.tcl`, and leaves spare flip-flops out.
+- The timed exit runs gain `late_core_clear`, the bad run for the wait after
+  `rst_core_n`.
+- The hand-off views document lists each delivered SDC's reference registers
+  against sign-off's at each corner (`make reference-table`).
+
+| figure | target | release 1.3 (r20) | release 1.4 (r22) |
+|---|---|---|---|
+| sign-off, `func_hi` and `func_lo` configurations | SIGNOFF PASS | PASS, PASS | OPEN (`clocks`: one port-skew item), OPEN (`clocks`: one port-skew item) |
+| project checks | every one passes | all pass | all pass but `fill_base` (script missing from the commit; passes on the same database in the working checkout) |
+| signed off | | **yes** | **no** |
+| `func_hi` / `func_lo` power | at most 33.865 / 16.932 mW | 31.122 / 16.320 mW | 31.182 / 16.328 mW |
+| cell area, spare cells in | below 458,816 um2 | 447,879 um2 | 453,983 um2 (7,940 um2 of spare cells) |
+| spare cells | at least 1% of the cell area, every design cell and register within the pitch | - | 1.75%; 286.8 um and 289.7 um against 300 um |
+| hold cells | at most 974 | 825 | HOLD_CELLS |
+| setup, hold | 0 | +0.691, +0.042 ns | +0.705, +0.077 ns (`func_lo` configuration +0.705, +0.077 ns) |
+| skew, insertion | 0.6, 3.0 ns | 0.245, 2.791 ns; with the fill 0.265, 2.883 ns | 0.410, 2.969 ns; with the fill 0.507, **3.121** ns |
+| front end, tree (DR-12) | 1.4, 1.6 ns | 1.315, 1.476 ns; with the fill 1.320, 1.563 ns | 1.388, 1.592 ns; with the fill 1.399, **1.732** ns |
+| port skew (sign-off) | 0.5 ns | pass | **0.506** ns, `clk_mem` in `func_lo`, slow |
+| timing models | within 5 ps | 6 of 6 | 6 of 6 |
+| scan chains | 8 within 10% | 475 to 476 | 481 to 482, spare flip-flops in |
+| coverage, mutants | not below release 1.3's | 99.6 / 98.9%; 86.7%, 100% | 99.6 / 98.9%; 86.7%, 100% |
+| faults | 15 of 15 in each configuration | 15 of 15 | 15 of 15 in each |
+| throughput, full and half rate, in / out | 2.0 cycles per sample | 1.135 / 1.406, 1.117 / 1.416 | the same |
+| exit run, routed delays | bit-exact | bit-exact; 4.1173 / 4.9360 ns slow, 4.1502 / 4.9764 ns fast | bit-exact; 4.0892 / 4.9280 ns slow, 4.1403 / 4.9738 ns fast |
+| density decks | every rule but TM2.c | TM2.c only | DENSITY |
+| pins, pin order, outline, abstract | release 1.3's | - | equal: the pin-order view byte for byte, the LEF but for its antenna lines |
+
+Open in release 1.4: the two misses above. A spare group in the dense centre
+(group 27) had its cells spread over 127 um by the legalizer. The sign-off
+helper that picks the port references of `clk_core` and `clk_mem` can take a
+spare flip-flop (`spare_g11_flop_clk_mem` for `clk_mem` in the views). The
+delivered constraints name other reference registers than sign-off at each
+corner, by up to R22_REFS ps of arrival (doc/views.rst, Constraints). The
+model generator's reduced load axis, the bench's 59 s against the 40 s guide
+and `locked_cells_limit` stand as in release 1.3. The release run's `fill_base` project check
+failed because `scripts/fill_base.py` was left out of commit c7af5dd; it is
+in 507408d, and `make fill-base fill-base-bad` then passed in the working
+checkout on the same database, which is no pass of the release run.
 
 **Release 1.3** is signed off. It is a new layout of release 1.2's design,
 with no RTL change, made by run r20 ([record](runs/r20_release13.rst)):
@@ -153,7 +236,8 @@ commit 73b0cf8, where its patches were folded into `rtl/`, `tb/` and
 | 1.0 | fa40868 | abb49c0 | `make layout` | 40c2387c88947aff8b8a02e516fdb20a | r13, `make signoff` |
 | 1.1 | 13e3582 | 5769e0c | `make eco-layout` | 117e18376b4f815a02ad2e643dad5481 | r15, `SIGNOFF_RECORD=1 make eco-signoff` |
 | 1.2 | b2f115e | 5dbb72c | `make layout` | fd645b18d2b72d7b21441df340467038 | r18, `SIGNOFF_RECORD=1 make signoff` |
-| 1.3 | f75df6a | this commit | `make layout` | 49e1e67303b1f0b472b87d4f711abf1f | r20, `SIGNOFF_RECORD=1 make signoff` |
+| 1.3 | f75df6a | e0ccbdc | `make layout` | 49e1e67303b1f0b472b87d4f711abf1f | r20, `SIGNOFF_RECORD=1 make signoff` |
+| 1.4, not signed off | e8eb6f9 | this commit | `make layout` | 0458b6d8d13bddd47cb22ec18b4efa52 | r22, `SIGNOFF_RECORD=1 make signoff` |
 
 The locked limits now hold release 1.1's testbench, which fails on release
 1.0's RTL, so the sign-off runs of both old releases pass only in a clone that
