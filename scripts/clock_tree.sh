@@ -285,9 +285,39 @@ if [ "${CLOCK_BAD:-0}" = 1 ]; then
   measure "$bad/run" "$bad_def" "$bad_slow" "$bad_fast" > "$bad/check.log" 2>&1
   status=$?
   verdict_line=$(tail -n 1 "$bad/check.log")
-  # The failure must name the sink on the bad net, or it may come from
-  # something else in the layout.
-  named=$(reports "$bad/run" | grep "FAIL" | grep -c "$bad_instance/$bad_pin")
+  # The failure must name a sink of the bad net, the pin itself or a register
+  # behind a leaf buffer that the net drives, or it may come from something
+  # else in the layout.
+  sinks=$(awk -v instance="$(echo "$bad_instance" | sed 's|/|\\\\/|g')" -v pin="$bad_pin" '
+    /^NETS/ { nets = 1 }
+    nets && /^    - / { net = $2; line = $0 }
+    nets && /^    - / || nets && /^      \(/ {
+      text = $0
+      while (match(text, /\( [^ ]+ [^ ]+ \)/)) {
+        split(substr(text, RSTART + 2, RLENGTH - 4), part, " ")
+        members[net] = members[net] " " part[1] ":" part[2]
+        text = substr(text, RSTART + RLENGTH)
+      }
+    }
+    END {
+      for (net in members) if (index(members[net] " ", " " instance ":" pin " ")) bad = net
+      n = split(members[bad], list, " ")
+      for (i = 1; i <= n; i++) {
+        split(list[i], item, ":")
+        print item[1]
+        if (item[1] ~ /^clkbuf_leaf_/ && item[2] == "A")
+          for (net in members) if (index(members[net] " ", " " item[1] ":X ")) {
+            m = split(members[net], more, " ")
+            for (j = 1; j <= m; j++) { split(more[j], other, ":"); print other[1] }
+          }
+      }
+    }' "$def" | sed 's|\\||g' | sort -u)
+  named=0
+  for sink in $sinks; do
+    if reports "$bad/run" | grep "FAIL" | grep -qF "$sink/"; then
+      named=1
+    fi
+  done
   if [ $status = 0 ]; then
     echo "clock_tree-bad: the check passed $what"
     exit 1
@@ -296,7 +326,7 @@ if [ "${CLOCK_BAD:-0}" = 1 ]; then
     echo "clock_tree-bad: the check failed, but on no figure of $bad_instance/$bad_pin: ${verdict_line:0:300}"
     exit 1
   fi
-  reports "$bad/run" | grep "FAIL" | grep "$bad_instance/$bad_pin"
+  reports "$bad/run" | grep "FAIL" | head -3
   echo "clock_tree-bad: the check fails on $what, as it must"
   exit 0
 fi
