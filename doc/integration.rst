@@ -13,8 +13,10 @@ A table whose title names a database is copied unchanged from
 from the routed database, its views, the scan stitching and a sign-off report
 (the target is defined in ``scripts/integration.mk``). The tables are refreshed
 on a later database by running the target again and copying them over. The
-tables below come from release 1.3's run r20, ``SIGNOFF_RECORD=1 make
-signoff`` on a clean checkout of commit f75df6a (``runs/r20_release13.rst``).
+tables below come from release 1.4's run r22, ``SIGNOFF_RECORD=1 make
+signoff`` on a clean checkout of commit e8eb6f9 (``runs/r22_release14.rst``).
+Release 1.4 is not signed off (Release 1.4), and the chip keeps release 1.3,
+whose tables are in that release's commit e0ccbdc.
 Every other figure names the run that made it.
 
 Release 1.4
@@ -130,7 +132,7 @@ on Metal3 on the left and right edges. Their order and positions are listed in
 the pin-order view. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
 stripes described under Supply.
 
-.. list-table:: Abstract (database at commit f75df6a; views/uvite_ctc.lef)
+.. list-table:: Abstract (database at commit e8eb6f9; views/uvite_ctc.lef)
    :header-rows: 1
 
    * - layer
@@ -168,7 +170,7 @@ The block's supply pins are vertical TopMetal1 stripes across the whole core
 height. Metal1 rails are tied straight to them, and the SRAMs' Metal4 supply
 pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
 
-.. list-table:: TopMetal1 supply stripes in um (database at commit f75df6a; special nets of layout/final.def)
+.. list-table:: TopMetal1 supply stripes in um (database at commit e8eb6f9; special nets of layout/final.def)
    :header-rows: 1
 
    * - net
@@ -193,7 +195,7 @@ pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
      - 2442.880
      - 10.710 to 1236.690
 
-.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit f75df6a; layout/final.def)
+.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit e8eb6f9; layout/final.def)
    :header-rows: 1
    :widths: 10 90
 
@@ -212,7 +214,7 @@ block draws nothing on TopMetal2, so the chip's straps and TopMetal2 fill
 together must bring that layer to the kit's minimum density of 25% over the
 block (rule TM2.c).
 
-.. list-table:: TopMetal2 over the block (database at commit f75df6a; layout/final.def)
+.. list-table:: TopMetal2 over the block (database at commit e8eb6f9; layout/final.def)
    :header-rows: 1
 
    * - item
@@ -232,7 +234,7 @@ must be budgeted by the chip on top of the block's figure. The power is that of
 the sign-off workload in ``func_hi`` at the typical corner (1.2 V, 25 C), from
 the sign-off report of the release run r20, which passed every check.
 
-.. list-table:: Static IR drop and power (database at commit f75df6a; sign-off report signoff/full/report.json)
+.. list-table:: Static IR drop and power (database at commit e8eb6f9; sign-off report signoff/full/report.json)
    :header-rows: 1
    :widths: 25 60 15
 
@@ -240,46 +242,46 @@ the sign-off report of the release run r20, which passed every check.
      - value
      - check
    * - ``ir_drop_pct``
-     - 0.0775
+     - 0.0736
      - pass
    * - ``ir_drop_mv``
-     - 0.930
+     - 0.883
      - pass
    * - ``ir drop/VDD``
-     - 0.0775 % (at most 3), 0.93 mV at clkbuf_3_0_0__00648_ (1166.86, 1232.77)
+     - 0.073583 % (at most 3), 0.883 mV at clkbuf_leaf_63__00620_ (2452.39, 257.317)
      - pass
    * - ``ir drop/VSS``
-     - 0.056833 % (at most 3), 0.682 mV at u_egress/g_fifo_entry[1].data_stored[14]$_DFF_P_ (2378.34, 525.117)
+     - 0.047667 % (at most 3), 0.572 mV at u_egress/g_fifo_entry[2].data_stored[2]$_DFF_P_ (2381.7, 457.077)
      - pass
    * - ``ir note``
      - static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 33 pin shapes on TopMetal1
      -
    * - ``power_mw``
-     - 31.122
+     - 31.182
      - pass
    * - ``internal_power_mw``
-     - 26.932
+     - 26.935
      - pass
    * - ``switching_power_mw``
-     - 4.108
+     - 4.165
      - pass
    * - ``leakage_power_mw``
      - 0.082
      - pass
    * - ``clock_power_mw``
-     - 4.604
+     - 4.463
      - pass
    * - ``sequential_power_mw``
-     - 8.502
+     - 8.627
      - pass
    * - ``combinational_power_mw``
-     - 1.791
+     - 1.868
      - pass
    * - ``macro_power_mw``
-     - 16.226
+     - 16.225
      - pass
    * - ``power total``
-     - 31.12 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
+     - 31.18 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
      - pass
    * - ``power note``
      - activity comes from a run without cell delays, so glitch power is left out
@@ -288,7 +290,7 @@ the sign-off report of the release run r20, which passed every check.
      - activity is counted from 36000 to 151000 ns of the run's 679385
      -
    * - run verdict
-     - PASS (uvite_ctc; not passed: none)
+     - OPEN (uvite_ctc; not passed: clocks)
      -
 
 Fill and density
@@ -396,7 +398,7 @@ constraints. The block's own timing and the clock-tree check take them 5%
 longer on late paths (``clk_mem_d2`` at the slow corner reads 2.715 ns in the
 clock-tree check of run r20, 1.05 times 2.585 ns).
 
-.. list-table:: Insertion delay in ns, slow corner (database at commit f75df6a; layout/final.def with views/uvite_ctc_slow.spef)
+.. list-table:: Insertion delay in ns, slow corner (database at commit e8eb6f9; layout/final.def with views/uvite_ctc_slow.spef)
    :header-rows: 1
 
    * - port
@@ -410,35 +412,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_core``
      - ``func_hi``
      - ``clk_core``
-     - 662
-     - 1.966
-     - 2.027
-     - 2.114
-     - 0.148
+     - 681
+     - 1.845
+     - 2.022
+     - 2.161
+     - 0.316
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 2.007
-     - 2.037
-     - 2.080
+     - 2.038
+     - 2.091
+     - 2.111
      - 0.073
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core_d2``
-     - 658
-     - 2.510
-     - 2.571
-     - 2.658
-     - 0.148
+     - 677
+     - 2.512
+     - 2.688
+     - 2.828
+     - 0.316
    * - ``clk_core``
      - ``func_lo``
      - all
-     - 662
-     - 2.007
-     - 2.568
-     - 2.658
-     - 0.651
+     - 681
+     - 2.038
+     - 2.685
+     - 2.828
+     - 0.790
    * - ``clk_core``
      - ``scan_shift``
      - none
@@ -450,35 +452,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_mem``
      - ``func_hi``
      - ``clk_mem``
-     - 2862
-     - 1.880
-     - 1.959
-     - 2.073
-     - 0.194
+     - 2887
+     - 1.769
+     - 1.854
+     - 2.016
+     - 0.247
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem``
      - 3
-     - 1.961
-     - 1.973
-     - 1.997
-     - 0.036
+     - 1.801
+     - 1.872
+     - 2.016
+     - 0.216
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem_d2``
-     - 2859
-     - 2.391
-     - 2.471
-     - 2.585
-     - 0.194
+     - 2884
+     - 2.481
+     - 2.566
+     - 2.722
+     - 0.241
    * - ``clk_mem``
      - ``func_lo``
      - all
-     - 2862
-     - 1.961
-     - 2.470
-     - 2.585
-     - 0.624
+     - 2887
+     - 1.801
+     - 2.565
+     - 2.722
+     - 0.922
    * - ``clk_mem``
      - ``scan_shift``
      - none
@@ -490,19 +492,19 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``hclk``
      - ``func_hi``
      - ``hclk``
-     - 286
-     - 1.007
-     - 1.067
-     - 1.137
-     - 0.130
+     - 289
+     - 0.988
+     - 1.049
+     - 1.151
+     - 0.163
    * - ``hclk``
      - ``func_lo``
      - ``hclk``
-     - 286
-     - 1.007
-     - 1.067
-     - 1.137
-     - 0.130
+     - 289
+     - 0.988
+     - 1.049
+     - 1.151
+     - 0.163
    * - ``hclk``
      - ``scan_shift``
      - none
@@ -530,13 +532,13 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``scan_clk``
      - ``scan_shift``
      - ``scan_clk``
-     - 3810
-     - 1.907
-     - 2.004
-     - 2.140
-     - 0.234
+     - 3857
+     - 1.794
+     - 1.910
+     - 2.184
+     - 0.391
 
-.. list-table:: Insertion delay in ns, fast corner (database at commit f75df6a; layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Insertion delay in ns, fast corner (database at commit e8eb6f9; layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - port
@@ -550,35 +552,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_core``
      - ``func_hi``
      - ``clk_core``
-     - 662
-     - 0.770
-     - 0.812
-     - 0.842
-     - 0.072
+     - 681
+     - 0.743
+     - 0.811
+     - 0.850
+     - 0.107
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 0.808
-     - 0.823
-     - 0.842
-     - 0.035
+     - 0.802
+     - 0.814
+     - 0.825
+     - 0.023
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core_d2``
-     - 658
-     - 0.992
-     - 1.034
-     - 1.057
-     - 0.065
+     - 677
+     - 1.002
+     - 1.070
+     - 1.108
+     - 0.107
    * - ``clk_core``
      - ``func_lo``
      - all
-     - 662
-     - 0.808
-     - 1.033
-     - 1.057
-     - 0.249
+     - 681
+     - 0.802
+     - 1.069
+     - 1.108
+     - 0.307
    * - ``clk_core``
      - ``scan_shift``
      - none
@@ -590,35 +592,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_mem``
      - ``func_hi``
      - ``clk_mem``
-     - 2862
-     - 0.749
-     - 0.783
-     - 0.809
-     - 0.060
+     - 2887
+     - 0.711
+     - 0.753
+     - 0.817
+     - 0.106
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem``
      - 3
-     - 0.792
-     - 0.796
-     - 0.804
-     - 0.011
+     - 0.738
+     - 0.761
+     - 0.805
+     - 0.067
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem_d2``
-     - 2859
-     - 0.962
-     - 0.996
-     - 1.022
-     - 0.060
+     - 2884
+     - 0.983
+     - 1.026
+     - 1.090
+     - 0.106
    * - ``clk_mem``
      - ``func_lo``
      - all
-     - 2862
-     - 0.792
-     - 0.995
-     - 1.022
-     - 0.230
+     - 2887
+     - 0.738
+     - 1.025
+     - 1.090
+     - 0.351
    * - ``clk_mem``
      - ``scan_shift``
      - none
@@ -630,19 +632,19 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``hclk``
      - ``func_hi``
      - ``hclk``
-     - 286
-     - 0.398
-     - 0.416
-     - 0.433
-     - 0.034
+     - 289
+     - 0.400
+     - 0.417
+     - 0.444
+     - 0.044
    * - ``hclk``
      - ``func_lo``
      - ``hclk``
-     - 286
-     - 0.398
-     - 0.416
-     - 0.433
-     - 0.034
+     - 289
+     - 0.400
+     - 0.417
+     - 0.444
+     - 0.044
    * - ``hclk``
      - ``scan_shift``
      - none
@@ -670,11 +672,11 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``scan_clk``
      - ``scan_shift``
      - ``scan_clk``
-     - 3810
-     - 0.761
-     - 0.802
-     - 0.854
-     - 0.093
+     - 3857
+     - 0.722
+     - 0.775
+     - 0.860
+     - 0.138
 
 In ``func_lo`` the pad branch of ``clk_core`` clocks four registers (the two
 interface clock-enable registers and the two stages of the clock unit's reset
@@ -692,7 +694,7 @@ plus the insertion delay below. Any difference comes out of that interface's
 budget. Sign-off chooses the register in the same way from its own extraction
 and can name another register close to the same mean.
 
-.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit f75df6a; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit e8eb6f9; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - mode
@@ -705,66 +707,66 @@ and can name another register close to the same mean.
    * - ``func_hi``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), east (38), west (35)
-     - ``u_egress/g_fifo_entry[2].data_stored[2]$_DFF_P_/CLK``
-     - 2.021
-     - ``u_egress/g_fifo_entry[1].data_stored[22]$_DFF_P_/CLK``
+     - ``u_ingress/pulse[2]$_DFFE_PP0P_/CLK``
+     - 2.018
+     - ``u_rbuf/g_capture[1].captured[24]$_DFF_P_/CLK``
      - 0.810
    * - ``func_hi``
      - ``clk_mem``
      - ``phy_clk_en`` (1), south (165)
-     - ``u_wbuf/g_capture_half[1].captured[20]$_DFF_P_/CLK``
-     - 1.958
-     - ``u_wbuf/g_capture_half[0].captured[58]$_DFF_P_/CLK``
-     - 0.782
+     - ``u_sched/g_queue[1].g_entry[19].row_stored[6]$_DFF_P_/CLK``
+     - 1.852
+     - ``u_sched/g_queue[0].g_entry[10].row_stored[4]$_DFF_P_/CLK``
+     - 0.752
    * - ``func_hi``
      - ``hclk``
      - north (87), resets (1)
-     - ``u_ahb/g_gray_sync[3].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
-     - 1.067
-     - ``u_ahb/irq_enable[3]$_DFFE_PP0P_/CLK``
-     - 0.416
+     - ``u_ahb/edac_capture[26]$_DFFE_PP_/CLK``
+     - 1.049
+     - ``u_ahb/ahb_irq$_DFF_PP0_/CLK``
+     - 0.417
    * - ``func_lo``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1)
-     - ``u_clock/core_fast_sync_stage1$_DFF_PP0_/CLK``
-     - 1.965
-     - ``u_clock/core_fast_sync_stage1$_DFF_PP0_/CLK``
-     - 0.795
+     - ``u_clock/core_leg_slow$_DFF_P_/CLK``
+     - 2.004
+     - ``u_clock/core_leg_slow$_DFF_P_/CLK``
+     - 0.783
    * - ``func_lo``
      - ``clk_core_d2``
      - east (38), west (35)
-     - ``u_wbuf/g_write_half[1].data_stored[25]$_DFF_P_/CLK``
-     - 2.571
-     - ``u_egress/g_fifo_entry[0].data_stored[11]$_DFF_P_/CLK``
-     - 1.034
+     - ``u_ingress/group[9]$_DFFE_PP0P_/CLK``
+     - 2.688
+     - ``u_egress/g_fifo_entry[3].last_stored$_DFF_P_/CLK``
+     - 1.070
    * - ``func_lo``
      - ``clk_mem``
      - ``phy_clk_en`` (1)
      - ``u_reset/u_mem_src_rstsync/sync_stage1$_DFF_PN0_/CLK``
-     - 1.961
+     - 1.801
      - ``u_reset/u_mem_src_rstsync/sync_stage1$_DFF_PN0_/CLK``
-     - 0.792
+     - 0.738
    * - ``func_lo``
      - ``clk_mem_d2``
      - south (165)
-     - ``u_wbuf/g_capture_half[0].captured[12]$_DFF_P_/CLK``
-     - 2.471
-     - ``u_sched/g_queue[0].g_entry[5].tag_stored[4]$_DFF_P_/CLK``
-     - 0.996
+     - ``u_phy_if/uncorrectable_events[2]$_DFFE_PP0P_/CLK``
+     - 2.565
+     - ``u_phy_if/command_delay[48]$_DFF_PP0_/CLK``
+     - 1.025
    * - ``func_lo``
      - ``hclk``
      - north (87), resets (1)
-     - ``u_ahb/g_gray_sync[3].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
-     - 1.067
-     - ``u_ahb/irq_enable[3]$_DFFE_PP0P_/CLK``
-     - 0.416
+     - ``u_ahb/edac_capture[26]$_DFFE_PP_/CLK``
+     - 1.049
+     - ``u_ahb/ahb_irq$_DFF_PP0_/CLK``
+     - 0.417
    * - ``scan_shift``
      - ``scan_clk``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), ``phy_clk_en`` (1), east (38), north (87), resets (3), scan (16), south (165), west (35)
-     - ``u_phy_if/uncorr_gray[0]$_DFFE_PP0P_/CLK``
-     - 2.002
-     - ``u_sched/entry_started[0][23]$_DFF_PP0_/CLK``
-     - 0.802
+     - ``u_sched/entry_hit[0][8]$_DFF_PP0_/CLK``
+     - 1.909
+     - ``u_addrgen/act_t_refi[8]$_DFF_PP0_/CLK``
+     - 0.774
 
 Clock enables
 -------------
@@ -994,7 +996,7 @@ are disabled with their BIST ports tied inactive. There are eight chains from
 crosses from one clock domain to the next, a lockup latch stands between the
 two flip-flops.
 
-.. list-table:: Scan chains (database at commit f75df6a; scan_stitch/chains.txt, checked link by link against layout/final.def)
+.. list-table:: Scan chains (database at commit e8eb6f9; scan_stitch/chains.txt, checked link by link against layout/final.def)
    :header-rows: 1
 
    * - chain
@@ -1006,49 +1008,49 @@ two flip-flops.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 475
+     - 481
      - ``clk_core``
      - none
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 476
+     - 482
      - ``clk_core``, ``clk_core/front_end``, ``clk_core_d2``, ``clk_mem``
      - ``scan_lockup_1_0``, ``scan_lockup_1_1``, ``scan_lockup_1_2``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 476
+     - 481
      - ``clk_mem``
      - none
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 476
+     - 482
      - ``clk_mem``
      - none
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 475
+     - 482
      - ``clk_mem``
      - none
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 476
+     - 481
      - ``clk_mem``
      - none
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 476
+     - 482
      - ``clk_mem``
      - none
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 476
+     - 482
      - ``clk_mem``, ``clk_mem/front_end``, ``clk_mem_d2``, ``hclk``
      - ``scan_lockup_7_3``, ``scan_lockup_7_4``, ``scan_lockup_7_5``
 

@@ -437,11 +437,10 @@ with more than one reference register, and on a written register that
 sign-off does not time as a register of that clock. ``make
 reference-table-bad`` shows it failing.
 
-The table below is a placeholder. It comes from the trial layout try4 and its
-sign-off run, which are not recorded runs, and must be replaced by the table
-of the release run.
+The table below is copied unchanged from the table that release 1.4's run r22
+wrote (``build/reference_table/references.rst``).
 
-.. list-table:: Reference registers (trial layout try4 and its sign-off run)
+.. list-table:: Reference registers (views and sign-off run full at commit e8eb6f9)
    :header-rows: 1
    :widths: 10 10 22 18 7 18 7 18 7
 
@@ -456,85 +455,85 @@ of the release run.
      - fast, ps
    * - ``func_hi``
      - ``clk_core``
-     - ``u_wbuf/g_write_half[0].data_stored[0]$_DFF_P_``
-     - ``u_egress/g_fifo_entry[2].data_stored[19]$_DFF_P_``
-     - -57.9
-     - ``u_egress/g_fifo_entry[4].first_stored$_DFF_P_``
-     - -31.8
-     - ``u_rbuf/g_capture[2].captured[27]$_DFF_P_``
-     - -17.4
+     - ``u_clock/core_fast_sync_stage1$_DFF_PP0_``
+     - ``spare_g19_flop_clk_core``
+     - -29.3
+     - ``u_ingress/pulse_groups[1]$_DFFE_PP0P_``
+     - -55.0
+     - ``u_egress/read_index[0]$_DFFE_PP0P_``
+     - -54.2
    * - ``func_hi``
      - ``clk_mem``
-     - ``u_rbuf/g_write_slot[1].data_stored[14]$_DFF_P_``
-     - ``u_addrgen/act_t_rp[2]$_DFF_PP0_``
-     - -16.7
-     - ``u_phy_if/phy_wdata[9]$_DFF_PP0_``
-     - -5.7
-     - ``u_addrgen/wr_req_row[0]$_DFFE_PP0P_``
-     - -0.1
+     - ``spare_g11_flop_clk_mem``
+     - ``u_wbuf/g_capture_half[1].captured[56]$_DFF_P_``
+     - +139.0
+     - ``u_phy_if/edac_ack_tgl$_DFFE_PP0P_``
+     - +93.1
+     - ``u_sched/g_queue[1].g_entry[14].bank_stored[2]$_DFF_P_``
+     - +64.4
    * - ``func_hi``
      - ``hclk``
-     - ``u_ahb/g_gray_sync[0].u_line_err_sync/sync_stage1$_DFF_PP0_``
-     - ``u_ahb/edac_capture[10]$_DFFE_PP_``
-     - +32.5
-     - ``u_ahb/data_index[1]$_DFFE_PP0P_``
-     - +13.2
-     - ``spare_g25_flop_hclk``
-     - +0.9
+     - ``u_ahb/edac_ack_trusted$_DFF_PP0_``
+     - ``u_ahb/u_init_done_sync/sync_stage1$_DFF_PP0_``
+     - +40.3
+     - ``u_ahb/line_err_seen[2]$_DFF_PP0_``
+     - +16.8
+     - ``u_reset/u_ahb_rstsync/sync_stage2$_DFF_PN0_``
+     - +5.9
    * - ``func_lo``
      - ``clk_core``
-     - ``u_clock/in_clk_en$_DFF_PP0_``
-     - ``u_clock/core_fast_enable$_DFF_PP0_``
-     - +112.1
-     - ``u_clock/core_fast_enable$_DFF_PP0_``
-     - +76.2
-     - ``u_clock/core_fast_enable$_DFF_PP0_``
-     - +50.1
+     - ``u_clock/out_clk_en$_DFF_PP0_``
+     - ``u_clock/core_leg_slow$_DFF_P_``
+     - +98.7
+     - ``u_clock/core_leg_slow$_DFF_P_``
+     - +63.2
+     - ``u_clock/core_leg_slow$_DFF_P_``
+     - +42.9
    * - ``func_lo``
      - ``clk_core_d2``
-     - ``u_wbuf/g_write_half[0].data_stored[0]$_DFF_P_``
-     - ``u_rbuf/read_addr[1][1]$_DFFE_PP_``
-     - -61.7
-     - ``spare_g04_flop_clk_core``
-     - -34.7
-     - ``spare_g10_flop_clk_core``
-     - -19.7
+     - ``u_ingress/group[6]$_DFFE_PP0P_``
+     - ``u_ingress/pulse_groups[10]$_DFFE_PP0P_``
+     - +7.4
+     - ``u_wbuf/g_write_half[0].data_stored[16]$_DFF_P_``
+     - +8.5
+     - ``u_egress/g_fifo_entry[3].first_stored$_DFF_P_``
+     - +11.9
    * - ``func_lo``
      - ``clk_mem``
+     - ``u_clock/phy_clk_en$_DFF_PP0_``
      - ``u_clock/mem_fast_enable$_DFF_PP0_``
-     - ``u_clock/mem_fast_sync_stage1$_DFF_PP0_``
-     - +0.3
-     - ``u_clock/mem_fast_sync_stage1$_DFF_PP0_``
-     - +0.3
-     - ``u_clock/mem_fast_sync_stage1$_DFF_PP0_``
-     - +0.3
+     - +190.2
+     - ``u_clock/mem_fast_enable$_DFF_PP0_``
+     - +109.5
+     - ``u_clock/mem_fast_enable$_DFF_PP0_``
+     - +61.7
    * - ``func_lo``
      - ``clk_mem_d2``
-     - ``u_rbuf/g_write_slot[1].data_stored[14]$_DFF_P_``
-     - ``u_sched/g_queue[1].g_entry[18].row_stored[6]$_DFF_P_``
-     - -17.5
-     - ``u_wbuf/g_capture_half[1].captured[20]$_DFF_P_``
-     - -6.3
-     - ``u_sched/g_queue[0].g_entry[19].row_stored[11]$_DFF_P_``
-     - -0.4
+     - ``spare_g11_flop_clk_mem``
+     - ``u_sched/g_queue[0].g_entry[15].tag_stored[3]$_DFF_P_``
+     - +138.2
+     - ``u_sched/g_queue[0].g_entry[15].row_stored[3]$_DFF_P_``
+     - +92.6
+     - ``u_addrgen/wr_req_valid$_DFFE_PP0P_``
+     - +64.0
    * - ``func_lo``
      - ``hclk``
-     - ``u_ahb/g_gray_sync[0].u_line_err_sync/sync_stage1$_DFF_PP0_``
-     - ``u_ahb/edac_capture[10]$_DFFE_PP_``
-     - +32.5
-     - ``u_ahb/data_index[1]$_DFFE_PP0P_``
-     - +13.2
-     - ``spare_g25_flop_hclk``
-     - +0.9
+     - ``u_ahb/edac_ack_trusted$_DFF_PP0_``
+     - ``u_ahb/u_init_done_sync/sync_stage1$_DFF_PP0_``
+     - +40.3
+     - ``u_ahb/line_err_seen[2]$_DFF_PP0_``
+     - +16.8
+     - ``u_reset/u_ahb_rstsync/sync_stage2$_DFF_PN0_``
+     - +5.9
    * - ``scan_shift``
      - ``scan_clk``
-     - ``u_rbuf/g_write_slot[1].addr_stored[4]$_DFF_P_``
-     - ``u_sched/g_queue[0].g_entry[5].tag_stored[3]$_DFF_P_``
-     - -28.8
-     - ``u_addrgen/last_block[0]$_DFF_PP0_``
-     - -10.8
-     - ``u_ahb/cfg_init_wait[7]$_DFFE_PP0P_``
-     - -4.4
+     - ``u_sched/g_queue[1].g_entry[0].bank_stored[0]$_DFF_P_``
+     - ``u_phy_if/read_word[57]$_DFF_P_``
+     - -8.8
+     - ``u_addrgen/rd_req_col[3]$_DFFE_PP0P_``
+     - -9.1
+     - ``u_addrgen/wr_req_tag[1]$_DFFE_PP0P_``
+     - -10.4
 
 Pin order
 ---------

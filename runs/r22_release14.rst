@@ -82,7 +82,9 @@ Project checks
   model_compare: pass (18 s)
   exit_run: pass (61 s)
   fill_base: FAIL (1 s), see build/signoff/project/fill_base.log
-R22_PROJECT_TAIL
+  power_window_func_hi: pass (12 s)
+  power_window_func_lo: pass (10 s)
+  fill_base: missed and not listed in signoff/pending
 
 ``fill_base`` failed because ``scripts/fill_base.py`` was not in the commit
 (``can't open file 'scripts/fill_base.py'``). It was committed in 507408d,
@@ -161,4 +163,50 @@ insertion with the fill, by 0.05 to 0.13 ns.
 Figures
 -------
 
-R22_FIGURES
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.4 (r22)
+   * - ``func_hi`` / ``func_lo`` power
+     - at most 33.865 / 16.932 mW
+     - 31.182 / 16.328 mW
+   * - setup, hold (both configurations)
+     - 0
+     - +0.705, +0.077 ns
+   * - cell area, spare cells in
+     - below 458,816 um2
+     - 453,983 um2 (446,043 design, 7,940 spare)
+   * - hold cells (closure report)
+     - at most 974
+     - 842, 629 of them on SRAM inputs
+   * - synthesized cells
+     - the plan
+     - 18,642 (17,578 without buffers and ties)
+   * - scan chains
+     - 8 within 10%
+     - 481 to 482 flip-flops, 6 lockup latches
+   * - timing models
+     - within 5 ps
+     - 6 of 6
+   * - coverage, mutants
+     - not below release 1.3's
+     - lines 99.6%, branches 98.9%; 26 of 30, control 20 of 20
+   * - exit run with the routed delays
+     - bit-exact
+     - bit-exact; narrowest pulses 4.0892 / 4.9280 ns slow, 4.1403 /
+       4.9738 ns fast
+   * - reference registers, delivered SDC against sign-off
+     - listed
+     - up to 190.2 ps of arrival (``clk_mem``, ``func_lo``, slow)
+   * - pins, pin order, abstract
+     - release 1.3's
+     - the pin-order view equal byte for byte, the LEF equal but for its
+       antenna lines
+   * - density decks
+     - TM2.c only
+     - not finished when this record was written
+
+The whole run took about 100 minutes beside a density
+run and a CI run on the same machine.

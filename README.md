@@ -78,7 +78,7 @@ What 1.4 adds against release 1.3:
 | `func_hi` / `func_lo` power | at most 33.865 / 16.932 mW | 31.122 / 16.320 mW | 31.182 / 16.328 mW |
 | cell area, spare cells in | below 458,816 um2 | 447,879 um2 | 453,983 um2 (7,940 um2 of spare cells) |
 | spare cells | at least 1% of the cell area, every design cell and register within the pitch | - | 1.75%; 286.8 um and 289.7 um against 300 um |
-| hold cells | at most 974 | 825 | HOLD_CELLS |
+| hold cells | at most 974 | 825 | 842 (629 on SRAM inputs); no spare cell among them |
 | setup, hold | 0 | +0.691, +0.042 ns | +0.705, +0.077 ns (`func_lo` configuration +0.705, +0.077 ns) |
 | skew, insertion | 0.6, 3.0 ns | 0.245, 2.791 ns; with the fill 0.265, 2.883 ns | 0.410, 2.969 ns; with the fill 0.507, **3.121** ns |
 | front end, tree (DR-12) | 1.4, 1.6 ns | 1.315, 1.476 ns; with the fill 1.320, 1.563 ns | 1.388, 1.592 ns; with the fill 1.399, **1.732** ns |
@@ -89,7 +89,7 @@ What 1.4 adds against release 1.3:
 | faults | 15 of 15 in each configuration | 15 of 15 | 15 of 15 in each |
 | throughput, full and half rate, in / out | 2.0 cycles per sample | 1.135 / 1.406, 1.117 / 1.416 | the same |
 | exit run, routed delays | bit-exact | bit-exact; 4.1173 / 4.9360 ns slow, 4.1502 / 4.9764 ns fast | bit-exact; 4.0892 / 4.9280 ns slow, 4.1403 / 4.9738 ns fast |
-| density decks | every rule but TM2.c | TM2.c only | DENSITY |
+| density decks | every rule but TM2.c | TM2.c only | not finished on 1.4's GDS when this was written; the new Activ fill rule on 1.3's layout: TM2.c only |
 | pins, pin order, outline, abstract | release 1.3's | - | equal: the pin-order view byte for byte, the LEF but for its antenna lines |
 
 Open in release 1.4: the two misses above. A spare group in the dense centre
@@ -97,7 +97,7 @@ Open in release 1.4: the two misses above. A spare group in the dense centre
 helper that picks the port references of `clk_core` and `clk_mem` can take a
 spare flip-flop (`spare_g11_flop_clk_mem` for `clk_mem` in the views). The
 delivered constraints name other reference registers than sign-off at each
-corner, by up to R22_REFS ps of arrival (doc/views.rst, Constraints). The
+corner, by up to 190.2 ps of arrival (`phy_clk_en` against `mem_fast_enable` for `clk_mem` in `func_lo`, slow) (doc/views.rst, Constraints). The
 model generator's reduced load axis, the bench's 59 s against the 40 s guide
 and `locked_cells_limit` stand as in release 1.3. The release run's `fill_base` project check
 failed because `scripts/fill_base.py` was left out of commit c7af5dd; it is
