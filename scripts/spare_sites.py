@@ -123,6 +123,15 @@ def main():
                 break
     sites = free[chosen]
 
+    # a site that reaches nothing that no other site reaches goes
+    def redundant_dropped(sites):
+        while True:
+            reached = manhattan(sites, points) <= radius
+            own = (reached & (reached.sum(axis=0) == 1)).sum(axis=1)
+            if own.min() > 0:
+                return sites
+            sites = numpy.delete(sites, int(numpy.argmin(own)), axis=0)
+
     # bins are coarse: a cell that its bin's centre misplaced gets a site
     while True:
         left = points[manhattan(sites, points).min(axis=0) > radius]
@@ -130,12 +139,7 @@ def main():
             break
         near = manhattan(free, left) <= radius
         sites = numpy.vstack([sites, free[int(numpy.argmax(near.sum(axis=1)))]])
-    while True:
-        reached = manhattan(sites, points) <= radius
-        own = (reached & (reached.sum(axis=0) == 1)).sum(axis=1)
-        if own.min() > 0:
-            break
-        sites = numpy.delete(sites, int(numpy.argmin(own)), axis=0)
+    sites = redundant_dropped(sites)
 
     # each site moves to the mean of the cells nearest to it, where that keeps
     # every cell covered, so that groups sit in the logic rather than on the grid
@@ -151,12 +155,7 @@ def main():
                 if clear(*trial[index]) and covered:
                     moved = trial
         sites = moved
-    while True:
-        reached = manhattan(sites, points) <= radius
-        own = (reached & (reached.sum(axis=0) == 1)).sum(axis=1)
-        if own.min() > 0:
-            break
-        sites = numpy.delete(sites, int(numpy.argmin(own)), axis=0)
+    sites = redundant_dropped(sites)
 
     # registers still move in legalization, so a domain counts a step
     # beyond the pitch
