@@ -94,7 +94,7 @@ What 1.4 adds against release 1.3:
 
 Open in release 1.4: the two misses above. A spare group in the dense centre
 (group 27) had its cells spread over 127 um by the legalizer. The sign-off
-helper that picks the port references of `clk_core` and `clk_mem` can take a
+procedure that picks the port references of `clk_core` and `clk_mem` can take a
 spare flip-flop (`spare_g11_flop_clk_mem` for `clk_mem` in the views). The
 delivered constraints name other reference registers than sign-off at each
 corner, by up to 190.2 ps of arrival (`phy_clk_en` against `mem_fast_enable` for `clk_mem` in `func_lo`, slow) (doc/views.rst, Constraints). The
