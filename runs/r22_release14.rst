@@ -206,7 +206,9 @@ Figures
        antenna lines
    * - density decks
      - TM2.c only
-     - not finished when this record was written
+     - TM2.c only: ``make density`` on the GDS that the working checkout
+       built from the same database (MD5 0458b6d8...), not on r22's own file,
+       6,424 s at ``-j 2``
 
 The whole run took about 100 minutes beside a density
 run and a CI run on the same machine.

@@ -89,7 +89,7 @@ What 1.4 adds against release 1.3:
 | faults | 15 of 15 in each configuration | 15 of 15 | 15 of 15 in each |
 | throughput, full and half rate, in / out | 2.0 cycles per sample | 1.135 / 1.406, 1.117 / 1.416 | the same |
 | exit run, routed delays | bit-exact | bit-exact; 4.1173 / 4.9360 ns slow, 4.1502 / 4.9764 ns fast | bit-exact; 4.0892 / 4.9280 ns slow, 4.1403 / 4.9738 ns fast |
-| density decks | every rule but TM2.c | TM2.c only | not finished on 1.4's GDS when this was written; the new Activ fill rule on 1.3's layout: TM2.c only |
+| density decks | every rule but TM2.c | TM2.c only | TM2.c only (`make density` on the GDS of the same database built in the working checkout, 6,424 s at `-j 2`) |
 | pins, pin order, outline, abstract | release 1.3's | - | equal: the pin-order view byte for byte, the LEF but for its antenna lines |
 
 Open in release 1.4: the two misses above. A spare group in the dense centre
