@@ -501,28 +501,27 @@ simulate() {
     reasons+=("the late inputs were not caught alone")
   fi
 
-  # the held-back clear must fail the reset check, and nothing else
-  if [ "$run" = late_clear ]; then
-    local reset_fails
-    reset_fails=$(grep -cE '^CHECK FAIL at [0-9.]+ ns: ahb_hreadyout . ahb_hresp . [0-9.]+ ns after hresetn fell' "$log")
-    if [ "$reset_fails" -gt 0 ] && [ ${#reasons[@]} -eq 1 ] && [ "${reasons[0]}" = "$reset_fails failed bench checks" ]; then
-      echo "verdict: PASS, the reset check fails the held-back clear, as it must" >> "$summary"
+  # passes the run when the pattern's checks are its only failures
+  caught_alone() {
+    local fails
+    fails=$(grep -cE "$1" "$log")
+    if [ "$fails" -gt 0 ] && [ ${#reasons[@]} -eq 1 ] && [ "${reasons[0]}" = "$fails failed bench checks" ]; then
+      echo "verdict: PASS, $2 fails the $3, as it must" >> "$summary"
       cat "$summary"
       return 0
     fi
-    reasons+=("the held-back clear was not caught alone")
-  fi
+    reasons+=("the $3 was not caught alone")
+    return 1
+  }
 
-  # the held-back fall of rst_core_n must fail the stream-port check, and nothing else
+  # a held-back reset must fail its own check, and nothing else
+  if [ "$run" = late_clear ]; then
+    caught_alone '^CHECK FAIL at [0-9.]+ ns: ahb_hreadyout . ahb_hresp . [0-9.]+ ns after hresetn fell' \
+      "the reset check" "held-back clear" && return 0
+  fi
   if [ "$run" = late_core_clear ]; then
-    local port_fails
-    port_fails=$(grep -cE '^CHECK FAIL at [0-9.]+ ns: ports open while they must be closed: .* \(rst_core_n 0 fell [0-9.]+ ns ago' "$log")
-    if [ "$port_fails" -gt 0 ] && [ ${#reasons[@]} -eq 1 ] && [ "${reasons[0]}" = "$port_fails failed bench checks" ]; then
-      echo "verdict: PASS, the stream-port check fails the held-back clear, as it must" >> "$summary"
-      cat "$summary"
-      return 0
-    fi
-    reasons+=("the held-back clear of rst_core_n was not caught alone")
+    caught_alone '^CHECK FAIL at [0-9.]+ ns: ports open while they must be closed: .* \(rst_core_n 0 fell [0-9.]+ ns ago' \
+      "the stream-port check" "held-back clear of rst_core_n" && return 0
   fi
 
   if [ ${#reasons[@]} -eq 0 ]; then
