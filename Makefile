@@ -11,7 +11,7 @@ SDC_FUNC_HI ?= constraints/func_hi.sdc
 SDC_FUNC_LO ?= constraints/func_lo.sdc
 SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
 # sourced by the functional modes' constraints
-SDC_SOURCED := constraints/ungated_mean_arrival.tcl
+SDC_SOURCED := constraints/mean_arrival.tcl
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 SIGNOFF := signoff/uvite_ctc.toml
 SIGNOFF_LO := signoff/uvite_ctc_lo.toml
@@ -122,11 +122,11 @@ MODES := func_hi func_lo scan_shift
 SDC_MODES := $(SDC_FUNC_HI) $(SDC_FUNC_LO) $(SDC_SCAN_SHIFT) $(SDC_SOURCED)
 ECO_ROUNDS ?= 2
 
-$(BUILD)/cts/inputs.md5: $(PLACE_DETAIL) flow/cts.tcl $(SETTINGS) $(SDC_MODES) FORCE
-	$(call stamp,$(PLACE_DETAIL) flow/cts.tcl $(SETTINGS) $(SDC_MODES))
+$(BUILD)/cts/inputs.md5: $(PLACE_DETAIL) flow/cts.tcl flow/clock_arrivals.tcl $(SETTINGS) $(SDC_MODES) FORCE
+	$(call stamp,$(PLACE_DETAIL) flow/cts.tcl flow/clock_arrivals.tcl $(SETTINGS) $(SDC_MODES))
 
 $(CTS): $(BUILD)/cts/inputs.md5
-	$(STAGE_ENV) STAGE_IN=$(PLACE_DETAIL) SDC_CTS=$(SDC_SCAN_SHIFT) $(PNR) flow/cts.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	$(STAGE_ENV) STAGE_IN=$(PLACE_DETAIL) SDC_CTS=$(SDC_SCAN_SHIFT) SDC_FUNC_LO=$(SDC_FUNC_LO) CLOCK_SESSION="$(PNR)" $(PNR) flow/cts.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep '^cts:\|CTS-0901' $(@D)/log
 
 $(BUILD)/hold/inputs.md5: $(CTS) flow/hold.tcl flow/corners.tcl flow/hold_repair.tcl $(SETTINGS) $(SDC_MODES) FORCE

@@ -55,9 +55,13 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_mem hclk
 set_load 0.02 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+# The reference procedure is shared by the three modes. Its path counts from
+# the project root, where every reader of these files runs, so that copies of
+# them elsewhere still find it.
+source constraints/mean_arrival.tcl
 
 # west port, at the full-rate fraction of the divided period
-set outside [at_mean_arrival clk_core_d2]
+set outside [at_design_mean_arrival clk_core_d2]
 set west_inputs [get_ports {in_tvalid in_tdata* in_tuser}]
 set west_outputs [get_ports in_tready]
 set_input_delay {*}$outside -max 6.6 $west_inputs
@@ -74,7 +78,7 @@ set_output_delay {*}$outside -max 7.6 $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # south port
-set outside [at_mean_arrival clk_mem_d2]
+set outside [at_design_mean_arrival clk_mem_d2]
 set south_inputs [get_ports phy_rdata*]
 set south_outputs [get_ports {phy_cs_n phy_ras_n phy_cas_n phy_we_n phy_cke phy_ba* phy_addr* phy_wdata*}]
 set_input_delay {*}$outside -max 10.0 $south_inputs
@@ -84,22 +88,17 @@ set_output_delay {*}$outside -min 0.0 $south_outputs
 
 # The clock enables are launched on the pad clocks, and the neighbours sample
 # them at every pad-clock edge, so they keep their full-rate budgets there.
-set outside [at_mean_arrival clk_core]
+set outside [at_design_mean_arrival clk_core]
 set_output_delay {*}$outside -max 3.3 [get_ports in_clk_en]
 set_output_delay {*}$outside -min 0.0 [get_ports in_clk_en]
 set_output_delay {*}$outside -max 3.8 [get_ports out_clk_en]
 set_output_delay {*}$outside -min 0.0 [get_ports out_clk_en]
-set outside [at_mean_arrival clk_mem]
+set outside [at_design_mean_arrival clk_mem]
 set_output_delay {*}$outside -max 4.5 [get_ports phy_clk_en]
 set_output_delay {*}$outside -min 0.0 [get_ports phy_clk_en]
 
 # north port
-# The reference procedure is shared with the other functional mode. Its path
-# counts from the project root, where every reader of these files runs, so
-# that copies of them elsewhere still find it.
-source constraints/ungated_mean_arrival.tcl
-
-set outside [at_ungated_mean_arrival hclk]
+set outside [at_design_mean_arrival hclk -ungated]
 set north_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set north_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
 set_input_delay {*}$outside -max 9.2 $north_inputs

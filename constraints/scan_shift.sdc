@@ -33,9 +33,13 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_mem hclk
 set_load 0.02 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+# The reference procedure is shared by the three modes. Its path counts from
+# the project root, where every reader of these files runs, so that copies of
+# them elsewhere still find it.
+source constraints/mean_arrival.tcl
 
 # every other port, against the tester's clock
-set outside [at_mean_arrival scan_clk]
+set outside [at_design_mean_arrival scan_clk]
 set tester_inputs [get_ports {rst_core_n rst_mem_n hresetn scan_in* in_tvalid in_tdata* in_tuser out_tready out_block_start phy_rdata* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set tester_outputs [all_outputs]
 set_input_delay {*}$outside -max 10.0 $tester_inputs

@@ -568,9 +568,10 @@ Insertion delay is measured from the clock port through test mux, divider and
 rate mux to each sink, and must stay within 3.0 ns at every corner and in every
 mode, with the wire capacitance scaled as sign-off scales it (1.12 at the slow
 corner, 0.88 at the fast one). The budget by stage (DR-12) is 1.4 ns for the
-front end and 1.6 ns for the tree. The front end is cells alone and keeps its
-figure under metal fill, while the tree's wires take the fill's coupling, so
-the tree holds the reserve for fill and later repairs.
+front end and 1.6 ns for the tree. The front end is mostly cells, but its
+figure also depends on the loads that the tree puts on it, and the metal fill
+adds about 12 ps to it (run r22). The tree's wires take most of the fill's
+coupling, so the tree holds most of the reserve for fill and later repairs.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
@@ -591,7 +592,20 @@ the tree holds the reserve for fill and later repairs.
      - 1.6 ns
 
 On a divided leg the front end holds five cells, about 0.2 ns each and 0.4 ns
-for the divider, or 1.3 ns in all. In ``scan_shift`` the ``hclk`` front end
+for the divider, or 1.3 ns in all. With the same cells it measured 1.349 to
+1.415 ns across the trial layouts of run r21, because the tree builder sets two
+of its loads. The first load is the pad leg's first tree buffer on the test mux
+output, which the builder sized up to ``sg13g2_buf_16`` on the core leg
+(0.050 pF on the test mux against 0.028 pF on the memory leg). The second is
+the wire from the rate mux to the tree's root buffer, up to 60 um long. The
+clock-tree stage therefore gives the pad leg's first buffer the smallest size
+(``sg13g2_buf_2``), since it starts a balancing chain, and places the rate mux
+beside the divided leg's clock gate and the root buffer beside the rate mux, so
+that the root buffer drives the wire. The stage then times the rate mux output
+in ``func_lo`` at placement and the slow corner and stops above 1.35 ns, which
+leaves 50 ps below DR-12's 1.4 ns for extraction and the fill. On the trial
+layout of release 1.5 the front end went from 1.396 to 1.226 ns on the core leg
+and from 1.322 to 1.257 ns on the memory leg at placement. In ``scan_shift`` the ``hclk`` front end
 also carries the chain of buffers that brings the short ``hclk`` tree to the
 common target of DR-11. Two measures keep it within its budget. The builder's
 root and first buffer on ``scan_clk``, which it shares between the three test
@@ -616,17 +630,11 @@ mode, and must stay within 0.6 ns. The divider registers and the rate-mux
 enable registers are part of the clock network and are excluded from the skew
 and insertion sinks. So is a scan lockup latch behind one of them, which takes
 that register's clock. In ``scan_shift`` the mean insertions of the three
-trees lie within the skew limit of one another (DR-11). Each ``*_clk_en``
-register's arrival lies within 2% of its pad-clock period or 0.3 ns of its
-domain's mean leaf arrival in ``func_hi`` and ``scan_shift``. In ``func_lo``
-that offset is reported only, since the divided leaves lie a divider behind
-the pad-clock branch. The leaf stage of the budget begins at the first clock
+trees lie within the skew limit of one another (DR-11). The leaf stage of the budget begins at the first clock
 gate after the rate mux, or at the first buffer that drives only sinks and
 clock gates. In ``scan_shift`` every register of the block is on
 ``scan_clk``, so the ``hclk``, core and memory trees get one common insertion
-target (DR-11). Each ``*_clk_en`` register sits beside its pin on a branch of
-the test-muxed pad clock whose delay is balanced to the leaves of its domain
-(DR-10). The trees are built in ``scan_shift``, where ``scan_clk``
+target (DR-11). The trees are built in ``scan_shift``, where ``scan_clk``
 reaches every register through the three test muxes, so the builder balances
 them to one target. Only the dividers are clocked ahead of the trees, straight
 from the test muxes beside them, because a divider balanced with the leaves
@@ -634,9 +642,41 @@ would delay its divided clock by a whole tree. A divider's output drives its
 test-mode mux alone, with its data loads behind a buffer. The clock ports and
 the fast legs' clock gates take no tree buffers, because the builder's
 balancing delay ahead of the gates left the core tree 0.3 ns behind the memory tree in
-``scan_shift``. The rate muxes' enable registers hang on the
-leaves with the other registers of their pad clock, which keeps the pad
-clocks' port registers near the mean arrival in ``func_lo``.
+``scan_shift``.
+
+The ``*_clk_en`` registers are the only port registers of the pad clocks in
+``func_lo`` (DR-10). Sign-off takes each clock's mean over every register of
+that clock in the mode. In ``func_lo`` the memory pad clock reaches nine
+registers: the clock unit's six pad-leg registers (the fast-leg synchronizer
+and enable, the leg select, the rate register and the two reset synchronizer
+stages), ``phy_clk_en``, the divider ``mem_div_q`` and the lockup latch behind
+it. The core pad clock reaches the same kinds, with ``in_clk_en`` and
+``out_clk_en``, ten in all. The divider and its latch are clocked ahead of the
+trees, at about 0.25 ns each. With the pad-leg registers at T, the enable at
+P and the two front-end registers summing to D, the enable's offset in
+``func_lo`` is (8P - 6T - D)/9 for the memory clock. In ``func_hi`` the same
+clock reaches the whole domain, and the offset is P less the mean of the
+domain's leaves, which lies near T. An enable level with the pad-leg
+registers (P = T = 1.92 ns) therefore sits 0.37 ns from the ``func_lo`` mean,
+and one placed for ``func_lo`` alone (P about T - 0.38 ns) sits as far from
+the ``func_hi`` mean. The best arrival lies between the two, about one
+builder step (0.15 ns) ahead of the pad-leg registers, with offsets of about
+0.2 ns of opposite sign in the two modes.
+
+Each enable register is therefore held off the tree builder and given a branch
+of its own once the trees stand: a head buffer in the clock unit, a repeater
+every 600 um and a leaf buffer beside the register, which stands beside its
+pin up to 1,200 um away. The head taps the pad leg's balancing chain, never the
+test mux output that carries the front end. The clock-tree stage times every
+mode at placement and the slow corner, each in a session of its own, and picks
+for each leg the taps that give the smallest largest offset over the three
+modes. The offset must stay within 0.4 ns, which keeps 0.1 ns of reserve below
+sign-off's 0.5 ns port-skew limit, and within 0.5 ns with the arrival moved by
+a builder step either way. Otherwise the stage stops. On the trial layout of
+release 1.5 the offsets were at most 0.277 ns at placement, and 0.427 ns with a
+step. The core leg cannot do better, because its two modes pull about 0.42 ns
+apart and its chain offers taps about 0.1 ns apart. The project's clock-tree
+check measures the offsets the same way on the routed layout at both corners.
 
 Test
 ----
@@ -664,12 +704,13 @@ Each sign-off mode has its own constraints file (``func_hi.sdc``,
 sign-off read alike. The files name only ports and leaf pins of the flat
 netlist and may be read before or after the clock tree is built. After the
 tree, each port delay counts from the register of its clock whose arrival is
-nearest the mean arrival of that clock's registers. For ``hclk`` only
-registers whose clock passes no clock gate are taken, by a procedure that both
-functional modes source from ``constraints/ungated_mean_arrival.tcl``. The
-path is written from the project root, because every reader of the
-constraints runs there and the flow reads copies of them from other folders.
-A reader that cannot find the procedure stops with an error.
+nearest the mean arrival of that clock's registers, picked by a procedure that
+all three modes source from ``constraints/mean_arrival.tcl``. It ranks the
+registers as sign-off's own procedure does, but never takes a spare flip-flop,
+whose clock a metal-only fix may move, or a macro. For ``hclk`` it takes only
+registers whose clock passes no clock gate. The path is written from the
+project root, because every reader of the constraints runs there and the flow
+reads copies of them from other folders. A reader that cannot find the procedure stops with an error.
 
 .. list-table::
    :header-rows: 1

@@ -46,6 +46,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $front_end] / 2}] front-end registers and lockup latches held off the trees"
 
+# The pad clocks' enable registers stand beside their pins, up to 1,200 um
+# from the clock unit. Among the builder's sinks they drew the pad legs' trees
+# out to the die's edges and back, so they are held off the builder and get a
+# branch of their own once the trees stand.
+set enables {}
+foreach {register leg} $clock_enables {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clock/${register}\$* [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "cts: [llength $found] registers match u_clock/$register"
+  }
+  set clock_pin [[lindex $found 0] findITerm CLK]
+  lappend enables $register $leg $clock_pin
+  $clock_pin disconnect
+}
+puts "cts: [expr {[llength $enables] / 3}] clock-enable registers held off the trees"
+
 # The spare flops stand wherever their groups do, up to the pitch away from
 # their domain's registers. Among the builder's sinks they drew its balanced
 # trees out towards the die's edges and past DR-12's 1.6 ns (trial layouts),
@@ -75,6 +96,35 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 # go back on the muxes' outputs.
 foreach {clock_pin driver} $front_end {
   $clock_pin connect [$driver getNet]
+}
+
+# front end
+# The front end runs from the test mux through the divider, the divided leg's
+# mux and gate to the rate mux. Two loads of the tree moved it by up to 60 ps
+# between trial layouts: the pad leg's first buffer on the test mux output,
+# which the builder sizes up to drive 16, and the wire from the rate mux to
+# the root buffer, which the builder places where the trunk starts. The first
+# buffer takes the smallest size, since it starts a balancing chain, and the
+# rate mux and root buffer stand beside the gate, the root buffer driving the
+# wire itself.
+foreach leg {core mem} {
+  set gate [$block findInst "u_clock\\/u_${leg}_slow_gate\\/u_cell"]
+  set mux [$block findInst "u_clock\\/u_${leg}_rate_mux\\/u_cell"]
+  set roots {}
+  foreach load [[[$mux findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend roots [$load getInst]
+    }
+  }
+  if {[llength $roots] != 1 || ![string match clkbuf_* [[lindex $roots 0] getName]]} {
+    error "cts: the $leg rate mux drives [llength $roots] cells, not one root buffer"
+  }
+  set gate_box [$gate getBBox]
+  $mux setLocation [$gate_box xMax] [$gate_box yMin]
+  $mux setPlacementStatus PLACED
+  set mux_box [$mux getBBox]
+  [lindex $roots 0] setLocation [$mux_box xMax] [$mux_box yMin]
+  [lindex $roots 0] setPlacementStatus PLACED
 }
 
 # Each spare flop joins the nearest leaf with room under the fanout limit in
@@ -274,6 +324,19 @@ while {$changed} {
   }
 }
 puts "cts: [expr {[llength $front_end] / 2}] front-end pins on their muxes, $direct fast gates on their test muxes, $bypassed buffers removed"
+
+# the pad legs' first buffers, on the front end's first net
+set resized 0
+foreach leg {core mem} {
+  set test_mux [$block findInst "u_clock\\/u_${leg}_test_mux\\/u_cell"]
+  foreach load [[[$test_mux findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [is_tree_buffer [$load getInst]]} {
+      [$load getInst] swapMaster [[ord::get_db] findMaster $pad_leg_first_buffer]
+      incr resized
+    }
+  }
+}
+puts "cts: $resized tree buffers on the test mux outputs take $pad_leg_first_buffer"
 global_connect
 detailed_placement
 
@@ -362,6 +425,282 @@ while {[clock_arrival [get_pins u_clock/u_ahb_test_mux/u_cell/X]] > $hclk_scan_f
   incr trimmed
 }
 puts "cts: $trimmed buffers taken off the hclk balancing chain, test mux output at [format %.3f [expr {[clock_arrival [get_pins u_clock/u_ahb_test_mux/u_cell/X]] * 1e9}]] ns in scan_shift"
+
+# DR-10: clock-enable branches
+# Each enable register gets a branch of its own: a head buffer in the clock
+# unit, repeaters along the way and a leaf buffer beside the register. The head
+# taps the pad leg's chain where the register's arrival keeps it nearest the
+# mean arrival of its clock's registers in every mode, dividers and lockup
+# latches included. In func_lo that mean holds only the pad leg's few
+# registers, so the enable must lead them; in func_hi it holds the whole
+# domain.
+# Each mode is timed in a session of its own on a copy of the database: in a
+# shared session one mode's case analysis and reference pins outlast the next
+# mode's constraints.
+proc measure_modes {pins} {
+  set snapshot $::env(STAGE_DIR)/enables.odb
+  write_db $snapshot
+  set ::env(ARRIVAL_DB) $snapshot
+  set ::env(ARRIVAL_PINS) $pins
+  set commands {}
+  foreach {mode sdc} $::enable_modes {
+    file delete $::env(STAGE_DIR)/arrivals_$mode.txt
+    lappend commands "ARRIVAL_SDC=$sdc ARRIVAL_OUT=$::env(STAGE_DIR)/arrivals_$mode.txt $::env(CLOCK_SESSION) $::env(FLOW_DIR)/clock_arrivals.tcl > $::env(STAGE_DIR)/arrivals_$mode.log 2>&1 &"
+  }
+  exec bash -c "[join $commands \n]\nwait"
+  set measured {}
+  foreach {mode sdc} $::enable_modes {
+    set path $::env(STAGE_DIR)/arrivals_$mode.txt
+    if {![file exists $path]} {
+      error "cts: no arrivals for $mode (see $::env(STAGE_DIR)/arrivals_$mode.log)"
+    }
+    set handle [open $path]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {[lindex $lines end] ne "end"} {
+      error "cts: the arrivals of $mode are incomplete (see $::env(STAGE_DIR)/arrivals_$mode.log)"
+    }
+    set registers {}
+    set found {}
+    foreach line [lrange $lines 0 end-1] {
+      lassign $line kind clock name time
+      if {$kind eq "register"} {
+        dict set registers $clock $name $time
+      } else {
+        dict set found $name $time
+      }
+    }
+    dict set measured $mode [list $registers $found]
+  }
+  file delete $snapshot
+  return $measured
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set db [ord::get_db]
+set enable_modes [list func_hi $::env(SDC_FUNC_HI) func_lo $::env(SDC_FUNC_LO) scan_shift $::env(SDC_CTS)]
+
+# the pad leg's chain, from its first buffer to the leaf of its registers;
+# the test mux output itself carries the front end and takes no branch
+set chains {}
+foreach leg {core mem} {
+  set net [[[$block findInst "u_clock\\/u_${leg}_test_mux\\/u_cell"] findITerm X] getNet]
+  set chain [list $net]
+  while {1} {
+    set next {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [is_tree_buffer [$load getInst]]} {
+        lappend next [[[$load getInst] findITerm X] getNet]
+      }
+    }
+    if {[llength $next] != 1} {
+      break
+    }
+    set net [lindex $next 0]
+    lappend chain $net
+  }
+  set taps {}
+  foreach net [lrange $chain 1 end] {
+    if {[sink_count $net] < $cts_cluster_size} {
+      lappend taps $net
+    }
+  }
+  dict set chains $leg $taps
+}
+
+# branches, first on the last net of the chain
+set branches {}
+foreach {register leg clock_pin} $enables {
+  lassign [center [$clock_pin getInst]] x y
+  set tap [lindex [dict get $chains $leg] end]
+  set driver [[$tap getFirstOutput] getInst]
+  lassign [center $driver] tap_x tap_y
+  set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set repeaters [expr {int($length / ($clock_enable_span * 1000))}]
+  set masters [concat $clock_enable_head [lrepeat $repeaters $clock_enable_repeater] $clock_enable_leaf]
+  set input $tap
+  set count [llength $masters]
+  set index 0
+  foreach master $masters {
+    set buffer [odb::dbInst_create $block [$db findMaster $master] clkbuf_enable_${register}_$index]
+    set output [odb::dbNet_create $block clknet_enable_${register}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 1.0}]
+    $buffer setLocation [expr {int($tap_x + ($x - $tap_x) * $fraction)}] [expr {int($tap_y + ($y - $tap_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    if {$index == 0} {
+      set head $buffer
+    }
+    set input $output
+    incr index
+  }
+  $clock_pin connect $input
+  lappend branches $register $leg $clock_pin $head
+}
+global_connect
+detailed_placement
+
+# arrivals of every mode with the branches on their first taps, and of the
+# chains' nets in func_lo
+set chain_pins {}
+dict for {leg taps} $chains {
+  set clock [expr {$leg eq "core" ? "clk_core" : "clk_mem"}]
+  foreach net $taps {
+    set driver [$net getFirstOutput]
+    set pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+    lappend chain_pins $pin $clock
+  }
+}
+set measured [measure_modes $chain_pins]
+set tap_arrivals {}
+dict for {leg taps} $chains {
+  foreach net $taps {
+    set driver [$net getFirstOutput]
+    set pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+    set time [dict get [lindex [dict get $measured func_lo] 1] $pin]
+    if {$time eq "none"} {
+      error "cts: no arrival at $pin in func_lo"
+    }
+    dict set tap_arrivals $leg $net $time
+  }
+}
+
+# each mode's sum and count of its clocks' register arrivals, and the enables'
+# own arrivals
+proc enable_statistics {measured} {
+  set statistics {}
+  dict for {mode figures} $measured {
+    set clocks [lindex $figures 0]
+    foreach {register leg clock_pin head} $::branches {
+      set clock [expr {$mode eq "scan_shift" ? "scan_clk" : ($leg eq "core" ? "clk_core" : "clk_mem")}]
+      if {![dict exists $clocks $clock]} {
+        error "cts: no register of $clock in $mode"
+      }
+      set arrivals [dict get $clocks $clock]
+      set pin [string map {\\ {}} [[$clock_pin getInst] getName]]/CLK
+      if {![dict exists $arrivals $pin]} {
+        error "cts: $pin has no arrival of $clock in $mode"
+      }
+      dict set statistics $mode $register [list $clock [dict get $arrivals $pin] \
+        [tcl::mathop::+ {*}[dict values $arrivals]] [dict size $arrivals]]
+    }
+  }
+  return $statistics
+}
+
+# offsets from the mean, with each enable's arrival moved by its shift
+proc enable_offsets {statistics shifts} {
+  set offsets {}
+  dict for {mode registers} $statistics {
+    dict for {register figures} $registers {
+      lassign $figures clock own sum count
+      dict for {other shift} $shifts {
+        if {[lindex [dict get $registers $other] 0] eq $clock} {
+          set sum [expr {$sum + $shift}]
+        }
+      }
+      set routed [expr {[dict exists $::clock_enable_routed_shift $mode] ? [dict get $::clock_enable_routed_shift $mode] : 0.0}]
+      dict set offsets $mode $register [expr {$own + [dict get $shifts $register] - $sum / $count + $routed}]
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {mode registers} $offsets {
+    dict for {register offset} $registers {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  return $worst
+}
+
+# every choice of taps, the enables of one leg together
+set statistics [enable_statistics $measured]
+set choices [list {}]
+foreach {register leg clock_pin head} $branches {
+  set first [dict get $tap_arrivals $leg [lindex [dict get $chains $leg] end]]
+  set extended {}
+  foreach choice $choices {
+    dict for {net arrival} [dict get $tap_arrivals $leg] {
+      lappend extended [dict replace $choice $register [list $net [expr {$arrival - $first}]]]
+    }
+  }
+  set choices $extended
+}
+set best {}
+foreach choice $choices {
+  set shifts {}
+  dict for {register pick} $choice {
+    dict set shifts $register [lindex $pick 1]
+  }
+  set worst [worst_offset [enable_offsets $statistics $shifts]]
+  if {$best eq "" || $worst < [lindex $best 0]} {
+    set best [list $worst $choice]
+  }
+}
+foreach {register leg clock_pin head} $branches {
+  set net [lindex [dict get [lindex $best 1] $register] 0]
+  [$head findITerm A] connect $net
+  lassign [center [[$net getFirstOutput] getInst]] x y
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# the chosen taps and the front ends, judged on placement parasitics
+set measured [measure_modes {u_clock/u_core_rate_mux/u_cell/X clk_core_d2 u_clock/u_mem_rate_mux/u_cell/X clk_mem_d2}]
+set shifts {}
+foreach {register leg clock_pin head} $branches {
+  dict set shifts $register 0.0
+}
+set statistics [enable_statistics $measured]
+set offsets [enable_offsets $statistics $shifts]
+dict for {mode registers} $offsets {
+  dict for {register offset} $registers {
+    puts "cts: dr10 $mode $register [format %+.3f $offset] ns from the mean of its clock's registers (placement with the routed shift, slow)"
+  }
+}
+set worst [worst_offset $offsets]
+set margin 0.0
+foreach step [list $clock_enable_step -$clock_enable_step] {
+  set stepped [dict map {register shift} $shifts {set step}]
+  set margin [expr {max($margin, [worst_offset [enable_offsets $statistics $stepped]])}]
+}
+puts "cts: clock-enable offsets within [format %.3f $worst] ns of their clocks' means (limit $clock_enable_offset_limit ns), [format %.3f $margin] ns with a builder step either way (limit $clock_enable_step_limit ns)"
+if {$worst > $clock_enable_offset_limit || $margin > $clock_enable_step_limit} {
+  error "cts: a clock-enable register lies [format %.3f $worst] ns from its clock's mean, [format %.3f $margin] ns with a builder step, past its limits"
+}
+
+# The front end is judged in func_lo, where the divided leg runs through it.
+foreach leg {core mem} {
+  set arrival [dict get [lindex [dict get $measured func_lo] 1] u_clock/u_${leg}_rate_mux/u_cell/X]
+  if {$arrival eq "none"} {
+    error "cts: no arrival of the divided clock at the $leg rate mux in func_lo"
+  }
+  puts "cts: $leg front end [format %.3f $arrival] ns at the rate mux in func_lo (placement, slow), target $clock_front_end ns"
+  if {$arrival > $clock_front_end} {
+    error "cts: the $leg front end is [format %.3f $arrival] ns at placement, past its target of $clock_front_end ns"
+  }
+}
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

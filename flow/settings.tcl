@@ -96,10 +96,33 @@ set hclk_scan_front_end 1.3
 set clock_layer_bottom Metal5
 set clock_wire_layer Metal5
 # Only the dividers stay ahead of the trees, since they make the divided
-# clocks. The rate muxes' enable registers sit on the leaves with the other
-# registers of their clocks, so that the port registers of the pad clocks
-# keep near the mean arrival in func_lo.
+# clocks.
 set front_end_registers {*_div_q*}
+# The rate mux output in func_lo at placement and the slow corner, against
+# DR-12's 1.4 ns front end, leaving room for extraction and the fill.
+set clock_front_end 1.35
+set pad_leg_first_buffer sg13g2_buf_2
+# DR-10: each pad clock's enable register gets a branch of its own (a head
+# buffer, a repeater every span and a leaf buffer beside the register), tapped
+# on its pad leg's chain where it lies nearest the mean of its clock's
+# registers in every mode. The offset keeps a 0.1 ns reserve below sign-off's
+# 0.5 ns port skew, and stays within the 0.5 ns with a builder step of 0.15 ns
+# either way.
+set clock_enables {in_clk_en core out_clk_en core phy_clk_en mem}
+set clock_enable_head sg13g2_buf_8
+set clock_enable_repeater sg13g2_buf_8
+set clock_enable_leaf sg13g2_buf_4
+set clock_enable_span 600.0
+set clock_enable_step 0.15
+set clock_enable_offset_limit 0.4
+set clock_enable_step_limit 0.5
+# Routed, the domain trees' mean arrival came later against the branches than
+# placement parasitics gave: the func_hi offsets of the core enables moved
+# from -0.277 to -0.358 ns at sign-off and -0.380 ns in the project's
+# extraction, while func_lo's, taken over the pad leg's registers in the clock
+# unit, moved by 0.009 ns (trial layout of release 1.5). The taps are chosen on
+# the placement offsets with this shift added.
+set clock_enable_routed_shift {func_hi -0.08 scan_shift -0.08}
 # The divided legs run through five cells ahead of their trees. The mux
 # behind each divider gets the stronger cell, and the divider's data loads go
 # behind a buffer, so that its output drives the mux alone. The core and
