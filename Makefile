@@ -34,7 +34,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: spare-check spare-check-bad power-windows-bad filled-picture fill-bad fill-base fill-base-bad density fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: spare-check spare-check-bad power-windows-bad filled-picture fill-bad fill-base fill-base-bad density fill-extract fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -260,23 +260,47 @@ spare-check-bad: $(FINAL_DEF)
 	@grep 'bad database\|FAIL' $(BUILD)/bad/spare_check.log | head -4
 	@echo "spare-check-bad: the check fails with a group taken out, as it must"
 
-# skew, insertion and the clock structure of the routed layout, each mode and corner
-CLOCK_TREE_ENV = CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SLOW=$(BUILD)/views/uvite_ctc_slow.spef \
-  CLOCK_SPEF_FAST=$(BUILD)/views/uvite_ctc_fast.spef CLOCK_OUT=$(BUILD)/clock_tree
+# metal fill of the delivered GDS joined to the routed database as a grounded
+# net and extracted, scaled to each corner as sign-off scales its own
+FILL_EXTRACT := $(BUILD)/fill_extract
+FILLED_SPEFS := $(FILL_EXTRACT)/filled_slow.spef $(FILL_EXTRACT)/filled_fast.spef
 
-clock-tree: $(FINAL_DEF) views
+$(FILL_EXTRACT)/inputs.md5: $(FINAL_GDS) $(FINAL_DEF) scripts/fill_shapes.py flow/fill_extract.tcl flow/spef_corner.tcl $(SETTINGS) FORCE
+	$(call stamp,$(FINAL_GDS) $(BUILD)/layout/final.odb scripts/fill_shapes.py flow/fill_extract.tcl flow/spef_corner.tcl $(SETTINGS))
+
+$(FILLED_SPEFS) &: $(FILL_EXTRACT)/inputs.md5
+	@rm -f $(FILLED_SPEFS)
+	$(PYTHON) scripts/fill_shapes.py $(FINAL_GDS) $(@D)/boxes.txt > $(@D)/shapes.log 2>&1 || { tail -5 $(@D)/shapes.log; exit 1; }
+	@cat $(@D)/shapes.log
+	FLOW_DIR=flow STAGE_IN=$(BUILD)/layout/final.odb STAGE_DIR=$(@D) FILL_BOXES=$(@D)/boxes.txt \
+	  $(PNR) flow/fill_extract.tcl > $(@D)/log 2>&1 || { rm -f $(FILLED_SPEFS); tail -20 $(@D)/log; exit 1; }
+	@grep '^fill_extract:' $(@D)/log
+	@for spef in $(FILLED_SPEFS); do test -s $$spef || { echo "fill_extract: no $$spef"; rm -f $(FILLED_SPEFS); exit 1; }; done
+
+fill-extract: $(FILLED_SPEFS)
+
+# skew, insertion and the clock structure of the routed layout, each mode and
+# corner, without the fill and with it
+CLOCK_TREE_ENV = CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SLOW=$(BUILD)/views/uvite_ctc_slow.spef \
+  CLOCK_SPEF_FAST=$(BUILD)/views/uvite_ctc_fast.spef CLOCK_FILLED_SPEF_SLOW=$(FILL_EXTRACT)/filled_slow.spef \
+  CLOCK_FILLED_SPEF_FAST=$(FILL_EXTRACT)/filled_fast.spef CLOCK_OUT=$(BUILD)/clock_tree
+
+clock-tree: $(FINAL_DEF) views $(FILLED_SPEFS)
 	$(CLOCK_TREE_ENV) scripts/clock_tree.sh
 	SETTINGS=flow/settings.tcl CLOCK_MODE=func_lo CLOCK_CORNER=slow CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(BUILD)/views/uvite_ctc_slow.spef \
 	  CLOCK_REPORT=$(BUILD)/clock_tree/paths_func_lo_slow.txt openroad -no_init -exit scripts/clock_paths.tcl \
 	  > $(BUILD)/clock_tree/paths.log 2>&1 || { tail -5 $(BUILD)/clock_tree/paths.log; exit 1; }
 	@tail -n 1 $(BUILD)/clock_tree/paths_func_lo_slow.txt
 
-clock-tree-bad: $(FINAL_DEF) views
-	$(CLOCK_TREE_ENV) CLOCK_BAD=1 scripts/clock_tree.sh
+# a loaded leaf net in each extraction, and a spare flip-flop made late
+clock-tree-bad: $(FINAL_DEF) views $(FILLED_SPEFS)
+	$(CLOCK_TREE_ENV) CLOCK_BAD=plain scripts/clock_tree.sh
+	$(CLOCK_TREE_ENV) CLOCK_BAD=filled scripts/clock_tree.sh
+	$(CLOCK_TREE_ENV) CLOCK_BAD=spare scripts/clock_tree.sh
 
-# the fill's effect on clocks and worst paths, with an extraction that sees it
-fill-effect: $(FINAL_GDS) views
-	BUILD=$(BUILD) PYTHON=$(PYTHON) PNR="$(PNR)" scripts/fill_effect.sh
+# the fill's effect on the worst paths, with the extraction that sees it
+fill-effect: $(FINAL_DEF) views $(FILLED_SPEFS)
+	BUILD=$(BUILD) FILL_EXTRACT=$(FILL_EXTRACT) PYTHON=$(PYTHON) scripts/fill_effect.sh
 
 # worst paths of the last sign-off run and where the hold cells stand, and
 # the same on a cut report

@@ -341,7 +341,9 @@ whose GDS equals r20's record for record once the time stamps are set aside
 
 No 800 um window misses its rule. The extraction and the views do not see the
 fill. Its effect is measured in each release run with the fill extracted as a
-grounded net (``make fill-effect``). In release 1.3's run r20 the fill added
+grounded net (``make fill-extract``). The clock-tree check judges the trees on
+that extraction as well as on sign-off's, and ``make fill-effect`` compares the
+worst paths. In release 1.3's run r20 the fill added
 11.7% to the capacitance of all nets and 17.2% to that of the clock nets. The
 worst insertion delay of the clock-tree check grew from 2.791 to 2.883 ns
 (``clk_core_d2``, ``func_lo``, slow), the worst skew from 0.245 to 0.265 ns

@@ -678,6 +678,31 @@ step. The core leg cannot do better, because its two modes pull about 0.42 ns
 apart and its chain offers taps about 0.1 ns apart. The project's clock-tree
 check measures the offsets the same way on the routed layout at both corners.
 
+The delivered GDS is filled, so these limits must hold with the metal fill.
+The clock-tree check (``make clock-tree``) measures every figure of this
+section on two extractions of the routed layout, sign-off's extraction of the
+database and the extraction with the fill (Fill and density), and fails when
+either misses a limit. Its summary gives the figures of both side by side and
+its verdict names the extraction that failed.
+
+The spare flip-flops (Spare cells) are sinks of their trees and count in
+every figure above, but a spare flip-flop must never set a tree. Each figure
+(skew and insertion of every clock, the skew on the trees and over every sink
+of a mode, the DR-12 tree, trunk and leaf stages, the DR-10 offsets and the
+DR-11 means, latest arrivals and spread) must lie within 10 ps of the same
+figure taken over the design's own sinks alone. A spare flip-flop is a
+sequential cell whose instance name begins with ``spare_``. The front end
+ends ahead of every sink and is not compared. The check reports the latest
+design register and the latest spare flip-flop of each clock and tree apart.
+
+``make clock-tree-bad`` must see the check fail on three bad inputs, each
+spoiling one extraction and leaving the other as it is: 2 pF on the leaf net
+of ``u_wbuf/u_ram0/u_macro/A_CLK`` without the fill, the same load with the
+fill, and 200 kohm in the clock wire of the first spare flip-flop by name.
+Each failure must be in the verdict of the spoiled extraction and name a sink
+of the loaded net or the spare flip-flop, because the layout may fail on
+other figures as well.
+
 Test
 ----
 
@@ -1136,9 +1161,13 @@ fills are equal shape for shape. ``make fill-base-bad`` keeps the Activ fill
 away from every instance, via cells included, as release 1.3 did, and must
 fail.
 
-Sign-off extracts the database, which holds no fill, so ``make fill-effect``
-measures the fill's effect with the fill extracted as a grounded net, and the
-clock and timing margins are kept to cover it.
+Sign-off extracts the database, which holds no fill. ``make fill-extract``
+joins the fill of the delivered GDS to the routed database as one grounded
+net, the worst case for floating fill, and extracts it with sign-off's rules
+and capacitance scaling. The clock-tree check judges the trees on that
+extraction as well (Clock tree and insertion budget), and ``make
+fill-effect`` compares the worst setup and hold paths with and without the
+fill, so that the timing margins are kept to cover it.
 
 Spare cells
 -----------
@@ -1231,6 +1260,8 @@ them on the trunks and 1.657 ns on their nearest registers' nets (run r21).
 Once the trees stand, each joins the nearest leaf, among those of its nearest
 registers' clock nets, that feeds registers alone and has room under the
 fanout limit of 8, so that a fix that takes it adds no sink to a full leaf.
+The clock-tree check fails a spare flip-flop that sets a tree (Clock tree
+and insertion budget).
 A spare flip-flop whose nearest register is behind a clock gate shares that
 gate. Its data input is tied low and its reset input tied
 high through ``sg13g2_tiehi``, so that it is never reset and holds 0 after

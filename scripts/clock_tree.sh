@@ -10,6 +10,8 @@ export CLOCK_PARASITICS="${CLOCK_PARASITICS:-spef}"
 def="${CLOCK_DEF:-build/layout/final.def}"
 spef_slow="${CLOCK_SPEF_SLOW:-build/views/uvite_ctc_slow.spef}"
 spef_fast="${CLOCK_SPEF_FAST:-build/views/uvite_ctc_fast.spef}"
+filled_slow="${CLOCK_FILLED_SPEF_SLOW:-build/fill_extract/filled_slow.spef}"
+filled_fast="${CLOCK_FILLED_SPEF_FAST:-build/fill_extract/filled_fast.spef}"
 out="${CLOCK_OUT:-build/clock_tree}"
 # the constraints of each mode, from another folder for a patched copy
 sdc_dir="${CLOCK_SDC_DIR:-constraints}"
@@ -17,9 +19,11 @@ session_timeout="${CLOCK_TIMEOUT:-1200}"
 modes="func_hi func_lo scan_shift"
 corners="slow fast"
 
-# the leaf net that the bad-input case loads or stretches
+# the leaf net that the bad-input cases load or stretch
 bad_instance=u_wbuf/u_ram0/u_macro
 bad_pin=A_CLK
+# resistance put in the wire to a spare flip-flop's clock pin
+bad_ohms=200000
 
 case "$CLOCK_PARASITICS" in
   spef) tag="" ;;
@@ -52,13 +56,18 @@ patterns=(
   "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ front_end none FAIL [^ ]+$"
   "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ sinks 0 FAIL$"
   "^clock_dr12 [^ ]+ [^ ]+ [^ ]+ sinks [0-9]+ leaf_buffer [0-9]+ last_cell [0-9]+ none [0-9]+$"
+  "^clock_latest [^ ]+ [^ ]+ [^ ]+ [^ ]+ design $number ns [^ ]+ spare ($number ns [^ ]+|none)$"
+  "^clock_latest [^ ]+ [^ ]+ [^ ]+ [^ ]+ design none spare $number ns [^ ]+ FAIL$"
+  "^clock_spare [^ ]+ [^ ]+ [^ ]+ [a-z0-9_]+ $number ns design_only $number ns difference $number ns $verdict [^ ]+$"
+  "^clock_spare [^ ]+ [^ ]+ [^ ]+ [a-z0-9_]+ $number ns design_only none FAIL$"
   "^clock_session [^ ]+ [^ ]+ end$"
 )
 
 fail() {
-  local joined
+  local label="$1" joined
+  shift
   joined=$(printf '%s; ' "$@")
-  echo "clock_tree: FAIL ${joined%; }$tag"
+  echo "clock_tree: FAIL${label:+ $label:} ${joined%; }$tag"
 }
 
 session() {
@@ -69,15 +78,15 @@ session() {
   echo $? > "$dir/${mode}_$corner.rc"
 }
 
-# six sessions on one layout, their summary and the verdict
+# six sessions on one extraction, their summary and the verdict
 measure() {
-  local dir="$1" layout="$2" slow="$3" fast="$4"
+  local dir="$1" layout="$2" slow="$3" fast="$4" label="$5"
   local failures=()
   mkdir -p "$dir"
   rm -f "$dir"/*.rpt "$dir"/*.log "$dir"/*.rc "$dir"/summary.txt
 
   if [ ! -s "$layout" ]; then
-    fail "no layout $layout"
+    fail "$label" "no layout $layout"
     return 1
   fi
   declare -A spef=([slow]="$slow" [fast]="$fast")
@@ -89,7 +98,7 @@ measure() {
     done
   fi
   if [ ${#failures[@]} -gt 0 ]; then
-    fail "${failures[@]}"
+    fail "$label" "${failures[@]}"
     return 1
   fi
 
@@ -149,14 +158,14 @@ measure() {
     done
   done
 
-  summary "$dir" "$layout" | awk -v tag="$tag" '{ print $0 (NF ? tag : "") }' > "$dir/summary.txt"
+  summary "$dir" "$layout" "$slow" "$fast" "$label" | awk -v tag="$tag" '{ print $0 (NF ? tag : "") }' > "$dir/summary.txt"
   cat "$dir/summary.txt"
 
   if [ ${#failures[@]} -gt 0 ]; then
-    fail "${failures[@]}"
+    fail "$label" "${failures[@]}"
     return 1
   fi
-  echo "clock_tree: pass$tag"
+  echo "clock_tree: pass${label:+ $label}$tag"
   return 0
 }
 
@@ -169,8 +178,12 @@ reports() {
 }
 
 summary() {
-  local dir="$1" layout="$2"
-  echo "clock tree on $layout, parasitics: $CLOCK_PARASITICS"
+  local dir="$1" layout="$2" slow="$3" fast="$4" label="$5"
+  if [ "$CLOCK_PARASITICS" = spef ]; then
+    echo "clock tree on $layout${label:+ $label}, parasitics: $slow, $fast"
+  else
+    echo "clock tree on $layout, parasitics: $CLOCK_PARASITICS"
+  fi
   echo
   reports "$dir" | awk -v tag="$tag" '
     tag != "" && substr($0, length($0) - length(tag) + 1) == tag {
@@ -211,6 +224,31 @@ summary() {
     $1 == "clock_dr11" && $4 == "spread" {
       groups[++group_count] = sprintf("  %-10s %-6s spread of the tree means %s ns  %s", $2, $3, $5, $7)
     }
+    $1 == "clock_latest" {
+      design = ($7 == "none" ? "none" : sprintf("%s ns  %s", $7, $9))
+      spare = ($7 == "none" ? $9 " ns  " $11 "  FAIL" : ($11 == "none" ? "none" : sprintf("%s ns  %s", $11, $13)))
+      latest[++latest_count] = sprintf("  %-10s %-6s %-12s %-7s design %s\n  %37s spare  %s", $2, $3, $4, $5, design, "", spare)
+    }
+    $1 == "clock_spare" {
+      session = $2 " " $3
+      if (!(session in compared)) {
+        sessions[++session_count] = session
+      }
+      compared[session]++
+      if ($9 == "none") {
+        over[session]++
+        largest[session] = 1e9
+        worst[session] = sprintf("%s %s without design sinks", $4, $5)
+        next
+      }
+      if ($14 == "FAIL") {
+        over[session]++
+      }
+      if (!(session in largest) || $12 + 0 > largest[session]) {
+        largest[session] = $12 + 0
+        worst[session] = sprintf("%s ns  %s %s  %s", $12, $4, $5, $15)
+      }
+    }
     END {
       printf "%-10s %-6s %-12s %6s  %-11s  %-15s  %s\n", "mode", "corner", "clock", "sinks", "skew (0.6)", "insertion (3.0)", "skew on the trees"
       for (i = 1; i <= clock_count; i++) {
@@ -243,6 +281,18 @@ summary() {
       for (i = 1; i <= group_count; i++) {
         print groups[i]
       }
+      print ""
+      print "latest design register and latest spare flip-flop of each clock and tree"
+      for (i = 1; i <= latest_count; i++) {
+        print latest[i]
+      }
+      print ""
+      print "figures with the spare flip-flops against the design sinks alone (each within 0.010 ns): largest difference"
+      for (i = 1; i <= session_count; i++) {
+        session = sessions[i]
+        split(session, part, " ")
+        printf "  %-10s %-6s %2d figures, %2d over  largest %s\n", part[1], part[2], compared[session], over[session], worst[session]
+      }
     }'
   echo
   echo "figures for pending rows"
@@ -255,40 +305,143 @@ summary() {
     }'
 }
 
-if [ "${CLOCK_BAD:-0}" = 1 ]; then
-  bad="$out/bad"
-  mkdir -p "$bad"
-  bad_def="$def"
-  bad_slow="$spef_slow"
-  bad_fast="$spef_fast"
-  if [ "$CLOCK_PARASITICS" = spef ]; then
-    what="2 pF on the leaf net of $bad_instance/$bad_pin"
-    bad_slow="$bad/slow.spef"
-    bad_fast="$bad/fast.spef"
-    for corner in $corners; do
-      source_spef=$spef_slow
-      [ "$corner" = fast ] && source_spef=$spef_fast
-      if ! awk -v instance=$bad_instance -v pin=$bad_pin -v load_pf=2 -f tests/cases/clock_leaf_loaded.awk \
-          "$source_spef" > "$bad/$corner.spef"; then
-        echo "clock_tree-bad: the bad input could not be made from $source_spef"
-        exit 1
-      fi
+# the judged figures of the two extractions side by side
+comparison() {
+  { reports "$1" | sed 's/^/plain /'; reports "$2" | sed 's/^/filled /'; } | awk '
+    function remember(name, key, text) {
+      if (!((name, key) in seen)) {
+        order[name, ++count[name]] = key
+        seen[name, key] = 1
+      }
+      value[name, key, $1] = text
+    }
+    function pair(name, key) {
+      return sprintf("%-11s  %-11s", ((name, key, "plain") in value ? value[name, key, "plain"] : "-"), \
+        ((name, key, "filled") in value ? value[name, key, "filled"] : "-"))
+    }
+    { key = $3 " " $4 " " $5 }
+    $2 == "clock_skew" {
+      remember("skew", key, $6 " " $8)
+    }
+    $2 == "clock_insertion" {
+      remember("insertion", key, $6 " " $8)
+    }
+    $2 == "clock_dr12" && ($6 == "front_end" || $6 == "tree") && $7 != "none" {
+      remember($6, key, $7 " " $9)
+    }
+    $2 == "clock_dr10" && $8 == "bound" {
+      remember("enable", key, $6 " " $11)
+      bound[key] = $9
+    }
+    $2 == "clock_dr11" && $5 == "spread" {
+      remember("spread", $3 " " $4, $6 " " $8)
+    }
+    $2 == "clock_spare" {
+      session = $3 " " $4
+      if (!((session, $1) in largest) || $13 + 0 > largest[session, $1]) {
+        largest[session, $1] = $13 + 0
+      }
+      if ($15 == "FAIL" || $10 == "none") {
+        over[session, $1]++
+      }
+      remember("spare", session, "")
+    }
+    END {
+      printf "%-10s %-6s %-12s  %-24s   %-24s\n", "", "", "", "skew (0.6)", "insertion (3.0)"
+      printf "%-10s %-6s %-12s  %-11s  %-11s   %-11s  %-11s\n", "mode", "corner", "clock", "without", "with", "without", "with"
+      for (i = 1; i <= count["skew"]; i++) {
+        key = order["skew", i]
+        split(key, part, " ")
+        printf "%-10s %-6s %-12s  %s   %s\n", part[1], part[2], part[3], pair("skew", key), pair("insertion", key)
+      }
+      print ""
+      print "DR-12 stages without and with the fill"
+      printf "  %-10s %-6s %-8s %-24s   %-24s\n", "", "", "", "front end (1.4)", "tree (1.6)"
+      for (i = 1; i <= count["front_end"]; i++) {
+        key = order["front_end", i]
+        split(key, part, " ")
+        printf "  %-10s %-6s %-8s %s   %s\n", part[1], part[2], part[3], pair("front_end", key), pair("tree", key)
+      }
+      print ""
+      print "DR-10 offsets without and with the fill"
+      for (i = 1; i <= count["enable"]; i++) {
+        key = order["enable", i]
+        split(key, part, " ")
+        printf "  %-10s %-6s %-11s bound %s  %s\n", part[1], part[2], part[3], bound[key], pair("enable", key)
+      }
+      print ""
+      print "DR-11 spread of the tree means (0.6) without and with the fill"
+      for (i = 1; i <= count["spread"]; i++) {
+        key = order["spread", i]
+        split(key, part, " ")
+        printf "  %-10s %-6s %s\n", part[1], part[2], pair("spread", key)
+      }
+      print ""
+      print "spare flip-flops, largest difference from the design sinks alone (0.010) and figures over, without and with the fill"
+      for (i = 1; i <= count["spare"]; i++) {
+        key = order["spare", i]
+        split(key, part, " ")
+        printf "  %-10s %-6s %.3f ns  %2d over   %.3f ns  %2d over\n", part[1], part[2], \
+          largest[key, "plain"], over[key, "plain"], largest[key, "filled"], over[key, "filled"]
+      }
+    }' | sed 's/ *$//'
+}
+
+# both extractions of the routed layout, their summaries side by side and
+# one verdict that names the extraction that failed
+check() {
+  local root="$1" slow="$2" fast="$3" filled_slow="$4" filled_fast="$5"
+  mkdir -p "$root"
+  rm -f "$root/summary.txt"
+  for mode in $modes; do
+    rm -f "$root/${mode}"_{slow,fast}.{rpt,log,rc}
+  done
+  measure "$root/plain" "$def" "$slow" "$fast" "without the fill" > "$root/plain.log" 2>&1
+  measure "$root/filled" "$def" "$filled_slow" "$filled_fast" "with the fill" > "$root/filled.log" 2>&1
+
+  local failed=() verdicts=() kind label verdict_line
+  for kind in plain filled; do
+    label="without the fill"
+    [ $kind = filled ] && label="with the fill"
+    verdict_line=$(tail -n 1 "$root/$kind.log")
+    case "$verdict_line" in
+      "clock_tree: pass $label") ;;
+      "clock_tree: FAIL $label:"*) failed+=("$label") ;;
+      *)
+        verdict_line="clock_tree: FAIL $label: the check did not finish (see $root/$kind.log)"
+        failed+=("$label")
+        ;;
+    esac
+    verdicts+=("$verdict_line")
+  done
+
+  {
+    echo "figures without and with the fill, clock tree on $def"
+    echo "  without: $slow, $fast"
+    echo "  with:    $filled_slow, $filled_fast"
+    echo
+    comparison "$root/plain" "$root/filled"
+    for kind in plain filled; do
+      echo
+      echo
+      cat "$root/$kind/summary.txt" 2>/dev/null || echo "no summary in $root/$kind"
     done
-  else
-    what="the leaf buffer of $bad_instance/$bad_pin moved to the far corner"
-    bad_def="$bad/layout.def"
-    if ! awk -v instance=$bad_instance -v pin=$bad_pin -f tests/cases/clock_leaf_moved.awk "$def" "$def" > "$bad_def"; then
-      echo "clock_tree-bad: the bad input could not be made from $def"
-      exit 1
-    fi
-  fi
-  measure "$bad/run" "$bad_def" "$bad_slow" "$bad_fast" > "$bad/check.log" 2>&1
-  status=$?
-  verdict_line=$(tail -n 1 "$bad/check.log")
-  # The failure must name a sink of the bad net, the pin itself or a register
-  # behind a leaf buffer that the net drives, or it may come from something
-  # else in the layout.
-  sinks=$(awk -v instance="$(echo "$bad_instance" | sed 's|/|\\\\/|g')" -v pin="$bad_pin" '
+    echo
+    printf '%s\n' "${verdicts[@]}"
+    case ${#failed[@]} in
+      0) echo "clock_tree: pass without the fill and with it" ;;
+      1) echo "clock_tree: FAIL ${failed[0]}" ;;
+      *) echo "clock_tree: FAIL without the fill and with it" ;;
+    esac
+  } > "$root/summary.txt"
+  cat "$root/summary.txt"
+  [ ${#failed[@]} = 0 ]
+}
+
+# the sinks of the net that drives a pin, and the registers behind a leaf
+# buffer that the net drives
+sinks_of_net() {
+  awk -v instance="$(echo "$1" | sed 's|/|\\\\/|g')" -v pin="$2" '
     /^NETS/ { nets = 1 }
     nets && /^    - / { net = $2; line = $0 }
     nets && /^    - / || nets && /^      \(/ {
@@ -311,24 +464,140 @@ if [ "${CLOCK_BAD:-0}" = 1 ]; then
             for (j = 1; j <= m; j++) { split(more[j], other, ":"); print other[1] }
           }
       }
-    }' "$def" | sed 's|\\||g' | sort -u)
-  named=0
-  for sink in $sinks; do
+    }' "$def" | sed 's|\\||g' | sort -u
+}
+
+# The estimate has no fill, so on placement parasitics only the leaf buffer
+# is moved, in the one layout measured.
+bad_placement() {
+  local bad="$out/bad"
+  mkdir -p "$bad"
+  local what="the leaf buffer of $bad_instance/$bad_pin moved to the far corner"
+  if ! awk -v instance=$bad_instance -v pin=$bad_pin -f tests/cases/clock_leaf_moved.awk "$def" "$def" > "$bad/layout.def"; then
+    echo "clock_tree-bad: the bad input could not be made from $def"
+    return 1
+  fi
+  measure "$bad/run" "$bad/layout.def" "" "" "" > "$bad/check.log" 2>&1
+  local status=$? sink named=0
+  for sink in $(sinks_of_net $bad_instance $bad_pin); do
     if reports "$bad/run" | grep "FAIL" | grep -qF "$sink/"; then
       named=1
     fi
   done
   if [ $status = 0 ]; then
     echo "clock_tree-bad: the check passed $what"
-    exit 1
+    return 1
   fi
-  if [ "$named" = 0 ]; then
-    echo "clock_tree-bad: the check failed, but on no figure of $bad_instance/$bad_pin: ${verdict_line:0:300}"
-    exit 1
+  if [ $named = 0 ]; then
+    echo "clock_tree-bad: the check failed, but on no figure of $bad_instance/$bad_pin: $(tail -n 1 "$bad/check.log" | cut -c 1-300)"
+    return 1
   fi
   reports "$bad/run" | grep "FAIL" | head -3
   echo "clock_tree-bad: the check fails on $what, as it must"
-  exit 0
-fi
+}
 
-measure "$out" "$def" "$spef_slow" "$spef_fast"
+# One extraction is spoiled and the other left as it is. The spoiled one
+# must fail on a figure of the bad net or the late spare flip-flop, since a
+# layout can fail on something else as well.
+bad_case() {
+  local case_name="$1"
+  local bad="$out/bad_$case_name"
+  mkdir -p "$bad"
+  local slow="$spef_slow" fast="$spef_fast" fill_slow="$filled_slow" fill_fast="$filled_fast"
+  local spoiled=plain label="without the fill" what corner source_spef flop=""
+  if [ "$case_name" = filled ]; then
+    spoiled=filled
+    label="with the fill"
+  fi
+  for corner in $corners; do
+    source_spef=$spef_slow
+    [ $corner = fast ] && source_spef=$spef_fast
+    if [ $spoiled = filled ]; then
+      source_spef=$filled_slow
+      [ $corner = fast ] && source_spef=$filled_fast
+    fi
+    if [ ! -s "$source_spef" ]; then
+      echo "clock_tree-bad: no SPEF $source_spef"
+      return 1
+    fi
+    if [ "$case_name" = spare ]; then
+      flop=$(grep -o '( spare_[^ ]* CLK )' "$def" | awk '{ print $2 }' | sort | head -n 1)
+      if [ -z "$flop" ]; then
+        echo "clock_tree-bad: no spare flip-flop with a clock pin in $def"
+        return 1
+      fi
+      what="$bad_ohms ohm in the clock wire of $flop/CLK, $label"
+      awk -v instance="$flop" -v pin=CLK -v ohms=$bad_ohms -f tests/cases/clock_pin_resisted.awk \
+        "$source_spef" > "$bad/$corner.spef"
+    else
+      what="2 pF on the leaf net of $bad_instance/$bad_pin, $label"
+      awk -v instance=$bad_instance -v pin=$bad_pin -v load_pf=2 -f tests/cases/clock_leaf_loaded.awk \
+        "$source_spef" > "$bad/$corner.spef"
+    fi
+    if [ $? != 0 ]; then
+      echo "clock_tree-bad: the bad input could not be made from $source_spef"
+      return 1
+    fi
+    if [ $spoiled = filled ]; then
+      [ $corner = slow ] && fill_slow=$bad/slow.spef || fill_fast=$bad/fast.spef
+    else
+      [ $corner = slow ] && slow=$bad/slow.spef || fast=$bad/fast.spef
+    fi
+  done
+
+  check "$bad/run" "$slow" "$fast" "$fill_slow" "$fill_fast" > "$bad/check.log" 2>&1
+  local status=$? named=0 sink
+  local failing
+  failing=$(reports "$bad/run/$spoiled" | grep "FAIL")
+  if [ "$case_name" = spare ]; then
+    grep '^clock_spare ' <<< "$failing" | grep -qF " $flop/CLK" && named=1
+  else
+    for sink in $(sinks_of_net $bad_instance $bad_pin); do
+      grep -qF "$sink/" <<< "$failing" && named=1
+    done
+  fi
+  if [ $status = 0 ]; then
+    echo "clock_tree-bad: the check passed $what"
+    return 1
+  fi
+  if ! grep -q "^clock_tree: FAIL $label:" "$bad/check.log"; then
+    echo "clock_tree-bad: the verdict does not name the extraction $label: $(tail -n 1 "$bad/check.log")"
+    return 1
+  fi
+  if [ $named = 0 ]; then
+    echo "clock_tree-bad: the check failed, but on no figure of the bad input $label: $(grep "^clock_tree: FAIL $label:" "$bad/check.log" | cut -c 1-300)"
+    return 1
+  fi
+  if [ "$case_name" = spare ]; then
+    grep '^clock_spare ' <<< "$failing" | grep -F " $flop/CLK" | head -3
+  else
+    head -3 <<< "$failing"
+  fi
+  echo "clock_tree-bad: the check fails on $what, as it must"
+}
+
+case "${CLOCK_BAD:-}" in
+  "") ;;
+  plain|filled|spare)
+    if [ "$CLOCK_PARASITICS" = placement ]; then
+      if [ "$CLOCK_BAD" != plain ]; then
+        echo "clock_tree-bad: the $CLOCK_BAD case needs the extracted parasitics"
+        exit 1
+      fi
+      bad_placement
+      exit $?
+    fi
+    bad_case "$CLOCK_BAD"
+    exit $?
+    ;;
+  *)
+    echo "clock_tree-bad: CLOCK_BAD '$CLOCK_BAD' unknown (plain, filled or spare)"
+    exit 1
+    ;;
+esac
+
+if [ "$CLOCK_PARASITICS" = placement ]; then
+  measure "$out" "$def" "" "" ""
+  exit $?
+fi
+check "$out" "$spef_slow" "$spef_fast" "$filled_slow" "$filled_fast"

@@ -13,6 +13,9 @@ set tree_budget 1.6
 # must be for the port budgets to hold.
 set enable_fraction 0.02
 set enable_floor 0.3
+# Every figure with the spare flip-flops must lie this close to the same
+# figure over the design's own sinks, so that no spare cell sets a tree.
+set spare_limit 0.010
 
 # views of the corner
 source [file dirname $::env(SETTINGS)]/corner.tcl
@@ -216,7 +219,8 @@ foreach pin [all_registers -clock_pins] {
         set pad $label
       }
     }
-    dict set sinks $clock $name [list late [dict get $times late] tree $tree pad $pad path [dict get $times path]]
+    dict set sinks $clock $name [list late [dict get $times late] tree $tree pad $pad path [dict get $times path] \
+      spare [string match spare_* $instance]]
   }
 }
 emit "clock_unclocked $mode $corner $unclocked"
@@ -236,47 +240,8 @@ foreach clock [lsort -unique [dict values $domain_clocks]] {
   }
 }
 
-# skew and insertion of each clock
-set all_late {}
-foreach clock [lsort [dict keys $sinks]] {
-  set latest -1e9
-  set earliest 1e9
-  dict for {name sink} [dict get $sinks $clock] {
-    set late [dict get $sink late]
-    lappend all_late $late
-    if {$late > $latest} {
-      set latest $late
-      set latest_pin $name
-    }
-    if {$late < $earliest} {
-      set earliest $late
-      set earliest_pin $name
-    }
-  }
-  set skew [expr {$latest - $earliest}]
-  emit "clock_sinks $mode $corner $clock [dict size [dict get $sinks $clock]]"
-  emit "clock_skew $mode $corner $clock [ns $skew] ns [verdict $skew $skew_limit] $latest_pin $earliest_pin"
-  emit "clock_insertion $mode $corner $clock [ns $latest] ns [verdict $latest $insertion_limit] $latest_pin"
-
-  # sinks beside the domain trees, for the reader
-  set on_tree {}
-  dict for {name sink} [dict get $sinks $clock] {
-    if {[dict get $sink tree] ne "none"} {
-      lappend on_tree [dict get $sink late]
-    } else {
-      emit "clock_off_tree $mode $corner $clock [ns [dict get $sink late]] ns $name"
-    }
-  }
-  if {[llength $on_tree]} {
-    emit "clock_tree_skew $mode $corner $clock [ns [expr {[tcl::mathfunc::max {*}$on_tree] - [tcl::mathfunc::min {*}$on_tree]}]] ns"
-  }
-}
-if {[llength $all_late]} {
-  set spread [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_late]}]
-  emit "clock_total_skew $mode $corner [ns $spread] ns"
-}
-
-# DR-12: front end, trunk, leaves
+# DR-12: the leaf stage starts at the first clock gate after the front end,
+# or at the first buffer that drives only sinks and clock gates
 set leaf_cache {}
 proc leaf_buffer_input {name} {
   if {[dict exists $::leaf_cache $name]} {
@@ -299,9 +264,8 @@ proc leaf_buffer_input {name} {
   return $leaf
 }
 
-# The leaf stage starts at the first clock gate after the front end, or at
-# the first buffer that drives only sinks and clock gates. Where neither is
-# found, the last cell before the sink stands in, and the count says so.
+# Where neither a gate nor such a buffer is found, the last cell before the
+# sink stands in, and the count says so.
 proc leaf_start {path output} {
   set forward [lreverse $path]
   set first [expr {[lsearch -exact $forward $output] + 1}]
@@ -320,60 +284,13 @@ proc leaf_start {path output} {
   return [list none $output]
 }
 
-foreach {tree output} $front_end_outputs {
-  set clock [dict get $domain_clocks $tree]
-  if {![dict exists $sinks $clock]} {
-    continue
-  }
-  set front_end [late_arrival $output $clock]
-  if {$front_end eq ""} {
-    emit "clock_dr12 $mode $corner $tree front_end none FAIL $output"
-    continue
-  }
-  set counts {rule 0 last 0 none 0}
-  set trunk -1e9
-  set leaves -1e9
-  set whole -1e9
-  set count 0
-  dict for {name sink} [dict get $sinks $clock] {
-    if {[dict get $sink tree] ne $tree} {
-      continue
-    }
-    incr count
-    lassign [leaf_start [dict get $sink path] $output] how start
-    dict incr counts $how
-    set start_time [late_arrival $start $clock]
-    set late [dict get $sink late]
-    if {$start_time - $front_end > $trunk} {
-      set trunk [expr {$start_time - $front_end}]
-      set trunk_pin $start
-    }
-    if {$late - $start_time > $leaves} {
-      set leaves [expr {$late - $start_time}]
-      set leaf_pin $name
-    }
-    if {$late - $front_end > $whole} {
-      set whole [expr {$late - $front_end}]
-      set whole_pin $name
-    }
-  }
-  emit "clock_dr12 $mode $corner $tree front_end [ns $front_end] ns [verdict $front_end $front_end_budget] $output"
-  if {$count == 0} {
-    emit "clock_dr12 $mode $corner $tree sinks 0 FAIL"
-    continue
-  }
-  emit "clock_dr12 $mode $corner $tree tree [ns $whole] ns [verdict $whole $tree_budget] $whole_pin"
-  emit "clock_dr12 $mode $corner $tree trunk [ns $trunk] ns reported $trunk_pin"
-  emit "clock_dr12 $mode $corner $tree leaves [ns $leaves] ns reported $leaf_pin"
-  emit "clock_dr12 $mode $corner $tree sinks $count leaf_buffer [dict get $counts rule] last_cell [dict get $counts last] none [dict get $counts none]"
-}
-
-# DR-10: clock-enable registers against the leaves of their domain
-proc mean_leaf {clock tree} {
+proc mean_leaf {sinks clock tree} {
   set times {}
-  dict for {name sink} [dict get $::sinks $clock] {
-    if {[dict get $sink tree] eq $tree} {
-      lappend times [dict get $sink late]
+  if {[dict exists $sinks $clock]} {
+    dict for {name sink} [dict get $sinks $clock] {
+      if {[dict get $sink tree] eq $tree} {
+        lappend times [dict get $sink late]
+      }
     }
   }
   if {![llength $times]} {
@@ -382,53 +299,332 @@ proc mean_leaf {clock tree} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# In func_lo the enables keep the pad clock's budget while the data ports are
-# timed against the divided clock, so the divider's delay lies between them
-# by design and the offset is only reported.
-set judged [expr {$mode ne "func_lo"}]
+# DR-10: the clock-enable registers, which are sinks of no tree
+set enables {}
 foreach {register tree} {in_clk_en core out_clk_en core phy_clk_en memory} {
-  set clock [dict get $domain_clocks $tree]
   set cells [get_cells -quiet u_clock/${register}*]
   if {[llength $cells] != 1} {
-    emit "clock_dr10 $mode $corner $register registers [llength $cells] FAIL"
+    dict set enables $register [list registers [llength $cells]]
     continue
   }
   set pin [get_pins -of_objects $cells -filter "is_register_clock == 1"]
   set found [clock_arrivals $pin]
-  set mean [expr {[dict exists $sinks $clock] ? [mean_leaf $clock $tree] : ""}]
-  if {[dict size $found] != 1 || $mean eq ""} {
-    emit "clock_dr10 $mode $corner $register no_arrival FAIL"
+  if {[dict size $found] != 1} {
+    dict set enables $register [list registers 1 arrival ""]
     continue
   }
   set own [lindex [dict keys $found] 0]
-  set offset [expr {[dict get $found $own late] - $mean}]
+  dict set enables $register [list registers 1 arrival [dict get $found $own late] own $own tree $tree]
+}
+
+# Every figure of one set of sinks: skew and insertion of each clock, the
+# DR-12 stages of each tree, the DR-10 offsets and the DR-11 means.
+proc measure_sinks {sinks} {
+  set result {}
+  set all_late {}
+  foreach clock [lsort [dict keys $sinks]] {
+    set members [dict get $sinks $clock]
+    if {![dict size $members]} {
+      continue
+    }
+    set latest -1e9
+    set earliest 1e9
+    set on_tree {}
+    set off_tree {}
+    dict for {name sink} $members {
+      set late [dict get $sink late]
+      lappend all_late $late
+      if {$late > $latest} {
+        set latest $late
+        set latest_pin $name
+      }
+      if {$late < $earliest} {
+        set earliest $late
+        set earliest_pin $name
+      }
+      if {[dict get $sink tree] ne "none"} {
+        lappend on_tree $late
+      } else {
+        lappend off_tree [list $late $name]
+      }
+    }
+    set figures [dict create count [dict size $members] latest $latest latest_pin $latest_pin \
+      earliest $earliest earliest_pin $earliest_pin skew [expr {$latest - $earliest}] off_tree $off_tree]
+    if {[llength $on_tree]} {
+      dict set figures tree_skew [expr {[tcl::mathfunc::max {*}$on_tree] - [tcl::mathfunc::min {*}$on_tree]}]
+    }
+    dict set result clock $clock $figures
+  }
+  if {[llength $all_late]} {
+    dict set result total_skew [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_late]}]
+  }
+
+  # DR-12: front end, trunk, leaves
+  foreach {tree output} $::front_end_outputs {
+    set clock [dict get $::domain_clocks $tree]
+    if {![dict exists $sinks $clock]} {
+      continue
+    }
+    set front_end [late_arrival $output $clock]
+    if {$front_end eq ""} {
+      dict set result stage $tree {front_end none}
+      continue
+    }
+    set counts {rule 0 last 0 none 0}
+    set trunk -1e9
+    set leaves -1e9
+    set whole -1e9
+    set count 0
+    dict for {name sink} [dict get $sinks $clock] {
+      if {[dict get $sink tree] ne $tree} {
+        continue
+      }
+      incr count
+      lassign [leaf_start [dict get $sink path] $output] how start
+      dict incr counts $how
+      set start_time [late_arrival $start $clock]
+      set late [dict get $sink late]
+      if {$start_time - $front_end > $trunk} {
+        set trunk [expr {$start_time - $front_end}]
+        set trunk_pin $start
+      }
+      if {$late - $start_time > $leaves} {
+        set leaves [expr {$late - $start_time}]
+        set leaf_pin $name
+      }
+      if {$late - $front_end > $whole} {
+        set whole [expr {$late - $front_end}]
+        set whole_pin $name
+      }
+    }
+    set stage [dict create front_end $front_end count $count counts $counts]
+    if {$count} {
+      dict set stage tree $whole
+      dict set stage tree_pin $whole_pin
+      dict set stage trunk $trunk
+      dict set stage trunk_pin $trunk_pin
+      dict set stage leaves $leaves
+      dict set stage leaf_pin $leaf_pin
+    }
+    dict set result stage $tree $stage
+  }
+
+  # DR-10: each enable register against the mean leaf arrival of its domain
+  dict for {register enable} $::enables {
+    if {[dict get $enable registers] != 1 || [dict get $enable arrival] eq ""} {
+      continue
+    }
+    set clock [dict get $::domain_clocks [dict get $enable tree]]
+    set mean [mean_leaf $sinks $clock [dict get $enable tree]]
+    if {$mean ne ""} {
+      dict set result enable $register [list offset [expr {[dict get $enable arrival] - $mean}] clock $clock mean $mean]
+    }
+  }
+
+  # DR-11: the three trees on scan_clk, by pad clock
+  if {$::mode eq "scan_shift" && [dict exists $sinks scan_clk]} {
+    set means {}
+    foreach tree {core memory hclk} {
+      set times {}
+      set latest -1e9
+      dict for {name sink} [dict get $sinks scan_clk] {
+        if {[dict get $sink pad] eq $tree} {
+          lappend times [dict get $sink late]
+          if {[dict get $sink late] > $latest} {
+            set latest [dict get $sink late]
+            set latest_pin $name
+          }
+        }
+      }
+      if {![llength $times]} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend means $mean
+      dict set result pad $tree [list count [llength $times] mean $mean latest $latest latest_pin $latest_pin]
+    }
+    if {[llength $means] == 3} {
+      dict set result pad_spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+    }
+  }
+  return $result
+}
+
+set figures [measure_sinks $sinks]
+
+# skew and insertion of each clock, with the sinks beside the domain trees
+dict for {clock found} [dict get $figures clock] {
+  set skew [dict get $found skew]
+  set latest [dict get $found latest]
+  emit "clock_sinks $mode $corner $clock [dict get $found count]"
+  emit "clock_skew $mode $corner $clock [ns $skew] ns [verdict $skew $skew_limit] [dict get $found latest_pin] [dict get $found earliest_pin]"
+  emit "clock_insertion $mode $corner $clock [ns $latest] ns [verdict $latest $insertion_limit] [dict get $found latest_pin]"
+  foreach item [dict get $found off_tree] {
+    emit "clock_off_tree $mode $corner $clock [ns [lindex $item 0]] ns [lindex $item 1]"
+  }
+  if {[dict exists $found tree_skew]} {
+    emit "clock_tree_skew $mode $corner $clock [ns [dict get $found tree_skew]] ns"
+  }
+}
+if {[dict exists $figures total_skew]} {
+  emit "clock_total_skew $mode $corner [ns [dict get $figures total_skew]] ns"
+}
+
+# DR-12 stages of each tree
+foreach {tree output} $front_end_outputs {
+  if {![dict exists $figures stage $tree]} {
+    continue
+  }
+  set stage [dict get $figures stage $tree]
+  set front_end [dict get $stage front_end]
+  if {$front_end eq "none"} {
+    emit "clock_dr12 $mode $corner $tree front_end none FAIL $output"
+    continue
+  }
+  emit "clock_dr12 $mode $corner $tree front_end [ns $front_end] ns [verdict $front_end $front_end_budget] $output"
+  if {[dict get $stage count] == 0} {
+    emit "clock_dr12 $mode $corner $tree sinks 0 FAIL"
+    continue
+  }
+  set whole [dict get $stage tree]
+  set counts [dict get $stage counts]
+  emit "clock_dr12 $mode $corner $tree tree [ns $whole] ns [verdict $whole $tree_budget] [dict get $stage tree_pin]"
+  emit "clock_dr12 $mode $corner $tree trunk [ns [dict get $stage trunk]] ns reported [dict get $stage trunk_pin]"
+  emit "clock_dr12 $mode $corner $tree leaves [ns [dict get $stage leaves]] ns reported [dict get $stage leaf_pin]"
+  emit "clock_dr12 $mode $corner $tree sinks [dict get $stage count] leaf_buffer [dict get $counts rule] last_cell [dict get $counts last] none [dict get $counts none]"
+}
+
+# DR-10: in func_lo the enables keep the pad clock's budget while the data
+# ports are timed against the divided clock, so the divider's delay lies
+# between them by design and the offset is only reported.
+set judged [expr {$mode ne "func_lo"}]
+dict for {register enable} $enables {
+  if {[dict get $enable registers] != 1} {
+    emit "clock_dr10 $mode $corner $register registers [dict get $enable registers] FAIL"
+    continue
+  }
+  if {![dict exists $figures enable $register]} {
+    emit "clock_dr10 $mode $corner $register no_arrival FAIL"
+    continue
+  }
+  set clock [dict get $figures enable $register clock]
+  set offset [dict get $figures enable $register offset]
   set bound [expr {max($enable_fraction * [get_property [get_clocks $clock] period], $enable_floor)}]
   set result [expr {$judged ? [verdict [expr {abs($offset)}] $bound] : "reported"}]
-  emit "clock_dr10 $mode $corner $register [ns $offset] ns bound [ns $bound] ns $result $own against $clock mean [ns $mean]"
+  emit "clock_dr10 $mode $corner $register [ns $offset] ns bound [ns $bound] ns $result [dict get $enable own] against $clock mean [ns [dict get $figures enable $register mean]]"
 }
 
 # DR-11: one insertion target for the three trees on scan_clk
 if {$mode eq "scan_shift" && [dict exists $sinks scan_clk]} {
-  set means {}
   foreach tree {core memory hclk} {
-    set times {}
-    dict for {name sink} [dict get $sinks scan_clk] {
-      if {[dict get $sink pad] eq $tree} {
-        lappend times [dict get $sink late]
-      }
-    }
-    if {![llength $times]} {
+    if {![dict exists $figures pad $tree]} {
       emit "clock_dr11 $mode $corner $tree sinks 0 FAIL"
       continue
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend means $mean
-    emit "clock_dr11 $mode $corner $tree sinks [llength $times] mean [ns $mean] ns latest [ns [tcl::mathfunc::max {*}$times]] ns"
+    set pad [dict get $figures pad $tree]
+    emit "clock_dr11 $mode $corner $tree sinks [dict get $pad count] mean [ns [dict get $pad mean]] ns latest [ns [dict get $pad latest]] ns"
   }
-  if {[llength $means] == 3} {
-    set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+  if {[dict exists $figures pad_spread]} {
+    set spread [dict get $figures pad_spread]
     emit "clock_dr11 $mode $corner spread [ns $spread] ns [verdict $spread $skew_limit]"
   }
+}
+
+# spare flip-flops apart from the design's own registers
+set design_sinks {}
+dict for {clock members} $sinks {
+  dict set design_sinks $clock [dict filter $members script {name sink} {expr {![dict get $sink spare]}}]
+}
+
+dict for {clock members} $sinks {
+  set latest {}
+  dict for {name sink} $members {
+    set key [list [dict get $sink tree] [expr {[dict get $sink spare] ? "spare" : "design"}]]
+    if {![dict exists $latest $key] || [dict get $sink late] > [lindex [dict get $latest $key] 0]} {
+      dict set latest $key [list [dict get $sink late] $name]
+    }
+  }
+  foreach tree [lsort -unique [lmap key [dict keys $latest] { lindex $key 0 }]] {
+    set text "clock_latest $mode $corner $clock $tree"
+    if {[dict exists $latest [list $tree design]]} {
+      lassign [dict get $latest [list $tree design]] time name
+      append text " design [ns $time] ns $name"
+    } else {
+      append text " design none"
+    }
+    if {[dict exists $latest [list $tree spare]]} {
+      lassign [dict get $latest [list $tree spare]] time name
+      append text " spare [ns $time] ns $name"
+    } else {
+      append text " spare none"
+    }
+    # a tree of spare flip-flops alone has nothing to be measured against
+    if {![dict exists $latest [list $tree design]]} {
+      append text " FAIL"
+    }
+    emit $text
+  }
+}
+
+# The pin named is the one that sets the figure with every sink, a spare
+# flip-flop first where one is among them.
+proc setter {args} {
+  foreach pin $args {
+    if {[string match spare_* $pin]} {
+      return $pin
+    }
+  }
+  lindex $args 0
+}
+
+proc compare {subject figure all own pin} {
+  set text "clock_spare $::mode $::corner $subject $figure [ns $all] ns design_only"
+  if {$own eq ""} {
+    emit "$text none FAIL"
+    return
+  }
+  set difference [expr {abs($all - $own)}]
+  emit "$text [ns $own] ns difference [ns $difference] ns [verdict $difference $::spare_limit] $pin"
+}
+
+proc figure_or_empty {figures args} {
+  if {[dict exists $figures {*}$args]} {
+    return [dict get $figures {*}$args]
+  }
+  return ""
+}
+
+set own [measure_sinks $design_sinks]
+dict for {clock found} [dict get $figures clock] {
+  set latest_pin [dict get $found latest_pin]
+  compare $clock skew [dict get $found skew] [figure_or_empty $own clock $clock skew] \
+    [setter $latest_pin [dict get $found earliest_pin]]
+  compare $clock insertion [dict get $found latest] [figure_or_empty $own clock $clock latest] $latest_pin
+  if {[dict exists $found tree_skew]} {
+    compare $clock tree_skew [dict get $found tree_skew] [figure_or_empty $own clock $clock tree_skew] $latest_pin
+  }
+}
+if {[dict exists $figures total_skew]} {
+  compare all total_skew [dict get $figures total_skew] [figure_or_empty $own total_skew] -
+}
+foreach {tree output} $front_end_outputs {
+  if {![dict exists $figures stage $tree tree]} {
+    continue
+  }
+  set stage [dict get $figures stage $tree]
+  compare $tree dr12_tree [dict get $stage tree] [figure_or_empty $own stage $tree tree] [dict get $stage tree_pin]
+  compare $tree dr12_trunk [dict get $stage trunk] [figure_or_empty $own stage $tree trunk] [dict get $stage trunk_pin]
+  compare $tree dr12_leaves [dict get $stage leaves] [figure_or_empty $own stage $tree leaves] [dict get $stage leaf_pin]
+}
+dict for {register enable} [figure_or_empty $figures enable] {
+  compare $register dr10 [dict get $enable offset] [figure_or_empty $own enable $register offset] -
+}
+dict for {tree pad} [figure_or_empty $figures pad] {
+  compare $tree dr11_mean [dict get $pad mean] [figure_or_empty $own pad $tree mean] -
+  compare $tree dr11_latest [dict get $pad latest] [figure_or_empty $own pad $tree latest] [dict get $pad latest_pin]
+}
+if {[dict exists $figures pad_spread]} {
+  compare all dr11_spread [dict get $figures pad_spread] [figure_or_empty $own pad_spread] -
 }
 
 emit "clock_session $mode $corner end"

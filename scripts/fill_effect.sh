@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The fill's effect on the clock trees and the worst paths, measured once with
-# an extraction that sees it. Sign-off extracts the database, which holds no
-# fill, so this stands beside it and judges nothing.
+# The fill's effect on the worst paths, measured with the extraction that sees
+# it. Sign-off extracts the database, which holds no fill, so this stands
+# beside it and judges nothing. The clock-tree check judges the trees with
+# the same extraction.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,8 +10,8 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
 build=${BUILD:-build}
 out=$build/fill_effect
+extract=${FILL_EXTRACT:-$build/fill_extract}
 python=${PYTHON:-python3}
-pnr=${PNR:-openroad -no_init -exit}
 modes="func_hi func_lo scan_shift"
 
 fail() {
@@ -18,26 +19,12 @@ fail() {
   exit 1
 }
 
-for input in "$build/layout/final.gds" "$build/layout/final.odb" "$build/layout/final.def" \
-    "$build/views/uvite_ctc_slow.spef" "$build/views/uvite_ctc_fast.spef"; do
+for input in "$build/layout/final.def" "$build/views/uvite_ctc_slow.spef" "$build/views/uvite_ctc_fast.spef" \
+    "$extract/filled_slow.spef" "$extract/filled_fast.spef"; do
   [ -s "$input" ] || fail "missing $input"
 done
 rm -rf "$out"
 mkdir -p "$out/timing"
-
-"$python" scripts/fill_shapes.py "$build/layout/final.gds" "$out/boxes.txt" > "$out/shapes.log" 2>&1 \
-  || fail "the fill shapes could not be read ($(tail -1 "$out/shapes.log"))"
-cat "$out/shapes.log"
-FLOW_DIR=flow STAGE_IN="$build/layout/final.odb" STAGE_DIR="$out" FILL_BOXES="$out/boxes.txt" \
-  $pnr flow/fill_extract.tcl > "$out/extract.log" 2>&1 || fail "extraction with the fill (see $out/extract.log)"
-for corner in slow fast; do
-  [ -s "$out/filled_$corner.spef" ] || fail "no filled SPEF for $corner"
-done
-
-# clock trees with the fill, as make clock-tree measures them without it
-CLOCK_DEF="$build/layout/final.def" CLOCK_SPEF_SLOW="$out/filled_slow.spef" CLOCK_SPEF_FAST="$out/filled_fast.spef" \
-  CLOCK_OUT="$out/clock_tree" scripts/clock_tree.sh > "$out/clock_tree.log" 2>&1
-tail -n 1 "$out/clock_tree.log" | grep -q '^clock_tree: \(pass\|FAIL\)' || fail "clock-tree check did not finish (see $out/clock_tree.log)"
 
 # the three worst setup paths at the slow corner and hold paths at the fast,
 # with and without the fill
@@ -45,7 +32,7 @@ for mode in $modes; do
   for corner in slow fast; do
     for kind in plain filled; do
       spef=$build/views/uvite_ctc_$corner.spef
-      [ $kind = filled ] && spef=$out/filled_$corner.spef
+      [ $kind = filled ] && spef=$extract/filled_$corner.spef
       SETTINGS=flow/settings.tcl CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_DEF="$build/layout/final.def" CLOCK_SPEF="$spef" \
         openroad -no_init -exit scripts/fill_timing.tcl > "$out/timing/${mode}_${corner}_$kind.log" 2>&1 &
     done
@@ -55,7 +42,7 @@ done
 
 {
   echo "metal fill as a grounded net, extracted with the sign-off rules and scaled per corner"
-  "$python" scripts/spef_totals.py "$build/layout/final.def" "$build/views/uvite_ctc_slow.spef" "$out/filled_slow.spef" \
+  "$python" scripts/spef_totals.py "$build/layout/final.def" "$build/views/uvite_ctc_slow.spef" "$extract/filled_slow.spef" \
     || fail "capacitance totals"
   echo
   printf "%-10s %-5s %-4s %10s %10s %8s  %s\n" mode corner kind without with change endpoint
@@ -69,9 +56,5 @@ done
         | awk '{ printf "%-10s %-5s %-4s %10.3f %10.3f %+8.3f  %s\n", $2, $3, ($4 == "max" ? "setup" : "hold"), $5, $11, $11 - $5, $12 }'
     done
   done
-  echo
-  echo "clock trees with the fill"
-  sed -n '/^mode/,/^$/p;/DR-12/,/^$/p;/DR-11/,/^$/p' "$out/clock_tree/summary.txt"
-  tail -n 1 "$out/clock_tree.log"
 } > "$out/summary.txt"
 cat "$out/summary.txt"

@@ -43,8 +43,9 @@ them). Both configurations ended **SIGNOFF OPEN** (29 checks passed each, `lock`
   and none of seven placements of their clocks on the network in the trial
   layouts ([r21](runs/r21_spare_cells.rst)) kept both the core tree and the
   insertion within their limits with the fill; the flow takes the one with
-  the best tree without the fill. This target has no check of its own
-  (`make fill-effect` reports it) and stays open.
+  the best tree without the fill. This target stays open, and `make
+  clock-tree`, which now judges the trees with the fill as well, fails on
+  these two figures.
 
 What 1.4 adds against release 1.3:
 
@@ -457,9 +458,10 @@ checks, and `rumur` for `make model`. The IHP SG13G2 kit is read from
 | `make integration-figures` | the tables of the integration notes from the routed database and the last sign-off run, and the chains' order file |
 | `make reference-table` | the reference register of each clock in the written constraints against sign-off's at each corner, from the views and the last sign-off run (`make reference-table-bad` shows it failing) |
 | `make signoff` | the layout and views, the project checks, the whole sign-off run, then the closure report, the integration figures, the reference-register table and the fill's effect; with `SIGNOFF_RELEASE=1` the sign-off runs with `--release` (the release bars), with `SIGNOFF_RECORD=1` it writes `runs/signoff.csv` (a plain run only) |
-| `make clock-tree` | skew, insertion and stage budget in every mode and corner, and the clock paths to every SRAM |
+| `make clock-tree` | skew, insertion, stage budget and the spare flip-flops' share of each figure in every mode and corner, without the fill and with it, and the clock paths to every SRAM (`make clock-tree-bad` shows it failing on a loaded leaf net in each extraction and on a late spare flip-flop) |
 | `make closure-report` | worst paths of the last sign-off run by mode, and the hold cells by endpoint |
-| `make fill-effect` | the fill's effect on the clock trees and worst paths, with the fill extracted |
+| `make fill-extract` | the routed database extracted with the fill of the GDS as a grounded net, in `build/fill_extract/` |
+| `make fill-effect` | the fill's effect on the worst paths, with the fill extracted |
 | `make density` | the sign-off DRC with the kit's density rules, in `signoff/density.toml` |
 | `make fill-base` | the base-layer fill drawn on the merged GDS and on a copy with other vias and wires, which must agree shape for shape (`make fill-base-bad` shows it failing on a keep-out around every instance, via cells included) |
 | `make picture`, `make routed-picture`, `make filled-picture` | the placed design, the routed design, the filled GDS |
