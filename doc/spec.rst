@@ -676,7 +676,8 @@ a builder step either way. Otherwise the stage stops. On the trial layout of
 release 1.5 the offsets were at most 0.277 ns at placement, and 0.427 ns with a
 step. The core leg cannot do better, because its two modes pull about 0.42 ns
 apart and its chain offers taps about 0.1 ns apart. The project's clock-tree
-check measures the offsets the same way on the routed layout at both corners.
+check measures the offsets the same way on the routed layout at both corners,
+with and without the fill, and fails past 0.4 ns.
 
 The delivered GDS is filled, so these limits must hold with the metal fill.
 The clock-tree check (``make clock-tree``) measures every figure of this

@@ -272,7 +272,7 @@ summary() {
         printf "  %-10s %-6s %-7s%s\n", part[1], part[2], part[3], stages[trees[i]]
       }
       print ""
-      print "DR-10 clock-enable registers against the mean leaf arrival of their domain"
+      print "DR-10 clock-enable registers against the mean arrival of the registers of their clock (0.4)"
       for (i = 1; i <= enable_count; i++) {
         print enables[i]
       }

@@ -8,11 +8,9 @@ set skew_limit 0.6
 set insertion_limit 3.0
 set front_end_budget 1.4
 set tree_budget 1.6
-# A clock-enable register counts as balanced within 2% of the domain period
-# or 0.3 ns of the mean leaf arrival, whichever is larger, as a port register
-# must be for the port budgets to hold.
-set enable_fraction 0.02
-set enable_floor 0.3
+# A clock-enable register lies within 0.4 ns of the mean arrival of its
+# clock's registers, a 0.1 ns reserve below sign-off's port skew.
+set enable_limit 0.4
 # Every figure with the spare flip-flops must lie this close to the same
 # figure over the design's own sinks, so that no spare cell sets a tree.
 set spare_limit 0.010
@@ -164,8 +162,9 @@ set arrival_cache {}
 # date first.
 sta::worst_slack_cmd max
 
-# sinks of each clock
+# sinks of each clock, and every register's arrival for DR-10
 set sinks {}
+set register_arrivals {}
 set unclocked 0
 set ideal {}
 foreach pin [all_registers -clock_pins] {
@@ -195,10 +194,13 @@ foreach pin [all_registers -clock_pins] {
       set skip 1
     }
   }
+  set found [clock_arrivals $pin]
+  dict for {clock times} $found {
+    dict set register_arrivals $clock $name [list late [dict get $times late] network $skip]
+  }
   if {$skip} {
     continue
   }
-  set found [clock_arrivals $pin]
   if {![dict size $found]} {
     incr unclocked
     continue
@@ -282,21 +284,6 @@ proc leaf_start {path output} {
     return [list last [lindex $inputs end]]
   }
   return [list none $output]
-}
-
-proc mean_leaf {sinks clock tree} {
-  set times {}
-  if {[dict exists $sinks $clock]} {
-    dict for {name sink} [dict get $sinks $clock] {
-      if {[dict get $sink tree] eq $tree} {
-        lappend times [dict get $sink late]
-      }
-    }
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
 # DR-10: the clock-enable registers, which are sinks of no tree
@@ -409,14 +396,23 @@ proc measure_sinks {sinks} {
     dict set result stage $tree $stage
   }
 
-  # DR-10: each enable register against the mean leaf arrival of its domain
+  # DR-10: each enable register against the mean arrival of every register of
+  # its own clock, network registers included, as sign-off takes the mean
   dict for {register enable} $::enables {
     if {[dict get $enable registers] != 1 || [dict get $enable arrival] eq ""} {
       continue
     }
-    set clock [dict get $::domain_clocks [dict get $enable tree]]
-    set mean [mean_leaf $sinks $clock [dict get $enable tree]]
-    if {$mean ne ""} {
+    set clock [dict get $enable own]
+    set times {}
+    if {[dict exists $::register_arrivals $clock]} {
+      dict for {name arrival} [dict get $::register_arrivals $clock] {
+        if {[dict get $arrival network] || ([dict exists $sinks $clock] && [dict exists $sinks $clock $name])} {
+          lappend times [dict get $arrival late]
+        }
+      }
+    }
+    if {[llength $times]} {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       dict set result enable $register [list offset [expr {[dict get $enable arrival] - $mean}] clock $clock mean $mean]
     }
   }
@@ -494,10 +490,8 @@ foreach {tree output} $front_end_outputs {
   emit "clock_dr12 $mode $corner $tree sinks [dict get $stage count] leaf_buffer [dict get $counts rule] last_cell [dict get $counts last] none [dict get $counts none]"
 }
 
-# DR-10: in func_lo the enables keep the pad clock's budget while the data
-# ports are timed against the divided clock, so the divider's delay lies
-# between them by design and the offset is only reported.
-set judged [expr {$mode ne "func_lo"}]
+# DR-10: the enables' offsets keep a reserve below sign-off's port skew in
+# every mode
 dict for {register enable} $enables {
   if {[dict get $enable registers] != 1} {
     emit "clock_dr10 $mode $corner $register registers [dict get $enable registers] FAIL"
@@ -509,8 +503,8 @@ dict for {register enable} $enables {
   }
   set clock [dict get $figures enable $register clock]
   set offset [dict get $figures enable $register offset]
-  set bound [expr {max($enable_fraction * [get_property [get_clocks $clock] period], $enable_floor)}]
-  set result [expr {$judged ? [verdict [expr {abs($offset)}] $bound] : "reported"}]
+  set bound $enable_limit
+  set result [verdict [expr {abs($offset)}] $bound]
   emit "clock_dr10 $mode $corner $register [ns $offset] ns bound [ns $bound] ns $result [dict get $enable own] against $clock mean [ns [dict get $figures enable $register mean]]"
 }
 
