@@ -240,25 +240,33 @@ scan-shift: $(FINAL_DEF)
 scan-shift-bad: $(FINAL_DEF)
 	SCAN_BAD=1 SCAN_NETLIST=$(BUILD)/layout/final.v SCAN_CHAINS=$(BUILD)/scan_stitch/chains.txt SCAN_OUT=$(BUILD)/scan_shift tools/scan_shift.sh
 
-# spare cells of the routed database against the specification's pitch and
-# share, with their table for the hand-off; and the same with a group taken out
+# spare cells of the routed database against the specification's pitch,
+# boxes and share, with their table for the hand-off; and the same on
+# databases with a group taken out, a group spread and a flop moved away
 SPARE_CHECK = SETTINGS=flow/settings.tcl SPARE_DB=$(BUILD)/layout/final.odb SPARE_SDC=$(SDC_FUNC_HI) $(PNR) scripts/spare_check.tcl
 
 spare-check: $(FINAL_DEF)
 	@mkdir -p $(BUILD)/spare_check
 	SPARE_TABLE=$(BUILD)/spare_check/spare_cells.csv $(SPARE_CHECK) > $(BUILD)/spare_check/log 2>&1 \
 	  || { grep '^spare_check:' $(BUILD)/spare_check/log | tail -20; exit 1; }
-	@grep '^spare_check:' $(BUILD)/spare_check/log | grep -v ' group [0-9]* at '
+	@grep '^spare_check:' $(BUILD)/spare_check/log | grep -v ' group g[0-9]* at \| flop spare_f[0-9]*_'
+
+# each bad database must fail the check, on the measure that it breaks
+define spare_bad
+	@if SPARE_BAD=$(1) $(SPARE_CHECK) > $(BUILD)/bad/spare_check_$(1).log 2>&1; then \
+	  echo "spare-check-bad: the check passed a database with $(2)"; exit 1; \
+	fi
+	@grep -q '$(3)' $(BUILD)/bad/spare_check_$(1).log \
+	  || { echo "spare-check-bad: the check failed with $(2) but not on $(4)"; tail -5 $(BUILD)/bad/spare_check_$(1).log; exit 1; }
+	@grep 'bad database\|FAIL' $(BUILD)/bad/spare_check_$(1).log | head -4
+	@echo "spare-check-bad: the check fails with $(2) as it must"
+endef
 
 spare-check-bad: $(FINAL_DEF)
 	@mkdir -p $(BUILD)/bad
-	@if SPARE_BAD=1 $(SPARE_CHECK) > $(BUILD)/bad/spare_check.log 2>&1; then \
-	  echo "spare-check-bad: the check passed a database with a group taken out"; exit 1; \
-	fi
-	@grep -q 'FAIL design cell .* from the nearest complete group' $(BUILD)/bad/spare_check.log \
-	  || { echo "spare-check-bad: the check failed, but not on the distance to a group"; tail -5 $(BUILD)/bad/spare_check.log; exit 1; }
-	@grep 'bad database\|FAIL' $(BUILD)/bad/spare_check.log | head -4
-	@echo "spare-check-bad: the check fails with a group taken out, as it must"
+	$(call spare_bad,group,a group taken out,FAIL design cell .* from the nearest complete group,the distance to a group)
+	$(call spare_bad,spread,a group cell moved 200 um,FAIL group .* past the box,the group box)
+	$(call spare_bad,flop,a spare flop moved into an SRAM,FAIL spare_f.* registers of .* fewer than,the registers around a flop)
 
 # metal fill of the delivered GDS joined to the routed database as a grounded
 # net and extracted, scaled to each corner as sign-off scales its own

@@ -1092,19 +1092,22 @@ Spare cells and metal-only fixes
 From release 1.4 the block carries spare cells in its base layers, for a
 logic fix found after the masks are cut (Uvite-CTC specification, Spare
 cells). A group holds two ``inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``,
-``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4``, the delay cells
-``dlygate4sd3_1`` and ``dlygate4sd1_1``, and a scan flip-flop of each clock
-domain whose registers stand near the group. Every gate input and each
-flip-flop's data and reset input is tied through a tie cell of the group,
-and the gate outputs are open. The spare flip-flops are on the scan chains
-and clocked from leaves of their domains' trees, so they shift in
-``scan_shift`` like every other flip-flop and hold 0 in the functional modes.
-Every spare instance and net is named ``spare_g<NN>_``, group ``NN``.
+``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4`` and the delay cells
+``dlygate4sd3_1`` and ``dlygate4sd1_1`` in a box of three rows, every input
+tied through a tie cell of the group and every output open. The spare scan
+flip-flops stand apart from the groups, among the registers of their own
+clock domains, with their data and reset inputs tied through tie cells of
+their own. They are on the scan chains and clocked from leaves of their
+domains' trees like any other register, so they shift in ``scan_shift`` and
+hold 0 in the functional modes. A group's instances and nets are named
+``spare_g<NN>_`` and a flip-flop's ``spare_f<NN>_``.
 
-``doc/spare_cells.csv`` lists each spare instance with its kind, group,
-centre (um, in the block's coordinates) and the clock domain of a
-flip-flop. It is written from the routed database of the release by ``make
-spare-check`` and committed as a view of the hand-off.
+``doc/spare_cells.csv`` lists each spare instance with its kind, group or
+flip-flop number, centre (um, in the block's coordinates) and, for a
+flip-flop, its clock domain, clock net, the distance to the nearest register
+of its domain and the count of that domain's registers within 60 um. It is
+written from the routed database of the release by ``make spare-check`` and
+committed as a view of the hand-off.
 
 A metal-only fix keeps every cell where it is and changes Metal1 to
 TopMetal1 and Via1 to TopVia1 only, with their fill: it lifts the spare

@@ -1173,14 +1173,15 @@ fill, so that the timing margins are kept to cover it.
 Spare cells
 -----------
 
-The block carries groups of spare gates and scan flip-flops in its base
-layers, so that a logic fix found after the masks are cut can be made on
-Metal1 to TopMetal1 and Via1 to TopVia1 alone. Every input of a spare gate is
-tied, its output is left open, and a fix lifts the inputs that it needs from
-their tie and wires the gate in by metal. The spare cells are put in by the
-layout flow (``flow/spare_cells.tcl``), not by synthesis, so the synthesized
-cell count of Size does not include them, and they are no logic added to
-reach a size.
+The block carries groups of spare gates and, apart from them, spare scan
+flip-flops among the registers of each clock domain, all in its base layers,
+so that a logic fix found after the masks are cut can be made on Metal1 to
+TopMetal1 and Via1 to TopVia1 alone. Every input of a spare cell is tied, a
+spare gate's output is left open, and a fix lifts the inputs that it needs
+from their tie and wires the cell in by metal. The spare cells are put in by
+the layout flow (``flow/spare_cells.tcl``), not by synthesis, so the
+synthesized cell count of Size does not include them, and they are no logic
+added to reach a size.
 
 Content of a group
 ~~~~~~~~~~~~~~~~~~
@@ -1229,14 +1230,10 @@ because a fix often needs a signal and its complement.
      - 1 each
      - 16.33, 14.52
      - hold on a relaunched path
-   * - ``sg13g2_sdfrbpq_1``
-     - one for each clock domain with registers near the group (below)
-     - 63.50
-     - a new or moved state bit
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - as needed, at most 8 inputs each
+   * - ``sg13g2_tielo``
+     - 3, at most 8 inputs each
      - 7.26 each
-     - the ties of the group's inputs
+     - the ties of the group's 20 inputs
 
 A fix that launches an SRAM input again meets the hold need measured there,
 about 0.28 ns at the fast corner (Timing budget of the SRAM paths). One
@@ -1248,35 +1245,54 @@ but the hold repair. The spare ones are there on purpose, and the closure
 report counts hold cells by the repair's names (``hold<N>``), so no spare
 cell is counted as a hold cell.
 
+The inputs are tied low through ``sg13g2_tielo``. No input is tied to a rail
+directly, so that a fix can lift any one input by metal alone, and a tie
+drives at most 8 inputs, the Liberty's fanout limit. The spare gates, the
+ties and the tie nets are marked ``dont_touch``, so that repair neither
+sizes, removes nor buffers them.
+
+A group's cells take 37.92 um of row (143.3 um2). They stand in a box three
+rows high (11.34 um) and 14.4 um wide, which holds 43.2 um of row, so that
+the widest-first packing of the cells into the emptiest row fits with room to
+spare. The widest row so packed is 12.96 um.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
 The spare flip-flop is the design's own scan flip-flop with asynchronous
-reset. The layout stage gives it the clock net of its nearest register of
-its domain, and the stitcher puts it on a chain like any other flip-flop,
+reset (``sg13g2_sdfrbpq_1``, 63.50 um2). It stands apart from the groups,
+among the registers of its own clock domain, and takes a clock net of those
+registers, so that the tree builder takes it into a leaf cluster as it takes
+any register and balances it with them. The divided clocks count in their
+master's domain, as in the crossing analysis, because their own registers
+are the clock unit's synchronizers on the legs ahead of the trees. No spare
+flip-flop takes the clock of the pad legs ahead of the rate muxes or of the
+clock unit's own registers, whose mean arrival the port enables are held to
+in ``func_lo``. The stitcher puts it on a chain like any other flip-flop,
 with its scan enable on ``scan_en``, so that ``scan_clk`` reaches it in
 ``scan_shift``. A tied clock would leave it unclocked in ``scan_shift``, cut
-its chain there and leave sign-off an unclocked register. The tree builder
-does not see the spare flip-flops: among its sinks, flip-flops up to the
-pitch away from their domain's registers drew the balanced trees out and past
-the stage budget of 1.6 ns (Clock tree and insertion budget), at 1.666 ns with
-them on the trunks and 1.657 ns on their nearest registers' nets (run r21).
-Once the trees stand, each joins the nearest leaf, among those of its nearest
-registers' clock nets, that feeds registers alone and has room under the
-fanout limit of 8, so that a fix that takes it adds no sink to a full leaf.
-The clock-tree check fails a spare flip-flop that sets a tree (Clock tree
-and insertion budget).
-A spare flip-flop whose nearest register is behind a clock gate shares that
-gate. Its data input is tied low and its reset input tied
-high through ``sg13g2_tiehi``, so that it is never reset and holds 0 after
-its first clock. The group's other inputs are tied low through
-``sg13g2_tielo``. No input is tied to a rail directly, so that a fix can lift
-any one input by metal alone, and a tie drives at most 8 inputs, the
-Liberty's fanout limit. The spare gates, the ties and the tie nets are marked
-``dont_touch``, so that repair neither sizes, removes nor buffers them. The
-flip-flops stay free of it, and repair may size them (4 of 47 were made
-``sdfrbpq_2`` in run r22).
+its chain there and leave sign-off an unclocked register.
 
-Every spare instance and net starts with ``spare_g<NN>_``, where ``NN`` is the
-group, so that an exception or a frozen-layout exception can name them and
-nothing else.
+Its data input is tied low through a ``sg13g2_tielo`` and its reset input
+high through a ``sg13g2_tiehi``, both of its own and placed beside it, so
+that it is never reset and holds 0 after its first clock. The flip-flop
+stays free of ``dont_touch``, which would keep it from the tree builder, and
+repair may size it. A spare flip-flop whose clock net is behind a clock gate
+shares that gate.
+
+Release 1.4 put a flip-flop in each group and joined it to a leaf once the
+trees stood. A flip-flop up to the pitch away from its nearest leaf was then
+the latest sink of the core tree (run r22), which is why the flip-flops now
+stand among their own registers. The clock-tree check fails a spare flip-flop
+that moves a figure of its tree (Clock tree and insertion budget).
+
+Naming
+~~~~~~
+
+A group's instances and nets start with ``spare_g<NN>_``, where ``NN`` is the
+group, and a spare flip-flop's, with its ties, with ``spare_f<NN>_`` (the
+flip-flop itself is ``spare_f<NN>_flop_<domain>``). An exception or a
+frozen-layout exception can name them all by ``spare_*`` and nothing else.
 
 Pitch
 ~~~~~
@@ -1292,17 +1308,19 @@ and the buffer across 600 um thus costs about 0.7 ns at the slow corner. In
 have less than 0.7 ns of slack, all of them on the core clock's SRAM read
 paths, so such a fix closes on the other 99%.
 
-The pitch also sets the area. With the sites chosen as below and a
-flip-flop of every domain with a register within the pitch, a pitch of
-200 um takes 65 groups with 107 flip-flops (about 16,600 um2), 250 um takes
-44 groups with 77 flip-flops (about 11,500 um2) and 300 um takes 31 groups
-with 61 flip-flops (about 8,550 um2), on one placement of run r21. The room
-under the cell-area bound is about 11,000 um2 (below), so the pitch is
-300 um, the largest that the requirement allows and the only one of the
-three that fits. Distances are Manhattan, from a cell's centre to the centre
-of a group (the mean of its cells' centres). A group's cells lie within
-27 um of its centre but for group 27 in the dense centre, whose cells the
-legalizer spread over 127 um (run r22).
+The pitch also sets the area. With the sites chosen as below and, as in
+release 1.4, a flip-flop in a group for every domain with a register within
+the pitch, a pitch of 200 um takes 65 groups with 107 flip-flops (about
+16,600 um2), 250 um takes 44 groups with 77 flip-flops (about 11,500 um2) and
+300 um takes 31 groups with 61 flip-flops (about 8,550 um2), on one placement
+of run r21. The room under the cell-area bound is about 11,000 um2 (below),
+so the pitch is 300 um, the largest that the requirement allows and the only
+one of the three that fits. The flip-flops chosen apart (below) take fewer.
+
+Every design cell must lie within the pitch of a complete group, and every
+register within the pitch of a spare flip-flop of its own domain. Distances
+are Manhattan, from a cell's centre to the centre of a group (the mean of
+its cells' centres) or of a flip-flop.
 
 Where the groups stand
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1310,59 +1328,107 @@ Where the groups stand
 The sites are chosen on the globally placed design, after the scan swap and
 before the chains are stitched and the trees built (``scripts/spare_sites.py``,
 called by the stage). Every cell, every pin and every free row place must lie
-within 290 um of a site, 10 um inside the pitch for the groups' spread. The
-free places are included because repair, hold and tree buffers come later
-and can stand wherever a row is free. The sites are taken on a 20 um grid
-clear of the SRAMs and their halos: the hardest place to reach first, from
-the site that reaches the most still uncovered, then a site is dropped
-wherever a neighbour can move to take over what it alone reached. Each site
-then moves to the mean of the cells nearest to it where that keeps the cover,
-so the groups sit in the logic. A group carries a spare flip-flop of every
-clock domain with a register within the pitch (counted 20 um wider at
-placement, since registers still move in legalization), but for a flip-flop
-whose nearest register of its domain lies beyond half the pitch, which goes
-wherever every register of the domain keeps a flip-flop within 290 um: such a
-flip-flop serves few fixes and only lengthens its clock's wiring. The divided
-clocks count in their master's domain, as in the crossing analysis, because
-their own registers are the clock unit's synchronizers on the legs ahead of
-the trees. Groups keep 40 um from the clock unit's region, whose front-end
-cells a group among them would push apart. The cells of a group
-are put in three abutting rows about its site and legalized by the detailed
-placement with the design's cells.
+within 290 um of a site, 10 um inside the pitch for the legalization that
+follows. The free places are included because repair, hold and tree buffers
+come later and can stand wherever a row is free. The sites are taken on a
+20 um grid clear of the SRAMs and their halos: the hardest place to reach
+first, from the site that reaches the most still uncovered, then a site is
+dropped wherever a neighbour can move to take over what it alone reached.
+Each site then moves to the mean of the cells nearest to it where that keeps
+the cover, so the groups sit in the logic. Groups keep 40 um from the clock
+unit's region, whose front-end cells a group among them would push apart.
 
-On run r22's layout the groups fall by region as below. Each SRAM channel
-holds the write buffer's core-side input registers beside its memory-side
-capture registers, or the reverse in the read buffer, so each channel group
-carries a flip-flop of both domains.
+Each group's box takes the nearest place to its site that lies on whole rows
+and clear of the SRAMs and the other boxes, and its cells are placed in the
+box and marked FIRM before legalization. The legalizer then moves the design
+cells out of the box, and no later legalization (trees, hold, repair on the
+routed wires) moves the group again. Left to the legalizer among the design's
+cells, a group in the dense centre was spread over 127 um (group 27, run
+r22), and a placement blockage would have to be made before global placement,
+when the sites are not yet known.
+
+On run r22's layout the groups fall by region as below, and the site picker
+gives the same 33 sites from the same global placement.
 
 .. list-table:: Groups by region (run r22)
    :header-rows: 1
 
    * - region
      - groups
-     - spare flip-flops
    * - centre, between the SRAM columns (address generator, scheduler, PHY
        interface)
      - 10
-     - ``clk_mem`` in each, ``clk_core`` in 3, ``hclk`` in 1
    * - SRAM channels and pair gaps, west and east
      - 9
-     - ``clk_core`` and ``clk_mem`` in each
    * - ingress strip, west edge
      - 3
-     - ``clk_core`` in 1
    * - egress strip, east edge
      - 3
-     - ``clk_core`` in each, ``clk_mem`` in 2
    * - south edge, under the columns and the PHY pins
      - 3
-     - ``clk_mem`` in each
    * - north edge, AHB, clock unit and test pins
      - 5
-     - ``clk_core`` in 3, ``hclk`` in 2, ``clk_mem`` in 1
 
-Twelve flip-flops were left out of groups whose nearest register of the
-domain lies beyond half the pitch, so 47 remain (run r22).
+Where the spare flip-flops stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flip-flops are chosen for each domain apart, on the same globally placed
+design, by a cover of the domain's registers:
+
+- The candidate places lie on a 10 um grid, within 20 um of a register of
+  the domain, clear of the SRAMs and their halos and outside the clock unit's
+  region.
+- A place counts the registers of its domain within 50 um, the tree
+  builder's cluster diameter (60 um) less the 10 um pick margin. A place
+  that counts fewer than 4 is not used.
+- Every register of the domain must lie within 290 um of a flip-flop. Places
+  that count 8 or more, a full leaf of the builder, cover first, each time
+  the one that reaches the most registers still uncovered, and among equals
+  the one that counts the most. Places that count 4 to 7 then cover what is
+  left.
+- A flip-flop is dropped where the others cover all that it reaches, each
+  moves to the place that counts the most and still reaches what it alone
+  reaches, and two give way to one where a single place reaches what the two
+  alone reach, until none changes.
+
+The count of each domain thus follows from its register clusters: a clock
+whose registers are spread over the die takes more flip-flops than one whose
+registers stand together. The flip-flop takes the clock net that most of
+the registers within 50 um share, among those it may join, or the domain's
+widest such net where none is near. The centre's core flip-flop thus stands
+beside the clock unit, among the clock unit's and reset unit's core
+registers, which it counts but may not join, and takes the core trunk. The
+only core registers on the trees in the centre are the reset unit's two
+pairs of synchronizers, and repair after the trees moved both by about
+75 um, away from a flip-flop that had been put beside them (run r23).
+
+.. list-table:: Spare flip-flops by domain (run r23)
+   :header-rows: 1
+
+   * - domain
+     - registers
+     - flip-flops (release 1.4)
+     - register to a flip-flop, at most
+     - registers within 60 um of a flip-flop, fewest
+     - nearest register, at most
+   * - ``clk_mem``
+     - 2,860
+     - 18 (25)
+     - 290.6 um
+     - 6
+     - 20.6 um
+   * - ``clk_core``
+     - 660
+     - 14 (19)
+     - 289.0 um
+     - 6
+     - 26.6 um
+   * - ``hclk``
+     - 286
+     - 2 (3)
+     - 294.5 um
+     - 38
+     - 5.2 um
 
 Size
 ~~~~
@@ -1373,9 +1439,12 @@ together, without fill, decap and taps, and the specification's bound of
 447,879 um2 in release 1.3, which leaves about 10,900 um2, and the spare cells
 must be at least 1% of the standard-cell area, about 4,560 um2. The design's
 own area moved by up to 3,400 um2 between the trial layouts of run r21, so the
-spare cells are kept well under the room. Release 1.4 holds 33 groups of 539
+spare cells are kept well under the room. Release 1.4 held 33 groups of 539
 cells, 7,940 um2 or 1.75% of the cell area, beside 446,043 um2 of the
-design's own cells, 453,983 um2 in all (run r22).
+design's own cells, 453,983 um2 in all (run r22). With the flip-flops apart,
+33 groups and 34 flip-flops take 564 cells and 7,383 um2, 1.63% of the cell
+area, beside 445,027 um2 of the design's own cells, 452,410 um2 in all
+(run r23).
 
 Sign-off takes the spare cells with one entry of its own: a spare flip-flop
 can end a scan chain, and its drive of the scan output is listed as a
@@ -1385,16 +1454,32 @@ structure, equivalence and RTL checks needed no entry: open outputs are no
 constant or unread nets, and the equivalence compares with ``scan_en`` at 0,
 where a spare flip-flop drives nothing.
 
+Spare-cell check
+~~~~~~~~~~~~~~~~
+
 ``make spare-check`` reads the routed database and reports the groups, the
 count and area of each kind, the spare share of the standard-cell area, the
-largest distance from a design cell to a complete group and from each
-domain's registers to a spare flip-flop of that domain, and checks the ties,
-the open outputs and the chains of the spare cells. It fails past the pitch,
-below 1%, at a cell area of 458,816 um2 or more, or on a group that lacks a
-flip-flop of a domain with a register within the pitch, and writes the
-spare-cell table of the hand-off (``doc/spare_cells.csv``). ``make
-spare-check-bad`` takes out the group that alone reaches the most design
-cells and must fail on the distance.
+extent of each group, the largest distance from a design cell to a complete
+group and from each domain's registers to a spare flip-flop of that domain,
+and for each flip-flop the distance to the nearest register of its domain
+and the count of its domain's registers within 60 um. It checks the ties,
+the open outputs and the chains of the spare cells, and fails on:
+
+- a design cell beyond the pitch of a complete group, or a register beyond
+  the pitch of a spare flip-flop of its domain;
+- a group whose cells spread past the box of 14.4 x 11.34 um;
+- a spare flip-flop with fewer than 4 registers of its domain within 60 um,
+  or one that stands in a group;
+- a spare share below 1%, or a cell area of 458,816 um2 or more.
+
+It writes the spare-cell table of the hand-off (``doc/spare_cells.csv``),
+which gives each flip-flop's clock net, nearest register and count beside
+the kind, group and place of every spare cell. ``make spare-check-bad`` runs
+the check on three bad databases, each of which must fail on its own
+measure: the group that alone reaches the most design cells taken out (the
+distance to a group), one cell of the first group moved 200 um (the box), and
+the first spare flip-flop moved into the middle of an SRAM (the registers
+within 60 um).
 
 Power
 -----

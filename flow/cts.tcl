@@ -67,24 +67,6 @@ foreach {register leg} $clock_enables {
 }
 puts "cts: [expr {[llength $enables] / 3}] clock-enable registers held off the trees"
 
-# The spare flops stand wherever their groups do, up to the pitch away from
-# their domain's registers. Among the builder's sinks they drew its balanced
-# trees out towards the die's edges and past DR-12's 1.6 ns (trial layouts),
-# so they are held off the builder and join a leaf of their tree afterwards.
-set spare_clocks {}
-foreach inst [$block getInsts] {
-  if {[string match ${spare_prefix}g*_flop_* [$inst getName]]} {
-    set clock_pin [$inst findITerm CLK]
-    set nets [odb::dbStringProperty_find $inst spare_clock_nets]
-    if {$nets eq "NULL"} {
-      error "cts: [$inst getName] has no list of clock nets"
-    }
-    lappend spare_clocks $clock_pin [$nets getValue]
-    $clock_pin disconnect
-  }
-}
-puts "cts: [expr {[llength $spare_clocks] / 2}] spare flops held off the trees"
-
 # The trees are built in scan_shift, where scan_clk reaches every register
 # through all three test muxes, so the hclk, core and memory trees are
 # balanced to one insertion delay.
@@ -127,64 +109,6 @@ foreach leg {core mem} {
   [lindex $roots 0] setPlacementStatus PLACED
 }
 
-# Each spare flop joins the nearest leaf with room under the fanout limit in
-# the trees of its nearest registers' nets: a leaf buffer's net or, where the
-# builder left such a net without leaf buffers, the net itself.
-proc sink_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-# a leaf's net feeds registers and SRAMs alone, no buffer or gate of the tree
-proc drives_registers_only {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
-      return 0
-    }
-    if {[$iterm isInputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> original]} {
-    dict lappend leaves $original [[$inst findITerm X] getNet]
-  }
-}
-set joined {}
-foreach {clock_pin originals} $spare_clocks {
-  set box [[$clock_pin getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set candidates {}
-  foreach original $originals {
-    lappend candidates {*}[expr {[dict exists $leaves $original] ? [dict get $leaves $original] : [list [$block findNet $original]]}]
-  }
-  set nearest {}
-  foreach net $candidates {
-    if {[sink_count $net] >= $cts_cluster_size || ![drives_registers_only $net]} continue
-    foreach iterm [$net getITerms] {
-      set sink_box [[$iterm getInst] getBBox]
-      set distance [expr {abs(([$sink_box xMin] + [$sink_box xMax]) / 2 - $x) + abs(([$sink_box yMin] + [$sink_box yMax]) / 2 - $y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $net]
-      }
-    }
-  }
-  if {$nearest eq ""} {
-    error "cts: no leaf of $originals has room for [[$clock_pin getInst] getName]"
-  }
-  set net [lindex $nearest 1]
-  $clock_pin connect $net
-  lappend joined [expr {[lindex $nearest 0] / 1000.0}]
-}
-puts "cts: [llength $joined] spare flops on leaves, at most [format %.1f [tcl::mathfunc::max {*}$joined]] um from a pin of their leaf"
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]

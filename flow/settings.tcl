@@ -158,8 +158,8 @@ set route_threads 8
 
 # spare cells
 # Derived in the specification, Spare cells. A group holds the gates below,
-# with every input on a tie cell of its own group, and a scan flop of each
-# clock domain that has registers within the pitch.
+# with every input on a tie cell of its own group. The spare flops stand
+# apart, among registers of their own clock domains.
 set spare_prefix spare_
 set spare_pitch 300.0
 set spare_pick_margin 10.0
@@ -175,7 +175,13 @@ set spare_gates {
   sg13g2_dlygate4sd3_1 1
   sg13g2_dlygate4sd1_1 1
 }
+# A group's cells fill 37.9 um of row, in three rows of a box 14.4 um wide.
+set spare_group_rows 3
+set spare_group_width 14.4
 set spare_flop sg13g2_sdfrbpq_1
+# A spare flop has at least this many registers of its domain within the tree
+# builder's cluster diameter.
+set spare_flop_neighbours 4
 # The pad legs ahead of the rate muxes clock only the clock unit's and reset
 # unit's own registers, whose mean the port enables are held to in func_lo,
 # so no spare flop takes its clock there.
@@ -185,9 +191,6 @@ set spare_clock_excluded {u_clock/u_core_test_mux/u_cell u_clock/u_mem_test_mux/
 # unit, on legs ahead of the trees.
 set spare_master_clocks {clk_core_d2 clk_core clk_mem_d2 clk_mem}
 set spare_keepout_margin 40.0
-# Every spare flop takes the clock net of its nearest register of the domain,
-# whose tree it joins once the trees are built (flow/cts.tcl).
-set spare_trunk_domains {}
 set spare_tie_low {sg13g2_tielo L_LO}
 set spare_tie_high {sg13g2_tiehi L_HI}
 set spare_tie_fanout 8

@@ -48,7 +48,7 @@ step "exit run with the routed delays of both corners" make exit-run-sdf
 step "exit run fails on a broken rate mux and on late inputs" make exit-run-bad exit-run-sdf-bad
 step "integration figures fail on a layout without stripes, chains out of order and no sign-off report" make integration-figures-bad
 step "spare cells of the routed database" make spare-check
-step "spare-cell check fails with a group taken out" make spare-check-bad
+step "spare-cell check fails with a group taken out, a group spread and a flop moved off" make spare-check-bad
 step "scan shift through every chain of the routed netlist" make scan-shift
 step "scan shift fails on broken chains" make scan-shift-bad
 step "clock-tree check fails on a loaded leaf net without and with the fill and on a late spare flip-flop" make clock-tree-bad

@@ -41,13 +41,29 @@ proc physical {master} {
   expr {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]}
 }
 
-# a bad database: the group taken out that is the only one within the pitch
-# of the most design cells
-if {[info exists ::env(SPARE_BAD)] && $::env(SPARE_BAD)} {
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] && [$inst findITerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]
+        && ![string match *dll* [$master getName]]}
+}
+
+proc spare_owner {name} {
+  if {[regexp "^$::spare_prefix\(\[gf\]\\d+\)_" $name -> owner]} {
+    return $owner
+  }
+  return ""
+}
+
+# bad databases, each made to fail one measure
+set bad [expr {[info exists ::env(SPARE_BAD)] ? $::env(SPARE_BAD) : ""}]
+
+# the group taken out that is the only one within the pitch of the most
+# design cells
+if {$bad eq "group"} {
   set members {}
   foreach inst [$block getInsts] {
-    if {[regexp "^${spare_prefix}g(\\d+)_" [$inst getName] -> group]} {
-      dict lappend members $group [center $inst]
+    if {[string match g* [spare_owner [$inst getName]]]} {
+      dict lappend members [spare_owner [$inst getName]] [center $inst]
     }
   }
   set centres {}
@@ -81,7 +97,7 @@ if {[info exists ::env(SPARE_BAD)] && $::env(SPARE_BAD)} {
   set taken [lindex [lsort -integer -decreasing -stride 2 -index 1 $alone] 0]
   set removed 0
   foreach inst [$block getInsts] {
-    if {[string match [format "%sg%s_*" $spare_prefix $taken] [$inst getName]]} {
+    if {[spare_owner [$inst getName]] eq $taken} {
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
           [$iterm getNet] setDoNotTouch 0
@@ -95,15 +111,52 @@ if {[info exists ::env(SPARE_BAD)] && $::env(SPARE_BAD)} {
   puts "spare_check: bad database, group $taken taken out ($removed cells)"
 }
 
-# spare cells by group, and the design's own cells
+# the first group's mux moved 200 um east, as a legalizer spreading the
+# group would leave it
+if {$bad eq "spread"} {
+  set moved [$block findInst ${spare_prefix}g00_mux2_1_0]
+  if {$moved eq "NULL"} {
+    error "spare_check: no cell ${spare_prefix}g00_mux2_1_0 to move"
+  }
+  lassign [$moved getLocation] x y
+  $moved setPlacementStatus PLACED
+  $moved setLocation [expr {$x + round(200 * $dbu)}] $y
+  puts "spare_check: bad database, [$moved getName] moved 200 um east"
+}
+
+# the first spare flop moved into the middle of an SRAM, over 100 um from
+# every register
+if {$bad eq "flop"} {
+  set moved NULL
+  set sram NULL
+  foreach inst [$block getInsts] {
+    if {$moved eq "NULL" && [string match f* [spare_owner [$inst getName]]] && [[$inst getMaster] isSequential]} {
+      set moved $inst
+    }
+    if {$sram eq "NULL" && [[$inst getMaster] isBlock]} {
+      set sram $inst
+    }
+  }
+  if {$moved eq "NULL" || $sram eq "NULL"} {
+    error "spare_check: no spare flop or no SRAM for the bad database"
+  }
+  set box [$sram getBBox]
+  $moved setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  puts "spare_check: bad database, [$moved getName] moved into [$sram getName]"
+}
+
+if {$bad ni {"" group spread flop}} {
+  error "spare_check: unknown bad database '$bad' (group, spread or flop)"
+}
+
+# spare cells by group or flop, and the design's own cells
 set required [dict create {*}$spare_gates]
-set groups {}
+set owners {}
 set kinds {}
 set design_area 0.0
 set spare_area 0.0
 set design {}
 set registers {}
-set table {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -113,18 +166,18 @@ foreach inst [$block getInsts] {
   if {![string match $spare_prefix* $name]} {
     set design_area [expr {$design_area + [area $master]}]
     lappend design [list $x $y $name]
-    if {[$master isSequential] && [$inst findITerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]
-        && ![string match *dll* [$master getName]]} {
+    if {[is_register $inst]} {
       dict lappend registers [domain_of $inst] [list $x $y $name]
     }
     continue
   }
-  if {![regexp "^${spare_prefix}g(\\d+)_" $name -> group]} {
-    fail "$name has the spare prefix but no group"
+  set owner [spare_owner $name]
+  if {$owner eq ""} {
+    fail "$name has the spare prefix but no group or flop number"
     continue
   }
   set spare_area [expr {$spare_area + [area $master]}]
-  dict lappend groups $group $inst
+  dict lappend owners $owner $inst
   dict update kinds [$master getName] entry {
     lassign [expr {[info exists entry] ? $entry : {0 0.0}}] count sum
     set entry [list [incr count] [expr {$sum + [area $master]}]]
@@ -150,27 +203,55 @@ proc tie_driver {iterm} {
   return ""
 }
 
+# registers of a domain within a distance of a place, and the nearest
+proc neighbours {domain x y reach} {
+  set count 0
+  set nearest inf
+  foreach place [expr {[dict exists $::registers $domain] ? [dict get $::registers $domain] : {}}] {
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$distance <= $reach} {
+      incr count
+    }
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  list $count $nearest
+}
+
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set box_width [expr {$spare_group_width + 0.001}]
+set box_height [expr {$spare_group_rows * $row_height + 0.001}]
 set flops {}
 set complete {}
 set rows {}
-dict for {group members} $groups {
+set widest 0.0
+set tallest 0.0
+set flop_figures {}
+dict for {owner members} $owners {
   set present {}
   set sum_x 0.0
   set sum_y 0.0
+  set left inf
+  set bottom inf
+  set right -inf
+  set top -inf
   foreach inst $members {
     lassign [center $inst] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
+    set box [$inst getBBox]
+    set left [expr {min($left, [$box xMin] / double($dbu))}]
+    set bottom [expr {min($bottom, [$box yMin] / double($dbu))}]
+    set right [expr {max($right, [$box xMax] / double($dbu))}]
+    set top [expr {max($top, [$box yMax] / double($dbu))}]
   }
   set gx [expr {$sum_x / [llength $members]}]
   set gy [expr {$sum_y / [llength $members]}]
-  set extent 0.0
-  set domains {}
+  set width [expr {$right - $left}]
+  set height [expr {$top - $bottom}]
   foreach inst $members {
     set master [$inst getMaster]
     set kind [$master getName]
     lassign [center $inst] x y
-    set extent [expr {max($extent, abs($x - $gx) + abs($y - $gy))}]
     if {[string match sg13g2_tie* $kind]} {
       set loads 0
       foreach iterm [$inst getITerms] {
@@ -185,7 +266,7 @@ dict for {group members} $groups {
       if {$loads > $spare_tie_fanout} {
         fail "tie [$inst getName] drives $loads inputs, over $spare_tie_fanout"
       }
-      lappend rows [list [$inst getName] $kind $group $x $y ""]
+      lappend rows [list [$inst getName] $kind $owner $x $y "" "" "" ""]
       continue
     }
     if {[$master isSequential]} {
@@ -202,9 +283,20 @@ dict for {group members} $groups {
       if {[$scan getNet] eq "NULL" || [$scan getNet] eq [[$inst findITerm Q] getNet]} {
         fail "[$inst getName] is on no scan chain"
       }
-      lappend domains $domain
+      if {![string match f* $owner]} {
+        fail "[$inst getName] stands in group $owner, not apart among its registers"
+      }
+      lassign [neighbours $domain $x $y $cts_cluster_diameter] count nearest
+      puts [format "spare_check: flop %s (%s) at (%.1f, %.1f), nearest register %.1f um, %d registers of its domain within %.0f um" \
+        [$inst getName] $domain $x $y $nearest $count $cts_cluster_diameter]
+      if {$count < $spare_flop_neighbours} {
+        fail [format "%s at (%.1f, %.1f) has %d registers of %s within %.0f um, fewer than %d" \
+          [$inst getName] $x $y $count $domain $cts_cluster_diameter $spare_flop_neighbours]
+      }
       dict lappend flops $domain [list $x $y [$inst getName]]
-      lappend rows [list [$inst getName] $kind $group $x $y $domain]
+      dict lappend flop_figures $domain [list $nearest $count]
+      lappend rows [list [$inst getName] $kind $owner $x $y $domain \
+        [[[$inst findITerm CLK] getNet] getName] [format %.1f $nearest] $count]
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -216,7 +308,16 @@ dict for {group members} $groups {
       }
     }
     dict incr present $kind
-    lappend rows [list [$inst getName] $kind $group $x $y ""]
+    lappend rows [list [$inst getName] $kind $owner $x $y "" "" "" ""]
+  }
+  if {[string match f* $owner]} continue
+
+  # a group's cells stay inside the box of the specification
+  set widest [expr {max($widest, $width)}]
+  set tallest [expr {max($tallest, $height)}]
+  if {$width > $box_width || $height > $box_height} {
+    fail [format "group %s spreads over %.2f x %.2f um, past the box of %.2f x %.2f um" \
+      $owner $width $height $spare_group_width [expr {$spare_group_rows * $row_height}]]
   }
   set missing {}
   dict for {kind count} $required {
@@ -225,46 +326,13 @@ dict for {group members} $groups {
     }
   }
   if {[llength $missing]} {
-    puts "spare_check: group $group at ([format %.1f $gx], [format %.1f $gy]) lacks [join $missing {, }]"
+    puts "spare_check: group $owner at ([format %.1f $gx], [format %.1f $gy]) lacks [join $missing {, }]"
   } else {
-    lappend complete [list $gx $gy $group]
+    lappend complete [list $gx $gy $owner]
   }
-  puts [format "spare_check: group %s at (%.1f, %.1f), %d cells within %.1f um of its centre, flops %s" \
-    $group $gx $gy [llength $members] $extent [expr {[llength $domains] ? [join [lsort $domains] {, }] : "none"}]]
+  puts [format "spare_check: group %s at (%.1f, %.1f), %d cells over %.2f x %.2f um" \
+    $owner $gx $gy [llength $members] $width $height]
 }
-
-# a group holds a spare flop of every domain with a register within half the
-# pitch; beyond that the layout leaves it out where the domain's registers
-# keep a flop within the pitch, as the last check below measures
-set left_out 0
-foreach entry $complete {
-  lassign $entry gx gy group
-  set own {}
-  foreach inst [dict get $groups $group] {
-    if {[[$inst getMaster] isSequential]} {
-      lappend own [domain_of $inst]
-    }
-  }
-  dict for {domain places} $registers {
-    if {$domain in $own} continue
-    set nearest inf
-    set name {}
-    foreach place $places {
-      set distance [expr {abs([lindex $place 0] - $gx) + abs([lindex $place 1] - $gy)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set name [lindex $place 2]
-      }
-    }
-    if {$nearest <= $spare_pitch / 2} {
-      fail "group $group has no spare flop of $domain, whose register $name lies within half the pitch"
-    } elseif {$nearest <= $spare_pitch} {
-      incr left_out
-    }
-  }
-}
-
-puts "spare_check: $left_out flops left out of groups whose nearest register of the domain lies beyond half the pitch"
 
 # the largest distance from a design cell to the centre of a complete group,
 # and from a register to a spare flop of its own domain
@@ -290,8 +358,11 @@ proc farthest {places targets} {
 
 set cell_area [expr {$design_area + $spare_area}]
 set share [expr {$spare_area / $cell_area}]
-puts [format "spare_check: %d groups, %d complete, %d spare cells, %.1f um2" \
-  [dict size $groups] [llength $complete] [expr {[llength $rows]}] $spare_area]
+set group_count [llength [lsearch -all -glob [dict keys $owners] g*]]
+puts [format "spare_check: %d groups, %d complete, %d spare flops, %d spare cells, %.1f um2" \
+  $group_count [llength $complete] [expr {[dict size $owners] - $group_count}] [llength $rows] $spare_area]
+puts [format "spare_check: largest group %.2f x %.2f um (box %.2f x %.2f um)" \
+  $widest $tallest $spare_group_width [expr {$spare_group_rows * $row_height}]]
 dict for {kind entry} $kinds {
   puts [format "spare_check: kind %-22s %4d cells %8.1f um2" $kind {*}$entry]
 }
@@ -320,8 +391,12 @@ dict for {domain places} $registers {
     continue
   }
   lassign [farthest $places [dict get $flops $domain]] worst where
+  set nearest [tcl::mathfunc::max {*}[lmap figure [dict get $flop_figures $domain] {lindex $figure 0}]]
+  set fewest [tcl::mathfunc::min {*}[lmap figure [dict get $flop_figures $domain] {lindex $figure 1}]]
   puts [format "spare_check: %s register to a spare flop of its domain: at most %.1f um (%d registers, %d spare flops), %s" \
     $domain $worst [llength $places] [llength [dict get $flops $domain]] [lindex $where 2]]
+  puts [format "spare_check: %s spare flops: nearest register at most %.1f um away, at least %d registers within %.0f um" \
+    $domain $nearest $fewest $cts_cluster_diameter]
   if {$worst > $spare_pitch} {
     fail [format "%s register %s at (%.1f, %.1f) lies %.1f um from the nearest spare flop of its domain" \
       $domain [lindex $where 2] {*}[lrange $where 0 1] $worst]
@@ -332,10 +407,10 @@ dict for {domain places} $registers {
 if {[info exists ::env(SPARE_TABLE)]} {
   set out [open $::env(SPARE_TABLE) w]
   puts $out "# spare cells of the routed block, written by scripts/spare_check.tcl from [file tail $::env(SPARE_DB)]"
-  puts $out "instance,kind,group,x_um,y_um,clock_domain"
+  puts $out "instance,kind,group,x_um,y_um,clock_domain,clock_net,nearest_register_um,registers_within_[format %.0f $cts_cluster_diameter]um"
   foreach row [lsort -index 0 $rows] {
-    lassign $row name kind group x y domain
-    puts $out [format "%s,%s,%s,%.2f,%.2f,%s" $name $kind $group $x $y $domain]
+    lassign $row name kind owner x y domain net nearest count
+    puts $out [format "%s,%s,%s,%.2f,%.2f,%s,%s,%s,%s" $name $kind $owner $x $y $domain $net $nearest $count]
   }
   close $out
 }
