@@ -350,6 +350,33 @@ while {[clock_arrival [get_pins u_clock/u_ahb_test_mux/u_cell/X]] > $hclk_scan_f
 }
 puts "cts: $trimmed buffers taken off the hclk balancing chain, test mux output at [format %.3f [expr {[clock_arrival [get_pins u_clock/u_ahb_test_mux/u_cell/X]] * 1e9}]] ns in scan_shift"
 
+# tree buffer sizes
+# The builder leaves small buffers on heavy nets, mostly below the clock
+# gates, where one stage took up to 0.28 ns on the core tree's latest path
+# (sg13g2_buf_2 driving 0.079 pF). A buffer whose net carries more than its
+# size's load limit takes the next size, once, outside the balancing chains.
+set resized {}
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst] || [is_delay_chain $inst]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $clock_buffer_load_limits $master]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins [$inst getName]/X]]
+  set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+  lassign [dict get $clock_buffer_load_limits $master] limit larger
+  if {$load > $limit} {
+    lappend resized $inst $larger
+  }
+}
+foreach {inst larger} $resized {
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+}
+estimate_parasitics -placement
+puts "cts: [expr {[llength $resized] / 2}] tree buffers take the next size for their load"
+
 # DR-10: clock-enable branches
 # Each enable register gets a branch of its own: a head buffer in the clock
 # unit, repeaters along the way and a leaf buffer beside the register. The head

@@ -87,6 +87,14 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.3
+# Largest load in pF at placement for each tree buffer size, and the size
+# that takes over. Placement parasitics give about half the routed load of a
+# clock net (0.039 against 0.079 pF on the core tree's latest leaf stage).
+set clock_buffer_load_limits {
+  sg13g2_buf_2 {0.03 sg13g2_buf_4}
+  sg13g2_buf_4 {0.045 sg13g2_buf_8}
+  sg13g2_buf_8 {0.09 sg13g2_buf_16}
+}
 # The hclk test mux's output in scan_shift, at placement and the slow corner,
 # against DR-12's 1.4 ns front end, leaving room for extraction.
 set hclk_scan_front_end 1.3
