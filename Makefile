@@ -34,7 +34,7 @@ STAGE_ENV = FLOW_DIR=flow SDC_FUNC_HI=$(SDC_FUNC_HI) STAGE_DIR=$(@D)
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: spare-check spare-check-bad power-windows-bad filled-picture fill-bad fill-base fill-base-bad density fill-extract fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: spare-check spare-check-bad power-windows-bad filled-picture fill-bad fill-clock-bad fill-base fill-base-bad density fill-extract fill-effect closure-report closure-report-bad clock-tree clock-tree-bad signoff layout routed-picture scan-shift scan-shift-bad check all synth floorplan place picture timing check-floorplan check-floorplan-bad check-flow-bad \
         ci-flow equiv equiv-stitched early signoff-function bench bench-fourstate clock-bench model model-check clean FORCE
 
 all: place
@@ -177,25 +177,45 @@ MERGED_GDS := $(BUILD)/layout/merged.gds
 $(MERGED_GDS): $(FINAL_DEF)
 	$(PYTHON) scripts/gds_merge.py $(FINAL_DEF) $@
 
+CLOCK_WIRES := $(BUILD)/layout/clock_wires.gds
+
+# metal of the clock nets, which the metal fill keeps further away from
+$(CLOCK_WIRES): $(FINAL_DEF) $(MERGED_GDS) scripts/clock_wires.py
+	$(PYTHON) scripts/clock_wires.py $(FINAL_DEF) $(MERGED_GDS) $@ > $(BUILD)/layout/clock_wires.log 2>&1 \
+	  || { rm -f $@; tail -5 $(BUILD)/layout/clock_wires.log; exit 1; }
+	@tail -n 1 $(BUILD)/layout/clock_wires.log
+
 # metal and front-end fill, drawn into the merged GDS's top cell
-$(BUILD)/layout/fill.md5: $(MERGED_GDS) scripts/fill.py scripts/fill_rules.json FORCE
-	$(call stamp,$(MERGED_GDS) scripts/fill.py scripts/fill_rules.json)
+$(BUILD)/layout/fill.md5: $(MERGED_GDS) $(CLOCK_WIRES) scripts/fill.py scripts/fill_rules.json FORCE
+	$(call stamp,$(MERGED_GDS) $(CLOCK_WIRES) scripts/fill.py scripts/fill_rules.json)
+
+FILL = $(PYTHON) scripts/fill.py --threads $(THREADS) --clock-wires $(CLOCK_WIRES)
 
 $(FINAL_GDS): $(BUILD)/layout/fill.md5
-	$(PYTHON) scripts/fill.py --threads $(THREADS) --report $(BUILD)/layout/fill.rpt $(MERGED_GDS) $@ > $(BUILD)/layout/fill.log 2>&1 \
+	$(FILL) --report $(BUILD)/layout/fill.rpt $(MERGED_GDS) $@ > $(BUILD)/layout/fill.log 2>&1 \
 	  || { tail -20 $(BUILD)/layout/fill.log; exit 1; }
 	@grep '^fill:' $(BUILD)/layout/fill.log | tail -8
 
 layout: $(FINAL_GDS)
 
 # the fill's own check must refuse Metal2 fill 0.30 um from the wires
-fill-bad: $(MERGED_GDS)
+fill-bad: $(MERGED_GDS) $(CLOCK_WIRES)
 	@mkdir -p $(BUILD)/bad
-	@if $(PYTHON) scripts/fill.py --threads $(THREADS) --bad $(MERGED_GDS) $(BUILD)/bad/filled.gds > $(BUILD)/bad/fill.log 2>&1; then \
+	@if $(FILL) --bad $(MERGED_GDS) $(BUILD)/bad/filled.gds > $(BUILD)/bad/fill.log 2>&1; then \
 	  echo "fill-bad: Metal2 fill 0.30 um from the wires passed the check"; exit 1; \
 	fi
 	@grep 'closer than' $(BUILD)/bad/fill.log | head -3
 	@echo "fill-bad: the check refuses fill too close to the wires, as it must"
+
+# and metal fill drawn without its wider keep-out around the clock wires
+fill-clock-bad: $(MERGED_GDS) $(CLOCK_WIRES)
+	@mkdir -p $(BUILD)/bad
+	@if $(FILL) --bad-clock $(MERGED_GDS) $(BUILD)/bad/clock_filled.gds > $(BUILD)/bad/fill_clock.log 2>&1; then \
+	  echo "fill-clock-bad: metal fill without the clock keep-out passed the check"; exit 1; \
+	fi
+	@grep 'closer than .* to clock wires\|over clock wires' $(BUILD)/bad/fill_clock.log \
+	  || { echo "fill-clock-bad: the check failed, but not on the clock wires"; tail -5 $(BUILD)/bad/fill_clock.log; exit 1; }
+	@echo "fill-clock-bad: the check refuses fill too close to the clock wires, as it must"
 
 # base-layer fill of the merged GDS and of a copy with other wires and vias,
 # equal shape for shape, and unequal under a keep-out around every instance

@@ -1147,9 +1147,10 @@ may follow the wires.
      - Metal1 wires and pins, TRANS, the SRAMs, and the outlines of the
        logic cells (not fill, decap or via cells)
    * - Metal2 to Metal4
-     - wires and pins of their own layer, TRANS and the SRAMs
+     - wires and pins of their own layer, TRANS and the SRAMs, and the clock
+       wires (Fill around the clock nets)
    * - Metal5, TopMetal1
-     - wires and pins of their own layer and TRANS
+     - wires and pins of their own layer and TRANS, and the clock wires
    * - TopMetal2
      - not filled, left to the chip
 
@@ -1169,6 +1170,156 @@ and capacitance scaling. The clock-tree check judges the trees on that
 extraction as well (Clock tree and insertion budget), and ``make
 fill-effect`` compares the worst setup and hold paths with and without the
 fill, so that the timing margins are kept to cover it.
+
+Fill around the clock nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal fill keeps a wider space from the clock nets' wires than from other
+wires, and the fill under a clock wire is cleared within a margin, so that the
+fill takes at most 40 ps of the tree's stage budget of 1.6 ns (Clock tree and
+insertion budget). That is the fill's reserve on the trees. With the fill of
+release 1.4, which treated clock wires like any other, the fill added 17.3% to
+the clock nets' capacitance and 140 ps to the core tree (run r22).
+
+The clock wires are the metal of the nets that the routed DEF marks
+``USE CLOCK``, with the via pads that touch them on the same layer. A pad of a
+via stack that has no clock wire on its layer is not a clock wire.
+``scripts/clock_wires.py`` writes them from the final DEF and the merged GDS to
+``build/layout/clock_wires.gds``, which the fill reads and which is part of
+the fill's stamp. The trunks run on Metal5 and TopMetal1, but clock nets also
+run on Metal2 to Metal4, mostly in pieces shorter than 50 um, so the rule
+covers those layers too.
+
+.. list-table:: Clock wires of release 1.4 (1,396 nets, run r24)
+   :header-rows: 1
+
+   * - layer
+     - area with the pads
+     - wire length
+   * - Metal2
+     - 4,207 um2
+     - 20.6 mm
+   * - Metal3
+     - 4,951 um2
+     - 24.9 mm
+   * - Metal4
+     - 1,549 um2
+     - 7.5 mm
+   * - Metal5
+     - 12,299 um2
+     - 59.3 mm
+   * - TopMetal1
+     - 51,158 um2
+     - 31.7 mm
+
+.. list-table:: Fill around the clock wires
+   :header-rows: 1
+
+   * - fill layer
+     - space from the clock wires of its layer (from other wires)
+     - cleared under the clock wires of the layer above, within
+     - cleared over the clock wires of the layer below, within
+   * - Metal1
+     - no clock wires
+     - not cleared
+     - not cleared
+   * - Metal2
+     - 1.0 um (0.6 um)
+     - not cleared
+     - not cleared
+   * - Metal3
+     - 1.0 um (0.6 um)
+     - 1.0 um of the Metal4 wires
+     - not cleared
+   * - Metal4
+     - 2.0 um (1.0 um)
+     - 1.0 um of the Metal5 wires
+     - not cleared
+   * - Metal5
+     - 2.0 um (1.0 um)
+     - 1.0 um of the TopMetal1 wires
+     - not cleared
+   * - TopMetal1
+     - 5.0 um (3.0 um)
+     - no layer above is filled
+     - 1.0 um of the Metal5 wires
+
+The distances are the smallest of the trials of run r24 that keep the fill's
+cost on the core tree within the reserve, on release 1.4's database. Each trial
+was extracted with its fill as ``make fill-effect`` does. A margin of 1 um
+under the clock wires saves more than twice what a clearance of the wires' own
+width saves, since much of the coupling to the fill below is fringe. Metal2 is
+not cleared under the Metal3 clock wires, because the whole Metal2 fill adds
+only 0.9% to the clock capacitance and the clearance takes Metal2's lowest
+800 um window to 26.4%, close to the kit's 25%. The Metal1 fill keeps out of
+the logic cells and adds nothing measurable, so it is not cleared either.
+TopMetal1, which has the most room above its minimum density and no window
+rule, is also cleared over the Metal5 clock wires. The trial with 2 um on
+Metal2 to Metal5 and 5 um on TopMetal1 but without that clearance cost the core
+tree 45 ps, and the rule, with less on Metal2 and Metal3 and with the
+clearance, costs 32 ps.
+
+.. list-table:: Trials on release 1.4's database at the slow corner (run r24)
+   :header-rows: 1
+
+   * - trial
+     - clock capacitance with the fill
+     - core tree with the fill
+     - ``clk_core_d2`` insertion with the fill
+     - lowest density, whole die / 800 um window
+   * - no fill (run r22)
+     - 17.510 pF in all
+     - 1.592 ns
+     - 2.969 ns
+     -
+   * - fill of release 1.4
+     - +17.3%
+     - 1.732 ns (+140 ps)
+     - 3.121 ns (+152 ps)
+     - Metal2 39.76% / 28.26%, Metal5 42.03% / 33.83%
+   * - Metal1 to Metal5 cleared under the clock wires, no margin
+     - +13.8%
+     - 1.700 ns (+108 ps)
+     - 3.085 ns (+116 ps)
+     - Metal2 39.22% / 26.81%
+   * - Metal1 to Metal5 cleared under the clock wires, 1 um margin
+     - +9.2%
+     - 1.654 ns (+62 ps)
+     - 3.038 ns (+69 ps)
+     - Metal2 39.05% / 26.41%
+   * - as above, 2 um on Metal2 to Metal5, 5 um on TopMetal1
+     - +6.4%
+     - 1.637 ns (+45 ps)
+     - 3.017 ns (+48 ps)
+     - Metal2 38.36% / **24.81%**
+   * - as above, 3 um and 8 um
+     - +5.1%
+     - 1.630 ns (+38 ps)
+     - 3.008 ns (+39 ps)
+     - Metal2 37.73% / **23.51%**, Metal5 38.50% / 26.29%
+   * - the rule, with Metal4 and Metal5 at their ordinary 1 um
+     - +6.5%
+     - 1.634 ns (+42 ps)
+     - 3.014 ns (+45 ps)
+     - Metal2 39.44% / 27.47%, Metal5 40.28% / 31.18%
+   * - the rule
+     - +5.1%
+     - 1.624 ns (+32 ps)
+     - 3.004 ns (+35 ps)
+     - Metal2 39.44% / 27.47%, Metal5 39.33% / 28.47%
+
+With the rule every layer from Metal1 to Metal5 stays at least 2.4 points
+above the kit's 25% in every 800 um window (Metal2, 27.47%) and 4.3 points
+above its 35% over the whole die (Metal5, 39.33%), and TopMetal1 is at 32.34%
+against its 25%. These densities come from a script that follows the kit's
+windows, not from the kit's density deck. The rule does not close DR-12 by
+itself, because the tree takes 1.592 ns of its 1.6 ns without the fill.
+
+``scripts/fill.py`` measures the distance from every fill shape to the clock
+wires against the rule, as it measures the distance to other wires against the
+kit's figures, and refuses a fill that comes closer or lies over a clock wire
+that it must clear. ``make fill-clock-bad`` draws the metal fill without its
+keep-out around the clock wires and must fail.
 
 Spare cells
 -----------

@@ -317,6 +317,21 @@ core.
      - 0 router, 0 antenna
      - 452,410 um2 (7,383 of spare cells)
      - 18,650 synthesized
+   * - r24
+     - a220d15, working checkout
+     - metal fill trials on release 1.4's database, with the fill kept
+       further from the clock wires: the fill adds 5.1% to the clock nets
+       and 32 ps to the core tree (17.3% and 140 ps before); DR-12's core
+       tree and ``clk_core_d2``'s insertion still miss with the fill
+       (1.624 and 3.004 ns)
+     - +0.690 ns with the fill (``make fill-effect``)
+     - not timed
+     - not timed
+     - not judged
+     - not routed again
+     - density by script only, deck not run
+     - release 1.4's
+     - release 1.4's
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
@@ -324,7 +339,7 @@ Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
 ``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
-r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``, ``r21_spare_cells.rst``, ``r22_release14.rst``, ``r23_spare_flops.rst``. The layout pictures
+r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``, ``r21_spare_cells.rst``, ``r22_release14.rst``, ``r23_spare_flops.rst``, ``r24_fill_clock.rst``. The layout pictures
 are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png``, ``r18_filled.png``, ``r20_filled.png``, ``r22_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures

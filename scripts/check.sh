@@ -53,6 +53,7 @@ step "scan shift through every chain of the routed netlist" make scan-shift
 step "scan shift fails on broken chains" make scan-shift-bad
 step "clock-tree check fails on a loaded leaf net without and with the fill and on a late spare flip-flop" make clock-tree-bad
 step "fill check refuses fill too close to the wires" make fill-bad
+step "fill check refuses fill too close to the clock wires" make fill-clock-bad
 step "base-layer fill check fails on fill that keeps away from the vias" make fill-base-bad
 step "power window check fails on windows off the steady frames" make power-windows-bad
 

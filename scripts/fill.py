@@ -62,7 +62,7 @@ def resolve(rules, kit):
         # a metal-only change must leave the base layers' fill as it is
         if resolved["base"]:
             for avoid in layer["avoid"]:
-                wires = [pair for pair in avoid.get("layers", []) if pair[0] in metal]
+                wires = [pair for pair in avoid.get("layers", []) + avoid.get("clock", []) if pair[0] in metal]
                 if wires:
                     raise FillError("%s: base-layer fill keeps away from metal or via layer %d/%d"
                                     % (name, *wires[0]))
@@ -79,6 +79,9 @@ def resolve(rules, kit):
                 raise FillError("%s: no keep-out named %s" % (name, avoid["instances"]))
             item = dict(avoid)
             item["limit"] = figure(kit, avoid["limit"], name) if "limit" in avoid else 0.0
+            if "clock" in avoid:
+                item["clock"] = [tuple(pair) for pair in avoid["clock"]]
+                item["limit"] = avoid["space"]
             resolved["avoid"].append(item)
         layers.append(resolved)
     return layers
@@ -150,6 +153,31 @@ def keep_out_regions(layout, top, definitions, metal):
     return regions
 
 
+def clock_regions(path, layers, dbu):
+    pairs = {pair for layer in layers for avoid in layer["avoid"] for pair in avoid.get("clock", [])}
+    if not pairs:
+        return {}
+    if not path:
+        raise FillError("the rules keep fill away from clock wires, and no clock wire file was given")
+    if not os.path.isfile(path):
+        raise FillError("missing clock wire file %s" % path)
+    source = db.Layout()
+    source.read(path)
+    if abs(source.dbu - dbu) > 1e-9:
+        raise FillError("%s has a database unit of %g, the layout %g" % (path, source.dbu, dbu))
+    tops = source.top_cells()
+    if len(tops) != 1:
+        raise FillError("%s has %d top cells" % (path, len(tops)))
+    regions = {}
+    for pair in sorted(pairs):
+        index = source.find_layer(*pair)
+        region = db.Region() if index is None else db.Region(tops[0].begin_shapes_rec(index))
+        if region.is_empty():
+            raise FillError("%s holds no clock wire on %d/%d" % (path, *pair))
+        regions[pair] = region.merged()
+    return regions
+
+
 def shapes_of(layout, top, pairs):
     iterators = []
     for layer, datatype in pairs:
@@ -169,7 +197,7 @@ def tiling(die, dbu, tile, threads, border):
     return processor
 
 
-def fill_area(layout, top, layer, die, keep_outs, tile, threads):
+def fill_area(layout, top, layer, die, keep_outs, clocks, tile, threads):
     dbu = layout.dbu
     inner = db.Region(die.enlarged(-to_dbu(layer["edge"], dbu), -to_dbu(layer["edge"], dbu)))
     processor = tiling(die, dbu, tile, threads, max(avoid["space"] for avoid in layer["avoid"]) + 1.0)
@@ -185,6 +213,13 @@ def fill_area(layout, top, layer, die, keep_outs, tile, threads):
         if "instances" in avoid:
             region = keep_outs[avoid["instances"]]
             processor.input(name, region)
+        elif "clock" in avoid:
+            if avoid.get("dropped"):
+                continue
+            processor.input(name, clocks[avoid["clock"][0]])
+            for extra, pair in enumerate(avoid["clock"][1:]):
+                processor.input("%s_%d" % (name, extra), clocks[pair])
+                script += "%s = %s + %s_%d;" % (name, name, name, extra)
         else:
             iterators = shapes_of(layout, top, avoid["layers"])
             if not iterators:
@@ -261,7 +296,7 @@ def shape_count(layout, top, pair):
     return sum(1 for _ in top.begin_shapes_rec(index).each())
 
 
-def verify(layout, top, layer, fill, die, keep_outs, grid, threads, tile):
+def verify(layout, top, layer, fill, die, keep_outs, clocks, grid, threads, tile):
     dbu = layout.dbu
     problems = []
 
@@ -270,9 +305,13 @@ def verify(layout, top, layer, fill, die, keep_outs, grid, threads, tile):
     processor.input("fill", fill)
     outputs = []
     for number, avoid in enumerate(layer["avoid"]):
-        if "layers" not in avoid:
+        if "clock" in avoid:
+            sources = [clocks[pair] for pair in avoid["clock"]]
+        elif "layers" in avoid:
+            sources = shapes_of(layout, top, avoid["layers"])
+        else:
             continue
-        for extra, iterator in enumerate(shapes_of(layout, top, avoid["layers"])):
+        for extra, iterator in enumerate(sources):
             name = "drawn%d_%d" % (number, extra)
             processor.input(name, iterator)
             processor.var(name + "_limit", to_dbu(avoid["limit"], dbu))
@@ -284,14 +323,18 @@ def verify(layout, top, layer, fill, die, keep_outs, grid, threads, tile):
                             "_output(%s_over, fill & %s)" % (name, name, name, name, name))
     processor.execute("verify %s" % layer["name"])
     for avoid, close, over in outputs:
+        if "clock" in avoid:
+            what = "clock wires on " + " ".join("%d/%d" % pair for pair in avoid["clock"])
+        else:
+            what = avoid["layers"]
         if not close.is_empty():
             first = next(iter(close.each())).bbox().to_dtype(dbu)
             problems.append("%s: %d places closer than %.3f to %s, the first at %s"
-                            % (layer["name"], close.count(), avoid["limit"], avoid["layers"], first))
+                            % (layer["name"], close.count(), avoid["limit"], what, first))
         if not over.is_empty():
             first = next(iter(over.each())).bbox().to_dtype(dbu)
             problems.append("%s: %d places over %s, the first at %s"
-                            % (layer["name"], over.count(), avoid["layers"], first))
+                            % (layer["name"], over.count(), what, first))
 
     for avoid in layer["avoid"]:
         if "instances" in avoid:
@@ -334,6 +377,10 @@ def main():
                         help="keep base-layer fill away from every instance, via cells too, "
                              "which make fill-base must refuse")
     parser.add_argument("--base-only", action="store_true", help="draw the base layers' fill alone")
+    parser.add_argument("--clock-wires", help="GDS of the clock nets' metal, from clock_wires.py")
+    parser.add_argument("--bad-clock", action="store_true",
+                        help="draw the metal fill without its keep-out around the clock wires, "
+                             "which the check must refuse")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -351,6 +398,11 @@ def main():
             for avoid in layer["avoid"]:
                 if layer["base"] and "instances" in avoid:
                     avoid["instances"] = "every"
+    if arguments.bad_clock:
+        for layer in layers:
+            for avoid in layer["avoid"]:
+                if "clock" in avoid:
+                    avoid["dropped"] = True
     if arguments.base_only:
         layers = [layer for layer in layers if layer["base"]]
     top_name = arguments.top or rules["top_cell"]
@@ -366,18 +418,22 @@ def main():
             raise FillError("%s already holds fill on %d/%d" % (arguments.input, *layer["fill"]))
     forbidden_before = {tuple(pair): shape_count(layout, top, pair) for pair in rules["forbidden"]}
     keep_outs = keep_out_regions(layout, top, rules["keep_outs"], set(rules["metal_stack"]))
+    clocks = clock_regions(arguments.clock_wires, layers, dbu)
     print("fill: %s, top %s, die %.2f x %.2f um, read in %.0f s"
           % (arguments.input, top_name, die.width() * dbu, die.height() * dbu, time.time() - start))
+    for pair, region in clocks.items():
+        print("fill: clock wires on %d/%d, %d shapes from %s" % (*pair, region.count(), arguments.clock_wires))
 
     die_area = die.area() * dbu * dbu
     lines = []
     problems = []
     for layer in layers:
         began = time.time()
-        area, drawn = fill_area(layout, top, layer, die, keep_outs, rules["tile"], arguments.threads)
+        area, drawn = fill_area(layout, top, layer, die, keep_outs, clocks, rules["tile"], arguments.threads)
         fill = place(layout, area, layer["patterns"], rules["grid"])
         top.shapes(layout.layer(*layer["fill"])).insert(fill)
-        problems += verify(layout, top, layer, fill, die, keep_outs, rules["grid"], arguments.threads, rules["tile"])
+        problems += verify(layout, top, layer, fill, die, keep_outs, clocks, rules["grid"], arguments.threads,
+                           rules["tile"])
         added = fill.area() * dbu * dbu
         line = ("fill: %-9s drawn %6.2f%%  fill %6.2f%%  total %6.2f%%  %7d shapes  %4.0f s"
                 % (layer["name"], 100 * drawn / die_area, 100 * added / die_area,
