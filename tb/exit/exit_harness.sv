@@ -160,9 +160,9 @@ module exit_harness;
   int arrival_edges [3] = '{0, 0, 0};
 
 `ifdef EXIT_NETLIST
-  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/edac_ack_trusted$_DFF_PP0_ .CLK,
-                           uvite_ctc_tb.dut.spare_g11_flop_clk_mem.CLK,
-                           uvite_ctc_tb.dut.\u_clock/core_fast_sync_stage1$_DFF_PP0_ .CLK};
+  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/g_gray_sync[0].u_uncorr_sync/sync_stage2$_DFF_PP0_ .CLK,
+                           uvite_ctc_tb.dut.\u_sched/g_queue[0].g_entry[14].bank_stored[0]$_DFF_P_ .CLK,
+                           uvite_ctc_tb.dut.\u_rbuf/g_capture[0].captured[16]$_DFF_P_ .CLK};
 
   for (genvar clock = 0; clock < 3; clock++) begin : g_arrival
     realtime last_pad_rise;
