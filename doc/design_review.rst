@@ -125,11 +125,15 @@ they are listed as M-1 to M-5.
      - The ``*_clk_en`` registers on the pad clock ahead of the rate mux sit
        about 1.6 to 2.25 ns earlier than the port registers.
      - Each ``*_clk_en`` register sits beside its pin on a pad-clock branch
-       balanced to its domain's leaves.
+       of its own. Since release 1.5 the branch is tapped so that the
+       register lies within 0.4 ns of the mean of every register of its
+       clock in every mode (SC-1).
      - ``make clock-tree`` in each mode at both corners (r08: 0.124 ns or less
        ahead of the mean leaf arrival in ``func_hi`` and ``scan_shift``; in
-       ``func_lo`` 0.57 ns ahead of the divided leaves, reported), and
-       sign-off's port skew in every mode (``clocks``, r07 and r08)
+       ``func_lo`` 0.57 ns ahead of the divided leaves, reported; since
+       release 1.5 judged in every mode against the mean of the clock's
+       registers), and sign-off's port skew in every mode (``clocks``, r07
+       and r08, release run of 1.5)
    * - DR-11
      - medium
      - In ``scan_shift`` the short ``hclk`` tree and the long core and memory
@@ -700,12 +704,14 @@ release 1.2 before the work started.
        write-buffer capture register 685 um or more from a memory-domain
        spare flip-flop, and moving a spare flip-flop's clock by metal adds a
        ninth sink to a leaf built for eight.
-     - Each group carries a spare flip-flop of every domain with a register
-       within half the pitch, and of those beyond it where a register needs
-       it; each register's distance to one of its own domain is measured.
-       A spare flip-flop joins a leaf that has room under the fanout limit.
-     - ``make spare-check`` (distance per domain), sign-off's
-       ``electrical`` (fanout) in run r22
+     - Release 1.4 put a spare flip-flop of every nearby domain in each
+       group and joined it to a leaf with room after the trees. Release 1.5
+       places the spare flip-flops apart from the groups, each among at
+       least four registers of its own domain, as ordinary sinks of the tree
+       builder, so that every register lies within the pitch of one of its
+       own domain and no leaf is built for more than eight.
+     - ``make spare-check`` (distance per domain, registers beside each
+       flip-flop), sign-off's ``electrical`` (fanout), release run of 1.5
    * - S-5
      - medium
      - A fix that launches an SRAM input again needs about 0.28 ns of hold at
@@ -714,3 +720,43 @@ release 1.2 before the work started.
        ``dlygate4sd3_1`` and ``dlygate4sd1_1``.
      - ``make spare-check`` (kinds of every complete group) and the
        spare-cell table ``doc/spare_cells.csv``
+   * - SC-1
+     - high
+     - In ``func_lo`` the memory pad clock's mean holds the divider and its
+       lockup latch, which are clocked ahead of the trees, so an enable
+       register level with the pad-leg registers sits 0.37 ns from the mean,
+       and one builder step takes it past the reserve or the limit.
+       ``phy_clk_en`` stands about 1,200 um from the clock unit.
+     - DR-10 takes each pad clock's mean over every register of that clock
+       in the mode, dividers and latches included. Each enable register gets
+       a branch of its own, tapped on its pad leg's chain where its largest
+       offset over ``func_hi``, ``func_lo`` and ``scan_shift`` is smallest.
+       The clock-tree stage judges it at placement (0.4 ns, and 0.5 ns with
+       a builder step either way).
+     - the clock-tree stage's log; ``make clock-tree`` (DR-10 on both
+       extractions, 0.4 ns); sign-off's ``clocks`` port skew, release run of
+       1.5
+   * - SC-2
+     - medium
+     - The front end moved from 1.349 to 1.415 ns across release 1.4's trial
+       layouts with the same cells, and the fill took it to 1.390 ns, so a
+       fix of the trees alone can miss DR-12's front end.
+     - Two of the front end's loads came from the tree builder: the pad
+       leg's first buffer on the test mux output and the wire from the rate
+       mux to the root buffer. The first buffer takes the smallest size, and
+       the rate mux and root buffer stand beside the divided leg's clock
+       gate. The clock-tree stage stops above 1.35 ns at placement.
+     - the clock-tree stage's log; ``make clock-tree`` (front end on both
+       extractions, with the reserve), release run of 1.5
+   * - SC-3
+     - medium
+     - The only remedy measured for the fill's coupling spaced Metal5 fill
+       from every Metal5 wire and cleared Metal4 fill under them, which took
+       Metal5 below the kit's 35%, and a keep-out on the trees' own layers
+       alone drops the layer beneath.
+     - The fill keeps a wider space from the clock nets' wires on Metal2 to
+       TopMetal1 and is cleared within 1 um under the clock wires of the
+       layer above, with distances derived from fill-effect extractions and
+       every layer's density read before the choice (run r24).
+     - ``make fill-clock-bad``; ``make clock-tree`` on the fill extraction;
+       the density decks on the release GDS of 1.5

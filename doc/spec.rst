@@ -679,6 +679,15 @@ apart and its chain offers taps about 0.1 ns apart. The project's clock-tree
 check measures the offsets the same way on the routed layout at both corners,
 with and without the fill, and fails past 0.4 ns.
 
+A later metal-only fix adds wires beside the trees and redraws the metal fill
+around them, which loads the tree nets it passes as the fill does. With the
+fill kept from the clock wires (Fill and density) the whole fill costs the
+trees at most 35 ps (32 ps on the core tree and 35 ps on ``clk_core_d2``'s
+insertion on release 1.4's database, run r24). The filled trees therefore
+keep a reserve of 35 ps below each of DR-12's two stages (1.365 and 1.565 ns)
+and below the insertion limit (2.965 ns), for such a fix to spend, and the
+clock-tree check holds the figures with the fill to these limits.
+
 The delivered GDS is filled, so these limits must hold with the metal fill.
 The clock-tree check (``make clock-tree``) measures every figure of this
 section on two extractions of the routed layout, sign-off's extraction of the

@@ -12,6 +12,10 @@ spef_slow="${CLOCK_SPEF_SLOW:-build/views/uvite_ctc_slow.spef}"
 spef_fast="${CLOCK_SPEF_FAST:-build/views/uvite_ctc_fast.spef}"
 filled_slow="${CLOCK_FILLED_SPEF_SLOW:-build/fill_extract/filled_slow.spef}"
 filled_fast="${CLOCK_FILLED_SPEF_FAST:-build/fill_extract/filled_fast.spef}"
+# the reserve below the insertion limit and both DR-12 stages that the filled
+# trees keep for a later metal-only fix (specification, Clock tree and
+# insertion budget)
+fill_reserve=0.035
 out="${CLOCK_OUT:-build/clock_tree}"
 # the constraints of each mode, from another folder for a patched copy
 sdc_dir="${CLOCK_SDC_DIR:-constraints}"
@@ -397,7 +401,7 @@ check() {
     rm -f "$root/${mode}"_{slow,fast}.{rpt,log,rc}
   done
   measure "$root/plain" "$def" "$slow" "$fast" "without the fill" > "$root/plain.log" 2>&1
-  measure "$root/filled" "$def" "$filled_slow" "$filled_fast" "with the fill" > "$root/filled.log" 2>&1
+  CLOCK_RESERVE=$fill_reserve measure "$root/filled" "$def" "$filled_slow" "$filled_fast" "with the fill" > "$root/filled.log" 2>&1
 
   local failed=() verdicts=() kind label verdict_line
   for kind in plain filled; do
@@ -419,6 +423,7 @@ check() {
     echo "figures without and with the fill, clock tree on $def"
     echo "  without: $slow, $fast"
     echo "  with:    $filled_slow, $filled_fast"
+    echo "  with the fill, the insertion and both DR-12 stages keep a reserve of $fill_reserve ns below their limits"
     echo
     comparison "$root/plain" "$root/filled"
     for kind in plain filled; do

@@ -4,10 +4,13 @@ set corner $::env(CLOCK_CORNER)
 set estimated [expr {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "placement"}]
 
 # limits
+# With the fill, the trees keep the reserve that a later metal-only fix may
+# spend on the insertion and both DR-12 stages.
+set reserve [expr {[info exists ::env(CLOCK_RESERVE)] ? $::env(CLOCK_RESERVE) : 0.0}]
 set skew_limit 0.6
-set insertion_limit 3.0
-set front_end_budget 1.4
-set tree_budget 1.6
+set insertion_limit [expr {3.0 - $reserve}]
+set front_end_budget [expr {1.4 - $reserve}]
+set tree_budget [expr {1.6 - $reserve}]
 # A clock-enable register lies within 0.4 ns of the mean arrival of its
 # clock's registers, a 0.1 ns reserve below sign-off's port skew.
 set enable_limit 0.4
