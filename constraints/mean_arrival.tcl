@@ -1,15 +1,23 @@
 # The reference register of a clock's port budgets is the register nearest the
-# mean arrival, ranked by its largest offset over the session's corners as
-# at_mean_arrival ranks. A spare flip-flop never serves, since a metal fix may
-# move its clock, and neither does a macro. With -ungated, a register behind a
-# clock gate is left out too: such a register keeps no clock while its gate is
-# closed, as the error counters' gate is for whole runs.
+# mean arrival. A spare flip-flop never serves, since a metal fix may move its
+# clock, and neither does a macro. With -ungated, a register behind a clock
+# gate is left out too: such a register keeps no clock while its gate is
+# closed, as the error counters' gate is for whole runs. Otherwise sign-off's
+# own choice stands unless it is a spare flip-flop, and the registers are
+# ranked here only then, by their largest offset over the session's corners
+# as at_mean_arrival ranks.
 proc at_design_mean_arrival {clock {option ""}} {
   if {$option ni {"" -ungated}} {
     error "at_design_mean_arrival: unknown option $option"
   }
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return [list -clock $clock]
+  }
+  if {$option eq ""} {
+    set chosen [at_mean_arrival $clock]
+    if {[llength $chosen] < 4 || ![string match spare_* [get_full_name [lindex $chosen 3]]]} {
+      return $chosen
+    }
   }
   set corners [lmap scene [get_scenes] {expr {[string match *_p_Scene $scene] ? [get_name $scene] : $scene}}]
   foreach corner $corners {

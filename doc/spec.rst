@@ -740,10 +740,13 @@ sign-off read alike. The files name only ports and leaf pins of the flat
 netlist and may be read before or after the clock tree is built. After the
 tree, each port delay counts from the register of its clock whose arrival is
 nearest the mean arrival of that clock's registers, picked by a procedure that
-all three modes source from ``constraints/mean_arrival.tcl``. It ranks the
-registers as sign-off's own procedure does, but never takes a spare flip-flop,
-whose clock a metal-only fix may move, or a macro. For ``hclk`` it takes only
-registers whose clock passes no clock gate. The path is written from the
+all three modes source from ``constraints/mean_arrival.tcl``. It never takes a
+spare flip-flop, whose clock a metal-only fix may move, or a macro. It keeps
+sign-off's own choice unless that is a spare flip-flop, and otherwise ranks
+the registers as sign-off's procedure does without the spare flip-flops.
+Sign-off judges a port budget against the mean only where the constraints
+name its own choice, and against the named register's arrival elsewhere. For
+``hclk`` the procedure takes only registers whose clock passes no clock gate. The path is written from the
 project root, because every reader of the constraints runs there and the flow
 reads copies of them from other folders. A reader that cannot find the procedure stops with an error.
 

@@ -121,13 +121,6 @@ to = ["scan_out*"]
 reason = "each scan output is driven by the last flip-flop of its chain, whatever its domain; outside scan test the outputs carry no functional data and the chip ignores them, so the functional modes take them out of timing by a false path"
 
 # design review findings of high severity, planted one by one
-[[crossing]]
-scheme = "other"
-modes = ["func_hi", "func_lo"]
-from = ["spare_*"]
-to = ["scan_out*"]
-reason = "a spare flip-flop, tied and on a scan chain, can be the last flip-flop of a chain and so drive a scan output; outside scan test the outputs carry nothing and the chip ignores them, as for the design's own last flip-flops"
-
 [[fault]]
 patch = "tests/faults/dr-1_read_bus_timer.patch"
 fails = "bench"
