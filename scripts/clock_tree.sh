@@ -190,6 +190,13 @@ summary() {
   fi
   echo
   reports "$dir" | awk -v tag="$tag" '
+    function section(title, lines, count,    i) {
+      print ""
+      print title
+      for (i = 1; i <= count; i++) {
+        print lines[i]
+      }
+    }
     tag != "" && substr($0, length($0) - length(tag) + 1) == tag {
       $0 = substr($0, 1, length($0) - length(tag))
     }
@@ -259,37 +266,17 @@ summary() {
         split(clocks[i], part, " ")
         printf "%-10s %-6s %-12s %6d  %s  %s       %6s\n", part[1], part[2], part[3], sinks[clocks[i]], skew[clocks[i]], insertion[clocks[i]], (clocks[i] in tree_skew ? tree_skew[clocks[i]] : "-")
       }
-      print ""
-      print "sinks off the domain trees (latest arrival)"
-      for (i = 1; i <= off_count; i++) {
-        print off_tree[i]
-      }
-      print ""
-      print "skew over every sink of a mode"
-      for (i = 1; i <= total_count; i++) {
-        print totals[i]
-      }
+      section("sinks off the domain trees (latest arrival)", off_tree, off_count)
+      section("skew over every sink of a mode", totals, total_count)
       print ""
       print "DR-12 stages: front end (1.4), tree (1.6); trunk and leaves, of the tree, reported"
       for (i = 1; i <= tree_count; i++) {
         split(trees[i], part, " ")
         printf "  %-10s %-6s %-7s%s\n", part[1], part[2], part[3], stages[trees[i]]
       }
-      print ""
-      print "DR-10 clock-enable registers against the mean arrival of the registers of their clock (0.4)"
-      for (i = 1; i <= enable_count; i++) {
-        print enables[i]
-      }
-      print ""
-      print "DR-11 scan_clk trees by pad clock"
-      for (i = 1; i <= group_count; i++) {
-        print groups[i]
-      }
-      print ""
-      print "latest design register and latest spare flip-flop of each clock and tree"
-      for (i = 1; i <= latest_count; i++) {
-        print latest[i]
-      }
+      section("DR-10 clock-enable registers against the mean arrival of the registers of their clock (0.4)", enables, enable_count)
+      section("DR-11 scan_clk trees by pad clock", groups, group_count)
+      section("latest design register and latest spare flip-flop of each clock and tree", latest, latest_count)
       print ""
       print "figures with the spare flip-flops against the design sinks alone (each within 0.010 ns): largest difference"
       for (i = 1; i <= session_count; i++) {
@@ -532,11 +519,11 @@ bad_case() {
         return 1
       fi
       what="$bad_ohms ohm in the clock wire of $flop/CLK, $label"
-      awk -v instance="$flop" -v pin=CLK -v ohms=$bad_ohms -f tests/cases/clock_pin_resisted.awk \
+      awk -v instance="$flop" -v pin=CLK -v ohms=$bad_ohms -f tests/cases/spef_instance.awk -f tests/cases/clock_pin_resisted.awk \
         "$source_spef" > "$bad/$corner.spef"
     else
       what="2 pF on the leaf net of $bad_instance/$bad_pin, $label"
-      awk -v instance=$bad_instance -v pin=$bad_pin -v load_pf=2 -f tests/cases/clock_leaf_loaded.awk \
+      awk -v instance=$bad_instance -v pin=$bad_pin -v load_pf=2 -f tests/cases/spef_instance.awk -f tests/cases/clock_leaf_loaded.awk \
         "$source_spef" > "$bad/$corner.spef"
     fi
     if [ $? != 0 ]; then

@@ -1,22 +1,11 @@
 # loads the leaf clock net of one pin, for CLOCK_BAD=1 scripts/clock_tree.sh
 
 BEGIN {
-  count = split(instance, parts, "/")
-  escaped = parts[1]
-  for (index_part = 2; index_part <= count; index_part++) {
-    escaped = escaped "\\/" parts[index_part]
-  }
-  reference = escaped
   unit_pf = 1
-  found = 0
 }
 
 $1 == "*C_UNIT" {
   unit_pf = $2 * (toupper($3) == "FF" ? 0.001 : 1)
-}
-
-$1 ~ /^\*[0-9]+$/ && $2 == escaped && !in_net {
-  reference = $1
 }
 
 $1 == "*D_NET" {

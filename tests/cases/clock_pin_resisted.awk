@@ -1,22 +1,11 @@
 # puts a resistance in the wire to one clock pin, for CLOCK_BAD=spare scripts/clock_tree.sh
 
 BEGIN {
-  count = split(instance, parts, "/")
-  escaped = parts[1]
-  for (index_part = 2; index_part <= count; index_part++) {
-    escaped = escaped "\\/" parts[index_part]
-  }
-  reference = escaped
   unit_ohm = 1
-  found = 0
 }
 
 $1 == "*R_UNIT" {
   unit_ohm = $2 * (toupper($3) == "KOHM" ? 1000 : 1)
-}
-
-$1 ~ /^\*[0-9]+$/ && $2 == escaped && !in_net {
-  reference = $1
 }
 
 $1 == "*D_NET" {
