@@ -13,11 +13,48 @@ A table whose title names a database is copied unchanged from
 from the routed database, its views, the scan stitching and a sign-off report
 (the target is defined in ``scripts/integration.mk``). The tables are refreshed
 on a later database by running the target again and copying them over. The
-tables below come from release 1.4's run r22, ``SIGNOFF_RECORD=1 make
-signoff`` on a clean checkout of commit e8eb6f9 (``runs/r22_release14.rst``).
-Release 1.4 is not signed off (Release 1.4), and the chip keeps release 1.3,
-whose tables are in that release's commit e0ccbdc.
+tables below come from release 1.5's run r25, ``SIGNOFF_RECORD=1 make
+signoff`` on a clean checkout of commit 3e6efe4 (``runs/r25_release15.rst``).
+Release 1.4 is not signed off (Release 1.4); release 1.3's tables are in that
+release's commit e0ccbdc.
 Every other figure names the run that made it.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.3's design with spare cells in its
+base layers, as release 1.4 has, placed anew (Spare cells and metal-only
+fixes, below). The RTL is unchanged, so the behaviour at the ports is the
+same cycle for cycle. For the chip, against release 1.3, it changes the
+following:
+
+- The abstract keeps the die, every pin's place, layer and shape, the pin
+  order and the obstructions of release 1.3; only antenna attributes differ.
+- The block holds 33 groups of spare gates and 34 spare flip-flops (564 cells
+  with their ties, 7,383 um2), listed in ``doc/spare_cells.csv``. The
+  flip-flops stand among registers of their own clock and are on the scan
+  chains, which hold 480 flip-flops each.
+- The clock-enable outputs ``in_clk_en``, ``out_clk_en`` and ``phy_clk_en``
+  are launched on branches of their own. In ``func_hi`` their registers are
+  clocked 0.18 to 0.33 ns ahead of the mean arrival of their clock's
+  registers at the slow corner (run r25), where release 1.3 clocked them
+  0.03 to 0.06 ns after the mean leaf arrival (run r20). Their output
+  budgets still count from the block's reference register (interface
+  document, Clocks and resets), so the chip's hold check on these ports sees
+  up to 0.33 ns less delay.
+- The insertion delays at the slow corner move by the new trees (run r25
+  against r20): ``hclk`` 1.085 ns against 1.194 ns in the functional modes,
+  ``clk_core`` 2.309 against 2.219 ns and ``clk_mem`` 2.245 against
+  2.177 ns in ``func_hi``, the divided clocks 2.760 and 2.827 ns against
+  2.791 and 2.715 ns in ``func_lo``, and ``scan_clk`` 2.327 against
+  2.247 ns. The chip balances ``hclk`` and ``scan_clk`` against the new
+  figures.
+- The port constraints never take a spare flip-flop as a reference register.
+  The hand-off views document lists each reference against sign-off's choice
+  (Constraints).
+- The metal fill keeps a wider space from the clock wires (Fill and density),
+  and the trees keep a reserve of 35 ps below DR-12's stages and the
+  insertion limit with the fill for a later metal-only fix.
 
 Release 1.4
 -----------
@@ -32,7 +69,7 @@ release closes them. For the chip it would change the following:
 - The abstract keeps the die, every pin's place, layer and shape, the pin
   order and the obstructions of release 1.3; only antenna attributes differ.
 - The block holds 33 groups of spare cells (539 cells, 7,940 um2), listed
-  in ``doc/spare_cells.csv``. The 47 spare flip-flops are on the scan
+  in ``doc/spare_cells.csv`` of commit 403ced6. The 47 spare flip-flops are on the scan
   chains, which hold 481 to 483 flip-flops each.
 - The insertion delays at the slow corner move by the new trees (run r22
   against r20): ``hclk`` 1.208 ns against 1.194 ns in the functional modes,
@@ -132,7 +169,7 @@ on Metal3 on the left and right edges. Their order and positions are listed in
 the pin-order view. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
 stripes described under Supply.
 
-.. list-table:: Abstract (database at commit e8eb6f9; views/uvite_ctc.lef)
+.. list-table:: Abstract (database at commit 3e6efe4; views/uvite_ctc.lef)
    :header-rows: 1
 
    * - layer
@@ -170,7 +207,7 @@ The block's supply pins are vertical TopMetal1 stripes across the whole core
 height. Metal1 rails are tied straight to them, and the SRAMs' Metal4 supply
 pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
 
-.. list-table:: TopMetal1 supply stripes in um (database at commit e8eb6f9; special nets of layout/final.def)
+.. list-table:: TopMetal1 supply stripes in um (database at commit 3e6efe4; special nets of layout/final.def)
    :header-rows: 1
 
    * - net
@@ -195,7 +232,7 @@ pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
      - 2442.880
      - 10.710 to 1236.690
 
-.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit e8eb6f9; layout/final.def)
+.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit 3e6efe4; layout/final.def)
    :header-rows: 1
    :widths: 10 90
 
@@ -214,7 +251,7 @@ block draws nothing on TopMetal2, so the chip's straps and TopMetal2 fill
 together must bring that layer to the kit's minimum density of 25% over the
 block (rule TM2.c).
 
-.. list-table:: TopMetal2 over the block (database at commit e8eb6f9; layout/final.def)
+.. list-table:: TopMetal2 over the block (database at commit 3e6efe4; layout/final.def)
    :header-rows: 1
 
    * - item
@@ -234,7 +271,7 @@ must be budgeted by the chip on top of the block's figure. The power is that of
 the sign-off workload in ``func_hi`` at the typical corner (1.2 V, 25 C), from
 the sign-off report of the release run r20, which passed every check.
 
-.. list-table:: Static IR drop and power (database at commit e8eb6f9; sign-off report signoff/full/report.json)
+.. list-table:: Static IR drop and power (database at commit 3e6efe4; sign-off report signoff/full/report.json)
    :header-rows: 1
    :widths: 25 60 15
 
@@ -242,46 +279,46 @@ the sign-off report of the release run r20, which passed every check.
      - value
      - check
    * - ``ir_drop_pct``
-     - 0.0736
+     - 0.0922
      - pass
    * - ``ir_drop_mv``
-     - 0.883
+     - 1.106
      - pass
    * - ``ir drop/VDD``
-     - 0.073583 % (at most 3), 0.883 mV at clkbuf_leaf_63__00620_ (2452.39, 257.317)
+     - 0.092167 % (at most 3), 1.11 mV at u_ingress/wb_wr_data[12]$_DFFE_PP_ (46.132, 634.548)
      - pass
    * - ``ir drop/VSS``
-     - 0.047667 % (at most 3), 0.572 mV at u_egress/g_fifo_entry[2].data_stored[2]$_DFF_P_ (2381.7, 457.077)
+     - 0.065333 % (at most 3), 0.784 mV at u_egress/g_fifo_entry[3].data_stored[24]$_DFF_P_ (2379.46, 540.19)
      - pass
    * - ``ir note``
      - static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 33 pin shapes on TopMetal1
      -
    * - ``power_mw``
-     - 31.182
+     - 31.133
      - pass
    * - ``internal_power_mw``
-     - 26.935
+     - 26.880
      - pass
    * - ``switching_power_mw``
-     - 4.165
+     - 4.170
      - pass
    * - ``leakage_power_mw``
      - 0.082
      - pass
    * - ``clock_power_mw``
-     - 4.463
+     - 4.452
      - pass
    * - ``sequential_power_mw``
-     - 8.627
+     - 8.604
      - pass
    * - ``combinational_power_mw``
-     - 1.868
+     - 1.852
      - pass
    * - ``macro_power_mw``
      - 16.225
      - pass
    * - ``power total``
-     - 31.18 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
+     - 31.13 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
      - pass
    * - ``power note``
      - activity comes from a run without cell delays, so glitch power is left out
@@ -290,7 +327,7 @@ the sign-off report of the release run r20, which passed every check.
      - activity is counted from 36000 to 151000 ns of the run's 679385
      -
    * - run verdict
-     - OPEN (uvite_ctc; not passed: clocks)
+     - PASS (uvite_ctc; not passed: none)
      -
 
 Fill and density
@@ -400,7 +437,7 @@ constraints. The block's own timing and the clock-tree check take them 5%
 longer on late paths (``clk_mem_d2`` at the slow corner reads 2.715 ns in the
 clock-tree check of run r20, 1.05 times 2.585 ns).
 
-.. list-table:: Insertion delay in ns, slow corner (database at commit e8eb6f9; layout/final.def with views/uvite_ctc_slow.spef)
+.. list-table:: Insertion delay in ns, slow corner (database at commit 3e6efe4; layout/final.def with views/uvite_ctc_slow.spef)
    :header-rows: 1
 
    * - port
@@ -414,35 +451,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_core``
      - ``func_hi``
      - ``clk_core``
-     - 681
-     - 1.845
-     - 2.022
-     - 2.161
-     - 0.316
+     - 676
+     - 1.781
+     - 2.103
+     - 2.199
+     - 0.418
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 2.038
-     - 2.091
-     - 2.111
-     - 0.073
+     - 1.781
+     - 1.819
+     - 1.853
+     - 0.072
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core_d2``
-     - 677
-     - 2.512
-     - 2.688
-     - 2.828
-     - 0.316
+     - 672
+     - 2.368
+     - 2.534
+     - 2.629
+     - 0.261
    * - ``clk_core``
      - ``func_lo``
      - all
-     - 681
-     - 2.038
-     - 2.685
-     - 2.828
-     - 0.790
+     - 676
+     - 1.781
+     - 2.530
+     - 2.629
+     - 0.848
    * - ``clk_core``
      - ``scan_shift``
      - none
@@ -454,35 +491,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_mem``
      - ``func_hi``
      - ``clk_mem``
-     - 2887
-     - 1.769
-     - 1.854
-     - 2.016
-     - 0.247
+     - 2880
+     - 1.889
+     - 2.057
+     - 2.138
+     - 0.249
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem``
      - 3
-     - 1.801
-     - 1.872
-     - 2.016
-     - 0.216
+     - 1.889
+     - 1.950
+     - 1.996
+     - 0.106
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem_d2``
-     - 2884
-     - 2.481
-     - 2.566
-     - 2.722
-     - 0.241
+     - 2877
+     - 2.464
+     - 2.612
+     - 2.693
+     - 0.229
    * - ``clk_mem``
      - ``func_lo``
      - all
-     - 2887
-     - 1.801
-     - 2.565
-     - 2.722
-     - 0.922
+     - 2880
+     - 1.889
+     - 2.611
+     - 2.693
+     - 0.803
    * - ``clk_mem``
      - ``scan_shift``
      - none
@@ -494,19 +531,19 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``hclk``
      - ``func_hi``
      - ``hclk``
-     - 289
-     - 0.988
-     - 1.049
-     - 1.151
-     - 0.163
+     - 288
+     - 0.953
+     - 0.986
+     - 1.034
+     - 0.081
    * - ``hclk``
      - ``func_lo``
      - ``hclk``
-     - 289
-     - 0.988
-     - 1.049
-     - 1.151
-     - 0.163
+     - 288
+     - 0.953
+     - 0.986
+     - 1.034
+     - 0.081
    * - ``hclk``
      - ``scan_shift``
      - none
@@ -534,13 +571,13 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``scan_clk``
      - ``scan_shift``
      - ``scan_clk``
-     - 3857
-     - 1.794
-     - 1.910
-     - 2.184
-     - 0.391
+     - 3844
+     - 1.798
+     - 2.070
+     - 2.216
+     - 0.418
 
-.. list-table:: Insertion delay in ns, fast corner (database at commit e8eb6f9; layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Insertion delay in ns, fast corner (database at commit 3e6efe4; layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - port
@@ -554,35 +591,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_core``
      - ``func_hi``
      - ``clk_core``
-     - 681
-     - 0.743
-     - 0.811
-     - 0.850
-     - 0.107
+     - 676
+     - 0.720
+     - 0.838
+     - 0.869
+     - 0.149
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 0.802
-     - 0.814
-     - 0.825
-     - 0.023
+     - 0.720
+     - 0.740
+     - 0.759
+     - 0.040
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core_d2``
-     - 677
-     - 1.002
-     - 1.070
-     - 1.108
-     - 0.107
+     - 672
+     - 0.947
+     - 1.024
+     - 1.054
+     - 0.108
    * - ``clk_core``
      - ``func_lo``
      - all
-     - 681
-     - 0.802
-     - 1.069
-     - 1.108
-     - 0.307
+     - 676
+     - 0.720
+     - 1.022
+     - 1.054
+     - 0.335
    * - ``clk_core``
      - ``scan_shift``
      - none
@@ -594,35 +631,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_mem``
      - ``func_hi``
      - ``clk_mem``
-     - 2887
-     - 0.711
-     - 0.753
+     - 2880
+     - 0.745
+     - 0.819
+     - 0.851
+     - 0.106
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem``
+     - 3
+     - 0.755
+     - 0.792
      - 0.817
-     - 0.106
-   * - ``clk_mem``
-     - ``func_lo``
-     - ``clk_mem``
-     - 3
-     - 0.738
-     - 0.761
-     - 0.805
-     - 0.067
+     - 0.061
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem_d2``
-     - 2884
-     - 0.983
-     - 1.026
-     - 1.090
+     - 2877
+     - 0.971
+     - 1.045
+     - 1.077
      - 0.106
    * - ``clk_mem``
      - ``func_lo``
      - all
-     - 2887
-     - 0.738
-     - 1.025
-     - 1.090
-     - 0.351
+     - 2880
+     - 0.755
+     - 1.044
+     - 1.077
+     - 0.322
    * - ``clk_mem``
      - ``scan_shift``
      - none
@@ -634,19 +671,19 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``hclk``
      - ``func_hi``
      - ``hclk``
-     - 289
-     - 0.400
-     - 0.417
-     - 0.444
-     - 0.044
+     - 288
+     - 0.368
+     - 0.389
+     - 0.397
+     - 0.029
    * - ``hclk``
      - ``func_lo``
      - ``hclk``
-     - 289
-     - 0.400
-     - 0.417
-     - 0.444
-     - 0.044
+     - 288
+     - 0.368
+     - 0.389
+     - 0.397
+     - 0.029
    * - ``hclk``
      - ``scan_shift``
      - none
@@ -674,11 +711,11 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``scan_clk``
      - ``scan_shift``
      - ``scan_clk``
-     - 3857
-     - 0.722
-     - 0.775
-     - 0.860
-     - 0.138
+     - 3844
+     - 0.726
+     - 0.825
+     - 0.875
+     - 0.149
 
 In ``func_lo`` the pad branch of ``clk_core`` clocks four registers (the two
 interface clock-enable registers and the two stages of the clock unit's reset
@@ -696,7 +733,7 @@ plus the insertion delay below. Any difference comes out of that interface's
 budget. Sign-off chooses the register in the same way from its own extraction
 and can name another register close to the same mean.
 
-.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit e8eb6f9; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit 3e6efe4; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - mode
@@ -709,66 +746,66 @@ and can name another register close to the same mean.
    * - ``func_hi``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), east (38), west (35)
-     - ``u_ingress/pulse[2]$_DFFE_PP0P_/CLK``
-     - 2.018
-     - ``u_rbuf/g_capture[1].captured[24]$_DFF_P_/CLK``
-     - 0.810
+     - ``u_rbuf/g_capture[1].captured[30]$_DFF_P_/CLK``
+     - 2.099
+     - ``u_ingress/wb_wr_data[8]$_DFFE_PP_/CLK``
+     - 0.836
    * - ``func_hi``
      - ``clk_mem``
      - ``phy_clk_en`` (1), south (165)
-     - ``u_sched/g_queue[1].g_entry[19].row_stored[6]$_DFF_P_/CLK``
-     - 1.852
-     - ``u_sched/g_queue[0].g_entry[10].row_stored[4]$_DFF_P_/CLK``
-     - 0.752
+     - ``u_addrgen/read_pulse[1]$_DFFE_PP0P_/CLK``
+     - 2.056
+     - ``u_sched/g_queue[0].g_entry[16].tag_stored[5]$_DFF_P_/CLK``
+     - 0.819
    * - ``func_hi``
      - ``hclk``
      - north (87), resets (1)
-     - ``u_ahb/edac_capture[26]$_DFFE_PP_/CLK``
-     - 1.049
-     - ``u_ahb/ahb_irq$_DFF_PP0_/CLK``
-     - 0.417
+     - ``u_ahb/g_gray_sync[2].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
+     - 0.987
+     - ``u_ahb/uncorr_late[3]$_DFF_PP0_/CLK``
+     - 0.388
    * - ``func_lo``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1)
-     - ``u_clock/core_leg_slow$_DFF_P_/CLK``
-     - 2.004
-     - ``u_clock/core_leg_slow$_DFF_P_/CLK``
-     - 0.783
+     - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
+     - 1.781
+     - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
+     - 0.720
    * - ``func_lo``
      - ``clk_core_d2``
      - east (38), west (35)
-     - ``u_ingress/group[9]$_DFFE_PP0P_/CLK``
-     - 2.688
-     - ``u_egress/g_fifo_entry[3].last_stored$_DFF_P_/CLK``
-     - 1.070
+     - ``u_egress/g_fifo_entry[1].data_stored[2]$_DFF_P_/CLK``
+     - 2.535
+     - ``u_ingress/wb_wr_data[7]$_DFFE_PP_/CLK``
+     - 1.024
    * - ``func_lo``
      - ``clk_mem``
      - ``phy_clk_en`` (1)
-     - ``u_reset/u_mem_src_rstsync/sync_stage1$_DFF_PN0_/CLK``
-     - 1.801
-     - ``u_reset/u_mem_src_rstsync/sync_stage1$_DFF_PN0_/CLK``
-     - 0.738
+     - ``u_clock/phy_clk_en$_DFF_PP0_/CLK``
+     - 1.889
+     - ``u_clock/phy_clk_en$_DFF_PP0_/CLK``
+     - 0.755
    * - ``func_lo``
      - ``clk_mem_d2``
      - south (165)
-     - ``u_phy_if/uncorrectable_events[2]$_DFFE_PP0P_/CLK``
-     - 2.565
-     - ``u_phy_if/command_delay[48]$_DFF_PP0_/CLK``
-     - 1.025
+     - ``u_addrgen/read_group[1]$_DFFE_PP0P_/CLK``
+     - 2.611
+     - ``u_addrgen/wr_req_tag[3]$_DFFE_PP0P_/CLK``
+     - 1.045
    * - ``func_lo``
      - ``hclk``
      - north (87), resets (1)
-     - ``u_ahb/edac_capture[26]$_DFFE_PP_/CLK``
-     - 1.049
-     - ``u_ahb/ahb_irq$_DFF_PP0_/CLK``
-     - 0.417
+     - ``u_ahb/g_gray_sync[2].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
+     - 0.987
+     - ``u_ahb/uncorr_late[3]$_DFF_PP0_/CLK``
+     - 0.388
    * - ``scan_shift``
      - ``scan_clk``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), ``phy_clk_en`` (1), east (38), north (87), resets (3), scan (16), south (165), west (35)
-     - ``u_sched/entry_hit[0][8]$_DFF_PP0_/CLK``
-     - 1.909
-     - ``u_addrgen/act_t_refi[8]$_DFF_PP0_/CLK``
-     - 0.774
+     - ``u_sched/g_queue[1].g_entry[20].column_stored[1]$_DFF_P_/CLK``
+     - 2.068
+     - ``u_sched/g_queue[1].g_entry[7].column_stored[3]$_DFF_P_/CLK``
+     - 0.824
 
 Clock enables
 -------------
@@ -998,7 +1035,7 @@ are disabled with their BIST ports tied inactive. There are eight chains from
 crosses from one clock domain to the next, a lockup latch stands between the
 two flip-flops.
 
-.. list-table:: Scan chains (database at commit e8eb6f9; scan_stitch/chains.txt, checked link by link against layout/final.def)
+.. list-table:: Scan chains (database at commit 3e6efe4; scan_stitch/chains.txt, checked link by link against layout/final.def)
    :header-rows: 1
 
    * - chain
@@ -1010,49 +1047,49 @@ two flip-flops.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 481
+     - 480
      - ``clk_core``
      - none
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 482
+     - 480
      - ``clk_core``, ``clk_core/front_end``, ``clk_core_d2``, ``clk_mem``
      - ``scan_lockup_1_0``, ``scan_lockup_1_1``, ``scan_lockup_1_2``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 481
+     - 480
      - ``clk_mem``
      - none
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 482
+     - 480
      - ``clk_mem``
      - none
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 482
+     - 480
      - ``clk_mem``
      - none
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 481
+     - 480
      - ``clk_mem``
      - none
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 482
+     - 480
      - ``clk_mem``
      - none
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 482
+     - 480
      - ``clk_mem``, ``clk_mem/front_end``, ``clk_mem_d2``, ``hclk``
      - ``scan_lockup_7_3``, ``scan_lockup_7_4``, ``scan_lockup_7_5``
 

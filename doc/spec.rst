@@ -745,7 +745,8 @@ spare flip-flop, whose clock a metal-only fix may move, or a macro. It keeps
 sign-off's own choice unless that is a spare flip-flop, and otherwise ranks
 the registers as sign-off's procedure does without the spare flip-flops.
 Sign-off judges a port budget against the mean only where the constraints
-name its own choice, and against the named register's arrival elsewhere. For
+take the reference from its own procedure, and against the named register's
+arrival elsewhere. For
 ``hclk`` the procedure takes only registers whose clock passes no clock gate. The path is written from the
 project root, because every reader of the constraints runs there and the flow
 reads copies of them from other folders. A reader that cannot find the procedure stops with an error.

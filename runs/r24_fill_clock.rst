@@ -306,9 +306,10 @@ windows (a KLayout script, not the kit's deck):
 Not run
 -------
 
-- The kit's density decks (``make density``) did not run on the GDS with
-  the rule, which takes about 100 minutes. The densities above come from a
-  script that follows the deck's windows, not from the deck.
+- The densities above come from a script that follows the deck's windows,
+  not from the deck. The kit's density decks (``make density``) ran once at
+  the end, on the GDS with the rule, and failed TM2.c only (2,510 s), as on
+  releases 1.3 and 1.4.
 - No sign-off ran on the GDS with the rule, so its DRC did not check the
   new fill. The fill script's own checks passed (the kit's spaces to every
   wire, the fill's width, space and grid). Sign-off's timing is unchanged,

@@ -37,19 +37,19 @@ uvite_ctc,bench_write_stream_refreshes_64_hi,32
 uvite_ctc,bench_write_stream_refreshes_64_lo,59
 uvite_ctc,bench_write_stream_refreshes_780_hi,5
 uvite_ctc,bench_write_stream_refreshes_780_lo,9
-uvite_ctc,cell_area_um2,453983
+uvite_ctc,cell_area_um2,451278
 uvite_ctc,core_area_um2,3.00105e+06
 uvite_ctc,die_area_um2,3.08178e+06
 uvite_ctc,excepted_endpoints,948
 uvite_ctc,exceptions,34
-uvite_ctc,hold_slack_ns,0.077213
+uvite_ctc,hold_slack_ns,0.060444
 uvite_ctc,max_delays_ns,8
 uvite_ctc,period_ns,8.333
-uvite_ctc,power_mw,31.1824
-uvite_ctc,setup_slack_ns,0.705378
+uvite_ctc,power_mw,31.1328
+uvite_ctc,setup_slack_ns,0.803027
 uvite_ctc,synth_cells,18642
-uvite_ctc,timed_endpoints,29001
-uvite_ctc,wire_length_um,1.78542e+06
+uvite_ctc,timed_endpoints,28962
+uvite_ctc,wire_length_um,1.77543e+06
 uvite_ctc-eco11,bench_bank_pairs_after_refresh,92
 uvite_ctc-eco11,bench_contested_activates,0
 uvite_ctc-eco11,bench_contested_precharges,0
@@ -139,16 +139,16 @@ uvite_ctc_lo,bench_write_stream_refreshes_64_hi,32
 uvite_ctc_lo,bench_write_stream_refreshes_64_lo,59
 uvite_ctc_lo,bench_write_stream_refreshes_780_hi,5
 uvite_ctc_lo,bench_write_stream_refreshes_780_lo,9
-uvite_ctc_lo,cell_area_um2,453983
+uvite_ctc_lo,cell_area_um2,451278
 uvite_ctc_lo,core_area_um2,3.00105e+06
 uvite_ctc_lo,die_area_um2,3.08178e+06
 uvite_ctc_lo,excepted_endpoints,948
 uvite_ctc_lo,exceptions,34
-uvite_ctc_lo,hold_slack_ns,0.077213
+uvite_ctc_lo,hold_slack_ns,0.060444
 uvite_ctc_lo,max_delays_ns,8
 uvite_ctc_lo,period_ns,8.333
-uvite_ctc_lo,power_mw,16.3281
-uvite_ctc_lo,setup_slack_ns,0.705378
+uvite_ctc_lo,power_mw,16.3413
+uvite_ctc_lo,setup_slack_ns,0.803027
 uvite_ctc_lo,synth_cells,18642
-uvite_ctc_lo,timed_endpoints,29001
-uvite_ctc_lo,wire_length_um,1.78542e+06
+uvite_ctc_lo,timed_endpoints,28962
+uvite_ctc_lo,wire_length_um,1.77543e+06

@@ -11,18 +11,116 @@ level, `uvite_ctc`, on IHP SG13G2 with eight 512x32 two-port SRAMs as write
 and read buffers, and runs at 120 MHz core and 100 MHz memory clock, or at half
 of both, on one layout.
 
-![filled GDS of release 1.4, run r22](runs/r22_filled.png)
+![filled GDS of release 1.5, run r25](runs/r25_filled.png)
 
 The write-buffer SRAMs stand on the west, the read-buffer SRAMs on the east,
-and the scheduler and PHY interface between them; the GDS of release 1.4's
-run r22 with the block's metal and Activ fill ([release 1.3's, run
-r20](runs/r20_filled.png), [release 1.2's, run r18](runs/r18_filled.png),
+and the scheduler and PHY interface between them; the GDS of release 1.5's
+run r25 with the block's metal and Activ fill ([release 1.4's, run
+r22](runs/r22_filled.png), [release 1.3's, run r20](runs/r20_filled.png), [release 1.2's, run r18](runs/r18_filled.png),
 [release 1.0's, run r10](runs/r10_filled.png), [routed layout of
 r08](runs/r08_routed.png)).
 
 ## Status
 
-**Release 1.4** is **not signed off**, and the chip keeps release 1.3. It is
+**Release 1.5** is **signed off**. It is a new layout of release 1.3's design with
+the spare cells of release 1.4 placed anew, and with no RTL or testbench
+change, made by run r25 ([record](runs/r25_release15.rst)): `SIGNOFF_RECORD=1
+make signoff` on a fresh clone of commit 3e6efe4 with an empty `build/`,
+beside the locked limits (release 1.3's testbench among them). Both power configurations ended with **SIGNOFF PASS** (30 checks each,
+`lock` among them, 15 of 15 faults, record rewritten), the power windows'
+check passed in both modes, and every project check passed, with
+`locked_cells_limit` the only row of `signoff/pending`. A first pass on
+commit 5a6fe42 built the same database but failed two sign-off items, a
+stale `[[crossing]]` entry and the enables' output budgets in `func_lo`,
+whose reference the constraints' own procedure had picked; commit 3e6efe4
+fixed both without touching the layout (record, First pass).
+The chip takes 1.5 in place of 1.3: pins, pin order, outline and abstract
+equal release 1.3's (antenna attributes aside), and the integration notes
+(doc/integration.rst, Release 1.5) give what changes for the chip, with their
+tables copied from r25.
+
+What 1.5 changes against release 1.4, which is not signed off:
+
+- **Spare flip-flops among their own registers.** The 34 spare flip-flops
+  (47 in 1.4) leave the gate groups and stand among at least four registers
+  of their own clock domain within 60 um, picked by a greedy cover of each
+  domain's registers within the 300 um pitch, so the tree builder takes them
+  into its leaf clusters like any register. No spare flip-flop is the latest
+  sink of a tree, and every clock-tree figure with them lies within 10 ps of
+  the same figure over the design's own sinks ([r23](runs/r23_spare_flops.rst)).
+- **Compact gate groups.** Each group's cells are packed into a box of three
+  rows by 14.4 um and held FIRM before legalization; the largest group spans
+  12.96 x 11.34 um (group 27 of 1.4 was spread over 127 um).
+- **The fill kept from the clock wires.** The metal fill keeps 1 to 5 um from
+  the clock nets' wires and is cleared under the clock wires of the layer
+  above ([r24](runs/r24_fill_clock.rst)). On this layout the fill costs the
+  trees 13 to 26 ps (release 1.4: 140 ps), and with it the trees keep a
+  35 ps reserve below DR-12's stages and the insertion limit for a later
+  metal-only fix, which `make clock-tree` now judges on both extractions.
+- **Tree buffers sized for their load** at the clock-tree stage, and the
+  **front end as a designed stage**: the pad leg's first buffer takes the
+  smallest size and the rate mux and root buffer stand beside the divided
+  leg's clock gate, judged against 1.35 ns at placement (core and memory
+  1.232 and 1.281 ns routed with the fill, against 1.390 and 1.399 ns in
+  1.4).
+- **The pad clocks' enable registers balanced by design (DR-10).** Each of
+  `in_clk_en`, `out_clk_en` and `phy_clk_en` gets a branch of its own,
+  tapped where its largest offset from the mean of every register of its
+  clock over `func_hi`, `func_lo` and `scan_shift` is smallest. Sign-off's
+  port skew is at most 0.305 ns against 0.5 ns (release 1.4: 0.506 ns,
+  open).
+- **No spare flip-flop as a reference register**: the constraints keep
+  sign-off's choice unless it is a spare flip-flop, and the exit harness
+  measures at the new references.
+
+| figure | target | release 1.3 (r20) | release 1.4 (r22) | release 1.5 (r25) |
+|---|---|---|---|---|
+| sign-off, `func_hi` and `func_lo` configurations | SIGNOFF PASS | PASS, PASS | OPEN, OPEN (`clocks`: one port-skew item) | **PASS, PASS** (30 checks each, record written) |
+| project checks | every one passes | all pass | all but `fill_base` | all pass |
+| signed off | | **yes** | **no** | **yes** |
+| `func_hi` / `func_lo` power | at most 33.865 / 16.932 mW | 31.122 / 16.320 mW | 31.182 / 16.328 mW | 31.133 / 16.341 mW |
+| cell area, spare cells in | below 458,816 um2 | 447,879 um2 | 453,983 um2 (7,940 spare) | 451,278 um2 (443,895 design, 7,383 spare) |
+| spare cells | at least 1% of the cell area; every design cell and register within 300 um | - | 1.75%; 286.8, 289.7 um | 1.64%; 286.1 um to a group, 297.5 um to a flip-flop of the register's domain |
+| hold cells | at most 974 | 825 | 842 | 783 (576 on SRAM inputs); no spare cell among them |
+| setup, hold | 0 | +0.691, +0.042 ns | +0.705, +0.077 ns | +0.803, +0.060 ns |
+| skew, insertion (without / with the fill) | 0.6, 3.0 ns; 35 ps reserve with the fill | 0.245, 2.791 / 0.265, 2.883 ns | 0.410, 2.969 / 0.507, **3.121** ns | 0.439, 2.827 / 0.447, 2.841 ns |
+| front end, tree (DR-12, without / with the fill) | 1.4, 1.6 ns; 35 ps reserve with the fill | 1.315, 1.476 / 1.320, 1.563 ns | 1.388, 1.592 / 1.399, **1.732** ns | 1.280, 1.547 / 1.281, 1.560 ns |
+| port skew (sign-off), reserve | 0.5 ns, 0.1 ns below it | pass | **0.506** ns | 0.305 ns (`out_clk_en`, `func_hi`, slow) |
+| DR-10, enable registers | 0.4 ns in every mode | - | - | 0.337 ns with the fill (`phy_clk_en`, `func_lo`) |
+| timing models | within 5 ps | 6 of 6 | 6 of 6 | 6 of 6 |
+| scan chains | 8 within 10% | 475 to 476 | 481 to 482 | 480 each, 6 lockup latches |
+| coverage, mutants | not below release 1.3's | 99.6 / 98.9%; 86.7%, 100% | the same | 99.6 / 98.9%; 86.7%, 100% |
+| faults | 15 of 15 in each configuration | 15 of 15 | 15 of 15 in each | 15 of 15 in each |
+| static IR drop | 3% | 0.078% | - | 0.092% |
+| throughput, full and half rate, in / out | 2.0 cycles per sample | 1.135 / 1.406, 1.117 / 1.416 | the same | the same |
+| exit run, routed delays | bit-exact | bit-exact; 4.1173 / 4.9360 ns slow | bit-exact; 4.0892 / 4.9280 ns slow | bit-exact; 4.1179 / 4.9461 ns slow, 4.1474 / 4.9782 ns fast |
+| reference registers, delivered SDC against sign-off | listed | - | up to 190.2 ps | up to 76.5 ps, no spare flip-flop |
+| density decks | every rule but TM2.c | TM2.c only | TM2.c only | TM2.c only (`make density` on r25's own GDS, 5,986 s at `-j 2`) |
+| pins, pin order, outline, abstract | release 1.3's | - | equal but antenna lines | equal: the pin-order view byte for byte, the LEF but for its antenna lines |
+
+Open in release 1.5, and weaknesses found on the way:
+
+- The enables' taps are chosen on placement parasitics with a shift of
+  0.08 ns in `func_hi` and `scan_shift`, measured on one trial layout
+  (runs/r25_release15.rst, Trial layouts). With a builder step either way
+  the core enables reach 0.465 ns at placement, within sign-off's 0.5 ns but
+  past the 0.4 ns reserve; the taps lie about 0.1 ns apart on the pad legs'
+  chains, and the two modes pull the core enables about 0.42 ns apart.
+- With the fill, the memory tree keeps 40 ps below DR-12's 1.6 ns, 5 ps more
+  than the 35 ps reserve, and the core tree 46 ps. The tree builder's result
+  moved by up to 0.13 ns for small placement changes in run r23.
+- A `clk_mem` register lies 297.5 um from the nearest spare flip-flop of its
+  domain, against the 300 um pitch.
+- The clock-tree check finds spare flip-flops by their name prefix, and its
+  spare bad case loads a wire in the SPEF, not the layout.
+- The reference registers differ between sessions that time the same layout
+  (the views, sign-off, a single-corner session), so the exit harness is
+  updated with each layout.
+- The model generator's reduced load axis, the bench's 73 and 57 s (the two
+  configurations of r25) against sign-off's 40 s guide, and
+  `locked_cells_limit` stand as in release 1.3.
+
+**Release 1.4** is **not signed off**. It is
 a new layout of release 1.3's design with spare cells in the base layers, so
 that a later logic fix can be made on the metal and via masks alone, and with
 no RTL or testbench change. Its run r22 ([record](runs/r22_release14.rst)) was
@@ -43,9 +141,8 @@ them). Both configurations ended **SIGNOFF OPEN** (29 checks passed each, `lock`
   and none of seven placements of their clocks on the network in the trial
   layouts ([r21](runs/r21_spare_cells.rst)) kept both the core tree and the
   insertion within their limits with the fill; the flow takes the one with
-  the best tree without the fill. This target stays open, and `make
-  clock-tree`, which now judges the trees with the fill as well, fails on
-  these two figures.
+  the best tree without the fill. Release 1.5 closes both misses at their
+  causes (above).
 
 What 1.4 adds against release 1.3:
 
@@ -65,7 +162,8 @@ What 1.4 adds against release 1.3:
   Fill and density; `make fill-base`, `make fill-base-bad`).
 - Port buffers are kept from repair, which once left `out_tready` on a gate.
 - The `hclk` reference procedure stands once, in
-  `constraints/ungated_mean_arrival.tcl`, and leaves spare flip-flops out.
+  `constraints/ungated_mean_arrival.tcl` (`constraints/mean_arrival.tcl`
+  since release 1.5), and leaves spare flip-flops out.
 - The timed exit runs gain `late_core_clear`, the bad run for the wait after
   `rst_core_n`.
 - The hand-off views document lists each delivered SDC's reference registers
@@ -238,7 +336,8 @@ commit 73b0cf8, where its patches were folded into `rtl/`, `tb/` and
 | 1.1 | 13e3582 | 5769e0c | `make eco-layout` | 117e18376b4f815a02ad2e643dad5481 | r15, `SIGNOFF_RECORD=1 make eco-signoff` |
 | 1.2 | b2f115e | 5dbb72c | `make layout` | fd645b18d2b72d7b21441df340467038 | r18, `SIGNOFF_RECORD=1 make signoff` |
 | 1.3 | f75df6a | e0ccbdc | `make layout` | 49e1e67303b1f0b472b87d4f711abf1f | r20, `SIGNOFF_RECORD=1 make signoff` |
-| 1.4, not signed off | e8eb6f9 | this commit | `make layout` | 0458b6d8d13bddd47cb22ec18b4efa52 | r22, `SIGNOFF_RECORD=1 make signoff` |
+| 1.4, not signed off | e8eb6f9 | 403ced6 | `make layout` | 0458b6d8d13bddd47cb22ec18b4efa52 | r22, `SIGNOFF_RECORD=1 make signoff` |
+| 1.5 | 3e6efe4 | this commit | `make layout` | 136a2f7ce3c44a8ff2995ee7c3424102 | r25, `SIGNOFF_RECORD=1 make signoff` |
 
 The locked limits now hold release 1.1's testbench, which fails on release
 1.0's RTL, so the sign-off runs of both old releases pass only in a clone that
