@@ -672,9 +672,8 @@ mode at placement and the slow corner, each in a session of its own, and picks
 for each leg the taps that give the smallest largest offset over the three
 modes. The offset must stay within 0.4 ns, which keeps 0.1 ns of reserve below
 sign-off's 0.5 ns port-skew limit, and within 0.5 ns with the arrival moved by
-a builder step either way. Otherwise the stage stops. On the trial layout of
-release 1.5 the offsets were at most 0.277 ns at placement, and 0.427 ns with a
-step. The core leg cannot do better, because its two modes pull about 0.42 ns
+a builder step either way. Otherwise the stage stops. In release 1.5's run
+r25 the offsets were at most 0.290 ns at placement, and 0.440 ns with a step. The core leg cannot do better, because its two modes pull about 0.42 ns
 apart and its chain offers taps about 0.1 ns apart. The project's clock-tree
 check measures the offsets the same way on the routed layout at both corners,
 with and without the fill, and fails past 0.4 ns.

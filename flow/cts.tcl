@@ -443,6 +443,7 @@ proc center {inst} {
 }
 
 set db [ord::get_db]
+set pad_clocks {core clk_core mem clk_mem}
 set enable_modes [list func_hi $::env(SDC_FUNC_HI) func_lo $::env(SDC_FUNC_LO) scan_shift $::env(SDC_CTS)]
 
 # the pad leg's chain, from its first buffer to the leaf of its registers;
@@ -509,21 +510,21 @@ detailed_placement
 
 # arrivals of every mode with the branches on their first taps, and of the
 # chains' nets in func_lo
+proc driver_pin {net} {
+  set driver [$net getFirstOutput]
+  return [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+}
 set chain_pins {}
 dict for {leg taps} $chains {
-  set clock [expr {$leg eq "core" ? "clk_core" : "clk_mem"}]
   foreach net $taps {
-    set driver [$net getFirstOutput]
-    set pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
-    lappend chain_pins $pin $clock
+    lappend chain_pins [driver_pin $net] [dict get $pad_clocks $leg]
   }
 }
 set measured [measure_modes $chain_pins]
 set tap_arrivals {}
 dict for {leg taps} $chains {
   foreach net $taps {
-    set driver [$net getFirstOutput]
-    set pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+    set pin [driver_pin $net]
     set time [dict get [lindex [dict get $measured func_lo] 1] $pin]
     if {$time eq "none"} {
       error "cts: no arrival at $pin in func_lo"
@@ -539,7 +540,7 @@ proc enable_statistics {measured} {
   dict for {mode figures} $measured {
     set clocks [lindex $figures 0]
     foreach {register leg clock_pin head} $::branches {
-      set clock [expr {$mode eq "scan_shift" ? "scan_clk" : ($leg eq "core" ? "clk_core" : "clk_mem")}]
+      set clock [expr {$mode eq "scan_shift" ? "scan_clk" : [dict get $::pad_clocks $leg]}]
       if {![dict exists $clocks $clock]} {
         error "cts: no register of $clock in $mode"
       }

@@ -103,7 +103,7 @@ Open in release 1.5, and weaknesses found on the way:
 - The enables' taps are chosen on placement parasitics with a shift of
   0.08 ns in `func_hi` and `scan_shift`, measured on one trial layout
   (runs/r25_release15.rst, Trial layouts). With a builder step either way
-  the core enables reach 0.465 ns at placement, within sign-off's 0.5 ns but
+  the core enables reach 0.440 ns at placement (r25), within sign-off's 0.5 ns but
   past the 0.4 ns reserve; the taps lie about 0.1 ns apart on the pad legs'
   chains, and the two modes pull the core enables about 0.42 ns apart.
 - With the fill, the memory tree keeps 40 ps below DR-12's 1.6 ns, 5 ps more
