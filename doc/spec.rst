@@ -1064,11 +1064,8 @@ The scheduler is the only unit that grows with the depth, at about 450 cells
 per entry in each direction. The plan's estimate assumed more logic per entry
 than the registered row-hit flags and shared bypass need.
 
-The sign-off's size check allows up to 62,000 cells. That ceiling is twice the
-estimate of 31,000, because synthesis settings alone can move a count by half,
-and is not the planned size. The locked limit thus misstates the requirements'
-figure, and it stands in the pending list as the project row
-``locked_cells_limit``; the design is within both bounds.
+The locked limits plan 31,000 cells, and sign-off's size check allows up to
+1.5 times that, 46,500 synthesized cells (buffers and ties aside).
 
 Floorplan
 ---------

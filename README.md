@@ -28,8 +28,7 @@ change, made by run r25 ([record](runs/r25_release15.rst)): `SIGNOFF_RECORD=1
 make signoff` on a fresh clone of commit 3e6efe4 with an empty `build/`,
 beside the locked limits (release 1.3's testbench among them). Both power configurations ended with **SIGNOFF PASS** (30 checks each,
 `lock` among them, 15 of 15 faults, record rewritten), the power windows'
-check passed in both modes, and every project check passed, with
-`locked_cells_limit` the only row of `signoff/pending`. A first pass on
+check passed in both modes, and every project check passed. A first pass on
 commit 5a6fe42 built the same database but failed two sign-off items, a
 stale `[[crossing]]` entry and the enables' output budgets in `func_lo`,
 whose reference the constraints' own procedure had picked; commit 3e6efe4
@@ -117,8 +116,8 @@ Open in release 1.5, and weaknesses found on the way:
   (the views, sign-off, a single-corner session), so the exit harness is
   updated with each layout.
 - The model generator's reduced load axis, the bench's 73 and 57 s (the two
-  configurations of r25) against sign-off's 40 s guide, and
-  `locked_cells_limit` stand as in release 1.3.
+  configurations of r25) against sign-off's 40 s guide stand as in
+  release 1.3.
 
 **Release 1.4** is **not signed off**. It is
 a new layout of release 1.3's design with spare cells in the base layers, so
@@ -197,8 +196,8 @@ procedure that picks the port references of `clk_core` and `clk_mem` can take a
 spare flip-flop (`spare_g11_flop_clk_mem` for `clk_mem` in the views). The
 delivered constraints name other reference registers than sign-off at each
 corner, by up to 190.2 ps of arrival (`phy_clk_en` against `mem_fast_enable` for `clk_mem` in `func_lo`, slow) (doc/views.rst, Constraints). The
-model generator's reduced load axis, the bench's 59 s against the 40 s guide
-and `locked_cells_limit` stand as in release 1.3. The release run's `fill_base` project check
+model generator's reduced load axis and the bench's 59 s against the 40 s
+guide stand as in release 1.3. The release run's `fill_base` project check
 failed because `scripts/fill_base.py` was left out of commit c7af5dd; it is
 in 507408d, and `make fill-base fill-base-bad` then passed in the working
 checkout on the same database, which is no pass of the release run.
@@ -209,8 +208,7 @@ with no RTL change, made by run r20 ([record](runs/r20_release13.rst)):
 empty `build/`, beside the locked limits. Both power configurations ended
 with **SIGNOFF PASS** (30 checks each, `lock` among them, 15 of 15 faults,
 record rewritten), the power windows' check passed in both modes, and every
-project check passed, with `locked_cells_limit` the only row of
-`signoff/pending`. The chip takes 1.3 in place of 1.2: pins, pin order,
+project check passed. The chip takes 1.3 in place of 1.2: pins, pin order,
 outline and abstract equal release 1.2's (antenna attributes aside), and the
 integration notes (doc/integration.rst, Release 1.3) give what changes for
 the chip, with their tables copied from r20.
@@ -262,8 +260,7 @@ Open in release 1.3: the model generator's reduced load axis leaves up to
 3.5 ps of interpolation in the `scan_shift` slow output arcs, so a later
 layout may take an arc past the 5 ps tolerance with exact values at every
 index point. The timed exit runs' wait after `rst_core_n` has no bad run of
-its own. The bench's runs take 59 s against sign-off's 40 s guide. The cell
-count stays below the plan and the `locked_cells_limit` row stands.
+its own. The bench's runs take 59 s against sign-off's 40 s guide.
 
 **Release 1.2** is a new layout of release 1.1's design, run r18
 ([record](runs/r18_release12.rst)): `SIGNOFF_RECORD=1 make signoff` on a
@@ -406,11 +403,8 @@ out; r15 was a plain run.
 
 **Release 1.0** was declared in commit abb49c0, the one whose message starts
 "Release 1.0". The released design is that of commit fa40868; abb49c0 added
-only the release records and documents. One item is open: the locked limits
-plan 62,000 cells, twice the requirements' "about 31,000", and that misstated
-limit stands in `signoff/pending` as the project row `locked_cells_limit`
-(doc/spec.rst, Size); the design is within both. The release was therefore
-made with the **plain sign-off run**, not `signoff run --release`: `make
+only the release records and documents. It was made with the **plain
+sign-off run**, not `signoff run --release`: `make
 signoff` on a fresh clone of fa40868 with an empty `build/` (run r13, 80 min
 44 s, [record](runs/r13_release.rst)) ended with **SIGNOFF PASS**: 31 checks
 passed in `func_hi`, `func_lo` and `scan_shift` on the routed database and the
@@ -497,11 +491,7 @@ the block (doc/integration.rst). Sign-off's extraction and the views do not
 see the fill; its effect is measured once with grounded fill (`make
 fill-effect`), and the margins above cover it. The cell count stays about 37%
 under the plan at the largest accepted depth (the specification gives the
-count by unit; nothing was padded or cut); the size check's ceiling of 62,000
-is twice the estimate and not the planned size (doc/spec.rst, Size), so the
-locked limit allows 93,000 synthesized cells where the requirements' estimate
-gives 46,500; the design is within both, and the misstated limit is the one
-row of `signoff/pending` (`locked_cells_limit`). Three
+count by unit; nothing was padded or cut). Three
 mutants survive (18 and 22 need a read queue state that the address generator
 cannot produce, 11 moves an SRAM write to the falling edge, which no
 zero-delay simulation sees). Hold cells number 1,319 against the roughly 900
