@@ -348,6 +348,19 @@ core.
      - 0 router, 0 antenna, deck pass
      - 451,278 um2 (7,383 of spare cells)
      - 18,642 synthesized
+   * - r26
+     - 51c762b
+     - sign-off ``size`` alone (``signoff run ... --only size``) in both
+       configurations with the locked limits' new plan of 31,000 cells:
+       17,578 cells, buffers and ties aside, against at most 46,500; pass
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 18,642 synthesized
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
@@ -355,7 +368,7 @@ Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
 ``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
-r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``, ``r21_spare_cells.rst``, ``r22_release14.rst``, ``r23_spare_flops.rst``, ``r24_fill_clock.rst``, ``r25_release15.rst``. The layout pictures
+r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``, ``r21_spare_cells.rst``, ``r22_release14.rst``, ``r23_spare_flops.rst``, ``r24_fill_clock.rst``, ``r25_release15.rst``, ``r26_size.rst``. The layout pictures
 are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png``, ``r18_filled.png``, ``r20_filled.png``, ``r22_filled.png``, ``r25_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures

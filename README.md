@@ -452,7 +452,7 @@ same.
 | narrowest rate-mux pulse, core / memory | 4.1665 / 5.0 ns | 4.1665 / 5.0 ns | `make clock-bench`, r13 |
 | rate switch time | 8 slow cycles | 6.44 | `make clock-bench`, r13 |
 | timing models, 3 modes x 2 corners, against the routed port timing | within 5 ps (setup up to +25 ps) | 6 of 6; 648 arcs each (`scan_shift` 688); setup up to +8.7 ps | `make model-compare`, r13 |
-| cells | about 31,000 | 19,528 synthesized, 27,132 placed | sign-off `size`, `placement`, r13 (off the plan, see below) |
+| cells | about 31,000 planned; sign-off `size` allows 1.5 times that, 46,500 synthesized | 17,578 synthesized, buffers and ties aside (18,642 in all): size check passes; 27,132 placed (r13) | sign-off `size`, r26 at 51c762b; `placement`, r13 (off the plan, see below) |
 | die area | 3,081,700 to 3,081,900 um2 | 3,081,776.5 um2 | sign-off `goals`, r13 |
 | utilization | 53% at the freeze | 53.00% at the floorplan, 55.4% routed | `make check-floorplan`, sign-off `placement`, r13 |
 | setup, every mode and corner, routed | 0 | +0.734 ns worst (`func_hi`, slow) | sign-off `slack`, r13 |
