@@ -30,13 +30,30 @@ modes = ["func_hi", "func_lo"]
 input_ns = [0.0, 9.2]
 
 # The bench has twelve runs at most, so the run of the AHB port during
-# reset is a bench of its own on the same top.
+# reset and the two below are benches of their own on the same top.
 [[extra_bench]]
 top = "uvite_ctc_tb"
 files = ["tb/uvite_ctc_tb_pkg.sv", "tb/sdram_model.sv", "tb/ahb_master.sv", "tb/west_source.sv", "tb/east_sink.sv", "tb/scoreboard.sv", "tb/uvite_ctc_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=bus_reset"]
 timescale = "1ns/1ps"
+
+# the two runs of the faults of release 1.5: a half-to-full rate switch during
+# a refresh and the initialization, and hresetn around a start
+[[extra_bench]]
+top = "uvite_ctc_tb"
+files = ["tb/uvite_ctc_tb_pkg.sv", "tb/sdram_model.sv", "tb/ahb_master.sv", "tb/west_source.sv", "tb/east_sink.sv", "tb/scoreboard.sv", "tb/uvite_ctc_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=rate_switch"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "uvite_ctc_tb"
+files = ["tb/uvite_ctc_tb_pkg.sv", "tb/sdram_model.sv", "tb/ahb_master.sv", "tb/west_source.sv", "tb/east_sink.sv", "tb/scoreboard.sv", "tb/uvite_ctc_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=hresetn_start"]
+timescale = "1ns/1ps"
+
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

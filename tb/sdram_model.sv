@@ -610,13 +610,17 @@ module sdram_model
 
   function automatic void do_refresh();
     real now;
+    int latest;
     now = $realtime;
     refreshes++;
+    latest = 0;
     for (int b = 0; b < 4; b++) begin
       if (bank_open[b])
         error($sformatf("AUTO REFRESH with bank %0d open", b));
-      check_gap(pre_time[b], t_rp_ns, $sformatf("PRECHARGE of bank %0d to AUTO REFRESH (tRP)", b));
+      if (pre_time[b] > pre_time[latest])
+        latest = b;
     end
+    check_gap(pre_time[latest], t_rp_ns, $sformatf("PRECHARGE of bank %0d to AUTO REFRESH (tRP)", latest));
     check_gap(refresh_time, t_rfc_ns, "AUTO REFRESH to AUTO REFRESH (tRFC)");
     if (init_state == READY && now - refresh_time < refresh_gap_min)
       refresh_gap_min = now - refresh_time;
@@ -701,8 +705,12 @@ module sdram_model
             if (address[10]) begin
               if (burst_running())
                 error($sformatf("PRECHARGE ALL cuts the burst of cycle %0d", burst_cycle));
-              for (int b = 0; b < 4; b++)
+              check_gap(refresh_time, t_rfc_ns, "AUTO REFRESH to PRECHARGE ALL (tRFC)");
+              // tRP starts for closed banks too, as the refresh sequence waits tRP after every PRECHARGE ALL
+              for (int b = 0; b < 4; b++) begin
                 close_bank(b, "PRECHARGE ALL");
+                pre_time[b] = now;
+              end
             end else begin
               order_precharge(bank);
               close_bank(bank, "PRECHARGE");

@@ -272,6 +272,7 @@
   // watchdog and error limit
   initial begin
     real started;
+    void'($value$plusargs("error_limit=%d", error_limit));
     started = $realtime;
     forever begin
       #1000;

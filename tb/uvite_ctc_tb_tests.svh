@@ -1744,6 +1744,493 @@
     figure("out_start_latency_cycles", sink.latency_max);
   endtask
 
+  // start with the programmed configuration; written is the hclk edge that completed the ENABLE write
+  task automatic start_marked(output real written);
+    board.start();
+    board.quiet = 0;
+    sink.quiet = 0;
+    source.running = 1;
+    ports_closed = 0;
+    memory.take_config();
+    ahb.write(REG_CTRL, 32'h1);
+    written = $realtime;
+  endtask
+
+  // the sweep named by +sweep, or every sweep of the run
+  function automatic bit sweep_selected(string name);
+    string only;
+    if (!$value$plusargs("sweep=%s", only))
+      return 1;
+    return only == name;
+  endfunction
+
+  // commands at the pins and the first edge of a full-rate run of phy_clk_en, for the rate_switch sweeps
+  typedef struct {
+    real at;
+    string name;
+    real limit;
+  } pin_command_t;
+
+  bit pin_log_on;
+  pin_command_t pin_commands [$];
+  real mem_edge_time = -1.0e9;
+  real mem_edge_gap;
+  real full_rate_start = -1.0e9;
+  bit cke_was_high;
+  int landings [string];
+
+  function automatic void log_pin_command(string name, real limit);
+    pin_command_t entry;
+    entry.at = $realtime;
+    entry.name = name;
+    entry.limit = limit;
+    pin_commands.push_back(entry);
+  endfunction
+
+  always @(posedge clk_mem) begin
+    logic [3:0] code;
+    if (phy_clk_en === 1'b1) begin
+      if ($realtime - mem_edge_time < 1.5 * MEM_PERIOD && mem_edge_gap > 1.5 * MEM_PERIOD)
+        full_rate_start = mem_edge_time;
+      mem_edge_gap = $realtime - mem_edge_time;
+      mem_edge_time = $realtime;
+      code = {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n};
+      if (pin_log_on && phy_cke === 1'b1 && !cke_was_high)
+        log_pin_command("cke", memory.init_wait_ns);
+      cke_was_high = phy_cke === 1'b1;
+      if (pin_log_on && phy_cs_n === 1'b0 && code !== 4'b0111)
+        case (code)
+          4'b0010: log_pin_command(phy_addr[10] ? "precharge_all" : "precharge", memory.t_rp_ns);
+          4'b0001: log_pin_command("refresh", memory.t_rfc_ns);
+          4'b0000: log_pin_command("mode", memory.t_mrd_ns);
+          4'b0011: log_pin_command("activate", memory.t_rcd_ns);
+          default: log_pin_command("column", 0.0);
+        endcase
+    end
+  end
+
+  // where the switch to full rate fell among the commands at the pins, counted by the command before it and
+  // whether its limit had passed
+  function automatic void place_switch(string sweep, int point, real since, real written);
+    int previous;
+    int following;
+    string name;
+    string line;
+    if (full_rate_start < since) begin
+      fail($sformatf("rate_switch: %s point %0d: no switch to full rate after %0.1f ns", sweep, point, since));
+      return;
+    end
+    previous = -1;
+    following = -1;
+    foreach (pin_commands[i])
+      if (pin_commands[i].at <= full_rate_start)
+        previous = i;
+      else if (following < 0)
+        following = i;
+    line = $sformatf("%s point %0d: ENABLE written at %0.1f ns, first full-rate edge %0.1f ns later", sweep, point,
+                     written, full_rate_start - written);
+    if (previous < 0) begin
+      name = {sweep, "_switches_before_any"};
+    end else begin
+      name = {sweep, "_switches_after_", pin_commands[previous].name};
+      if (full_rate_start - pin_commands[previous].at < pin_commands[previous].limit)
+        name = {name, "_within_limit"};
+      line = {line, $sformatf(", %0.1f ns after %s", full_rate_start - pin_commands[previous].at,
+                              pin_commands[previous].name)};
+    end
+    if (following >= 0)
+      line = {line, $sformatf(", %0.1f ns before %s", pin_commands[following].at - full_rate_start,
+                              pin_commands[following].name)};
+    $display("%0.3f ns: %s", $realtime, line);
+    if (landings.exists(name))
+      landings[name]++;
+    else
+      landings[name] = 1;
+  endfunction
+
+  // a stop with no frame in the block
+  task automatic stop_idle();
+    ahb.write(REG_CTRL, 32'h0);
+    poll_idle(5000, "after a stop with no frame");
+    ports_closed = 1;
+  endtask
+
+  // STATUS.IDLE read back to back, with no pause between reads
+  task automatic poll_idle(input real timeout_ns, input string what);
+    logic [31:0] status;
+    real started;
+    started = $realtime;
+    do begin
+      read_status(status);
+      if ($realtime - started > timeout_ns) begin
+        fail($sformatf("STATUS.IDLE low after %0.0f ns: %s (STATUS 0x%02h)", timeout_ns, what, status));
+        return;
+      end
+    end while (!status[ST_IDLE]);
+  endtask
+
+  // the datapath stands idle at half rate; after a PRECHARGE ALL at the pins and a delay it is started at
+  // full rate, then stopped and started once at half rate to return there
+  localparam int REFRESH_POINTS = 140;
+  localparam real REFRESH_STEP_NS = 4.0;
+
+  task automatic refresh_sweep();
+    config_t c;
+    real written;
+    real since;
+    c = default_config();
+    c.range_blocks = 1;
+    c.pulse_groups = 1;
+    c.t_rp = 15;
+    c.t_rfc = 7;
+    c.t_mrd = 2;
+    c.t_refi = 55;
+    c.rate_lo = 1;
+    configure(c);
+    source.budget = frame_samples(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 200000);
+    stop_and_drain(50000);
+
+    for (int point = 0; point < REFRESH_POINTS; point++) begin
+      ahb.write(REG_RATE, 32'h0);
+      active.rate_lo = 0;
+      memory.load_config(active);
+      pin_commands.delete();
+      since = $realtime;
+      @(posedge clk_mem iff (phy_clk_en === 1'b1 && {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} === 4'b0010
+                              && phy_addr[10] === 1'b1));
+      #(REFRESH_STEP_NS * point);
+      start_marked(written);
+      wait_status(ST_CORE_RUN, 1, 5000, "core domain running after a start at full rate");
+      wait_status(ST_MEM_RUN, 1, 5000, "memory domain running after a start at full rate");
+      check_status(ST_RATE_LO, 0, "full rate after the start");
+      #400;
+      stop_idle();
+      place_switch("refresh", point, since, written);
+
+      ahb.write(REG_RATE, 32'h1);
+      active.rate_lo = 1;
+      memory.load_config(active);
+      start_datapath();
+      stop_idle();
+    end
+  endtask
+
+  // Each point resets the memory domain, starts initialization at half rate with a short ENABLE pulse and,
+  // once IDLE is read high and a delay has passed, starts at full rate while the sequence runs.
+  task automatic initialization_sweep(input string sweep, input config_t c, input int points, input real step_ns);
+    real written;
+    real since;
+    for (int point = 0; point < points; point++) begin
+      reset_datapath(0, 1);
+      datapath_reset_mark();
+
+      // The probe after the reset leaves a line start offered, and its own release of in_tvalid can lose the
+      // race with the source's update when a clk_core edge falls within 1 ns before an hclk edge. Withdraw
+      // the sample between core-clock edges, or a start would take it and wait for the rest of the frame.
+      @(posedge clk_core);
+      #2;
+      source.restart(0);
+
+      c.rate_lo = 1;
+      configure(c);
+      pin_commands.delete();
+      since = $realtime;
+      source.running = 0;
+      ports_closed = 0;
+      memory.take_config();
+      ahb.write(REG_CTRL, 32'h1);
+      ahb.write(REG_CTRL, 32'h0);
+      poll_idle(5000, "after the ENABLE pulse that starts initialization");
+      #(step_ns * point);
+      ahb.write(REG_RATE, 32'h0);
+      active.rate_lo = 0;
+      memory.load_config(active);
+      start_marked(written);
+      wait_status(ST_CORE_RUN, 1, 5000, "core domain running after a start at full rate");
+      wait_status(ST_MEM_RUN, 1, 5000, "memory domain running after a start at full rate");
+      wait_status(ST_INIT_DONE, 1, 5000, "SDRAM initialized after a start during initialization");
+      check_status(ST_RATE_LO, 0, "full rate after the start");
+      stop_idle();
+      place_switch(sweep, point, since, written);
+    end
+
+    // the SDRAM is initialized again with the configuration of whatever follows
+    reset_datapath(0, 1);
+    datapath_reset_mark();
+  endtask
+
+  // half-to-full rate switches during a refresh and during the SDRAM initialization
+  task automatic test_rate_switch();
+    config_t c;
+    watchdog_ns = 3.0e6;
+    power_on();
+    source.budget = 0;
+    pin_log_on = 1;
+
+    if (sweep_selected("refresh")) begin
+      $display("%0.3f ns: rate switches over a refresh, T_RP 15, T_RFC 7, T_REFI 55", $realtime);
+      refresh_sweep();
+    end
+
+    // the issue's timings, then every timing at its reset value
+    if (sweep_selected("init")) begin
+      $display("%0.3f ns: rate switches over initialization, T_RP 8, T_RFC 20, T_MRD 10, INIT_WAIT 48", $realtime);
+      c = default_config();
+      c.range_blocks = 1;
+      c.pulse_groups = 1;
+      c.t_rp = 8;
+      c.t_rfc = 20;
+      c.t_mrd = 10;
+      c.init_wait = 48;
+      initialization_sweep("init", c, 135, 6.0);
+    end
+    if (sweep_selected("init_reset_values")) begin
+      $display("%0.3f ns: rate switches over initialization, reset timings, INIT_WAIT 48", $realtime);
+      c = default_config();
+      c.range_blocks = 1;
+      c.pulse_groups = 1;
+      c.init_wait = 48;
+      initialization_sweep("init_reset_values", c, 100, 5.0);
+    end
+
+    // a refresh request due at the end of initialization puts PRECHARGE ALL right after tMRD
+    if (sweep_selected("init_mode")) begin
+      $display("%0.3f ns: rate switches over initialization, T_MRD 10, T_REFI 1, INIT_WAIT 48", $realtime);
+      c = minimum_timing(1, 1, 1);
+      c.t_mrd = 10;
+      c.t_refi = 1;
+      c.init_wait = 48;
+      initialization_sweep("init_mode", c, 60, 5.0);
+    end
+    pin_log_on = 0;
+
+    // one frame at full rate after the sweeps
+    c = default_config();
+    c.range_blocks = 1;
+    c.pulse_groups = 1;
+    configure(c);
+    source.budget = frame_samples(c);
+    start_datapath();
+    wait_frames_out(board.frames_out + 1, 100000);
+    stop_and_drain(50000);
+    foreach (landings[name])
+      figure(name, landings[name]);
+  endtask
+
+  // rates at the clock enables over 32 pad-clock cycles: 0 full, 1 half, -1 neither
+  task automatic measure_rates(output int core_rate, output int mem_rate);
+    int high;
+    int repeats;
+    bit last;
+    high = 0;
+    repeats = 0;
+    last = 0;
+    repeat (32) begin
+      @(posedge clk_core);
+      high += int'(in_clk_en === 1'b1);
+      repeats += int'(in_clk_en === last);
+      last = in_clk_en;
+    end
+    core_rate = (high == 32) ? 0 : (high == 16 && repeats <= 1) ? 1 : -1;
+    high = 0;
+    repeats = 0;
+    last = 0;
+    repeat (32) begin
+      @(posedge clk_mem);
+      high += int'(phy_clk_en === 1'b1);
+      repeats += int'(phy_clk_en === last);
+      last = phy_clk_en;
+    end
+    mem_rate = (high == 32) ? 0 : (high == 16 && repeats <= 1) ? 1 : -1;
+  endtask
+
+  function automatic string rate_seen(int rate);
+    return (rate < 0) ? "no steady rate" : rate_name(rate);
+  endfunction
+
+  // hresetn_start: the hresetn pulse has just been released. rate_before is the rate before the last start
+  // and rate_written the RATE written for it; samples is the count of west samples before that start.
+  real bus_reset_idle_max;
+
+  task automatic judge_bus_reset(input string what, input bit rate_before, input bit rate_written,
+                                 input longint samples);
+    logic [31:0] value;
+    int core_rate;
+    int mem_rate;
+    int core_after;
+    int mem_after;
+    bit started;
+    real released;
+    real bound;
+    longint accepted;
+    int unsigned errors;
+    errors = error_count;
+    released = $realtime;
+    ahb.read(REG_CTRL, value);
+    if (value[0])
+      fail($sformatf("%s: CTRL reads 0x%08h after hresetn, ENABLE expected 0", what, value));
+
+    // both domains at one rate: the written one if the core took samples after the start
+    #500;
+    measure_rates(core_rate, mem_rate);
+    started = board.samples_in > samples;
+    if (core_rate < 0 || core_rate != mem_rate)
+      fail($sformatf("%s: core clock at %s, memory clock at %s after hresetn", what, rate_seen(core_rate),
+                     rate_seen(mem_rate)));
+    else if (started && core_rate != rate_written)
+      fail($sformatf("%s: the core took samples after the start, but both clocks run at %s, RATE written %0d",
+                     what, rate_seen(core_rate), rate_written));
+    else if (core_rate != rate_written && core_rate != rate_before)
+      fail($sformatf("%s: both clocks at %s, RATE was %0d before the start and written %0d for it", what,
+                     rate_seen(core_rate), rate_before, rate_written));
+    read_status(value);
+    if (core_rate >= 0 && value[ST_RATE_LO] != core_rate)
+      fail($sformatf("%s: STATUS.RATE_LO %0d with the core clock at %s", what, value[ST_RATE_LO],
+                     rate_seen(core_rate)));
+
+    // an orderly stop at a frame end within six frame times at half rate
+    bound = 6.0 * 2.0 * frame_samples(active) * core_period;
+    wait_status(ST_IDLE, 1, bound, $sformatf("%s: idle after hresetn", what));
+    if ($realtime - released > bus_reset_idle_max)
+      bus_reset_idle_max = $realtime - released;
+    $display("%0.3f ns: %s: %0d samples after the start, clocks at %s and %s, idle %0.0f ns after the release",
+             $realtime, what, board.samples_in - samples, rate_seen(core_rate), rate_seen(mem_rate),
+             $realtime - released);
+    if (board.in_bin != 0 || board.in_pulse != 0)
+      fail($sformatf("%s: west port stopped at pulse %0d bin %0d, not at a frame end", what, board.in_pulse,
+                     board.in_bin));
+    if (board.pending_frames() != 0 || board.out_tile != 0 || board.out_sample != 0)
+      fail($sformatf("%s: idle with %0d frames not sent (tile %0d sample %0d)", what, board.pending_frames(),
+                     board.out_tile, board.out_sample));
+    ports_closed = 1;
+    accepted = board.samples_in;
+    #2000;
+    if (board.samples_in != accepted)
+      fail($sformatf("%s: west port took %0d samples after IDLE", what, board.samples_in - accepted));
+
+    // clocks unchanged without a new start, and the register file at its reset values
+    measure_rates(core_after, mem_after);
+    if (core_after != core_rate || mem_after != mem_rate)
+      fail($sformatf("%s: clocks changed without a start: core %s, then %s; memory %s, then %s", what,
+                     rate_seen(core_rate), rate_seen(core_after), rate_seen(mem_rate), rate_seen(mem_after)));
+    read_status(value);
+    if (core_after >= 0 && value[ST_RATE_LO] != core_after)
+      fail($sformatf("%s: STATUS.RATE_LO %0d once idle, core clock at %s", what, value[ST_RATE_LO],
+                     rate_seen(core_after)));
+    expect_read(what, REG_CTRL, 0);
+    expect_read(what, REG_RATE, 0);
+    expect_read(what, REG_GEOMETRY, GEOMETRY_RESET);
+    expect_read(what, REG_TIMING0, 32'h0705_2222);
+    expect_read(what, REG_TIMING1, 32'h030C_0207);
+    expect_read(what, REG_TIMING2, 32'h0005_080C);
+    expect_read(what, REG_MODE, 32'h0033);
+    expect_read(what, REG_INIT_WAIT, 32'h4E20);
+
+    // a datapath left running by the fault is cleared so that the next case starts clean
+    if (error_count != errors) begin
+      $display("%0.3f ns: %s failed, both datapath resets follow", $realtime, what);
+      abort_phase();
+    end
+  endtask
+
+  // a new configuration and start after the case: one-block frames at the given rate, bit-exact
+  task automatic run_after_bus_reset(input bit rate_lo);
+    config_t c;
+    c = default_config();
+    c.range_blocks = 1;
+    c.pulse_groups = 1;
+    c.rate_lo = rate_lo;
+    configure(c);
+    source.budget = frame_samples(c);
+    start_datapath();
+    check_clock_enables(rate_lo);
+    wait_frames_out(board.frames_out + 1, 100000);
+    stop_and_drain(50000);
+  endtask
+
+  // ENABLE written with B = 2 and G = 1 while frames are offered, then hresetn alone fall_ns after the edge
+  // that completed the write
+  task automatic start_then_bus_reset(input bit rate_before, input bit rate_written, input real fall_ns);
+    config_t c;
+    real written;
+    longint samples;
+    string what;
+    what = $sformatf("hresetn %0.0f ns after a start at %s from %s", fall_ns, rate_name(rate_written),
+                     rate_name(rate_before));
+    c = default_config();
+    c.range_blocks = 2;
+    c.pulse_groups = 1;
+    c.rate_lo = rate_written;
+    configure(c);
+    source.budget = -1;
+    samples = board.samples_in;
+    start_marked(written);
+    #(fall_ns);
+    $display("%0.3f ns: %s", $realtime, what);
+    pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
+    judge_bus_reset(what, rate_before, rate_written, samples);
+    run_after_bus_reset(rate_written);
+  endtask
+
+  // inside the first frame ENABLE is written 0 and about 570 ns later 1, which leaves a start pending in the
+  // core domain; hresetn follows fall_ns after that write, for 100 ns
+  task automatic pending_start_bus_reset(input bit rate_lo, input real fall_ns);
+    config_t c;
+    string what;
+    what = $sformatf("hresetn %0.0f ns after a pending start at %s", fall_ns, rate_name(rate_lo));
+    c = default_config();
+    c.range_blocks = 2;
+    c.pulse_groups = 1;
+    c.rate_lo = rate_lo;
+    configure(c);
+    source.budget = -1;
+    start_datapath();
+    wait (!board.hunting && board.in_pulse == 4);
+    ahb.write(REG_CTRL, 32'h0);
+    #550;
+    ahb.write(REG_CTRL, 32'h1);
+    #(fall_ns);
+    if (board.in_pulse == 0 && board.in_bin == 0)
+      fail($sformatf("%s: the frame ended before the pulse", what));
+    $display("%0.3f ns: %s, pulse %0d of the frame", $realtime, what, board.in_pulse);
+    pulse_reset(0, 0, 1, 0, 0, 100.0);
+    judge_bus_reset(what, rate_lo, rate_lo, board.samples_in);
+    run_after_bus_reset(rate_lo);
+  endtask
+
+  // hresetn alone just after a start and with a start pending
+  localparam int START_RESET_POINTS = 25;
+  localparam real START_RESET_STEP_NS = 4.0;
+
+  task automatic test_hresetn_start();
+    real pending_offsets [5];
+    watchdog_ns = 8.0e6;
+    power_on();
+    sink.stall_percent = 0;
+    run_after_bus_reset(0);
+
+    if (sweep_selected("same_rate"))
+      for (int point = 0; point < START_RESET_POINTS; point++)
+        start_then_bus_reset(0, 0, 2.0 + START_RESET_STEP_NS * point);
+
+    // every start changes the rate, alternately to half and to full rate
+    if (sweep_selected("rate_change"))
+      for (int point = 0; point < START_RESET_POINTS; point++)
+        start_then_bus_reset(point % 2, (point + 1) % 2, 2.0 + START_RESET_STEP_NS * point);
+
+    pending_offsets = '{2800.0, 40.0, 400.0, 1200.0, 6000.0};
+    if (sweep_selected("pending")) begin
+      foreach (pending_offsets[i])
+        pending_start_bus_reset(1, pending_offsets[i]);
+      pending_start_bus_reset(0, 2800.0);
+      pending_start_bus_reset(0, 400.0);
+    end
+    figure("bus_reset_idle_max_ns", bus_reset_idle_max);
+    figure("out_start_latency_cycles", sink.latency_max);
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("test=%s", test_name))
@@ -1763,6 +2250,8 @@
       "cases_2": test_cases_2();
       "model_cases": test_model_cases();
       "deep_queues": test_deep_queues();
+      "rate_switch": test_rate_switch();
+      "hresetn_start": test_hresetn_start();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
