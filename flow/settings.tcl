@@ -71,6 +71,7 @@ set synchronizer_first_stage {*sync_stage1*}
 set crossing_sources {
   u_ingress/wb_full_tgl* u_addrgen/wb_free_tgl* u_addrgen/rb_full_tgl* u_egress/rb_free_tgl*
   u_ahb/ctrl_enable* u_ahb/cfg_* u_ahb/edac_req_tgl* u_phy_if/edac_ack_tgl* u_phy_if/edac_data*
+  u_ingress/core_enable_ack* u_addrgen/enable_seen*
   u_ingress/core_run* u_ingress/core_idle* u_addrgen/mem_run* u_addrgen/mem_idle* u_sched/init_done*
   u_clock/core_slow_enable* u_ingress/line_err_gray* u_egress/underrun_gray* u_phy_if/uncorr_gray*
 }

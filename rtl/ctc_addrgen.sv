@@ -60,6 +60,7 @@ module ctc_addrgen (
   input  logic        init_done,
   input  logic        sched_empty,
   output logic        mem_run,
+  output logic        mem_enable_ack,
   output logic        mem_idle
 );
 
@@ -86,6 +87,7 @@ module ctc_addrgen (
   );
 
   assign start = enable_sync && !enable_seen;
+  assign mem_enable_ack = enable_seen;
 
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin

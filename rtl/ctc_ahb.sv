@@ -44,8 +44,10 @@ module ctc_ahb (
   output logic [12:0] cfg_mode,
   output logic [15:0] cfg_init_wait,
   input  logic        core_run,
+  input  logic        core_enable_ack,
   input  logic        core_idle,
   input  logic        mem_run,
+  input  logic        mem_enable_ack,
   input  logic        mem_idle,
   input  logic        init_done,
   input  logic        core_slow,
@@ -107,6 +109,14 @@ module ctc_ahb (
   ctc_cell_sync u_mem_idle_sync   (.clk(ahb_clk), .rst_n(ahb_rst_n), .d(mem_idle),     .q(mem_idle_sync));
   ctc_cell_sync u_init_done_sync  (.clk(ahb_clk), .rst_n(ahb_rst_n), .d(init_done),    .q(init_done_sync));
   ctc_cell_sync u_core_slow_sync  (.clk(ahb_clk), .rst_n(ahb_rst_n), .d(core_slow),    .q(core_slow_sync));
+
+  // The start acknowledges are not cleared by hresetn, so a start in flight
+  // when hresetn falls is still seen through.
+  logic core_ack_sync;
+  logic mem_ack_sync;
+
+  ctc_cell_sync u_core_ack_sync (.clk(ahb_clk), .rst_n(1'b1), .d(core_enable_ack), .q(core_ack_sync));
+  ctc_cell_sync u_mem_ack_sync  (.clk(ahb_clk), .rst_n(1'b1), .d(mem_enable_ack),  .q(mem_ack_sync));
 
   // The datapath resets cross inverted, so that the synchronizers' reset
   // value reads as "not in reset" and an hresetn alone raises no event. The
@@ -212,7 +222,8 @@ module ctc_ahb (
 
   // registers
   logic        ctrl_enable_reg;
-  logic        start_pending;
+  logic        enable_acked;
+  logic        cfg_reset_due;
   logic [3:0]  irq_status;
   logic [3:0]  irq_enable;
   logic [15:0] underruns;
@@ -240,7 +251,8 @@ module ctc_ahb (
   logic        geometry_checked;
   logic        geometry_legal_q;
 
-  assign status_idle = !ctrl_enable_reg && !start_pending && core_idle_sync && mem_idle_sync && !datapath_reset;
+  assign status_idle = !ctrl_enable_reg && !ctrl_enable && !core_ack_sync && !mem_ack_sync
+                    && core_idle_sync && mem_idle_sync && !datapath_reset && !cfg_reset_due;
 
   assign index_cfg       = data_index >= RegRate;
   assign geometry_blocks = ahb_hwdata[9:0];
@@ -422,21 +434,14 @@ module ctc_ahb (
   always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
       ctrl_enable_reg <= 1'b0;
-      start_pending   <= 1'b0;
       irq_status      <= '0;
       irq_enable      <= '0;
       ahb_irq         <= 1'b0;
     end else begin
       if (datapath_reset) begin
         ctrl_enable_reg <= 1'b0;
-        start_pending   <= 1'b0;
       end else if (write_allowed && (data_index == RegCtrl)) begin
         ctrl_enable_reg <= ahb_hwdata[0];
-        if (ahb_hwdata[0] && !ctrl_enable_reg) begin
-          start_pending <= 1'b1;
-        end
-      end else if (core_run_sync && mem_run_sync) begin
-        start_pending <= 1'b0;
       end
 
       if (write_allowed && (data_index == RegIrqStatus)) begin
@@ -453,13 +458,18 @@ module ctc_ahb (
     end
   end
 
-  // The run enable leaves from one register, so its synchronizers never see
-  // the two terms of the OR move apart.
-  always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
-    if (!ahb_rst_n) begin
+  // The run enable follows CTRL.ENABLE only once both domains acknowledge
+  // its present level, so each domain sees every start and every stop, and
+  // hresetn, which does not clear it, cannot cut a start short. A datapath
+  // reset, which the synchronizer of rst_mem_n shows from power-on, drops it
+  // at once.
+  assign enable_acked = ctrl_enable ? (core_ack_sync && mem_ack_sync) : (!core_ack_sync && !mem_ack_sync);
+
+  always_ff @(posedge ahb_clk) begin
+    if (datapath_reset) begin
       ctrl_enable <= 1'b0;
-    end else begin
-      ctrl_enable <= ctrl_enable_reg || start_pending;
+    end else if (enable_acked) begin
+      ctrl_enable <= ctrl_enable_reg;
     end
   end
 
@@ -496,12 +506,24 @@ module ctc_ahb (
   end
 
   // configuration registers
+  logic cfg_reset_now;
   logic cfg_window;
   logic cfg_clk;
 
-  // The gate also runs while the register file is in reset, so the bank takes
-  // its reset values on the clock even where the reset was low from the start.
-  assign cfg_window = (data_phase && data_write && index_cfg) || !bus_ready;
+  // The domains copy the bank between a rise of the run enable and their
+  // acknowledges, so hresetn resets it only once no start is in flight, and
+  // not while a datapath reset is seen, which may have cut a rise short.
+  assign cfg_reset_now = cfg_reset_due && enable_acked && !datapath_reset;
+
+  always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
+    if (!ahb_rst_n) begin
+      cfg_reset_due <= 1'b1;
+    end else if (cfg_reset_now) begin
+      cfg_reset_due <= 1'b0;
+    end
+  end
+
+  assign cfg_window = (data_phase && data_write && index_cfg) || cfg_reset_now;
 
   ctc_cell_icg u_cfg_gate (
     .clk         (ahb_clk),
@@ -510,8 +532,8 @@ module ctc_ahb (
     .gated_clk   (cfg_clk)
   );
 
-  always_ff @(posedge cfg_clk or negedge ahb_rst_n) begin
-    if (!ahb_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset_now) begin
       cfg_rate_lo      <= 1'b0;
       cfg_range_blocks <= 10'd32;
       cfg_pulse_groups <= 13'd4;
@@ -616,6 +638,15 @@ module ctc_ahb (
     else $error("hreadyout low outside a data phase");
   assert property (accept && !bus_ready |=> held_valid)
     else $error("transfer before the register file takes transfers not held");
+
+  // The domains copy the bank between a rise of the run enable and their
+  // acknowledges, hresetn or not.
+  assert property (@(posedge ahb_clk) disable iff (datapath_reset !== 1'b0)
+    ctrl_enable && !(core_ack_sync && mem_ack_sync)
+    |=> $stable({cfg_rate_lo, cfg_range_blocks, cfg_pulse_groups, cfg_t_rcd, cfg_t_rp, cfg_t_rrd,
+                 cfg_t_wr, cfg_t_ras, cfg_t_rc, cfg_t_rfc, cfg_t_mrd, cfg_t_refi, cfg_t_rtw,
+                 cfg_t_wtr, cfg_rd_latency, cfg_mode, cfg_init_wait}))
+    else $error("configuration changed while a domain may be copying it");
 
   // AHB-Lite: every slave drives HREADYOUT high and HRESP OKAY during reset
   assert property (@(posedge ahb_clk) disable iff (1'b0) !hresetn |-> ahb_hreadyout && !ahb_hresp)

@@ -24,6 +24,7 @@ module ctc_ingress (
   input  logic        egress_idle,
   output logic        core_rate_lo,
   output logic        core_run,
+  output logic        core_enable_ack,
   output logic        core_idle,
   output logic [3:0]  line_err_gray
 );
@@ -99,18 +100,23 @@ module ctc_ingress (
   assign start        = start_pending && !core_run && !core_clear;
   assign stop_request = stop_pending || !enable_sync;
 
-  // the edge detector is cleared with the domain, so a clear acts on run control as a reset does
+  // The edge detector is cleared with the domain, so a clear acts on run
+  // control as a reset does. The acknowledge to the register file gives the
+  // level of ENABLE once a start it brought has been taken.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      enable_last   <= 1'b0;
-      start_pending <= 1'b0;
-      stop_pending  <= 1'b0;
+      enable_last     <= 1'b0;
+      start_pending   <= 1'b0;
+      stop_pending    <= 1'b0;
+      core_enable_ack <= 1'b0;
     end else if (core_clear) begin
-      enable_last   <= 1'b0;
-      start_pending <= 1'b0;
-      stop_pending  <= 1'b0;
+      enable_last     <= 1'b0;
+      start_pending   <= 1'b0;
+      stop_pending    <= 1'b0;
+      core_enable_ack <= 1'b0;
     end else begin
       enable_last <= enable_sync;
+      core_enable_ack <= enable_sync && enable_last && (start || !start_pending);
       if (start) begin
         start_pending <= 1'b0;
       end else if (enable_sync && !enable_last) begin

@@ -6,6 +6,8 @@ module ctc_sched #(
   input  logic        mem_clear,
   input  logic        scan_en,
   input  logic        mem_slow,
+  input  logic        mem_rate_lo,
+  output logic        clock_rate_lo,
   input  logic        act_valid,
   input  logic [3:0]  act_t_rcd,
   input  logic [3:0]  act_t_rp,
@@ -67,14 +69,22 @@ module ctc_sched #(
   // The ns-based counters hold full-rate cycles and lose two per cycle at
   // half rate. A command may be registered at the next edge once the
   // remaining count is within the step of the cycle ending at that edge.
-  function automatic logic [5:0] count_down(input logic [5:0] value, input logic slow);
+  // A command is taken by the SDRAM five edges after the command register,
+  // 100 ns later at half rate and 50 ns later at full rate, so a switch to
+  // full rate brings commands registered on either side of it closer at the
+  // pins. The counters stop, and nothing expires, from the start that takes
+  // full rate until four cycles after the switch. The clock unit sees the new
+  // rate two cycles after the counters stop, so a command registered just
+  // before the hold is taken no sooner than any command before it, whose way
+  // may end in the 30 ns pause of the switch.
+  function automatic logic [5:0] count_down(input logic [5:0] value, input logic slow, input logic hold);
     logic [5:0] decrement;
-    decrement = slow ? 6'd2 : 6'd1;
+    decrement = hold ? 6'd0 : slow ? 6'd2 : 6'd1;
     count_down = (value > decrement) ? value - decrement : 6'd0;
   endfunction
 
-  function automatic logic expired(input logic [5:0] value, input logic slow);
-    expired = slow ? (value <= 6'd2) : (value <= 6'd1);
+  function automatic logic expired(input logic [5:0] value, input logic slow, input logic hold);
+    expired = !hold && (slow ? (value <= 6'd2) : (value <= 6'd1));
   endfunction
 
   function automatic logic [QUEUE_DEPTH-1:0] first_set(input logic [QUEUE_DEPTH-1:0] request);
@@ -165,29 +175,55 @@ module ctc_sched #(
   logic        read_bus_ok;
   logic        write_bus_ok;
 
+  // counter stop around a switch to full rate
+  logic        mem_slow_last;
+  logic [1:0]  switch_hold;
+  logic        timers_held;
+  logic        rate_lo_seen;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      mem_slow_last <= 1'b0;
+      switch_hold <= 2'd0;
+      rate_lo_seen <= 1'b0;
+      clock_rate_lo <= 1'b0;
+    end else begin
+      mem_slow_last <= mem_slow;
+      rate_lo_seen <= mem_rate_lo;
+      clock_rate_lo <= rate_lo_seen;
+      if (mem_slow_last && !mem_slow) begin
+        switch_hold <= 2'd3;
+      end else if (switch_hold != 2'd0) begin
+        switch_hold <= switch_hold - 2'd1;
+      end
+    end
+  end
+
+  assign timers_held = (mem_slow && !mem_rate_lo) || (mem_slow_last && !mem_slow) || (switch_hold != 2'd0);
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       open_now[b] = cmd_activate_bank[b] | (bank_open[b] & ~cmd_close_bank[b]);
       row_now[b] = cmd_activate_bank[b] ? cmd_addr : bank_row[b];
       wanted_now[b] = cmd_activate_bank[b] | (bank_wanted[b] & ~cmd_close_bank[b]);
-      rcd_ok[b] = expired(cmd_activate_bank[b] ? 6'(act_t_rcd) : 6'(rcd_count[b]), mem_slow);
-      rp_ok[b] = expired(cmd_close_bank[b] ? 6'(act_t_rp) : 6'(rp_count[b]), mem_slow);
-      ras_ok[b] = expired(cmd_activate_bank[b] ? 6'(act_t_ras) : 6'(ras_count[b]), mem_slow);
-      rc_ok[b] = expired(cmd_activate_bank[b] ? 6'(act_t_rc) : 6'(rc_count[b]), mem_slow);
+      rcd_ok[b] = expired(cmd_activate_bank[b] ? 6'(act_t_rcd) : 6'(rcd_count[b]), mem_slow, timers_held);
+      rp_ok[b] = expired(cmd_close_bank[b] ? 6'(act_t_rp) : 6'(rp_count[b]), mem_slow, timers_held);
+      ras_ok[b] = expired(cmd_activate_bank[b] ? 6'(act_t_ras) : 6'(ras_count[b]), mem_slow, timers_held);
+      rc_ok[b] = expired(cmd_activate_bank[b] ? 6'(act_t_rc) : 6'(rc_count[b]), mem_slow, timers_held);
       precharge_ok[b] = ras_ok[b]
                       & ~cmd_read_bank[b]
                       & (read_precharge_count[b] <= 4'd1)
                       & ~cmd_write_bank[b]
                       & (write_data_count[b] == 3'd0)
-                      & expired(6'(write_recovery_count[b]), mem_slow);
+                      & expired(6'(write_recovery_count[b]), mem_slow, timers_held);
     end
-    rrd_ok = expired(cmd_is_activate ? 6'(act_t_rrd) : 6'(rrd_count), mem_slow);
+    rrd_ok = expired(cmd_is_activate ? 6'(act_t_rrd) : 6'(rrd_count), mem_slow, timers_held);
     if (cmd_is_refresh) begin
-      busy_ok = expired(act_t_rfc, mem_slow);
+      busy_ok = expired(act_t_rfc, mem_slow, timers_held);
     end else if (cmd_is_load_mode) begin
-      busy_ok = expired(6'(act_t_mrd), mem_slow);
+      busy_ok = expired(6'(act_t_mrd), mem_slow, timers_held);
     end else begin
-      busy_ok = expired(busy_count, mem_slow);
+      busy_ok = expired(busy_count, mem_slow, timers_held);
     end
     read_bus_ok = ~cmd_is_column & (read_wait <= 5'd1);
     write_bus_ok = ~cmd_is_column & (write_wait <= 5'd1);
@@ -215,10 +251,10 @@ module ctc_sched #(
     end else begin
       bank_open <= open_now;
       for (int b = 0; b < 4; b++) begin
-        rcd_count[b] <= 4'(count_down(cmd_activate_bank[b] ? 6'(act_t_rcd) : 6'(rcd_count[b]), mem_slow));
-        rp_count[b] <= 4'(count_down(cmd_close_bank[b] ? 6'(act_t_rp) : 6'(rp_count[b]), mem_slow));
-        ras_count[b] <= 5'(count_down(cmd_activate_bank[b] ? 6'(act_t_ras) : 6'(ras_count[b]), mem_slow));
-        rc_count[b] <= 5'(count_down(cmd_activate_bank[b] ? 6'(act_t_rc) : 6'(rc_count[b]), mem_slow));
+        rcd_count[b] <= 4'(count_down(cmd_activate_bank[b] ? 6'(act_t_rcd) : 6'(rcd_count[b]), mem_slow, timers_held));
+        rp_count[b] <= 4'(count_down(cmd_close_bank[b] ? 6'(act_t_rp) : 6'(rp_count[b]), mem_slow, timers_held));
+        ras_count[b] <= 5'(count_down(cmd_activate_bank[b] ? 6'(act_t_ras) : 6'(ras_count[b]), mem_slow, timers_held));
+        rc_count[b] <= 5'(count_down(cmd_activate_bank[b] ? 6'(act_t_rc) : 6'(rc_count[b]), mem_slow, timers_held));
         if (cmd_read_bank[b]) begin
           read_precharge_count[b] <= 4'd7;
         end else if (read_precharge_count[b] != 4'd0) begin
@@ -230,16 +266,16 @@ module ctc_sched #(
         end else if (write_data_count[b] != 3'd0) begin
           write_data_count[b] <= write_data_count[b] - 3'd1;
         end else begin
-          write_recovery_count[b] <= 4'(count_down(6'(write_recovery_count[b]), mem_slow));
+          write_recovery_count[b] <= 4'(count_down(6'(write_recovery_count[b]), mem_slow, timers_held));
         end
       end
-      rrd_count <= 4'(count_down(cmd_is_activate ? 6'(act_t_rrd) : 6'(rrd_count), mem_slow));
+      rrd_count <= 4'(count_down(cmd_is_activate ? 6'(act_t_rrd) : 6'(rrd_count), mem_slow, timers_held));
       if (cmd_is_refresh) begin
-        busy_count <= count_down(act_t_rfc, mem_slow);
+        busy_count <= count_down(act_t_rfc, mem_slow, timers_held);
       end else if (cmd_is_load_mode) begin
-        busy_count <= count_down(6'(act_t_mrd), mem_slow);
+        busy_count <= count_down(6'(act_t_mrd), mem_slow, timers_held);
       end else begin
-        busy_count <= count_down(busy_count, mem_slow);
+        busy_count <= count_down(busy_count, mem_slow, timers_held);
       end
       if (cmd_is_read) begin
         read_wait <= 5'd7;
@@ -291,7 +327,7 @@ module ctc_sched #(
     interval_expired = interval_count <= interval_step;
     interval_decrement = interval_expired ? 16'd0 : interval_count - interval_step;
     interval_reload = 17'(interval_count) + 17'(act_t_refi) - 17'(interval_step);
-    init_precharge_fire = (init_state == INIT_POWER_UP) & interval_expired;
+    init_precharge_fire = (init_state == INIT_POWER_UP) & interval_expired & ~timers_held;
     init_refresh_fire = ((init_state == INIT_REFRESH_FIRST) & (&rp_ok) & busy_ok)
                       | ((init_state == INIT_REFRESH_SECOND) & busy_ok);
     init_load_mode_fire = (init_state == INIT_LOAD_MODE) & busy_ok;
@@ -332,7 +368,9 @@ module ctc_sched #(
           end
         end
         INIT_POWER_UP: begin
-          interval_count <= interval_decrement;
+          if (!timers_held) begin
+            interval_count <= interval_decrement;
+          end
           if (init_precharge_fire) begin
             init_state <= INIT_REFRESH_FIRST;
           end

@@ -70,6 +70,7 @@ module uvite_ctc #(
   logic ahb_rst_n;
   logic core_rate_lo;
   logic mem_rate_lo;
+  logic clock_rate_lo;
 
   // configuration from the register file
   logic        ctrl_enable;
@@ -162,9 +163,11 @@ module uvite_ctc #(
 
   // status
   logic        core_run;
+  logic        core_enable_ack;
   logic        core_idle;
   logic        egress_idle;
   logic        mem_run;
+  logic        mem_enable_ack;
   logic        mem_idle;
   logic        edac_req_tgl;
   logic        edac_ack_tgl;
@@ -185,7 +188,7 @@ module uvite_ctc #(
     .core_src_rst_n (core_src_rst_n),
     .mem_src_rst_n  (mem_src_rst_n),
     .core_rate_lo   (core_rate_lo),
-    .mem_rate_lo    (mem_rate_lo),
+    .mem_rate_lo    (clock_rate_lo),
     .core_src_clk   (core_src_clk),
     .mem_src_clk    (mem_src_clk),
     .core_clk       (core_clk),
@@ -240,6 +243,7 @@ module uvite_ctc #(
     .egress_idle      (egress_idle),
     .core_rate_lo     (core_rate_lo),
     .core_run         (core_run),
+    .core_enable_ack  (core_enable_ack),
     .core_idle        (core_idle),
     .line_err_gray    (line_err_gray)
   );
@@ -324,6 +328,7 @@ module uvite_ctc #(
     .init_done        (init_done),
     .sched_empty      (sched_empty),
     .mem_run          (mem_run),
+    .mem_enable_ack   (mem_enable_ack),
     .mem_idle         (mem_idle)
   );
 
@@ -335,6 +340,8 @@ module uvite_ctc #(
     .mem_clear     (mem_clear),
     .scan_en       (scan_en),
     .mem_slow      (mem_slow),
+    .mem_rate_lo   (mem_rate_lo),
+    .clock_rate_lo (clock_rate_lo),
     .act_valid     (act_valid),
     .act_t_rcd     (act_t_rcd),
     .act_t_rp      (act_t_rp),
@@ -489,8 +496,10 @@ module uvite_ctc #(
     .cfg_mode         (cfg_mode),
     .cfg_init_wait    (cfg_init_wait),
     .core_run         (core_run),
+    .core_enable_ack  (core_enable_ack),
     .core_idle        (core_idle),
     .mem_run          (mem_run),
+    .mem_enable_ack   (mem_enable_ack),
     .mem_idle         (mem_idle),
     .init_done        (init_done),
     .core_slow        (core_slow),

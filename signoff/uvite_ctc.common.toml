@@ -54,7 +54,6 @@ inc = ["tb"]
 plusargs = ["+test=hresetn_start"]
 timescale = "1ns/1ps"
 
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -85,7 +84,21 @@ scheme = "reset"
 modes = ["func_hi", "func_lo"]
 from = ["rst_core_n", "rst_mem_n"]
 to = ["u_reset.u_core_src_rstsync.*", "u_reset.u_mem_src_rstsync.*", "u_reset.u_core_rstsync.*", "u_reset.u_mem_rstsync.*"]
-reason = "asserted asynchronously at the pin and released through a two-stage synchronizer in each clock that it clears; hresetn, released synchronously to hclk as AHB-Lite gives it, is timed against hclk in these modes and is no crossing"
+reason = "asserted asynchronously at the pin and released through a two-stage synchronizer in each clock that it clears"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func_hi", "func_lo"]
+from = ["hresetn"]
+to = ["u_reset.u_ahb_rstsync.*"]
+reason = "asserted asynchronously at the pin and released through the register file's two-stage synchronizer; its release also has the north input budget, as AHB-Lite releases it synchronously to hclk"
+
+[[crossing]]
+scheme = "other"
+modes = ["func_hi", "func_lo"]
+from = ["hresetn"]
+to = ["u_ahb.held_*"]
+reason = "asserted asynchronously, it clears the four registers that hold a transfer taken before the register file leaves reset, which no other domain reads; its release is synchronous to hclk and timed with the north input budget"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -103,7 +116,13 @@ reason = "buffer hand-off toggles, one per write-buffer half and read-buffer slo
 scheme = "synchroniser"
 from = ["u_ahb.ctrl_enable"]
 to = ["u_ingress.u_enable_sync.sync_stage1", "u_addrgen.u_enable_sync.sync_stage1"]
-reason = "run enable, held high until both domains report that they run"
+reason = "run enable, held at each level until both domains acknowledge that level, and cleared neither by hresetn nor before a start has been taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.core_enable_ack", "u_addrgen.enable_seen"]
+to = ["u_ahb.u_core_ack_sync.sync_stage1", "u_ahb.u_mem_ack_sync.sync_stage1"]
+reason = "start acknowledges, levels that follow the run enable once each domain has taken the start it brought"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -123,7 +142,7 @@ reason = "EDAC read request and acknowledge toggles"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.cfg_*"]
-reason = "configuration, written only while the datapath is idle and loaded into each domain's own copy on the synchronized rising edge of the run enable"
+reason = "configuration, loaded into each domain's own copy only between a rise of the run enable and that domain's acknowledge; it is written only while the datapath is idle, and hresetn resets it only once both domains have acknowledged the run enable"
 
 [[crossing]]
 scheme = "qualified"
@@ -198,4 +217,13 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco-2_first_transfer_dropped.patch"
+fails = "bench"
+
+# the two functional faults of release 1.5, planted again
+[[fault]]
+patch = "tests/faults/f-1_switch_counts_run_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f-2_hresetn_cuts_start.patch"
 fails = "bench"
