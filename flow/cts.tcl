@@ -631,11 +631,57 @@ dict for {mode registers} $offsets {
     puts "cts: dr10 $mode $register [format %+.3f $offset] ns from the mean of its clock's registers (placement with the routed shift, slow)"
   }
 }
+proc stepped_margin {statistics shifts} {
+  set margin 0.0
+  foreach step [list $::clock_enable_step -$::clock_enable_step] {
+    set stepped [dict map {register shift} $shifts {set step}]
+    set margin [expr {max($margin, [worst_offset [enable_offsets $statistics $stepped]])}]
+  }
+  return $margin
+}
 set worst [worst_offset $offsets]
-set margin 0.0
-foreach step [list $clock_enable_step -$clock_enable_step] {
-  set stepped [dict map {register shift} $shifts {set step}]
-  set margin [expr {max($margin, [worst_offset [enable_offsets $statistics $stepped]])}]
+set margin [stepped_margin $statistics $shifts]
+
+# The taps lie a chain buffer apart. Where that leaves the limits missed, an
+# enable whose offsets lean early in every mode takes one more buffer ahead of
+# its head, which moves it later in all of them. The buffer drives the head
+# alone, so it adds little more than its own delay.
+if {$worst > $clock_enable_offset_limit || $margin > $clock_enable_step_limit} {
+  set trimmed 0
+  foreach {register leg clock_pin head} $branches {
+    set lean [expr {([tcl::mathfunc::min {*}[dict values [dict map {mode registers} $offsets {dict get $registers $register}]]] \
+                   + [tcl::mathfunc::max {*}[dict values [dict map {mode registers} $offsets {dict get $registers $register}]]]) / 2.0}]
+    if {$lean > -$clock_enable_trim_lean} {
+      continue
+    }
+    set tap [[$head findITerm A] getNet]
+    set trim [odb::dbInst_create $block [$db findMaster $clock_enable_trim] clkbuf_enable_${register}_trim]
+    set trimmed_net [odb::dbNet_create $block clknet_enable_${register}_trim]
+    $trimmed_net setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$trim findITerm A] connect $tap
+    [$trim findITerm X] connect $trimmed_net
+    [$head findITerm A] connect $trimmed_net
+    lassign [center $head] x y
+    $trim setLocation $x $y
+    $trim setPlacementStatus PLACED
+    puts "cts: $register leans [format %+.3f $lean] ns, one $clock_enable_trim ahead of its head"
+    incr trimmed
+  }
+  if {$trimmed > 0} {
+    global_connect
+    detailed_placement
+    set measured [measure_modes {u_clock/u_core_rate_mux/u_cell/X clk_core_d2 u_clock/u_mem_rate_mux/u_cell/X clk_mem_d2}]
+    set statistics [enable_statistics $measured]
+    set offsets [enable_offsets $statistics $shifts]
+    dict for {mode registers} $offsets {
+      dict for {register offset} $registers {
+        puts "cts: dr10 $mode $register [format %+.3f $offset] ns from the mean of its clock's registers (trimmed, placement with the routed shift, slow)"
+      }
+    }
+    set worst [worst_offset $offsets]
+    set margin [stepped_margin $statistics $shifts]
+  }
 }
 puts "cts: clock-enable offsets within [format %.3f $worst] ns of their clocks' means (limit $clock_enable_offset_limit ns), [format %.3f $margin] ns with a builder step either way (limit $clock_enable_step_limit ns)"
 if {$worst > $clock_enable_offset_limit || $margin > $clock_enable_step_limit} {

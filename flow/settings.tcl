@@ -85,8 +85,12 @@ set clock_unit_height 26.46
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# At a 60 um span the leaf clusters held 3.7 sinks on average, and the memory
+# tree's latest register sat nine buffers below the rate mux (DR-12 tree
+# 1.578 ns with the fill, against 1.565). A 90 um span fills them to eight
+# more often and takes a level off.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 90
 set cts_max_skew 0.3
 # Largest load in pF at placement for each tree buffer size, and the size
 # that takes over. Placement parasitics give about half the routed load of a
@@ -125,6 +129,8 @@ set clock_enable_span 600.0
 set clock_enable_step 0.15
 set clock_enable_offset_limit 0.4
 set clock_enable_step_limit 0.5
+set clock_enable_trim sg13g2_buf_2
+set clock_enable_trim_lean 0.04
 # Routed, the domain trees' mean arrival came later against the branches than
 # placement parasitics gave: the func_hi offsets of the core enables moved
 # from -0.277 to -0.358 ns at sign-off and -0.380 ns in the project's
