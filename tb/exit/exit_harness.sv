@@ -27,7 +27,7 @@ module exit_harness;
   wire core_clk = uvite_ctc_tb.dut.\u_clock/u_core_rate_mux/u_cell .X;
   wire mem_clk = uvite_ctc_tb.dut.\u_clock/u_mem_rate_mux/u_cell .X;
   wire core_rate_lo = uvite_ctc_tb.dut.\u_ingress/rate_lo ;
-  wire mem_rate_lo = uvite_ctc_tb.dut.\u_addrgen/mem_rate_lo ;
+  wire mem_rate_lo = uvite_ctc_tb.dut.\u_sched/clock_rate_lo ;
   wire core_slow = uvite_ctc_tb.dut.\u_clock/core_slow_enable ;
   wire mem_slow = uvite_ctc_tb.dut.\u_clock/mem_slow_enable ;
 `else
@@ -160,9 +160,9 @@ module exit_harness;
   int arrival_edges [3] = '{0, 0, 0};
 
 `ifdef EXIT_NETLIST
-  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/g_gray_sync[0].u_uncorr_sync/sync_stage2$_DFF_PP0_ .CLK,
-                           uvite_ctc_tb.dut.\u_sched/g_queue[0].g_entry[14].bank_stored[0]$_DFF_P_ .CLK,
-                           uvite_ctc_tb.dut.\u_rbuf/g_capture[0].captured[16]$_DFF_P_ .CLK};
+  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/g_gray_sync[0].u_uncorr_sync/sync_stage1$_DFF_PP0_ .CLK,
+                           uvite_ctc_tb.dut.\u_addrgen/read_block[0]$_DFFE_PP0P_ .CLK,
+                           uvite_ctc_tb.dut.\u_ingress/group[0]$_DFFE_PP1P_ .CLK};
 
   for (genvar clock = 0; clock < 3; clock++) begin : g_arrival
     realtime last_pad_rise;
