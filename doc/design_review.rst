@@ -760,3 +760,54 @@ release 1.2 before the work started.
        every layer's density read before the choice (run r24).
      - ``make fill-clock-bad``; ``make clock-tree`` on the fill extraction;
        the density decks on the release GDS of 1.5
+
+Release 1.6 change
+------------------
+
+Two functional faults of release 1.5 were found by working legal inputs
+through the RTL against the Uvite-CTC interface document (Registers, Starting
+and stopping, Resets). Both are mended in the RTL of release 1.6, which is laid
+out anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F-1
+     - high
+     - The ns-based counters count between command-register edges, and every
+       command is taken by the SDRAM five edges later. A switch from half to
+       full rate between two commands shortens the second command's way to
+       the SDRAM by up to 50 ns, so AUTO REFRESH can follow PRECHARGE ALL by 130 ns
+       against a tRP of 150 ns, and LOAD MODE REGISTER can follow AUTO
+       REFRESH by 190 ns against a tRFC of 200 ns, during a refresh or the
+       initialization. Write recovery has the same fault.
+     - From the start that takes full rate until three full-rate cycles
+       after the switch, the counters hold and none lets a command through,
+       and the clock unit takes the new rate a cycle after the hold begins,
+       so no command is registered while its way to the SDRAM spans the
+       switch (specification, Scheduler).
+     - bench run ``rate_switch``; planted as
+       ``tests/faults/f-1_switch_counts_run_on.patch``
+   * - F-2
+     - high
+     - ``hresetn`` cleared the run enable, the register file's start flag
+       and the *cfg* bank at once. ``hresetn`` within about 100 ns of an
+       ENABLE write could start the core domain alone, or let the memory
+       domain take the reset values of GEOMETRY, and ``hresetn`` with a
+       start pending in the core domain let that start take RATE's reset
+       value at the frame end.
+     - The run enable follows CTRL.ENABLE only while both domains
+       acknowledge its level, and neither it nor the acknowledges are
+       cleared by ``hresetn``. The core domain acknowledges a start only
+       once it has taken it. The *cfg* bank takes its reset values only
+       while the enable and both acknowledges agree (specification, Run
+       control).
+     - bench run ``hresetn_start``; planted as
+       ``tests/faults/f-2_hresetn_cuts_start.patch``; sign-off's
+       ``crossings`` with the new reasons

@@ -926,7 +926,8 @@ again and the range compressor must restart at pulse 0 of a frame.
 ``rst_core_n`` leaves the SDRAM refresh running, and ``rst_mem_n`` makes the
 block initialize the SDRAM again at the next start. ``hresetn`` alone stops
 the datapath at the next frame boundary and leaves the domains' configuration
-unchanged.
+unchanged. A start under way when ``hresetn`` falls is completed first, by
+both domains and with the values written before it.
 
 In release 1.1 ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the
 moment ``hresetn`` falls until it rises, as AHB-Lite requires of a slave in

@@ -260,7 +260,8 @@ set. On a read the syndrome is the received check bits XOR the check bits
 computed from the received data. A zero syndrome is a clean word. A syndrome
 equal to some ``h(i)`` or to a single bit ``2^j`` is a single error, which is
 corrected and counted as corrected. Any other syndrome is counted as
-uncorrectable, and the data is passed on uncorrected.
+uncorrectable, and the data is passed on uncorrected. Words that arrive after
+a datapath reset has cut their read are not counted.
 
 Initialization. After ``rst_mem_n`` the memory domain waits for its first
 start (CTRL.ENABLE set), takes its configuration, raises ``phy_cke``, waits
@@ -269,9 +270,15 @@ commands and LOAD MODE REGISTER with MODE, each separated by its timing
 parameter. Later starts do not initialize again. From the end of
 initialization a refresh is requested every T_REFI, whatever the state of the
 datapath, until the next ``rst_mem_n``. Each AUTO REFRESH follows its request
-within ``W = max(30 + T_WR + T_RP, T_RAS + T_RP, T_RC, T_RFC) + 2`` full-rate
-cycles at either rate (36 cycles, 360 ns, with the reset values), the time to
-let a running burst finish and close the banks. The average interval is T_REFI,
+within ``W = max(30 + T_WR + T_RP, T_RAS + T_RP, T_RC, T_RFC + T_RP) + 2``
+full-rate cycles at either rate (36 cycles, 360 ns, with the reset values), the
+time to let a running burst finish and close the banks. When T_REFI is below
+about T_RFC + T_RP, a request can arrive while the previous AUTO REFRESH is
+still within tRFC. The block then waits tRFC, issues PRECHARGE ALL, waits tRP
+and issues AUTO REFRESH, so back-to-back refreshes come T_RFC + T_RP apart. A
+switch from half to full rate adds up to 140 ns to W. Refresh
+requests and INIT_DONE are timed at the command register, four memory-domain
+edges ahead of the pins. The average interval is T_REFI,
 and no interval exceeds T_REFI + W. When T_REFI is shorter than W, a request
 that arrives while the previous one waits is merged with it, and the average
 interval can exceed T_REFI. The first request comes T_REFI after the end of
@@ -288,7 +295,9 @@ with no wait state, with two exceptions. A write to GEOMETRY takes one wait
 state, in which its range is checked. A read of EDAC takes wait states until the
 memory domain answers (eight ``hclk`` cycles or fewer while ``clk_mem`` runs).
 An ERROR response is the usual two cycles: ``ahb_hreadyout`` low with
-``ahb_hresp`` high, then both high. A write that gets ERROR changes nothing.
+``ahb_hresp`` high, then both high. A GEOMETRY value out of range gets its
+wait state and then the two ERROR cycles. A transfer that gets ERROR changes
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +415,9 @@ Unused bits read as 0 and are ignored on write.
 SDRAM timing parameters. T_RCD, T_RP, T_RRD, T_WR, T_RAS, T_RC, T_RFC, T_MRD,
 T_REFI and INIT_WAIT count full-rate memory cycles of 10 ns, whatever the rate:
 at half rate the block waits the same time in nanoseconds, rounded up to whole
-cycles. The reset values suit a 100 MHz part with CAS latency 3 (20 ns tRCD,
+cycles. Every spacing holds at the pins across a rate switch: from a start
+that takes full rate until three full-rate cycles after the switch, 140 ns,
+the block registers no command that these parameters guard. The reset values suit a 100 MHz part with CAS latency 3 (20 ns tRCD,
 tRP, tRRD and tWR, 50 ns tRAS, 70 ns tRC and tRFC, 7.8 us refresh). T_WR counts
 from the last write word. T_RTW and T_WTR are the least number of memory-domain
 cycles from a READ to the next WRITE and from a WRITE to the next READ, at
@@ -427,28 +438,42 @@ read that the memory domain answers.
 
 Starting and stopping. Setting CTRL.ENABLE starts both domains. Each takes a
 copy of the *cfg* registers, switches its clock to the rate in RATE, and runs.
+The ports can take their first transfers at the old rate, before the switch
+completes.
 Clearing CTRL.ENABLE stops the west port at the next frame boundary. The stored
 frames still drain through the east port, and STATUS.IDLE rises when they have
 left. A cleared CTRL.ENABLE takes effect only after both domains have seen the
 start that came before it, so a short pulse on ENABLE cannot leave a domain
-half started.
+half started, and a set CTRL.ENABLE takes effect only after both domains have
+seen the stop before it.
 
 Resets. ``hresetn`` resets the register file, so CTRL.ENABLE falls and the
-datapath stops in the orderly way above. It clears UNDERRUNS, LINE_ERRORS and
+datapath stops in the orderly way above. A start under way when ``hresetn``
+falls is first taken by both domains, with the values written before it. The
+*cfg* registers take their reset values once no start is under way and no
+datapath reset is seen, and until then they keep their values and
+STATUS.IDLE stays low. ``hresetn`` clears UNDERRUNS, LINE_ERRORS and
 IRQ_STATUS; events counted before it are not counted again after it, and
-events in the first four ``hclk`` cycles after it are not counted. The copies of the configuration that
-the domains use are not reset by ``hresetn``. A reset of either datapath domain
+events in the first four ``hclk`` cycles after it may or may not be counted.
+The copies of the configuration that the domains use are not reset by
+``hresetn``. A reset of either datapath domain
 empties the whole datapath (both write-buffer halves, both read-buffer slots,
 the queues and the frame regions) and stops it. CTRL.ENABLE is then cleared and
 IRQ_STATUS.DATAPATH_RESET set, so software must set ENABLE again to restart,
-and the range compressor restarts at pulse 0. ``rst_core_n`` leaves the SDRAM
+and the range compressor restarts at pulse 0. While STATUS.CORE_RESET or
+MEM_RESET is high, CTRL.ENABLE stays 0 and a write of 1 has no effect. After a
+reset of its domain, the domain clock runs at full rate until the next start.
+Events less than four ``hclk`` cycles before a datapath reset is asserted may
+go uncounted, and an uncorrectable word that reaches the pins less than 80 ns
+before it at half rate. ``rst_core_n`` leaves the SDRAM
 initialization and refresh running. ``rst_mem_n`` initializes the SDRAM again
 at the next start. An EDAC read while ``rst_mem_n`` is asserted is answered
 with 0 and at most two wait states, and sets STATUS.EDAC_STALE. A strobe on
 ``out_block_start`` while a datapath reset is asserted, and until the core
 domain has left it (within four core-domain cycles of the reset pin rising), is
 ignored and is not counted in UNDERRUNS. From ``rst_mem_n``
-until the first PRECHARGE ALL the command pins carry NOP with ``phy_cke`` low.
+until the first PRECHARGE ALL the command pins carry NOP, with ``phy_cke`` low
+until initialization starts.
 IRQ_STATUS.DATAPATH_RESET is set by a datapath reset seen while the register
 file is out of reset, so a power-on reset that releases ``hresetn`` last does
 not set it.
@@ -514,7 +539,8 @@ ready register rises at edge 3. A transfer with wait states of its own adds
 them after those of the table. A GEOMETRY write taken at edges 1 to 4
 completes at edge 6, with 4, 3, 2 or 1 wait states. An ERROR response has
 its first cycle in the cycle that ends at edge 5 and its second in the cycle
-that ends at edge 6. An EDAC read waits for the memory domain as usual, with
+that ends at edge 6, except an out-of-range GEOMETRY write, whose ERROR
+follows its wait state. An EDAC read waits for the memory domain as usual, with
 its request sent at edge 4.
 
 A transfer in progress when ``hresetn`` falls is abandoned in both releases,

@@ -193,6 +193,29 @@ memory-domain cycles (8 after a READ, 7 after a WRITE), then, after a WRITE,
 T_WR full-rate cycles stepped by ``mem_slow``. A single counter of 7 + T_WR
 stepping by two at half rate would let PRECHARGE cut a write burst.
 
+A command reaches the pins four edges after the command register, and the
+SDRAM takes it at the next memory-interface edge, so it is taken five edges
+after the command register, 100 ns later at half rate and 50 ns later at full
+rate. Across a switch from half to full rate, a command whose five edges fall
+before the switch is therefore taken up to 50 ns later, relative to the
+command register, than one whose edges fall after it, and a count taken
+between command-register edges would come out up to 50 ns short at the
+SDRAM. The ns-based counters other than the refresh interval hold their
+values, and none of them lets a command through, from the edge at which the
+memory domain takes full rate while ``mem_slow`` is high, over the half-rate
+cycles to the switch, the pause of the switch (``mem_slow`` falling, 30 ns)
+and three full-rate cycles after it. The clock unit receives the rate from a
+register of the scheduler (``clock_rate_lo``), two cycles after the memory
+domain takes it, so four half-rate edges and the pause separate the start
+from the first full-rate edge. A command registered before the start is
+taken 100 ns after its register edge, and one registered at the edge of the
+start 110 ns after it, since its last edge ends the pause. No command is
+registered during the hold, and every command after it has 140 ns more than
+its count, against at most 60 ns lost. The hold delays a command by at most
+140 ns. Write recovery is held with the others. A switch from full to
+half rate only adds time at the SDRAM. Refresh requests and INIT_DONE are
+timed at the command register, four memory-domain edges ahead of the pins.
+
 In each cycle the scheduler checks every entry against the bank table and the
 bus timer and picks one command, in this priority:
 
@@ -319,7 +342,8 @@ synchronizers, so every register is clocked by ``scan_clk`` in ``scan_shift``.
 ``hclk`` has its own test mux.
 
 The rate select of each domain is the domain's own copy of RATE, taken at start
-(``core_rate_lo``, ``mem_rate_lo``). ``core_slow`` and ``mem_slow`` are the
+(``core_rate_lo``), and in the memory domain the scheduler's copy of it two
+cycles later (``clock_rate_lo``, see Scheduler). ``core_slow`` and ``mem_slow`` are the
 slow legs' enable registers, which show which rate the next domain edge
 belongs to. The memory-domain timers use ``mem_slow`` to choose their step.
 
@@ -458,13 +482,31 @@ domain. On its rising edge a domain loads its copy of the configuration
 (``ctc_ingress`` for the core domain: geometry and rate; ``ctc_addrgen`` for the
 memory domain: geometry, rate, SDRAM timing, read latency, mode and
 initialization wait) and sets its run flag (``core_run``, ``mem_run``). The
-copies are under the domain's own reset, not ``hresetn``. The register file
-drives ``ctrl_enable`` from one register, held high after a start until both
-run flags have been seen, so that a short ENABLE pulse cannot start one domain
-only. The memory domain loads its copy in its own clock from register-file
-values that cannot change from the moment ENABLE is set, and the scheduler
+copies are under the domain's own reset, not ``hresetn``. The scheduler
 takes each timing value at the start of the interval that it times, so a new
-value takes effect with the next interval. The scheduler starts
+value takes effect with the next interval.
+
+The register file drives ``ctrl_enable`` from one register, which follows
+CTRL.ENABLE only while both domains acknowledge its present level. Each
+domain returns a level through a synchronizer into ``hclk``. The memory
+domain returns ``enable_seen``, which rises at the edge at which it loads its
+copy. The core domain returns ``core_enable_ack``, high while its synchronized
+ENABLE is high and no start is pending in the domain, so it rises at the edge
+at which the core domain loads its copy. ``ctrl_enable`` therefore rises only
+after both domains have seen it low, and falls only after both have taken the
+start that it brought. A short ENABLE pulse cannot start one domain only, and
+every stop is seen by both. ``ctrl_enable`` and the two acknowledge
+synchronizers are not cleared by ``hresetn``. A datapath reset, seen through
+the status synchronizers, drops ``ctrl_enable`` at once, and the
+synchronizer of ``rst_mem_n`` clears it at power-on.
+
+The domains copy the *cfg* registers only between a rise of ``ctrl_enable``
+and their acknowledge, so the bank must not change in that window. Software
+writes it only while STATUS.IDLE is high. ``hresetn`` does not reset the bank
+itself. It leaves a reset due, which the bank takes at the first ``hclk`` edge
+at which ``ctrl_enable`` and both acknowledges agree and no datapath reset is
+seen, because a datapath reset can cut a rise of ``ctrl_enable`` short while a
+domain is still taking it. The scheduler starts
 initialization the first time ``act_valid`` rises after ``rst_mem_n``. A start
 seen while the domain's clear is high loads the configuration but does not set
 the run flag.
@@ -488,8 +530,9 @@ write-buffer halves are owned by ingress and empty, both read-buffer slots are
 owned by the memory side, and egress holds nothing. ``mem_idle`` is high when
 the memory domain is not running, every half and slot is owned by the other
 side or empty, both frame regions are read out, the queues are empty and no
-burst is in flight. STATUS.IDLE is CTRL.ENABLE low, no start pending, and both
-synchronized idles high.
+burst is in flight. STATUS.IDLE is CTRL.ENABLE low, ``ctrl_enable`` and both
+acknowledges low, no reset of the *cfg* bank due, no datapath reset seen, and
+both synchronized idles high.
 
 The Gray event counters are reset by ``rst_core_n`` (underruns, line errors)
 and ``rst_mem_n`` (uncorrectable words) only, and the register file ignores
@@ -893,15 +936,16 @@ source, so they are timed as ordinary paths and are not crossings.
      - to
      - scheme
      - reason
-   * - ``rst_core_n``, ``rst_mem_n``, and ``hresetn`` in release 1.0
+   * - ``rst_core_n``, ``rst_mem_n``, ``hresetn``
      - reset synchronizers in each clock that they clear
      - reset
      - asserted asynchronously, released through two stages
-   * - ``hresetn``, release 1.1
-     - the ``hclk`` reset synchronizer and the held-transfer registers
-     - none in ``func_hi`` and ``func_lo``
-     - released synchronously to ``hclk`` as AHB-Lite gives it, so it is
-       timed against ``hclk`` there and is no crossing
+   * - ``hresetn``
+     - the held-transfer registers
+     - other
+     - asserted asynchronously; released synchronously to ``hclk`` as
+       AHB-Lite gives it, and timed against ``hclk`` with the north input
+       budget
    * - ``rst_mem_n``, ``rst_core_n``
      - the other datapath domain's clear synchronizer
      - synchroniser
@@ -921,7 +965,11 @@ source, so they are timed as ordinary paths and are not crossings.
    * - ``ctrl_enable`` (``hclk``, one register)
      - enable synchronizers in ``ctc_ingress`` and ``ctc_addrgen``
      - synchroniser
-     - run enable, held until both domains report that they run
+     - run enable, held at each level until both domains acknowledge it
+   * - ``core_enable_ack`` (core), ``enable_seen`` (memory)
+     - acknowledge synchronizers in ``ctc_ahb``
+     - synchroniser
+     - levels that follow the run enable once the domain has taken it
    * - ``core_run``, ``core_idle``, ``mem_run``, ``mem_idle``, ``init_done``,
        the core slow-leg enable
      - status synchronizers in ``ctc_ahb``
@@ -938,8 +986,9 @@ source, so they are timed as ordinary paths and are not crossings.
    * - ``cfg_*`` (``hclk``)
      - configuration copies in ``ctc_ingress`` and ``ctc_addrgen``
      - qualified
-     - written only while idle, loaded on the synchronized rising edge of the
-       run enable
+     - loaded on the synchronized rising edge of the run enable, before the
+       domain's acknowledge; written only while idle, and reset after
+       ``hresetn`` only while ``ctrl_enable`` and both acknowledges agree
    * - ``edac_data`` (memory)
      - EDAC capture register in ``ctc_ahb``
      - qualified
