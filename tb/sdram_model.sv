@@ -165,11 +165,30 @@ module sdram_model
     return (interval_grace > t_refi_ns + refresh_slack_ns) ? interval_grace : t_refi_ns + refresh_slack_ns;
   endfunction
 
+  // The block times each interval with the value it held when the interval
+  // began, so an interval that began before the block can have taken a new
+  // configuration is judged against the lower of the two values.
+  localparam real CONFIG_GRACE_NS = 200.0;
+  real config_time = NEVER;
+  real old_t_rp_ns;
+  real old_t_rfc_ns;
+  real old_t_mrd_ns;
+  real old_init_wait_ns;
+
+  function automatic real limit_since(real since, real limit, real old);
+    return (since < config_time + CONFIG_GRACE_NS && old < limit) ? old : limit;
+  endfunction
+
   function automatic void take_config();
     real old_refi;
     real old_limit;
     old_refi = t_refi_ns;
     old_limit = t_refi_ns + refresh_slack_ns;
+    old_t_rp_ns = t_rp_ns;
+    old_t_rfc_ns = t_rfc_ns;
+    old_t_mrd_ns = t_mrd_ns;
+    old_init_wait_ns = init_wait_ns;
+    config_time = $realtime;
     set_config(pending);
     if (t_refi_ns != old_refi) begin
       interval_grace = (init_state == READY) ? interval_start + old_limit - $realtime : 0.0;
@@ -191,7 +210,7 @@ module sdram_model
     init_wait_ns = full_rate_ns(c.init_wait);
     refresh_slack_ns = 10.0 * (max4(30 + one_if_zero(c.t_wr) + one_if_zero(c.t_rp),
                                     one_if_zero(c.t_ras) + one_if_zero(c.t_rp), one_if_zero(c.t_rc),
-                                    one_if_zero(c.t_rfc)) + 2);
+                                    one_if_zero(c.t_rfc) + one_if_zero(c.t_rp)) + 2);
     t_rtw = (c.t_rtw < 8) ? 8 : c.t_rtw;
     t_wtr = (c.t_wtr < 8) ? 8 : c.t_wtr;
     rd_latency = c.rd_latency;
@@ -510,12 +529,14 @@ module sdram_model
     order_activate(bank, row);
     if (bank_open[bank])
       error($sformatf("ACTIVATE to bank %0d, which holds row %0d open", bank, bank_row[bank]));
-    check_gap(pre_time[bank], t_rp_ns, $sformatf("PRECHARGE to ACTIVATE of bank %0d (tRP)", bank));
+    check_gap(pre_time[bank], limit_since(pre_time[bank], t_rp_ns, old_t_rp_ns),
+              $sformatf("PRECHARGE to ACTIVATE of bank %0d (tRP)", bank));
     check_gap(act_time[bank], t_rc_ns, $sformatf("ACTIVATE to ACTIVATE of bank %0d (tRC)", bank));
     if (last_act_bank != bank)
       check_gap(last_act_time, t_rrd_ns, $sformatf("ACTIVATE of bank %0d to ACTIVATE of bank %0d (tRRD)",
                                                    last_act_bank, bank));
-    check_gap(refresh_time, t_rfc_ns, $sformatf("AUTO REFRESH to ACTIVATE of bank %0d (tRFC)", bank));
+    check_gap(refresh_time, limit_since(refresh_time, t_rfc_ns, old_t_rfc_ns),
+              $sformatf("AUTO REFRESH to ACTIVATE of bank %0d (tRFC)", bank));
     if (last_act_time < refresh_time && init_state == READY && now - refresh_time < refresh_to_activate_min)
       refresh_to_activate_min = now - refresh_time;
     if (last_act_time < refresh_time) begin
@@ -620,8 +641,9 @@ module sdram_model
       if (pre_time[b] > pre_time[latest])
         latest = b;
     end
-    check_gap(pre_time[latest], t_rp_ns, $sformatf("PRECHARGE of bank %0d to AUTO REFRESH (tRP)", latest));
-    check_gap(refresh_time, t_rfc_ns, "AUTO REFRESH to AUTO REFRESH (tRFC)");
+    check_gap(pre_time[latest], limit_since(pre_time[latest], t_rp_ns, old_t_rp_ns),
+              $sformatf("PRECHARGE of bank %0d to AUTO REFRESH (tRP)", latest));
+    check_gap(refresh_time, limit_since(refresh_time, t_rfc_ns, old_t_rfc_ns), "AUTO REFRESH to AUTO REFRESH (tRFC)");
     if (init_state == READY && now - refresh_time < refresh_gap_min)
       refresh_gap_min = now - refresh_time;
     if (init_state == READY && now - interval_start > interval_limit() + EPS && !refresh_late)
@@ -657,7 +679,8 @@ module sdram_model
       end
       WAIT_PRECHARGE: begin
         if (code == 4'b0010 && address[10]) begin
-          check_gap(cke_time, init_wait_ns, "CKE high to the first PRECHARGE ALL (INIT_WAIT)");
+          check_gap(cke_time, limit_since(cke_time, init_wait_ns, old_init_wait_ns),
+                    "CKE high to the first PRECHARGE ALL (INIT_WAIT)");
           for (int b = 0; b < 4; b++)
             pre_time[b] = now;
           init_state = WAIT_REFRESH1;
@@ -676,7 +699,8 @@ module sdram_model
       WAIT_MODE: begin
         if (code == 4'b0000) begin
           mode_loads++;
-          check_gap(refresh_time, t_rfc_ns, "AUTO REFRESH to LOAD MODE REGISTER (tRFC)");
+          check_gap(refresh_time, limit_since(refresh_time, t_rfc_ns, old_t_rfc_ns),
+                    "AUTO REFRESH to LOAD MODE REGISTER (tRFC)");
           if (bank != 0)
             error($sformatf("LOAD MODE REGISTER with bank %0d", bank));
           if (address[2:0] != 3'd3 || address[3])
@@ -696,7 +720,8 @@ module sdram_model
         end
       end
       READY: begin
-        check_gap(mode_time, t_mrd_ns, "LOAD MODE REGISTER to the next command (tMRD)");
+        check_gap(mode_time, limit_since(mode_time, t_mrd_ns, old_t_mrd_ns),
+                  "LOAD MODE REGISTER to the next command (tMRD)");
         case (code)
           4'b0011: do_activate(bank, int'(address));
           4'b0101: do_column(0, bank, address);
@@ -705,7 +730,8 @@ module sdram_model
             if (address[10]) begin
               if (burst_running())
                 error($sformatf("PRECHARGE ALL cuts the burst of cycle %0d", burst_cycle));
-              check_gap(refresh_time, t_rfc_ns, "AUTO REFRESH to PRECHARGE ALL (tRFC)");
+              check_gap(refresh_time, limit_since(refresh_time, t_rfc_ns, old_t_rfc_ns),
+                        "AUTO REFRESH to PRECHARGE ALL (tRFC)");
               // tRP starts for closed banks too, as the refresh sequence waits tRP after every PRECHARGE ALL
               for (int b = 0; b < 4; b++) begin
                 close_bank(b, "PRECHARGE ALL");
