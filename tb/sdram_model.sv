@@ -167,16 +167,28 @@ module sdram_model
 
   // The block times each interval with the value it held when the interval
   // began, so an interval that began before the block can have taken a new
-  // configuration is judged against the lower of the two values.
-  localparam real CONFIG_GRACE_NS = 200.0;
+  // configuration is judged against the lower of the two values. The block
+  // has taken it once the bench sees MEM_RUN, and a command registered
+  // before that reaches the pins at most 110 ns later.
+  localparam real CONFIG_GRACE_NS = 400.0;
+  localparam real COMMAND_WAY_NS = 150.0;
   real config_time = NEVER;
+  real config_seen_time = NEVER;
   real old_t_rp_ns;
   real old_t_rfc_ns;
   real old_t_mrd_ns;
   real old_init_wait_ns;
 
   function automatic real limit_since(real since, real limit, real old);
-    return (since < config_time + CONFIG_GRACE_NS && old < limit) ? old : limit;
+    real window_end;
+    window_end = config_time + CONFIG_GRACE_NS;
+    if (config_seen_time + COMMAND_WAY_NS > window_end)
+      window_end = config_seen_time + COMMAND_WAY_NS;
+    return (since < window_end && old < limit) ? old : limit;
+  endfunction
+
+  function automatic void config_seen();
+    config_seen_time = $realtime;
   endfunction
 
   function automatic void take_config();

@@ -89,6 +89,7 @@
     ahb.write(REG_CTRL, 32'h1);
     wait_status(ST_CORE_RUN, 1, 5000, "core domain running after start");
     wait_status(ST_MEM_RUN, 1, 5000, "memory domain running after start");
+    memory.config_seen();
     check_status(ST_RATE_LO, active.rate_lo, "rate after start");
   endtask
 
