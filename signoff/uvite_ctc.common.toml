@@ -219,11 +219,15 @@ fails = "bench"
 patch = "tests/faults/eco-2_first_transfer_dropped.patch"
 fails = "bench"
 
-# the two functional faults of release 1.5, planted again
+# The two functional faults of release 1.5, planted again. Their runs are
+# extra benches, which a fault's bench item does not count, so each is judged
+# by its own run of the project's bench script.
 [[fault]]
 patch = "tests/faults/f-1_switch_counts_run_on.patch"
-fails = "bench"
+command = "tools/bench.sh rate_switch"
+says = "(tRP) only"
 
 [[fault]]
 patch = "tests/faults/f-2_hresetn_cuts_start.patch"
-fails = "bench"
+command = "tools/bench.sh hresetn_start"
+says = "CHECK FAIL"
