@@ -472,7 +472,7 @@ bad_placement() {
   measure "$bad/run" "$bad/layout.def" "" "" "" > "$bad/check.log" 2>&1
   local status=$? sink named=0
   for sink in $(sinks_of_net $bad_instance $bad_pin); do
-    if reports "$bad/run" | grep "FAIL" | grep -qF "$sink/"; then
+    if reports "$bad/run" | grep "FAIL" | grep -F "$sink/" > /dev/null; then
       named=1
     fi
   done
@@ -542,7 +542,7 @@ bad_case() {
   local failing
   failing=$(reports "$bad/run/$spoiled" | grep "FAIL")
   if [ "$case_name" = spare ]; then
-    grep '^clock_spare ' <<< "$failing" | grep -qF " $flop/CLK" && named=1
+    grep '^clock_spare ' <<< "$failing" | grep -F " $flop/CLK" > /dev/null && named=1
   else
     for sink in $(sinks_of_net $bad_instance $bad_pin); do
       grep -qF "$sink/" <<< "$failing" && named=1
