@@ -13,11 +13,35 @@ A table whose title names a database is copied unchanged from
 from the routed database, its views, the scan stitching and a sign-off report
 (the target is defined in ``scripts/integration.mk``). The tables are refreshed
 on a later database by running the target again and copying them over. The
-tables below come from release 1.5's run r25, ``SIGNOFF_RECORD=1 make
-signoff`` on a clean checkout of commit 3e6efe4 (``runs/r25_release15.rst``).
+tables below come from release 1.6's run r28, ``SIGNOFF_RECORD=1 make
+signoff`` on a clean checkout of commit 43effee (``runs/r28_release16.rst``).
 Release 1.4 is not signed off (Release 1.4); release 1.3's tables are in that
 release's commit e0ccbdc.
 Every other figure names the run that made it.
+
+Release 1.6
+-----------
+
+Release 1.6 mends two functional faults of release 1.5 in the RTL (Uvite-CTC
+design review, F-1 and F-2) and is laid out anew with the flow of release
+1.5 and wider leaf clusters in the clock trees. The floorplan places the
+pins from the same list, so pins, pin order and outline are release 1.5's.
+For the chip, against release 1.5, it changes the following:
+
+- Every SDRAM timing parameter holds at the pins across a switch from half
+  to full rate. From a start that takes full rate until three full-rate
+  cycles after the switch, about 140 ns, the block issues no command that
+  those parameters guard, and the memory clock switches two memory-domain
+  cycles later after such a start than before.
+- ``hresetn`` no longer cuts a start short. A start under way when it falls
+  is taken by both domains with the values written before it, and the
+  datapath then stops at a frame end. The *cfg* registers take their reset
+  values only once no start is under way, and STATUS.IDLE stays low until
+  then.
+- The insertion delays at the slow corner move with the new trees (run r28
+  against r25): ``clk_core`` 2.223 and ``clk_mem`` 2.054 ns in ``func_hi``,
+  the divided clocks 2.781 and 2.708 ns in ``func_lo``, ``hclk`` 1.100 ns
+  and ``scan_clk`` 2.253 ns.
 
 Release 1.5
 -----------
@@ -169,7 +193,7 @@ on Metal3 on the left and right edges. Their order and positions are listed in
 the pin-order view. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
 stripes described under Supply.
 
-.. list-table:: Abstract (database at commit 3e6efe4; views/uvite_ctc.lef)
+.. list-table:: Abstract (database at commit 43effee; views/uvite_ctc.lef)
    :header-rows: 1
 
    * - layer
@@ -200,6 +224,7 @@ stripes described under Supply.
      - VSS pin
      - 33 rectangles
 
+
 Supply
 ------
 
@@ -207,7 +232,7 @@ The block's supply pins are vertical TopMetal1 stripes across the whole core
 height. Metal1 rails are tied straight to them, and the SRAMs' Metal4 supply
 pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
 
-.. list-table:: TopMetal1 supply stripes in um (database at commit 3e6efe4; special nets of layout/final.def)
+.. list-table:: TopMetal1 supply stripes in um (database at commit 43effee; special nets of layout/final.def)
    :header-rows: 1
 
    * - net
@@ -232,7 +257,7 @@ pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
      - 2442.880
      - 10.710 to 1236.690
 
-.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit 3e6efe4; layout/final.def)
+.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit 43effee; layout/final.def)
    :header-rows: 1
    :widths: 10 90
 
@@ -251,7 +276,7 @@ block draws nothing on TopMetal2, so the chip's straps and TopMetal2 fill
 together must bring that layer to the kit's minimum density of 25% over the
 block (rule TM2.c).
 
-.. list-table:: TopMetal2 over the block (database at commit 3e6efe4; layout/final.def)
+.. list-table:: TopMetal2 over the block (database at commit 43effee; layout/final.def)
    :header-rows: 1
 
    * - item
@@ -271,7 +296,7 @@ must be budgeted by the chip on top of the block's figure. The power is that of
 the sign-off workload in ``func_hi`` at the typical corner (1.2 V, 25 C), from
 the sign-off report of the release run r20, which passed every check.
 
-.. list-table:: Static IR drop and power (database at commit 3e6efe4; sign-off report signoff/full/report.json)
+.. list-table:: Static IR drop and power (database at commit 43effee; sign-off report signoff/full/report.json)
    :header-rows: 1
    :widths: 25 60 15
 
@@ -279,46 +304,46 @@ the sign-off report of the release run r20, which passed every check.
      - value
      - check
    * - ``ir_drop_pct``
-     - 0.0922
+     - 0.0806
      - pass
    * - ``ir_drop_mv``
-     - 1.106
+     - 0.967
      - pass
    * - ``ir drop/VDD``
-     - 0.092167 % (at most 3), 1.11 mV at u_ingress/wb_wr_data[12]$_DFFE_PP_ (46.132, 634.548)
+     - 0.080583 % (at most 3), 0.967 mV at u_ingress/wb_wr_data[13]$_DFFE_PP_ (49.492, 612.851)
      - pass
    * - ``ir drop/VSS``
-     - 0.065333 % (at most 3), 0.784 mV at u_egress/g_fifo_entry[3].data_stored[24]$_DFF_P_ (2379.46, 540.19)
+     - 0.073583 % (at most 3), 0.883 mV at clkbuf_6_9__f__00588_ (2381.24, 737.402)
      - pass
    * - ``ir note``
      - static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 33 pin shapes on TopMetal1
      -
    * - ``power_mw``
-     - 31.133
+     - 31.547
      - pass
    * - ``internal_power_mw``
-     - 26.880
+     - 27.261
      - pass
    * - ``switching_power_mw``
-     - 4.170
+     - 4.204
      - pass
    * - ``leakage_power_mw``
      - 0.082
      - pass
    * - ``clock_power_mw``
-     - 4.452
+     - 4.800
      - pass
    * - ``sequential_power_mw``
-     - 8.604
+     - 8.621
      - pass
    * - ``combinational_power_mw``
-     - 1.852
+     - 1.901
      - pass
    * - ``macro_power_mw``
      - 16.225
      - pass
    * - ``power total``
-     - 31.13 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
+     - 31.55 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
      - pass
    * - ``power note``
      - activity comes from a run without cell delays, so glitch power is left out
@@ -437,7 +462,7 @@ constraints. The block's own timing and the clock-tree check take them 5%
 longer on late paths (``clk_mem_d2`` at the slow corner reads 2.715 ns in the
 clock-tree check of run r20, 1.05 times 2.585 ns).
 
-.. list-table:: Insertion delay in ns, slow corner (database at commit 3e6efe4; layout/final.def with views/uvite_ctc_slow.spef)
+.. list-table:: Insertion delay in ns, slow corner (database at commit 43effee; layout/final.def with views/uvite_ctc_slow.spef)
    :header-rows: 1
 
    * - port
@@ -452,34 +477,34 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
      - ``func_hi``
      - ``clk_core``
      - 676
-     - 1.781
-     - 2.103
-     - 2.199
-     - 0.418
+     - 1.907
+     - 2.059
+     - 2.117
+     - 0.210
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 1.781
-     - 1.819
-     - 1.853
-     - 0.072
+     - 1.907
+     - 1.939
+     - 1.970
+     - 0.064
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core_d2``
      - 672
-     - 2.368
-     - 2.534
-     - 2.629
-     - 0.261
+     - 2.505
+     - 2.592
+     - 2.648
+     - 0.144
    * - ``clk_core``
      - ``func_lo``
      - all
      - 676
-     - 1.781
-     - 2.530
-     - 2.629
-     - 0.848
+     - 1.907
+     - 2.588
+     - 2.648
+     - 0.742
    * - ``clk_core``
      - ``scan_shift``
      - none
@@ -491,35 +516,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_mem``
      - ``func_hi``
      - ``clk_mem``
-     - 2880
-     - 1.889
-     - 2.057
-     - 2.138
-     - 0.249
+     - 2885
+     - 1.735
+     - 1.877
+     - 1.957
+     - 0.222
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem``
      - 3
-     - 1.889
-     - 1.950
-     - 1.996
-     - 0.106
+     - 1.808
+     - 1.870
+     - 1.901
+     - 0.093
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem_d2``
-     - 2877
-     - 2.464
-     - 2.612
-     - 2.693
-     - 0.229
+     - 2882
+     - 2.357
+     - 2.499
+     - 2.579
+     - 0.222
    * - ``clk_mem``
      - ``func_lo``
      - all
-     - 2880
-     - 1.889
-     - 2.611
-     - 2.693
-     - 0.803
+     - 2885
+     - 1.808
+     - 2.498
+     - 2.579
+     - 0.771
    * - ``clk_mem``
      - ``scan_shift``
      - none
@@ -531,19 +556,19 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``hclk``
      - ``func_hi``
      - ``hclk``
-     - 288
-     - 0.953
-     - 0.986
-     - 1.034
-     - 0.081
+     - 292
+     - 0.975
+     - 1.023
+     - 1.048
+     - 0.073
    * - ``hclk``
      - ``func_lo``
      - ``hclk``
-     - 288
-     - 0.953
-     - 0.986
-     - 1.034
-     - 0.081
+     - 292
+     - 0.975
+     - 1.023
+     - 1.048
+     - 0.073
    * - ``hclk``
      - ``scan_shift``
      - none
@@ -571,13 +596,13 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``scan_clk``
      - ``scan_shift``
      - ``scan_clk``
-     - 3844
-     - 1.798
-     - 2.070
-     - 2.216
-     - 0.418
+     - 3853
+     - 1.759
+     - 1.943
+     - 2.146
+     - 0.387
 
-.. list-table:: Insertion delay in ns, fast corner (database at commit 3e6efe4; layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Insertion delay in ns, fast corner (database at commit 43effee; layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - port
@@ -592,34 +617,34 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
      - ``func_hi``
      - ``clk_core``
      - 676
-     - 0.720
-     - 0.838
-     - 0.869
-     - 0.149
+     - 0.762
+     - 0.830
+     - 0.855
+     - 0.093
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 0.720
-     - 0.740
-     - 0.759
-     - 0.040
+     - 0.762
+     - 0.781
+     - 0.800
+     - 0.038
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core_d2``
      - 672
-     - 0.947
-     - 1.024
-     - 1.054
-     - 0.108
+     - 0.994
+     - 1.048
+     - 1.073
+     - 0.079
    * - ``clk_core``
      - ``func_lo``
      - all
      - 676
-     - 0.720
-     - 1.022
-     - 1.054
-     - 0.335
+     - 0.762
+     - 1.046
+     - 1.073
+     - 0.310
    * - ``clk_core``
      - ``scan_shift``
      - none
@@ -631,35 +656,35 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_mem``
      - ``func_hi``
      - ``clk_mem``
-     - 2880
-     - 0.745
-     - 0.819
-     - 0.851
-     - 0.106
+     - 2885
+     - 0.694
+     - 0.756
+     - 0.783
+     - 0.089
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem``
      - 3
-     - 0.755
-     - 0.792
-     - 0.817
-     - 0.061
+     - 0.728
+     - 0.765
+     - 0.783
+     - 0.055
    * - ``clk_mem``
      - ``func_lo``
      - ``clk_mem_d2``
-     - 2877
-     - 0.971
-     - 1.045
-     - 1.077
-     - 0.106
+     - 2882
+     - 0.939
+     - 1.001
+     - 1.023
+     - 0.084
    * - ``clk_mem``
      - ``func_lo``
      - all
-     - 2880
-     - 0.755
-     - 1.044
-     - 1.077
-     - 0.322
+     - 2885
+     - 0.728
+     - 1.000
+     - 1.023
+     - 0.295
    * - ``clk_mem``
      - ``scan_shift``
      - none
@@ -671,19 +696,19 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``hclk``
      - ``func_hi``
      - ``hclk``
-     - 288
-     - 0.368
-     - 0.389
-     - 0.397
-     - 0.029
+     - 292
+     - 0.383
+     - 0.409
+     - 0.417
+     - 0.035
    * - ``hclk``
      - ``func_lo``
      - ``hclk``
-     - 288
-     - 0.368
-     - 0.389
-     - 0.397
-     - 0.029
+     - 292
+     - 0.383
+     - 0.409
+     - 0.417
+     - 0.035
    * - ``hclk``
      - ``scan_shift``
      - none
@@ -711,11 +736,11 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``scan_clk``
      - ``scan_shift``
      - ``scan_clk``
-     - 3844
-     - 0.726
-     - 0.825
-     - 0.875
-     - 0.149
+     - 3853
+     - 0.704
+     - 0.784
+     - 0.867
+     - 0.163
 
 In ``func_lo`` the pad branch of ``clk_core`` clocks four registers (the two
 interface clock-enable registers and the two stages of the clock unit's reset
@@ -733,7 +758,7 @@ plus the insertion delay below. Any difference comes out of that interface's
 budget. Sign-off chooses the register in the same way from its own extraction
 and can name another register close to the same mean.
 
-.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit 3e6efe4; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit 43effee; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - mode
@@ -746,66 +771,66 @@ and can name another register close to the same mean.
    * - ``func_hi``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), east (38), west (35)
-     - ``u_rbuf/g_capture[1].captured[30]$_DFF_P_/CLK``
-     - 2.099
-     - ``u_ingress/wb_wr_data[8]$_DFFE_PP_/CLK``
-     - 0.836
+     - ``u_egress/g_fifo_entry[0].data_stored[11]$_DFF_P_/CLK``
+     - 2.054
+     - ``u_egress/out_tdata[29]$_DFFE_PP_/CLK``
+     - 0.829
    * - ``func_hi``
      - ``clk_mem``
      - ``phy_clk_en`` (1), south (165)
-     - ``u_addrgen/read_pulse[1]$_DFFE_PP0P_/CLK``
-     - 2.056
-     - ``u_sched/g_queue[0].g_entry[16].tag_stored[5]$_DFF_P_/CLK``
-     - 0.819
+     - ``u_sched/g_queue[1].g_entry[9].row_stored[5]$_DFF_P_/CLK``
+     - 1.876
+     - ``u_sched/g_queue[0].g_entry[23].row_stored[8]$_DFF_P_/CLK``
+     - 0.755
    * - ``func_hi``
      - ``hclk``
      - north (87), resets (1)
-     - ``u_ahb/g_gray_sync[2].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
-     - 0.987
-     - ``u_ahb/uncorr_late[3]$_DFF_PP0_/CLK``
-     - 0.388
+     - ``u_ahb/g_gray_sync[1].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
+     - 1.024
+     - ``u_ahb/irq_enable[0]$_DFFE_PP0P_/CLK``
+     - 0.409
    * - ``func_lo``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1)
      - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
-     - 1.781
+     - 1.907
      - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
-     - 0.720
+     - 0.762
    * - ``func_lo``
      - ``clk_core_d2``
      - east (38), west (35)
-     - ``u_egress/g_fifo_entry[1].data_stored[2]$_DFF_P_/CLK``
-     - 2.535
-     - ``u_ingress/wb_wr_data[7]$_DFFE_PP_/CLK``
-     - 1.024
+     - ``u_egress/fifo_write[2]$_DFFE_PP0P_/CLK``
+     - 2.591
+     - ``u_egress/u_full_sync1/sync_stage1$_DFF_PP0_/CLK``
+     - 1.048
    * - ``func_lo``
      - ``clk_mem``
      - ``phy_clk_en`` (1)
      - ``u_clock/phy_clk_en$_DFF_PP0_/CLK``
-     - 1.889
+     - 1.808
      - ``u_clock/phy_clk_en$_DFF_PP0_/CLK``
-     - 0.755
+     - 0.728
    * - ``func_lo``
      - ``clk_mem_d2``
      - south (165)
-     - ``u_addrgen/read_group[1]$_DFFE_PP0P_/CLK``
-     - 2.611
-     - ``u_addrgen/wr_req_tag[3]$_DFFE_PP0P_/CLK``
-     - 1.045
+     - ``u_addrgen/act_init_wait[3]$_DFF_PP0_/CLK``
+     - 2.499
+     - ``u_sched/g_queue[1].g_entry[19].row_stored[3]$_DFF_P_/CLK``
+     - 1.001
    * - ``func_lo``
      - ``hclk``
      - north (87), resets (1)
-     - ``u_ahb/g_gray_sync[2].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
-     - 0.987
-     - ``u_ahb/uncorr_late[3]$_DFF_PP0_/CLK``
-     - 0.388
+     - ``u_ahb/g_gray_sync[1].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
+     - 1.024
+     - ``u_ahb/irq_enable[0]$_DFFE_PP0P_/CLK``
+     - 0.409
    * - ``scan_shift``
      - ``scan_clk``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), ``phy_clk_en`` (1), east (38), north (87), resets (3), scan (16), south (165), west (35)
-     - ``u_sched/g_queue[1].g_entry[20].column_stored[1]$_DFF_P_/CLK``
-     - 2.068
-     - ``u_sched/g_queue[1].g_entry[7].column_stored[3]$_DFF_P_/CLK``
-     - 0.824
+     - ``u_sched/g_queue[0].g_entry[7].column_stored[0]$_DFF_P_/CLK``
+     - 1.942
+     - ``u_sched/entry_started[0][8]$_DFF_PP0_/CLK``
+     - 0.784
 
 Clock enables
 -------------
@@ -1036,7 +1061,7 @@ are disabled with their BIST ports tied inactive. There are eight chains from
 crosses from one clock domain to the next, a lockup latch stands between the
 two flip-flops.
 
-.. list-table:: Scan chains (database at commit 3e6efe4; scan_stitch/chains.txt, checked link by link against layout/final.def)
+.. list-table:: Scan chains (database at commit 43effee; scan_stitch/chains.txt, checked link by link against layout/final.def)
    :header-rows: 1
 
    * - chain
@@ -1048,49 +1073,49 @@ two flip-flops.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 480
+     - 481
      - ``clk_core``
      - none
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 480
+     - 481
      - ``clk_core``, ``clk_core/front_end``, ``clk_core_d2``, ``clk_mem``
      - ``scan_lockup_1_0``, ``scan_lockup_1_1``, ``scan_lockup_1_2``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 480
+     - 481
      - ``clk_mem``
      - none
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 480
+     - 481
      - ``clk_mem``
      - none
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 480
+     - 481
      - ``clk_mem``
      - none
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 480
+     - 481
      - ``clk_mem``
      - none
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 480
+     - 481
      - ``clk_mem``
      - none
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 480
+     - 482
      - ``clk_mem``, ``clk_mem/front_end``, ``clk_mem_d2``, ``hclk``
      - ``scan_lockup_7_3``, ``scan_lockup_7_4``, ``scan_lockup_7_5``
 

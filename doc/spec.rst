@@ -659,8 +659,13 @@ which leaves ``hclk`` ahead of the other trees in ``scan_shift`` by what was
 cut, within DR-11 and the skew limit. Release 1.2 had neither and measured
 1.601 ns; release 1.3 needs no cut and measures 1.287 ns (1.293 ns with the
 fill, run r20). The functional modes are unchanged, so ``hclk``'s insertion
-for the chip is as before. The core and memory trees have six buffers from the root to
-a register or an SRAM clock pin.
+for the chip is as before.
+
+The builder fills each leaf cluster with up to 8 sinks within a span of
+90 um. With a 60 um span the clusters of release 1.5's flow held 3.7 sinks on
+average, and the memory tree's latest register sat nine buffers below the
+rate mux, 1.578 ns with the fill against DR-12's 1.565 ns; the wider span
+takes a level off (810 leaf buffers for 3,864 sinks, against 1,052).
 The first division of the budget (1.2 ns front end, 0.9 ns trunk, 0.8 ns
 leaves and gates) assumed a front end of four cells and a boundary between
 trunk and leaves that the tree builder does not keep, so the tree is budgeted
@@ -715,8 +720,13 @@ mode at placement and the slow corner, each in a session of its own, and picks
 for each leg the taps that give the smallest largest offset over the three
 modes. The offset must stay within 0.4 ns, which keeps 0.1 ns of reserve below
 sign-off's 0.5 ns port-skew limit, and within 0.5 ns with the arrival moved by
-a builder step either way. Otherwise the stage stops. In release 1.5's run
-r25 the offsets were at most 0.290 ns at placement, and 0.440 ns with a step. The core leg cannot do better, because its two modes pull about 0.42 ns
+a builder step either way. Where the taps alone miss these limits, an enable
+whose offsets lean early in every mode by more than 0.04 ns takes one
+``sg13g2_buf_2`` ahead of its head buffer, which drives the head alone and
+moves it about 0.1 ns later in every mode, and the modes are timed again.
+Otherwise the stage stops. In release 1.5's run r25 the offsets were at most
+0.290 ns at placement, and 0.440 ns with a step; in release 1.6's layout
+0.261 and 0.387 ns, with no buffer added. The core leg cannot do better, because its two modes pull about 0.42 ns
 apart and its chain offers taps about 0.1 ns apart. The project's clock-tree
 check measures the offsets the same way on the routed layout at both corners,
 with and without the fill, and fails past 0.4 ns.
@@ -1587,8 +1597,8 @@ design, by a cover of the domain's registers:
 - The candidate places lie on a 10 um grid, within 20 um of a register of
   the domain, clear of the SRAMs and their halos and outside the clock unit's
   region.
-- A place counts the registers of its domain within 50 um, the tree
-  builder's cluster diameter (60 um) less the 10 um pick margin. A place
+- A place counts the registers of its domain within 80 um, the tree
+  builder's cluster diameter (90 um) less the 10 um pick margin. A place
   that counts fewer than 4 is not used.
 - Every register of the domain must lie within 290 um of a flip-flop. Places
   that count 8 or more, a full leaf of the builder, cover first, each time
@@ -1603,7 +1613,7 @@ design, by a cover of the domain's registers:
 The count of each domain thus follows from its register clusters: a clock
 whose registers are spread over the die takes more flip-flops than one whose
 registers stand together. The flip-flop takes the clock net that most of
-the registers within 50 um share, among those it may join, or the domain's
+the registers within 80 um share, among those it may join, or the domain's
 widest such net where none is near. The centre's core flip-flop thus stands
 beside the clock unit, among the clock unit's and reset unit's core
 registers, which it counts but may not join, and takes the core trunk. The
@@ -1639,6 +1649,12 @@ pairs of synchronizers, and repair after the trees moved both by about
      - 38
      - 5.2 um
 
+With the 90 um cluster diameter of release 1.6 (Clock tree), the layout of
+run r28 has 33 flip-flops: 18 of ``clk_mem`` (2,865 registers, each at most
+296.3 um from one), 13 of ``clk_core`` (661 registers, 289.8 um) and 2 of
+``hclk`` (290 registers, 286.0 um). Each has at least 7 registers of its
+domain within 90 um, and its nearest within 31.2 um.
+
 Size
 ~~~~
 
@@ -1671,14 +1687,15 @@ count and area of each kind, the spare share of the standard-cell area, the
 extent of each group, the largest distance from a design cell to a complete
 group and from each domain's registers to a spare flip-flop of that domain,
 and for each flip-flop the distance to the nearest register of its domain
-and the count of its domain's registers within 60 um. It checks the ties,
+and the count of its domain's registers within the tree builder's cluster
+diameter (90 um). It checks the ties,
 the open outputs and the chains of the spare cells, and fails on:
 
 - a design cell beyond the pitch of a complete group, or a register beyond
   the pitch of a spare flip-flop of its domain;
 - a group whose cells spread past the box of 14.4 x 11.34 um;
-- a spare flip-flop with fewer than 4 registers of its domain within 60 um,
-  or one that stands in a group;
+- a spare flip-flop with fewer than 4 registers of its domain within the
+  cluster diameter, or one that stands in a group;
 - a spare share below 1%, or a cell area of 458,816 um2 or more.
 
 It writes the spare-cell table of the hand-off (``doc/spare_cells.csv``),
@@ -1688,7 +1705,7 @@ the check on three bad databases, each of which must fail on its own
 measure: the group that alone reaches the most design cells taken out (the
 distance to a group), one cell of the first group moved 200 um (the box), and
 the first spare flip-flop moved into the middle of an SRAM (the registers
-within 60 um).
+within the cluster diameter).
 
 Power
 -----

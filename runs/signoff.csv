@@ -19,7 +19,7 @@ uvite_ctc,bench_in_cycles_per_sample_hi,1.135
 uvite_ctc,bench_in_cycles_per_sample_lo,1.117
 uvite_ctc,bench_mem_rate_switch_pause_cycles,3
 uvite_ctc,bench_out_cycles_per_sample_hi,1.406
-uvite_ctc,bench_out_cycles_per_sample_lo,1.416
+uvite_ctc,bench_out_cycles_per_sample_lo,1.414
 uvite_ctc,bench_out_start_latency_cycles,2
 uvite_ctc,bench_refresh_gap_min_ns_hi,650
 uvite_ctc,bench_refresh_gap_min_ns_lo,660
@@ -31,25 +31,25 @@ uvite_ctc,bench_tight_read_precharges_15,5
 uvite_ctc,bench_tight_read_precharges_2,5
 uvite_ctc,bench_tight_write_recoveries_15,18
 uvite_ctc,bench_tight_write_recoveries_2,17
-uvite_ctc,bench_withheld_west_stall_cycles,5143
+uvite_ctc,bench_withheld_west_stall_cycles,5181
 uvite_ctc,bench_write_start_after_half_full_ns,200
 uvite_ctc,bench_write_stream_refreshes_64_hi,32
 uvite_ctc,bench_write_stream_refreshes_64_lo,59
 uvite_ctc,bench_write_stream_refreshes_780_hi,5
 uvite_ctc,bench_write_stream_refreshes_780_lo,9
-uvite_ctc,cell_area_um2,451278
+uvite_ctc,cell_area_um2,457285
 uvite_ctc,core_area_um2,3.00105e+06
 uvite_ctc,die_area_um2,3.08178e+06
-uvite_ctc,excepted_endpoints,948
+uvite_ctc,excepted_endpoints,956
 uvite_ctc,exceptions,34
-uvite_ctc,hold_slack_ns,0.060444
+uvite_ctc,hold_slack_ns,0.05141
 uvite_ctc,max_delays_ns,8
 uvite_ctc,period_ns,8.333
-uvite_ctc,power_mw,31.1328
-uvite_ctc,setup_slack_ns,0.803027
-uvite_ctc,synth_cells,18642
-uvite_ctc,timed_endpoints,28962
-uvite_ctc,wire_length_um,1.77543e+06
+uvite_ctc,power_mw,31.5466
+uvite_ctc,setup_slack_ns,0.798766
+uvite_ctc,synth_cells,18688
+uvite_ctc,timed_endpoints,28688
+uvite_ctc,wire_length_um,1.75429e+06
 uvite_ctc-eco11,bench_bank_pairs_after_refresh,92
 uvite_ctc-eco11,bench_contested_activates,0
 uvite_ctc-eco11,bench_contested_precharges,0
@@ -121,7 +121,7 @@ uvite_ctc_lo,bench_in_cycles_per_sample_hi,1.135
 uvite_ctc_lo,bench_in_cycles_per_sample_lo,1.117
 uvite_ctc_lo,bench_mem_rate_switch_pause_cycles,3
 uvite_ctc_lo,bench_out_cycles_per_sample_hi,1.406
-uvite_ctc_lo,bench_out_cycles_per_sample_lo,1.416
+uvite_ctc_lo,bench_out_cycles_per_sample_lo,1.414
 uvite_ctc_lo,bench_out_start_latency_cycles,2
 uvite_ctc_lo,bench_refresh_gap_min_ns_hi,650
 uvite_ctc_lo,bench_refresh_gap_min_ns_lo,660
@@ -133,22 +133,22 @@ uvite_ctc_lo,bench_tight_read_precharges_15,5
 uvite_ctc_lo,bench_tight_read_precharges_2,5
 uvite_ctc_lo,bench_tight_write_recoveries_15,18
 uvite_ctc_lo,bench_tight_write_recoveries_2,17
-uvite_ctc_lo,bench_withheld_west_stall_cycles,5143
+uvite_ctc_lo,bench_withheld_west_stall_cycles,5181
 uvite_ctc_lo,bench_write_start_after_half_full_ns,200
 uvite_ctc_lo,bench_write_stream_refreshes_64_hi,32
 uvite_ctc_lo,bench_write_stream_refreshes_64_lo,59
 uvite_ctc_lo,bench_write_stream_refreshes_780_hi,5
 uvite_ctc_lo,bench_write_stream_refreshes_780_lo,9
-uvite_ctc_lo,cell_area_um2,451278
+uvite_ctc_lo,cell_area_um2,457285
 uvite_ctc_lo,core_area_um2,3.00105e+06
 uvite_ctc_lo,die_area_um2,3.08178e+06
-uvite_ctc_lo,excepted_endpoints,948
+uvite_ctc_lo,excepted_endpoints,956
 uvite_ctc_lo,exceptions,34
-uvite_ctc_lo,hold_slack_ns,0.060444
+uvite_ctc_lo,hold_slack_ns,0.05141
 uvite_ctc_lo,max_delays_ns,8
 uvite_ctc_lo,period_ns,8.333
-uvite_ctc_lo,power_mw,16.3413
-uvite_ctc_lo,setup_slack_ns,0.803027
-uvite_ctc_lo,synth_cells,18642
-uvite_ctc_lo,timed_endpoints,28962
-uvite_ctc_lo,wire_length_um,1.77543e+06
+uvite_ctc_lo,power_mw,16.5517
+uvite_ctc_lo,setup_slack_ns,0.798766
+uvite_ctc_lo,synth_cells,18688
+uvite_ctc_lo,timed_endpoints,28688
+uvite_ctc_lo,wire_length_um,1.75429e+06

@@ -11,16 +11,104 @@ level, `uvite_ctc`, on IHP SG13G2 with eight 512x32 two-port SRAMs as write
 and read buffers, and runs at 120 MHz core and 100 MHz memory clock, or at half
 of both, on one layout.
 
-![filled GDS of release 1.5, run r25](runs/r25_filled.png)
+![filled GDS of release 1.6, run r28](runs/r28_filled.png)
 
 The write-buffer SRAMs stand on the west, the read-buffer SRAMs on the east,
-and the scheduler and PHY interface between them; the GDS of release 1.5's
-run r25 with the block's metal and Activ fill ([release 1.4's, run
-r22](runs/r22_filled.png), [release 1.3's, run r20](runs/r20_filled.png), [release 1.2's, run r18](runs/r18_filled.png),
+and the scheduler and PHY interface between them; the GDS of release 1.6's
+run r28 with the block's metal and Activ fill ([release 1.5's, run
+r25](runs/r25_filled.png), [release 1.4's, run r22](runs/r22_filled.png), [release 1.3's, run r20](runs/r20_filled.png), [release 1.2's, run r18](runs/r18_filled.png),
 [release 1.0's, run r10](runs/r10_filled.png), [routed layout of
 r08](runs/r08_routed.png)).
 
 ## Status
+
+**Release 1.6** is **signed off**. It mends two functional faults of release
+1.5 in the RTL and is a new layout of the mended design, made by run r28
+([record](runs/r28_release16.rst)): `SIGNOFF_RECORD=1 make signoff` on a
+fresh clone of commit 43effee with an empty `build/`, beside the locked
+limits. Both power configurations ended with **SIGNOFF PASS** (30 checks
+each, `lock` among them, 17 of 17 faults, record rewritten), the power
+windows' check passed in both modes, and every project check passed. The
+routed database has the MD5 b69c16e7. A first release run, r27 on commit 69e9773, built the same
+layout and passed every project check, but sign-off failed `gatesim` on one
+bench run and `faults` on five of 17 (record, First pass); the bench's
+SDRAM model and the fault patches were mended without touching the design
+or the layout.
+
+What 1.6 changes against release 1.5:
+
+- **SDRAM timing across a rate switch.** The scheduler's counters count
+  between command-register edges, and a command is taken by the SDRAM five
+  edges later, 100 ns at half rate and 50 ns at full rate, so a switch to
+  full rate brought commands up to 50 ns closer at the pins than
+  programmed. The counters now hold from the start that takes full rate
+  until three full-rate cycles after the switch, and the clock unit takes
+  the new rate two cycles after the hold begins (specification, Scheduler).
+  The new bench run `rate_switch` sweeps the switch over a refresh and the
+  initialization (435 points) and fails on release 1.5's RTL.
+- **hresetn around a start.** The run enable follows CTRL.ENABLE only while
+  both domains acknowledge its level, and hresetn clears neither it nor the
+  acknowledges; the *cfg* bank takes its reset values only once no start is
+  under way (specification, Run control). The new bench run `hresetn_start`
+  pulses hresetn at 4 ns steps over the first 100 ns after an ENABLE write
+  and around a pending start, and fails on release 1.5's RTL. Sign-off's
+  crossing reasons are rewritten and hresetn is listed as a reset crossing.
+- **Clock trees with wider leaf clusters** (90 um in place of 60 um), which
+  take a level off the trees: DR-12's trees are 1.492 and 1.411 ns without
+  the fill (release 1.5: 1.529 and 1.547 ns), and an enable branch that
+  misses its limits can take one buffer ahead of its head.
+- **The locked limits plan 31,000 cells**, and `signoff/pending` is empty
+  (run r26).
+- **Documents**: the interface document's refresh bound W, the state of
+  `phy_cke` after `rst_mem_n`, and nine gaps are corrected or filled.
+
+| figure | target | release 1.5 (r25) | release 1.6 (r28) |
+|---|---|---|---|
+| sign-off, `func_hi` and `func_lo` configurations | SIGNOFF PASS | PASS, PASS | **PASS, PASS** (30 checks each, record written) |
+| project checks | every one passes | all pass | all pass |
+| signed off | | **yes** | **yes** |
+| functional faults of release 1.5 (bench runs `rate_switch`, `hresetn_start`) | pass | fail | pass (5.0 s, 21.9 s) |
+| synthesized cells | about 31,000; size check at most 46,500 | 18,642 | 18,688 |
+| `func_hi` / `func_lo` power | at most 33.865 / 16.932 mW | 31.133 / 16.341 mW | 31.547 / 16.552 mW |
+| cell area, spare cells in | below 458,816 um2 | 451,278 um2 | 457,285 um2 (450,122 design, 7,163 spare) |
+| spare cells | at least 1%; every design cell and register within 300 um | 1.64%; 286.1, 297.5 um | 1.57%; 295.8, 296.3 um |
+| setup, hold | 0 | +0.803, +0.060 ns | +0.799, +0.051 ns |
+| skew, insertion (without / with the fill) | 0.6, 3.0 ns; 35 ps reserve with the fill | 0.439, 2.827 / 0.447, 2.841 ns | 0.406, 2.781 / 0.412, 2.807 ns |
+| front end, tree (DR-12, without / with the fill) | 1.4, 1.6 ns; 35 ps reserve with the fill | 1.280, 1.547 / 1.281, 1.560 ns | 1.297, 1.492 / 1.298, 1.514 ns |
+| port skew (sign-off), reserve | 0.5 ns, 0.1 ns below it | 0.305 ns | 0.288 ns |
+| DR-10, enable registers | 0.4 ns in every mode | 0.337 ns | 0.325 ns with the fill (`out_clk_en`, `func_lo`) |
+| coverage, mutants | not below release 1.3's | 99.6 / 98.9%; 86.7%, 100% | 99.7 / 98.9%; 86.7%, 100% |
+| faults | every one caught | 15 of 15 in each | 17 of 17 in each |
+| static IR drop | 3% | 0.092% | 0.081% |
+| density decks | every rule but TM2.c | TM2.c only | TM2.c only (`make density` on the same database's GDS, 3,613 s at `-j 2`) |
+
+Open in release 1.6, and weaknesses found on the way:
+
+- The cell area leaves 1,531 um2 (0.33%) below the specification's bound
+  of 458,816 um2, against 7,538 um2 in release 1.5; the design's own cells
+  grew by 6,227 um2 while synthesis grew by 755 um2, and the share of the
+  wider leaf clusters' buffers in that growth was not measured.
+- A design cell lies 295.8 um from a complete group of spare gates and a
+  `clk_mem` register 296.3 um from a spare flip-flop, against the 300 um
+  pitch.
+- `rate_switch` reaches no switch from full to half rate and no tRCD, tRAS,
+  tRC, tRRD or tWR across a switch: the rate changes only at a start, which
+  needs STATUS.IDLE, so no burst is in flight then. `hresetn_start` cannot
+  tell whether a domain started where a start keeps the rate and the west
+  port took no sample.
+- The SDRAM model judges an interval that began before the block took a new
+  configuration against the lower of the old and new limits, within a window
+  that ends 150 ns after the bench sees MEM_RUN.
+- The Murphi models of the scheduler do not hold the counters around a
+  rate switch; they were not run again.
+- The enable branch's added buffer ran on one trial layout only; the release
+  layout needs none.
+- The interface document's window of 80 ns for an uncorrectable word before
+  a datapath reset at half rate is derived from the RTL, not measured.
+- The bench's twelve runs take 64 s and the three extra runs 33 s, against
+  sign-off's 40 s guide. The model generator's reduced load axis and the
+  reference registers that differ between timing sessions stand as in
+  release 1.5.
 
 **Release 1.5** is **signed off**. It is a new layout of release 1.3's design with
 the spare cells of release 1.4 placed anew, and with no RTL or testbench
