@@ -34,6 +34,15 @@ foreach region [$block getRegions] {
 detailed_placement
 check_placement -verbose
 
+# The spare flops stay where they are legalized, so that the clock-tree
+# stage, which re-places the clock unit's cells and legalizes around them,
+# cannot push a flop away from the registers that it was placed among.
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
