@@ -235,11 +235,16 @@ clock-to-output tables are interpolated along their load axis, whose points
 around the constraint's load lie as far apart as the pin's own capacitance and
 0.18 pF, and this bend gave at most 3.9 ps. The model's setup pairs the latest
 arrival at a register's data pin with the larger of the register's setup
-times for rising and falling data. These differ by up to 20 ps on the kit's
-scan flip-flops at the slow corner (the Liberty tables over the slews found
-at the registers), so the model's setup lies up to 20 ps above the routed
-value and never below it. Hold is exact. The tolerance is therefore 5 ps
-either way, with setup allowed up to 25 ps above the routed value. A wrong
+times for rising and falling data, and its hold pairs the earliest arrival
+with the larger of the two hold times. On the kit's scan flip-flops at the
+slow corner either pair differs by up to 24 ps over the slews found at the
+registers (Liberty tables read at clock slews up to 0.122 ns and data slews
+up to 1.49 ns, release 1.7's layout in ``scan_shift``), so the model's setup
+and hold lie up to that much above the routed values and never below them.
+The tolerance is therefore 5 ps either way, with setup and hold allowed up to
+25 ps above the routed value. On release 1.7's layout the largest hold
+difference is +18.6 ps (``ahb_hwdata[17]`` in ``scan_shift`` at the slow
+corner, whose earliest arrival meets the smaller hold time). A wrong
 corner's parasitics move clock-to-output by 76 ps and more, so the tolerance
 separates the two by a wide margin.
 

@@ -9,12 +9,13 @@ import sys
 # Clock-to-output is interpolated along the load axis, whose points around
 # the SDC's load can lie as far apart as the pin's own capacitance and
 # 0.18 pF. Setup pairs the latest arrival at a register's D pin with the
-# larger of its setup times for rising and falling data, which differ by up
-# to 20 ps on the kit's scan flip-flops at the slow corner, so the model's
-# setup may lie that much above the routed one and never below it. Hold is
-# exact.
+# larger of its setup times for rising and falling data, and hold the earliest
+# arrival with the larger of its hold times. On the kit's scan flip-flops at
+# the slow corner either pair differs by up to 24 ps over the slews found at
+# the registers, so the model's setup and hold may lie that much above the
+# routed ones, within the 25 ps allowed, and never below them.
 TOLERANCE_NS = 0.005
-SETUP_PAIRING_NS = 0.020
+PAIRING_NS = 0.020
 
 MODES = ("func_hi", "func_lo", "scan_shift")
 
@@ -314,7 +315,7 @@ def excluded(mode, port, bounded):
 
 
 def window(kind):
-    return -TOLERANCE_NS, TOLERANCE_NS + (SETUP_PAIRING_NS if kind == "setup" else 0.0)
+    return -TOLERANCE_NS, TOLERANCE_NS + (PAIRING_NS if kind in ("setup", "hold") else 0.0)
 
 
 def compare(mode, corner, library_path, routed_path, sdc_path, show_all):
@@ -339,8 +340,9 @@ def compare(mode, corner, library_path, routed_path, sdc_path, show_all):
     print(f"{mode} {corner}: {library_path} against {routed_path}")
     print(f"  load {conditions['load']} pF on every output, model delays scaled by "
           f"{conditions['late']} (late) and {conditions['early']} (early)")
-    low, high = window("hold")
-    print(f"  tolerance {low * 1000:+.0f} to {high * 1000:+.0f} ps, setup to {window('setup')[1] * 1000:+.0f} ps (model minus routed)")
+    low, high = window("output_max")
+    print(f"  tolerance {low * 1000:+.0f} to {high * 1000:+.0f} ps, setup and hold to {window('setup')[1] * 1000:+.0f} ps "
+          f"(model minus routed)")
     print(f"  {'interface':<14} {'port':<16} {'arc':<10} {'clock':<9} {'model':>9} {'routed':>9} {'diff':>8}")
     compared = 0
     spread = {}
@@ -535,7 +537,7 @@ def main():
     for problem in problems:
         print(f"model-compare: {problem}")
     cases = len(options.case)
-    limit = (f"{TOLERANCE_NS * 1000:.0f} ps, setup up to {(TOLERANCE_NS + SETUP_PAIRING_NS) * 1000:.0f} ps "
+    limit = (f"{TOLERANCE_NS * 1000:.0f} ps, setup and hold up to {(TOLERANCE_NS + PAIRING_NS) * 1000:.0f} ps "
              f"above the routed value")
     if problems or beyond:
         reasons = []
