@@ -2050,12 +2050,39 @@
     return (rate < 0) ? "no steady rate" : rate_name(rate);
   endfunction
 
+  // west samples kept from a line start on
+  function automatic longint samples_kept();
+    return board.samples_in - board.dropped_in;
+  endfunction
+
+  // The samples kept since kept_base, read before the last start, against one frame: exactly one where a frame
+  // was under way at the stop, otherwise none or one. A stop must never let a sample of the next frame in.
+  function automatic void check_frames_kept(string what, longint kept_base, bit frame_under_way);
+    longint kept;
+    longint frame;
+    kept = samples_kept() - kept_base;
+    frame = frame_samples(active);
+    if (kept > frame || (frame_under_way && kept != frame))
+      fail($sformatf("%s: the west port kept %0d samples after the start, one frame is %0d", what, kept, frame));
+  endfunction
+
+  // STATUS.IDLE has been read high
+  function automatic void check_drained(string what);
+    if (board.in_bin != 0 || board.in_pulse != 0)
+      fail($sformatf("%s: west port stopped at pulse %0d bin %0d, not at a frame end", what, board.in_pulse,
+                     board.in_bin));
+    if (board.pending_frames() != 0 || board.out_tile != 0 || board.out_sample != 0)
+      fail($sformatf("%s: idle with %0d frames not sent (tile %0d sample %0d)", what, board.pending_frames(),
+                     board.out_tile, board.out_sample));
+  endfunction
+
   // hresetn_start: the hresetn pulse has just been released. rate_before is the rate before the last start
-  // and rate_written the RATE written for it; samples is the count of west samples before that start.
+  // and rate_written the RATE written for it; samples is the count of west samples before that start, and
+  // kept_base the count of kept samples before the start that began the frame.
   real bus_reset_idle_max;
 
   task automatic judge_bus_reset(input string what, input bit rate_before, input bit rate_written,
-                                 input longint samples);
+                                 input longint samples, input longint kept_base, input bit frame_under_way);
     logic [31:0] value;
     int core_rate;
     int mem_rate;
@@ -2098,17 +2125,13 @@
     $display("%0.3f ns: %s: %0d samples after the start, clocks at %s and %s, idle %0.0f ns after the release",
              $realtime, what, board.samples_in - samples, rate_seen(core_rate), rate_seen(mem_rate),
              $realtime - released);
-    if (board.in_bin != 0 || board.in_pulse != 0)
-      fail($sformatf("%s: west port stopped at pulse %0d bin %0d, not at a frame end", what, board.in_pulse,
-                     board.in_bin));
-    if (board.pending_frames() != 0 || board.out_tile != 0 || board.out_sample != 0)
-      fail($sformatf("%s: idle with %0d frames not sent (tile %0d sample %0d)", what, board.pending_frames(),
-                     board.out_tile, board.out_sample));
+    check_drained(what);
     ports_closed = 1;
     accepted = board.samples_in;
     #2000;
     if (board.samples_in != accepted)
       fail($sformatf("%s: west port took %0d samples after IDLE", what, board.samples_in - accepted));
+    check_frames_kept(what, kept_base, frame_under_way);
 
     // clocks unchanged without a new start, and the register file at its reset values
     measure_rates(core_after, mem_after);
@@ -2156,6 +2179,7 @@
     config_t c;
     real written;
     longint samples;
+    longint kept_base;
     string what;
     what = $sformatf("hresetn %0.0f ns after a start at %s from %s", fall_ns, rate_name(rate_written),
                      rate_name(rate_before));
@@ -2166,37 +2190,80 @@
     configure(c);
     source.budget = -1;
     samples = board.samples_in;
+    kept_base = samples_kept();
     start_marked(written);
     #(fall_ns);
     $display("%0.3f ns: %s", $realtime, what);
     pulse_reset(0, 0, 1, 0, 0, AHB_RESET_NS);
-    judge_bus_reset(what, rate_before, rate_written, samples);
+    judge_bus_reset(what, rate_before, rate_written, samples, kept_base, 0);
     run_after_bus_reset(rate_written);
   endtask
 
-  // inside the first frame ENABLE is written 0 and about 570 ns later 1, which leaves a start pending in the
-  // core domain; hresetn follows fall_ns after that write, for 100 ns
-  task automatic pending_start_bus_reset(input bit rate_lo, input real fall_ns);
+  // inside the first frame of a start with B = 2 and G = 1 ENABLE is written 0 and about 570 ns later 1, which
+  // leaves a start pending in the core domain; kept_base is read before the first start
+  task automatic start_pending(input bit rate_lo, output longint kept_base);
     config_t c;
-    string what;
-    what = $sformatf("hresetn %0.0f ns after a pending start at %s", fall_ns, rate_name(rate_lo));
     c = default_config();
     c.range_blocks = 2;
     c.pulse_groups = 1;
     c.rate_lo = rate_lo;
     configure(c);
     source.budget = -1;
+    kept_base = samples_kept();
     start_datapath();
     wait (!board.hunting && board.in_pulse == 4);
     ahb.write(REG_CTRL, 32'h0);
     #550;
     ahb.write(REG_CTRL, 32'h1);
+  endtask
+
+  // hresetn for 100 ns, fall_ns after the write that leaves the start pending
+  task automatic pending_start_bus_reset(input bit rate_lo, input real fall_ns);
+    string what;
+    longint kept_base;
+    what = $sformatf("hresetn %0.0f ns after a pending start at %s", fall_ns, rate_name(rate_lo));
+    start_pending(rate_lo, kept_base);
     #(fall_ns);
     if (board.in_pulse == 0 && board.in_bin == 0)
       fail($sformatf("%s: the frame ended before the pulse", what));
     $display("%0.3f ns: %s, pulse %0d of the frame", $realtime, what, board.in_pulse);
     pulse_reset(0, 0, 1, 0, 0, 100.0);
-    judge_bus_reset(what, rate_lo, rate_lo, board.samples_in);
+    judge_bus_reset(what, rate_lo, rate_lo, board.samples_in, kept_base, 1);
+    run_after_bus_reset(rate_lo);
+  endtask
+
+  // ENABLE written 0 again clear_ns after the write that leaves the start pending: the west port stops at the
+  // end of the frame under way, and the core domain may take the pending start there but no sample after it
+  task automatic pending_start_clear(input bit rate_lo, input real clear_ns);
+    string what;
+    longint kept_base;
+    real cleared;
+    int unsigned errors;
+    errors = error_count;
+    what = $sformatf("ENABLE cleared %0.0f ns after a pending start at %s", clear_ns, rate_name(rate_lo));
+    start_pending(rate_lo, kept_base);
+    #(clear_ns);
+    if (board.in_pulse == 0 && board.in_bin == 0)
+      fail($sformatf("%s: the frame ended before the clear", what));
+    $display("%0.3f ns: %s, pulse %0d of the frame", $realtime, what, board.in_pulse);
+    ahb.write(REG_CTRL, 32'h0);
+    cleared = $realtime;
+
+    wait_status(ST_IDLE, 1, 6.0 * 2.0 * frame_samples(active) * core_period, $sformatf("%s: idle", what));
+    $display("%0.3f ns: %s: %0d samples kept, idle %0.0f ns after the clear", $realtime, what,
+             samples_kept() - kept_base, $realtime - cleared);
+    check_drained(what);
+    ports_closed = 1;
+    #2000;
+    check_frames_kept(what, kept_base, 1);
+    check_status(ST_CORE_RUN, 0, {what, ": core domain stopped"});
+    check_status(ST_MEM_RUN, 0, {what, ": memory domain stopped"});
+    expect_read(what, REG_CTRL, 0);
+
+    if (error_count != errors) begin
+      $display("%0.3f ns: %s failed, both datapath resets follow", $realtime, what);
+      abort_phase();
+    end
     run_after_bus_reset(rate_lo);
   endtask
 
@@ -2226,6 +2293,24 @@
         pending_start_bus_reset(1, pending_offsets[i]);
       pending_start_bus_reset(0, 2800.0);
       pending_start_bus_reset(0, 400.0);
+    end
+
+    // the pending start cleared again, or cut by hresetn, right after the set, 1.7 us later and late in the
+    // frame (pulse 27 or 28 of 32)
+    if (sweep_selected("clear_set_clear")) begin
+      pending_start_clear(1, 0.0);
+      pending_start_clear(1, 1700.0);
+      pending_start_clear(1, 26000.0);
+      pending_start_clear(0, 0.0);
+      pending_start_clear(0, 1700.0);
+      pending_start_clear(0, 12000.0);
+
+      // hresetn at the edge that completes the set clears CTRL.ENABLE before the run enable takes it, which
+      // leaves no start pending, so the earliest pulse falls 20 ns later
+      pending_start_bus_reset(1, 20.0);
+      pending_start_bus_reset(1, 26000.0);
+      pending_start_bus_reset(0, 20.0);
+      pending_start_bus_reset(0, 12000.0);
     end
     figure("bus_reset_idle_max_ns", bus_reset_idle_max);
     figure("out_start_latency_cycles", sink.latency_max);
