@@ -811,3 +811,37 @@ out anew.
      - bench run ``hresetn_start``; planted as
        ``tests/faults/f-2_hresetn_cuts_start.patch``; sign-off's
        ``crossings`` with the new reasons
+
+Release 1.7 change
+------------------
+
+A functional fault of release 1.6's run enable was found by working legal
+register writes through the RTL against the Uvite-CTC interface document
+(Starting and stopping, Resets). It is mended in the RTL of release 1.7, which
+is laid out anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F-3
+     - high
+     - ENABLE cleared, set and cleared again inside one frame. The core
+       domain acknowledged the set only once it had taken the pending start
+       at the frame end, so the register file held the last clear until
+       then. The core domain restarted with ENABLE still seen high and the
+       west port took the whole next frame. ``hresetn`` in place of the last
+       clear did the same.
+     - The core domain's acknowledge is high while its synchronized ENABLE is
+       high or a start is pending there, so a clear passes to both domains at
+       once and a new set waits until the pending start has been taken. The
+       *cfg* bank takes its reset after ``hresetn`` only while the run enable
+       and both acknowledges are low (specification, Run control).
+     - bench run ``hresetn_start`` (sweep ``clear_set_clear`` and the pending
+       cases); planted as ``tests/faults/f-3_clear_waits_for_start.patch``;
+       sign-off's ``crossings`` with the new reasons

@@ -444,15 +444,23 @@ Clearing CTRL.ENABLE stops the west port at the next frame boundary. The stored
 frames still drain through the east port, and STATUS.IDLE rises when they have
 left. A cleared CTRL.ENABLE takes effect only after both domains have seen the
 start that came before it, so a short pulse on ENABLE cannot leave a domain
-half started, and a set CTRL.ENABLE takes effect only after both domains have
-seen the stop before it.
+half started. A set CTRL.ENABLE takes effect only after both domains have seen
+the stop before it and a start held for a frame boundary has been taken.
+ENABLE cleared and set again inside a frame stops the west port at the frame
+end and restarts it with the next line start. Cleared once more inside the
+same frame, it stops the west port at that frame end, and no sample of the next
+frame is taken.
 
 Resets. ``hresetn`` resets the register file, so CTRL.ENABLE falls and the
 datapath stops in the orderly way above. A start under way when ``hresetn``
-falls is first taken by both domains, with the values written before it. The
-*cfg* registers take their reset values once no start is under way and no
-datapath reset is seen, and until then they keep their values and
-STATUS.IDLE stays low. ``hresetn`` clears UNDERRUNS, LINE_ERRORS and
+falls is first taken by both domains, with the values written before it. A
+start is under way from the first ``hclk`` edge after the ENABLE write, or,
+while a domain has not yet acknowledged an earlier clear of ENABLE, from the
+first edge after it has. ``hresetn`` before that edge cancels the start, and
+neither domain starts. The *cfg* registers take their reset values once both
+domains have seen CTRL.ENABLE low, every start before it has been taken and no
+datapath reset is seen, and until then they keep their values and STATUS.IDLE
+stays low. ``hresetn`` clears UNDERRUNS, LINE_ERRORS and
 IRQ_STATUS; events counted before it are not counted again after it, and
 events in the first four ``hclk`` cycles after it may or may not be counted.
 The copies of the configuration that the domains use are not reset by

@@ -491,22 +491,27 @@ CTRL.ENABLE only while both domains acknowledge its present level. Each
 domain returns a level through a synchronizer into ``hclk``. The memory
 domain returns ``enable_seen``, which rises at the edge at which it loads its
 copy. The core domain returns ``core_enable_ack``, high while its synchronized
-ENABLE is high and no start is pending in the domain, so it rises at the edge
-at which the core domain loads its copy. ``ctrl_enable`` therefore rises only
-after both domains have seen it low, and falls only after both have taken the
-start that it brought. A short ENABLE pulse cannot start one domain only, and
-every stop is seen by both. ``ctrl_enable`` and the two acknowledge
+ENABLE is high or a start is pending in the domain, so it rises at the edge at
+which the domain records the rise and falls once the domain has seen ENABLE
+low and has taken any start pending there. ``ctrl_enable`` therefore rises
+only after both domains have seen it low and the core domain holds no pending
+start, and falls only after both have seen the rise that came before. A short
+ENABLE pulse cannot start one domain only, every stop is seen by both, and a
+clear that follows a pending start reaches the core domain before the start is
+taken. ``ctrl_enable`` and the two acknowledge
 synchronizers are not cleared by ``hresetn``. A datapath reset, seen through
 the status synchronizers, drops ``ctrl_enable`` at once, and the
 synchronizer of ``rst_mem_n`` clears it at power-on.
 
 The domains copy the *cfg* registers only between a rise of ``ctrl_enable``
-and their acknowledge, so the bank must not change in that window. Software
-writes it only while STATUS.IDLE is high. ``hresetn`` does not reset the bank
-itself. It leaves a reset due, which the bank takes at the first ``hclk`` edge
-at which ``ctrl_enable`` and both acknowledges agree and no datapath reset is
-seen, because a datapath reset can cut a rise of ``ctrl_enable`` short while a
-domain is still taking it. The scheduler starts
+and the fall of their acknowledge, so the bank must not change in that window.
+The core domain's copy can come after ``ctrl_enable`` has fallen again, when
+it takes a pending start. Software writes the bank only while STATUS.IDLE is
+high. ``hresetn`` does not reset the bank itself. It leaves a reset due, which
+the bank takes at the first ``hclk`` edge at which ``ctrl_enable`` and both
+acknowledges are low and no datapath reset is seen, because a datapath reset
+can cut a rise of ``ctrl_enable`` short while a domain is still taking it. The
+scheduler starts
 initialization the first time ``act_valid`` rises after ``rst_mem_n``. A start
 seen while the domain's clear is high loads the configuration but does not set
 the run flag.
@@ -514,7 +519,11 @@ the run flag.
 In the core domain a rising edge of the synchronized ENABLE is held as a
 pending start until the domain has stopped, so ENABLE cleared and set again
 inside a frame stops the west port at the frame end and then restarts it,
-waiting for a new line start. While ingress waits for the first line start,
+waiting for a new line start. If ENABLE is cleared once more inside that frame,
+the domain takes the pending start at the frame end, loading its copy of the
+configuration, and stops again in the next cycle with ``in_tready`` held low,
+so no sample of the next frame is taken. A further set waits in the register
+file until that start has been taken. While ingress waits for the first line start,
 ``in_tready`` is high only while ENABLE is set and the current write-buffer
 half is free; a line start taken in the cycle in which ENABLE is seen low
 starts a frame, which is then completed. Write-buffer halves, read-buffer
@@ -979,7 +988,8 @@ source, so they are timed as ordinary paths and are not crossings.
    * - ``core_enable_ack`` (core), ``enable_seen`` (memory)
      - acknowledge synchronizers in ``ctc_ahb``
      - synchroniser
-     - levels that follow the run enable once the domain has taken it
+     - levels that follow the run enable once the domain has seen it, the
+       core domain's held high after a clear until its pending start is taken
    * - ``core_run``, ``core_idle``, ``mem_run``, ``mem_idle``, ``init_done``,
        the core slow-leg enable
      - status synchronizers in ``ctc_ahb``
@@ -996,9 +1006,10 @@ source, so they are timed as ordinary paths and are not crossings.
    * - ``cfg_*`` (``hclk``)
      - configuration copies in ``ctc_ingress`` and ``ctc_addrgen``
      - qualified
-     - loaded on the synchronized rising edge of the run enable, before the
-       domain's acknowledge; written only while idle, and reset after
-       ``hresetn`` only while ``ctrl_enable`` and both acknowledges agree
+     - loaded between the synchronized rising edge of the run enable and the
+       fall of the domain's acknowledge; written only while idle, and reset
+       after ``hresetn`` only while ``ctrl_enable`` and both acknowledges are
+       low
    * - ``edac_data`` (memory)
      - EDAC capture register in ``ctc_ahb``
      - qualified

@@ -510,10 +510,11 @@ module ctc_ahb (
   logic cfg_window;
   logic cfg_clk;
 
-  // The domains copy the bank between a rise of the run enable and their
-  // acknowledges, so hresetn resets it only once no start is in flight, and
-  // not while a datapath reset is seen, which may have cut a rise short.
-  assign cfg_reset_now = cfg_reset_due && enable_acked && !datapath_reset;
+  // A domain may copy the bank from a rise of the run enable until its
+  // acknowledge falls again, so hresetn resets it only once the run enable
+  // and both acknowledges are low, and not while a datapath reset is seen,
+  // which may have cut a rise short.
+  assign cfg_reset_now = cfg_reset_due && !ctrl_enable && !core_ack_sync && !mem_ack_sync && !datapath_reset;
 
   always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
@@ -639,10 +640,10 @@ module ctc_ahb (
   assert property (accept && !bus_ready |=> held_valid)
     else $error("transfer before the register file takes transfers not held");
 
-  // The domains copy the bank between a rise of the run enable and their
-  // acknowledges, hresetn or not.
+  // The domains copy the bank between a rise of the run enable and the fall
+  // of their acknowledges, hresetn or not.
   assert property (@(posedge ahb_clk) disable iff (datapath_reset !== 1'b0)
-    ctrl_enable && !(core_ack_sync && mem_ack_sync)
+    ctrl_enable || core_ack_sync || mem_ack_sync
     |=> $stable({cfg_rate_lo, cfg_range_blocks, cfg_pulse_groups, cfg_t_rcd, cfg_t_rp, cfg_t_rrd,
                  cfg_t_wr, cfg_t_ras, cfg_t_rc, cfg_t_rfc, cfg_t_mrd, cfg_t_refi, cfg_t_rtw,
                  cfg_t_wtr, cfg_rd_latency, cfg_mode, cfg_init_wait}))

@@ -101,8 +101,10 @@ module ctc_ingress (
   assign stop_request = stop_pending || !enable_sync;
 
   // The edge detector is cleared with the domain, so a clear acts on run
-  // control as a reset does. The acknowledge to the register file gives the
-  // level of ENABLE once a start it brought has been taken.
+  // control as a reset does. The acknowledge to the register file is high
+  // while ENABLE is seen high or a start it brought is still pending, so the
+  // register file can pass a clear on at once but no new rise until that
+  // start has been taken.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       enable_last     <= 1'b0;
@@ -116,7 +118,7 @@ module ctc_ingress (
       core_enable_ack <= 1'b0;
     end else begin
       enable_last <= enable_sync;
-      core_enable_ack <= enable_sync && enable_last && (start || !start_pending);
+      core_enable_ack <= enable_sync || (start_pending && !start);
       if (start) begin
         start_pending <= 1'b0;
       end else if (enable_sync && !enable_last) begin

@@ -116,13 +116,13 @@ reason = "buffer hand-off toggles, one per write-buffer half and read-buffer slo
 scheme = "synchroniser"
 from = ["u_ahb.ctrl_enable"]
 to = ["u_ingress.u_enable_sync.sync_stage1", "u_addrgen.u_enable_sync.sync_stage1"]
-reason = "run enable, held at each level until both domains acknowledge that level, and cleared neither by hresetn nor before a start has been taken"
+reason = "run enable, held at each level until both domains acknowledge that level; the core domain acknowledges a rise once it has recorded it and a clear once it has also taken any start still pending, and hresetn does not clear it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.core_enable_ack", "u_addrgen.enable_seen"]
 to = ["u_ahb.u_core_ack_sync.sync_stage1", "u_ahb.u_mem_ack_sync.sync_stage1"]
-reason = "start acknowledges, levels that follow the run enable once each domain has taken the start it brought"
+reason = "start acknowledges, levels that follow the run enable once each domain has seen it, the core domain's held high after a clear until a start pending there has been taken"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -142,7 +142,7 @@ reason = "EDAC read request and acknowledge toggles"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.cfg_*"]
-reason = "configuration, loaded into each domain's own copy only between a rise of the run enable and that domain's acknowledge; it is written only while the datapath is idle, and hresetn resets it only once both domains have acknowledged the run enable"
+reason = "configuration, loaded into each domain's own copy only between a rise of the run enable and the fall of that domain's acknowledge; it is written only while the datapath is idle, and hresetn resets it only once the run enable and both acknowledges are low"
 
 [[crossing]]
 scheme = "qualified"
@@ -229,5 +229,11 @@ says = "(tRP) only"
 
 [[fault]]
 patch = "tests/faults/f-2_hresetn_cuts_start.patch"
+command = "tools/bench.sh hresetn_start"
+says = "CHECK FAIL"
+
+# the run-enable fault of release 1.6, judged by the same run as F-2
+[[fault]]
+patch = "tests/faults/f-3_clear_waits_for_start.patch"
 command = "tools/bench.sh hresetn_start"
 says = "CHECK FAIL"
