@@ -160,9 +160,9 @@ module exit_harness;
   int arrival_edges [3] = '{0, 0, 0};
 
 `ifdef EXIT_NETLIST
-  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/g_gray_sync[0].u_uncorr_sync/sync_stage1$_DFF_PP0_ .CLK,
-                           uvite_ctc_tb.dut.\u_addrgen/read_block[0]$_DFFE_PP0P_ .CLK,
-                           uvite_ctc_tb.dut.\u_ingress/group[0]$_DFFE_PP1P_ .CLK};
+  wire [2:0] references = {uvite_ctc_tb.dut.\u_ahb/g_gray_sync[0].u_line_err_sync/sync_stage1$_DFF_PP0_ .CLK,
+                           uvite_ctc_tb.dut.\u_sched/g_queue[1].g_entry[10].bank_stored[0]$_DFF_P_ .CLK,
+                           uvite_ctc_tb.dut.\u_egress/fifo_write[3]$_DFFE_PP0P_ .CLK};
 
   for (genvar clock = 0; clock < 3; clock++) begin : g_arrival
     realtime last_pad_rise;
