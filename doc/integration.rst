@@ -13,11 +13,36 @@ A table whose title names a database is copied unchanged from
 from the routed database, its views, the scan stitching and a sign-off report
 (the target is defined in ``scripts/integration.mk``). The tables are refreshed
 on a later database by running the target again and copying them over. The
-tables below come from release 1.6's run r28, ``SIGNOFF_RECORD=1 make
-signoff`` on a clean checkout of commit 43effee (``runs/r28_release16.rst``).
+tables below come from release 1.7's run r29, ``SIGNOFF_RECORD=1 make
+signoff`` on a clean checkout of commit 0893922 (``runs/r29_release17.rst``).
 Release 1.4 is not signed off (Release 1.4); release 1.3's tables are in that
 release's commit e0ccbdc.
 Every other figure names the run that made it.
+
+Release 1.7
+-----------
+
+Release 1.7 mends a functional fault of release 1.6's run enable in the RTL
+(Uvite-CTC design review, F-3) and is laid out anew with release 1.6's flow,
+in which the spare flip-flops keep their places from detailed placement on.
+The floorplan places the pins from the same list, so pins, pin order and
+outline are release 1.6's. For the chip, against release 1.6, it changes the
+following:
+
+- ENABLE cleared, set and cleared again inside one frame stops the west port
+  at that frame's end, and no sample of the next frame is taken (release 1.6
+  took the whole next frame). ``hresetn`` in place of the last clear does the
+  same. A set written while the core domain still holds such a start waits
+  in the register file until the domain has taken it at the frame end, so
+  the west port then restarts with the next line start.
+- After ``hresetn`` the *cfg* registers take their reset values once the run
+  enable and both domains' acknowledges are low, that is, once both domains
+  have seen ENABLE fall and taken every start before it. STATUS.IDLE stays
+  low until then, as in release 1.6.
+- The insertion delays at the slow corner move with the new layout (run r29
+  against r28): ``clk_core`` 2.177 and ``clk_mem`` 2.066 ns in ``func_hi``,
+  the divided clocks 2.683 and 2.673 ns in ``func_lo``, ``hclk`` 1.181 ns
+  and ``scan_clk`` 2.210 ns.
 
 Release 1.6
 -----------
@@ -193,7 +218,7 @@ on Metal3 on the left and right edges. Their order and positions are listed in
 the pin-order view. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
 stripes described under Supply.
 
-.. list-table:: Abstract (database at commit 43effee; views/uvite_ctc.lef)
+.. list-table:: Abstract (database at commit 0893922; views/uvite_ctc.lef)
    :header-rows: 1
 
    * - layer
@@ -225,6 +250,7 @@ stripes described under Supply.
      - 33 rectangles
 
 
+
 Supply
 ------
 
@@ -232,7 +258,7 @@ The block's supply pins are vertical TopMetal1 stripes across the whole core
 height. Metal1 rails are tied straight to them, and the SRAMs' Metal4 supply
 pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
 
-.. list-table:: TopMetal1 supply stripes in um (database at commit 43effee; special nets of layout/final.def)
+.. list-table:: TopMetal1 supply stripes in um (database at commit 0893922; special nets of layout/final.def)
    :header-rows: 1
 
    * - net
@@ -257,7 +283,7 @@ pins reach them through Metal5 straps of 2.0 um at a 20 um pitch.
      - 2442.880
      - 10.710 to 1236.690
 
-.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit 43effee; layout/final.def)
+.. list-table:: Centre x of each TopMetal1 stripe in um (database at commit 0893922; layout/final.def)
    :header-rows: 1
    :widths: 10 90
 
@@ -276,7 +302,7 @@ block draws nothing on TopMetal2, so the chip's straps and TopMetal2 fill
 together must bring that layer to the kit's minimum density of 25% over the
 block (rule TM2.c).
 
-.. list-table:: TopMetal2 over the block (database at commit 43effee; layout/final.def)
+.. list-table:: TopMetal2 over the block (database at commit 0893922; layout/final.def)
    :header-rows: 1
 
    * - item
@@ -296,7 +322,7 @@ must be budgeted by the chip on top of the block's figure. The power is that of
 the sign-off workload in ``func_hi`` at the typical corner (1.2 V, 25 C), from
 the sign-off report of the release run r20, which passed every check.
 
-.. list-table:: Static IR drop and power (database at commit 43effee; sign-off report signoff/full/report.json)
+.. list-table:: Static IR drop and power (database at commit 0893922; sign-off report signoff/full/report.json)
    :header-rows: 1
    :widths: 25 60 15
 
@@ -304,46 +330,46 @@ the sign-off report of the release run r20, which passed every check.
      - value
      - check
    * - ``ir_drop_pct``
-     - 0.0806
+     - 0.0995
      - pass
    * - ``ir_drop_mv``
-     - 0.967
+     - 1.194
      - pass
    * - ``ir drop/VDD``
-     - 0.080583 % (at most 3), 0.967 mV at u_ingress/wb_wr_data[13]$_DFFE_PP_ (49.492, 612.851)
+     - 0.082167 % (at most 3), 0.986 mV at rebuffer8391 (52.91, 604.468)
      - pass
    * - ``ir drop/VSS``
-     - 0.073583 % (at most 3), 0.883 mV at clkbuf_6_9__f__00588_ (2381.24, 737.402)
+     - 0.0995 % (at most 3), 1.19 mV at rebuffer2924 (2371.16, 563.007)
      - pass
    * - ``ir note``
      - static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 33 pin shapes on TopMetal1
      -
    * - ``power_mw``
-     - 31.547
+     - 31.599
      - pass
    * - ``internal_power_mw``
-     - 27.261
+     - 27.270
      - pass
    * - ``switching_power_mw``
-     - 4.204
+     - 4.247
      - pass
    * - ``leakage_power_mw``
      - 0.082
      - pass
    * - ``clock_power_mw``
-     - 4.800
+     - 4.777
      - pass
    * - ``sequential_power_mw``
-     - 8.621
+     - 8.664
      - pass
    * - ``combinational_power_mw``
-     - 1.901
+     - 1.934
      - pass
    * - ``macro_power_mw``
      - 16.225
      - pass
    * - ``power total``
-     - 31.55 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
+     - 31.6 mW on the run test=workload, mode func_hi, corner typ_1p20V_25C
      - pass
    * - ``power note``
      - activity comes from a run without cell delays, so glitch power is left out
@@ -462,7 +488,7 @@ constraints. The block's own timing and the clock-tree check take them 5%
 longer on late paths (``clk_mem_d2`` at the slow corner reads 2.715 ns in the
 clock-tree check of run r20, 1.05 times 2.585 ns).
 
-.. list-table:: Insertion delay in ns, slow corner (database at commit 43effee; layout/final.def with views/uvite_ctc_slow.spef)
+.. list-table:: Insertion delay in ns, slow corner (database at commit 0893922; layout/final.def with views/uvite_ctc_slow.spef)
    :header-rows: 1
 
    * - port
@@ -476,271 +502,271 @@ clock-tree check of run r20, 1.05 times 2.585 ns).
    * - ``clk_core``
      - ``func_hi``
      - ``clk_core``
-     - 676
-     - 1.907
-     - 2.059
-     - 2.117
-     - 0.210
+     - 678
+     - 1.769
+     - 1.922
+     - 2.074
+     - 0.305
    * - ``clk_core``
      - ``func_lo``
      - ``clk_core``
      - 4
-     - 1.907
-     - 1.939
-     - 1.970
-     - 0.064
-   * - ``clk_core``
-     - ``func_lo``
-     - ``clk_core_d2``
-     - 672
-     - 2.505
-     - 2.592
-     - 2.648
-     - 0.144
-   * - ``clk_core``
-     - ``func_lo``
-     - all
-     - 676
-     - 1.907
-     - 2.588
-     - 2.648
-     - 0.742
-   * - ``clk_core``
-     - ``scan_shift``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``clk_mem``
-     - ``func_hi``
-     - ``clk_mem``
-     - 2885
-     - 1.735
-     - 1.877
-     - 1.957
-     - 0.222
-   * - ``clk_mem``
-     - ``func_lo``
-     - ``clk_mem``
-     - 3
-     - 1.808
-     - 1.870
-     - 1.901
-     - 0.093
-   * - ``clk_mem``
-     - ``func_lo``
-     - ``clk_mem_d2``
-     - 2882
-     - 2.357
-     - 2.499
-     - 2.579
-     - 0.222
-   * - ``clk_mem``
-     - ``func_lo``
-     - all
-     - 2885
-     - 1.808
-     - 2.498
-     - 2.579
-     - 0.771
-   * - ``clk_mem``
-     - ``scan_shift``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``hclk``
-     - ``func_hi``
-     - ``hclk``
-     - 292
-     - 0.975
-     - 1.023
-     - 1.048
-     - 0.073
-   * - ``hclk``
-     - ``func_lo``
-     - ``hclk``
-     - 292
-     - 0.975
-     - 1.023
-     - 1.048
-     - 0.073
-   * - ``hclk``
-     - ``scan_shift``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``scan_clk``
-     - ``func_hi``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``scan_clk``
-     - ``func_lo``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``scan_clk``
-     - ``scan_shift``
-     - ``scan_clk``
-     - 3853
-     - 1.759
-     - 1.943
-     - 2.146
-     - 0.387
-
-.. list-table:: Insertion delay in ns, fast corner (database at commit 43effee; layout/final.def with views/uvite_ctc_fast.spef)
-   :header-rows: 1
-
-   * - port
-     - mode
-     - clock
-     - sinks
-     - min
-     - mean
-     - max
-     - skew
-   * - ``clk_core``
-     - ``func_hi``
-     - ``clk_core``
-     - 676
-     - 0.762
-     - 0.830
-     - 0.855
-     - 0.093
-   * - ``clk_core``
-     - ``func_lo``
-     - ``clk_core``
-     - 4
-     - 0.762
-     - 0.781
-     - 0.800
-     - 0.038
-   * - ``clk_core``
-     - ``func_lo``
-     - ``clk_core_d2``
-     - 672
-     - 0.994
-     - 1.048
-     - 1.073
-     - 0.079
-   * - ``clk_core``
-     - ``func_lo``
-     - all
-     - 676
-     - 0.762
-     - 1.046
-     - 1.073
-     - 0.310
-   * - ``clk_core``
-     - ``scan_shift``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``clk_mem``
-     - ``func_hi``
-     - ``clk_mem``
-     - 2885
-     - 0.694
-     - 0.756
-     - 0.783
-     - 0.089
-   * - ``clk_mem``
-     - ``func_lo``
-     - ``clk_mem``
-     - 3
-     - 0.728
-     - 0.765
-     - 0.783
-     - 0.055
-   * - ``clk_mem``
-     - ``func_lo``
-     - ``clk_mem_d2``
-     - 2882
-     - 0.939
-     - 1.001
-     - 1.023
-     - 0.084
-   * - ``clk_mem``
-     - ``func_lo``
-     - all
-     - 2885
-     - 0.728
-     - 1.000
-     - 1.023
-     - 0.295
-   * - ``clk_mem``
-     - ``scan_shift``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``hclk``
-     - ``func_hi``
-     - ``hclk``
-     - 292
-     - 0.383
-     - 0.409
-     - 0.417
-     - 0.035
-   * - ``hclk``
-     - ``func_lo``
-     - ``hclk``
-     - 292
-     - 0.383
-     - 0.409
-     - 0.417
-     - 0.035
-   * - ``hclk``
-     - ``scan_shift``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``scan_clk``
-     - ``func_hi``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``scan_clk``
-     - ``func_lo``
-     - none
-     - 0
-     -
-     -
-     -
-     -
-   * - ``scan_clk``
-     - ``scan_shift``
-     - ``scan_clk``
-     - 3853
-     - 0.704
-     - 0.784
-     - 0.867
+     - 1.769
+     - 1.858
+     - 1.932
      - 0.163
+   * - ``clk_core``
+     - ``func_lo``
+     - ``clk_core_d2``
+     - 674
+     - 2.251
+     - 2.404
+     - 2.556
+     - 0.305
+   * - ``clk_core``
+     - ``func_lo``
+     - all
+     - 678
+     - 1.769
+     - 2.401
+     - 2.556
+     - 0.787
+   * - ``clk_core``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``clk_mem``
+     - ``func_hi``
+     - ``clk_mem``
+     - 2884
+     - 1.676
+     - 1.835
+     - 1.967
+     - 0.291
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem``
+     - 3
+     - 1.676
+     - 1.846
+     - 1.931
+     - 0.255
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem_d2``
+     - 2881
+     - 2.319
+     - 2.413
+     - 2.545
+     - 0.226
+   * - ``clk_mem``
+     - ``func_lo``
+     - all
+     - 2884
+     - 1.676
+     - 2.412
+     - 2.545
+     - 0.869
+   * - ``clk_mem``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``hclk``
+     - ``func_hi``
+     - ``hclk``
+     - 292
+     - 0.994
+     - 1.077
+     - 1.125
+     - 0.131
+   * - ``hclk``
+     - ``func_lo``
+     - ``hclk``
+     - 292
+     - 0.994
+     - 1.077
+     - 1.125
+     - 0.131
+   * - ``hclk``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``func_hi``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``func_lo``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``scan_shift``
+     - ``scan_clk``
+     - 3854
+     - 1.706
+     - 1.894
+     - 2.105
+     - 0.399
+
+.. list-table:: Insertion delay in ns, fast corner (database at commit 0893922; layout/final.def with views/uvite_ctc_fast.spef)
+   :header-rows: 1
+
+   * - port
+     - mode
+     - clock
+     - sinks
+     - min
+     - mean
+     - max
+     - skew
+   * - ``clk_core``
+     - ``func_hi``
+     - ``clk_core``
+     - 678
+     - 0.694
+     - 0.779
+     - 0.819
+     - 0.125
+   * - ``clk_core``
+     - ``func_lo``
+     - ``clk_core``
+     - 4
+     - 0.718
+     - 0.756
+     - 0.790
+     - 0.072
+   * - ``clk_core``
+     - ``func_lo``
+     - ``clk_core_d2``
+     - 674
+     - 0.896
+     - 0.982
+     - 1.021
+     - 0.125
+   * - ``clk_core``
+     - ``func_lo``
+     - all
+     - 678
+     - 0.718
+     - 0.981
+     - 1.021
+     - 0.304
+   * - ``clk_core``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``clk_mem``
+     - ``func_hi``
+     - ``clk_mem``
+     - 2884
+     - 0.675
+     - 0.740
+     - 0.788
+     - 0.113
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem``
+     - 3
+     - 0.675
+     - 0.750
+     - 0.788
+     - 0.113
+   * - ``clk_mem``
+     - ``func_lo``
+     - ``clk_mem_d2``
+     - 2881
+     - 0.921
+     - 0.971
+     - 1.001
+     - 0.081
+   * - ``clk_mem``
+     - ``func_lo``
+     - all
+     - 2884
+     - 0.675
+     - 0.971
+     - 1.001
+     - 0.326
+   * - ``clk_mem``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``hclk``
+     - ``func_hi``
+     - ``hclk``
+     - 292
+     - 0.384
+     - 0.422
+     - 0.443
+     - 0.058
+   * - ``hclk``
+     - ``func_lo``
+     - ``hclk``
+     - 292
+     - 0.384
+     - 0.422
+     - 0.443
+     - 0.058
+   * - ``hclk``
+     - ``scan_shift``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``func_hi``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``func_lo``
+     - none
+     - 0
+     -
+     -
+     -
+     -
+   * - ``scan_clk``
+     - ``scan_shift``
+     - ``scan_clk``
+     - 3854
+     - 0.688
+     - 0.765
+     - 0.848
+     - 0.160
 
 In ``func_lo`` the pad branch of ``clk_core`` clocks four registers (the two
 interface clock-enable registers and the two stages of the clock unit's reset
@@ -758,7 +784,7 @@ plus the insertion delay below. Any difference comes out of that interface's
 budget. Sign-off chooses the register in the same way from its own extraction
 and can name another register close to the same mean.
 
-.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit 43effee; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
+.. list-table:: Registers of the port budgets and their insertion delay in ns (database at commit 0893922; layout/final.def with views/uvite_ctc_slow.spef, layout/final.def with views/uvite_ctc_fast.spef)
    :header-rows: 1
 
    * - mode
@@ -771,66 +797,66 @@ and can name another register close to the same mean.
    * - ``func_hi``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), east (38), west (35)
-     - ``u_egress/g_fifo_entry[0].data_stored[11]$_DFF_P_/CLK``
-     - 2.054
-     - ``u_egress/out_tdata[29]$_DFFE_PP_/CLK``
-     - 0.829
+     - ``u_rbuf/g_capture[0].captured[0]$_DFF_P_/CLK``
+     - 1.917
+     - ``u_egress/underrun_gray[3]$_DFFE_PP0P_/CLK``
+     - 0.778
    * - ``func_hi``
      - ``clk_mem``
      - ``phy_clk_en`` (1), south (165)
-     - ``u_sched/g_queue[1].g_entry[9].row_stored[5]$_DFF_P_/CLK``
-     - 1.876
-     - ``u_sched/g_queue[0].g_entry[23].row_stored[8]$_DFF_P_/CLK``
-     - 0.755
+     - ``u_sched/g_queue[0].g_entry[16].row_stored[6]$_DFF_P_/CLK``
+     - 1.834
+     - ``u_sched/g_queue[0].g_entry[18].row_stored[1]$_DFF_P_/CLK``
+     - 0.740
    * - ``func_hi``
      - ``hclk``
      - north (87), resets (1)
-     - ``u_ahb/g_gray_sync[1].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
-     - 1.024
-     - ``u_ahb/irq_enable[0]$_DFFE_PP0P_/CLK``
-     - 0.409
+     - ``u_ahb/u_init_done_sync/sync_stage1$_DFF_PP0_/CLK``
+     - 1.079
+     - ``u_ahb/irq_enable[3]$_DFFE_PP0P_/CLK``
+     - 0.422
    * - ``func_lo``
      - ``clk_core``
      - ``in_clk_en`` (1), ``out_clk_en`` (1)
      - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
-     - 1.907
+     - 1.769
      - ``u_clock/in_clk_en$_DFF_PP0_/CLK``
-     - 0.762
+     - 0.718
    * - ``func_lo``
      - ``clk_core_d2``
      - east (38), west (35)
-     - ``u_egress/fifo_write[2]$_DFFE_PP0P_/CLK``
-     - 2.591
-     - ``u_egress/u_full_sync1/sync_stage1$_DFF_PP0_/CLK``
-     - 1.048
+     - ``u_egress/read_index[5]$_DFFE_PP0P_/CLK``
+     - 2.404
+     - ``u_rbuf/g_capture[2].captured[23]$_DFF_P_/CLK``
+     - 0.982
    * - ``func_lo``
      - ``clk_mem``
      - ``phy_clk_en`` (1)
      - ``u_clock/phy_clk_en$_DFF_PP0_/CLK``
-     - 1.808
+     - 1.676
      - ``u_clock/phy_clk_en$_DFF_PP0_/CLK``
-     - 0.728
+     - 0.675
    * - ``func_lo``
      - ``clk_mem_d2``
      - south (165)
-     - ``u_addrgen/act_init_wait[3]$_DFF_PP0_/CLK``
-     - 2.499
-     - ``u_sched/g_queue[1].g_entry[19].row_stored[3]$_DFF_P_/CLK``
-     - 1.001
+     - ``u_sched/g_queue[1].g_entry[21].row_stored[9]$_DFF_P_/CLK``
+     - 2.413
+     - ``u_addrgen/act_init_wait[6]$_DFF_PP0_/CLK``
+     - 0.971
    * - ``func_lo``
      - ``hclk``
      - north (87), resets (1)
-     - ``u_ahb/g_gray_sync[1].u_uncorr_sync/sync_stage1$_DFF_PP0_/CLK``
-     - 1.024
-     - ``u_ahb/irq_enable[0]$_DFFE_PP0P_/CLK``
-     - 0.409
+     - ``u_ahb/u_init_done_sync/sync_stage1$_DFF_PP0_/CLK``
+     - 1.079
+     - ``u_ahb/irq_enable[3]$_DFFE_PP0P_/CLK``
+     - 0.422
    * - ``scan_shift``
      - ``scan_clk``
      - ``in_clk_en`` (1), ``out_clk_en`` (1), ``phy_clk_en`` (1), east (38), north (87), resets (3), scan (16), south (165), west (35)
-     - ``u_sched/g_queue[0].g_entry[7].column_stored[0]$_DFF_P_/CLK``
-     - 1.942
-     - ``u_sched/entry_started[0][8]$_DFF_PP0_/CLK``
-     - 0.784
+     - ``u_sched/g_queue[1].g_entry[1].row_stored[11]$_DFF_P_/CLK``
+     - 1.893
+     - ``u_ingress/wb_wr_data[5]$_DFFE_PP_/CLK``
+     - 0.765
 
 Clock enables
 -------------
@@ -1061,7 +1087,7 @@ are disabled with their BIST ports tied inactive. There are eight chains from
 crosses from one clock domain to the next, a lockup latch stands between the
 two flip-flops.
 
-.. list-table:: Scan chains (database at commit 43effee; scan_stitch/chains.txt, checked link by link against layout/final.def)
+.. list-table:: Scan chains (database at commit 0893922; scan_stitch/chains.txt, checked link by link against layout/final.def)
    :header-rows: 1
 
    * - chain
@@ -1091,7 +1117,7 @@ two flip-flops.
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 481
+     - 482
      - ``clk_mem``
      - none
    * - 4

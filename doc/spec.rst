@@ -735,7 +735,8 @@ whose offsets lean early in every mode by more than 0.04 ns takes one
 moves it about 0.1 ns later in every mode, and the modes are timed again.
 Otherwise the stage stops. In release 1.5's run r25 the offsets were at most
 0.290 ns at placement, and 0.440 ns with a step; in release 1.6's layout
-0.261 and 0.387 ns, with no buffer added. The core leg cannot do better, because its two modes pull about 0.42 ns
+0.261 and 0.387 ns, and in release 1.7's (run r29) 0.261 and 0.411 ns, in
+both with no buffer added. The core leg cannot do better, because its two modes pull about 0.42 ns
 apart and its chain offers taps about 0.1 ns apart. The project's clock-tree
 check measures the offsets the same way on the routed layout at both corners,
 with and without the fill, and fails past 0.4 ns.
@@ -1661,10 +1662,12 @@ pairs of synchronizers, and repair after the trees moved both by about
      - 5.2 um
 
 With the 90 um cluster diameter of release 1.6 (Clock tree), the layout of
-run r28 has 33 flip-flops: 18 of ``clk_mem`` (2,865 registers, each at most
-296.3 um from one), 13 of ``clk_core`` (661 registers, 289.8 um) and 2 of
-``hclk`` (290 registers, 286.0 um). Each has at least 7 registers of its
-domain within 90 um, and its nearest within 31.2 um.
+run r29 has 34 flip-flops: 17 of ``clk_mem`` (2,865 registers, each at most
+289.4 um from one), 15 of ``clk_core`` (661 registers, 288.6 um) and 2 of
+``hclk`` (290 registers, 287.6 um). Each has at least 6 registers of its
+domain within 90 um, and its nearest within 30.4 um. The flip-flops are
+held in place from detailed placement on, because the clock-tree stage
+re-places the clock unit's cells and legalizes the cells around them.
 
 Size
 ~~~~

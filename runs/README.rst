@@ -390,6 +390,20 @@ core.
      - 0 router, 0 antenna, deck pass
      - 457,285 um2 (7,163 of spare cells)
      - 18,688 synthesized
+   * - r29
+     - 0893922
+     - release 1.7: ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout
+       beside the locked limits: SIGNOFF PASS in both configurations, 30
+       checks each; ``func_hi`` 31.599 mW, ``func_lo`` 16.570 mW, faults 18
+       of 18; every project check passed; signed off
+     - +0.634 ns
+     - met
+     - 0
+     - +0.026 ns
+     - 0
+     - 0 router, 0 antenna, deck pass
+     - 455,384 um2 (7,241 of spare cells)
+     - 18,704 synthesized
 
 Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r03_trial_clock_tree.rst``, ``r04_function_signoff.rst``,
@@ -397,8 +411,8 @@ Records: ``r01_queue_depth.rst``, ``r02_first_placement.rst``,
 ``r07_third_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_clean_checkout.rst``, ``r10_filled_signoff.rst``, ``r11_clean_checkout.rst``,
 ``r12_release.rst``, ``r13_release.rst``, ``r15_release11.rst`` (r14 and
-r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``, ``r21_spare_cells.rst``, ``r22_release14.rst``, ``r23_spare_flops.rst``, ``r24_fill_clock.rst``, ``r25_release15.rst``, ``r26_size.rst``, ``r28_release16.rst`` (r27 and r28). The layout pictures
-are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png``, ``r18_filled.png``, ``r20_filled.png``, ``r22_filled.png``, ``r25_filled.png``, ``r28_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
+r15), ``r16_power_baseline.rst``, ``r17_release11_density.rst``, ``r18_release12.rst``, ``r19_hclk_front_end.rst``, ``r20_release13.rst``, ``r21_spare_cells.rst``, ``r22_release14.rst``, ``r23_spare_flops.rst``, ``r24_fill_clock.rst``, ``r25_release15.rst``, ``r26_size.rst``, ``r28_release16.rst`` (r27 and r28), ``r29_release17.rst``. The layout pictures
+are ``r02_placed.png``, ``r08_routed.png``, ``r10_filled.png``, ``r18_filled.png``, ``r20_filled.png``, ``r22_filled.png``, ``r25_filled.png``, ``r28_filled.png``, ``r29_filled.png`` and ``r15_eco_region.png`` (the cells that the ECO of release 1.1 added). From r05 on, WNS is the worst setup slack over every mode
 and corner at sign-off, hold the worst hold slack, and area the standard-cell
 area of the routed layout without fillers. ``signoff.csv`` holds the figures
 that the record check compares, written by the last ``--record`` run of each configuration (r10 for

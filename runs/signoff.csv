@@ -37,19 +37,19 @@ uvite_ctc,bench_write_stream_refreshes_64_hi,32
 uvite_ctc,bench_write_stream_refreshes_64_lo,59
 uvite_ctc,bench_write_stream_refreshes_780_hi,5
 uvite_ctc,bench_write_stream_refreshes_780_lo,9
-uvite_ctc,cell_area_um2,457285
+uvite_ctc,cell_area_um2,455384
 uvite_ctc,core_area_um2,3.00105e+06
 uvite_ctc,die_area_um2,3.08178e+06
 uvite_ctc,excepted_endpoints,956
 uvite_ctc,exceptions,34
-uvite_ctc,hold_slack_ns,0.05141
+uvite_ctc,hold_slack_ns,0.025677
 uvite_ctc,max_delays_ns,8
 uvite_ctc,period_ns,8.333
-uvite_ctc,power_mw,31.5466
-uvite_ctc,setup_slack_ns,0.798766
-uvite_ctc,synth_cells,18688
-uvite_ctc,timed_endpoints,28688
-uvite_ctc,wire_length_um,1.75429e+06
+uvite_ctc,power_mw,31.5993
+uvite_ctc,setup_slack_ns,0.63409
+uvite_ctc,synth_cells,18704
+uvite_ctc,timed_endpoints,28691
+uvite_ctc,wire_length_um,1.81978e+06
 uvite_ctc-eco11,bench_bank_pairs_after_refresh,92
 uvite_ctc-eco11,bench_contested_activates,0
 uvite_ctc-eco11,bench_contested_precharges,0
@@ -139,16 +139,16 @@ uvite_ctc_lo,bench_write_stream_refreshes_64_hi,32
 uvite_ctc_lo,bench_write_stream_refreshes_64_lo,59
 uvite_ctc_lo,bench_write_stream_refreshes_780_hi,5
 uvite_ctc_lo,bench_write_stream_refreshes_780_lo,9
-uvite_ctc_lo,cell_area_um2,457285
+uvite_ctc_lo,cell_area_um2,455384
 uvite_ctc_lo,core_area_um2,3.00105e+06
 uvite_ctc_lo,die_area_um2,3.08178e+06
 uvite_ctc_lo,excepted_endpoints,956
 uvite_ctc_lo,exceptions,34
-uvite_ctc_lo,hold_slack_ns,0.05141
+uvite_ctc_lo,hold_slack_ns,0.025677
 uvite_ctc_lo,max_delays_ns,8
 uvite_ctc_lo,period_ns,8.333
-uvite_ctc_lo,power_mw,16.5517
-uvite_ctc_lo,setup_slack_ns,0.798766
-uvite_ctc_lo,synth_cells,18688
-uvite_ctc_lo,timed_endpoints,28688
-uvite_ctc_lo,wire_length_um,1.75429e+06
+uvite_ctc_lo,power_mw,16.57
+uvite_ctc_lo,setup_slack_ns,0.63409
+uvite_ctc_lo,synth_cells,18704
+uvite_ctc_lo,timed_endpoints,28691
+uvite_ctc_lo,wire_length_um,1.81978e+06

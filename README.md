@@ -11,18 +11,106 @@ level, `uvite_ctc`, on IHP SG13G2 with eight 512x32 two-port SRAMs as write
 and read buffers, and runs at 120 MHz core and 100 MHz memory clock, or at half
 of both, on one layout.
 
-![filled GDS of release 1.6, run r28](runs/r28_filled.png)
+![filled GDS of release 1.7, run r29](runs/r29_filled.png)
 
 The write-buffer SRAMs stand on the west, the read-buffer SRAMs on the east,
-and the scheduler and PHY interface between them; the GDS of release 1.6's
-run r28 with the block's metal and Activ fill ([release 1.5's, run
-r25](runs/r25_filled.png), [release 1.4's, run r22](runs/r22_filled.png), [release 1.3's, run r20](runs/r20_filled.png), [release 1.2's, run r18](runs/r18_filled.png),
+and the scheduler and PHY interface between them; the GDS of release 1.7's
+run r29 with the block's metal and Activ fill ([release 1.6's, run
+r28](runs/r28_filled.png), [release 1.5's, run r25](runs/r25_filled.png), [release 1.4's, run r22](runs/r22_filled.png), [release 1.3's, run r20](runs/r20_filled.png), [release 1.2's, run r18](runs/r18_filled.png),
 [release 1.0's, run r10](runs/r10_filled.png), [routed layout of
 r08](runs/r08_routed.png)).
 
 ## Status
 
-**Release 1.6** is **signed off**. It mends two functional faults of release
+**Release 1.7** is **signed off**. It mends a functional fault of release
+1.6's run enable in the RTL and is a new layout of the mended design, made by
+run r29 ([record](runs/r29_release17.rst)): `SIGNOFF_RECORD=1 make signoff`
+on a fresh clone of commit 0893922 with an empty `build/`, beside the locked
+limits. Both power configurations ended with **SIGNOFF PASS** (30 checks
+each, `lock` among them, 18 of 18 faults, record rewritten), the power
+windows' check passed in both modes, and every project check passed. The
+routed database has the MD5 7cf8a821, equal to the one built in the working
+checkout. The layout is new, so no ECO or metal-only change was made for
+1.7 and none was left behind; the flow's own ECO stage (`flow/eco.tcl`)
+repairs the last hold paths on the routed database, as a scripted stage.
+
+What 1.7 changes against release 1.6:
+
+- **ENABLE cleared, set and cleared again inside one frame** (design review,
+  F-3). Release 1.6's core domain acknowledged a rise of the run enable only
+  once it had taken the start, so with a start pending the register file
+  held the last clear until the frame end, and the west port then took the
+  whole next frame. The core domain's acknowledge is now high while its
+  synchronized ENABLE is high or a start is pending there, so a clear reaches
+  both domains at once and a new set waits until the pending start has been
+  taken; the *cfg* bank's reset after hresetn waits until the run enable and
+  both acknowledges are low (specification, Run control; interface document,
+  Starting and stopping, Resets). The bench run `hresetn_start` gains the
+  sweep `clear_set_clear` (ten cases, clears and hresetn after a pending
+  start at both rates) and counts the samples kept in every pending case:
+  17 cases fail on release 1.6's RTL (4,096 samples kept against one frame
+  of 2,048) and all pass on 1.7's.
+- **Spare flip-flops held in place from detailed placement on.** The
+  clock-tree stage re-places the clock unit's cells and legalizes around
+  them; on the first layout of the new RTL it pushed a `clk_core` spare
+  flip-flop 20 um away from the registers it was placed among, which left 3
+  registers within 90 um against 4.
+- **The model comparison's hold tolerance** follows its setup tolerance: the
+  timing model pairs a data pin's earliest arrival with the larger of its
+  hold times for rising and falling data, which differ by up to 24 ps on the
+  kit's scan flip-flops, so a model's hold may lie up to 25 ps above the
+  routed value (hand-off views document, Model comparison). On this layout the largest is
+  +18.6 ps (`ahb_hwdata[17]`, `scan_shift`, slow).
+- **The interface document** says from when a start is under way for
+  hresetn (Resets).
+
+| figure | target | release 1.6 (r28) | release 1.7 (r29) |
+|---|---|---|---|
+| sign-off, `func_hi` and `func_lo` configurations | SIGNOFF PASS | PASS, PASS | **PASS, PASS** (30 checks each, record written) |
+| project checks | every one passes | all pass | all pass |
+| signed off | | **yes** | **yes** |
+| run-enable fault of release 1.6 (`hresetn_start`, sweeps `pending` and `clear_set_clear`) | pass | fail (17 cases) | pass |
+| synthesized cells | about 31,000; size check at most 46,500 | 18,688 | 18,704 |
+| `func_hi` / `func_lo` power | at most 33.865 / 16.932 mW | 31.547 / 16.552 mW | 31.599 / 16.570 mW |
+| cell area, spare cells in | below 458,816 um2 | 457,285 um2 (450,122 design, 7,163 spare) | 455,384 um2 (448,142 design, 7,241 spare) |
+| spare cells | at least 1%; every design cell and register within 300 um | 1.57%; 295.8, 296.3 um | 1.59%; 289.9, 289.4 um |
+| setup, hold | 0 | +0.799, +0.051 ns | +0.634, +0.026 ns |
+| skew, insertion (without / with the fill) | 0.6, 3.0 ns; 35 ps reserve with the fill | 0.406, 2.781 / 0.412, 2.807 ns | 0.419, 2.683 / 0.422, 2.705 ns |
+| front end, tree (DR-12, without / with the fill) | 1.4, 1.6 ns; 35 ps reserve with the fill | 1.297, 1.492 / 1.298, 1.514 ns | 1.283, 1.483 / 1.284, 1.503 ns |
+| port skew (sign-off), reserve | 0.5 ns, 0.1 ns below it | 0.288 ns | 0.239 ns |
+| DR-10, enable registers | 0.4 ns in every mode | 0.325 ns | 0.271 ns with the fill (`out_clk_en`, `func_lo`) |
+| timing models | within 5 ps; setup and hold up to 25 ps above | 6 of 6 | 6 of 6 (hold +18.6 ps at most) |
+| coverage, mutants | not below release 1.3's | 99.7 / 98.9%; 86.7%, 100% | 99.7 / 98.9%; 86.7%, 100% |
+| faults | every one caught | 17 of 17 in each | 18 of 18 in each |
+| static IR drop | 3% | 0.081% | 0.099% |
+| reference registers, delivered SDC against sign-off | listed | 21.1 ps | 62.7 ps (`clk_core`, `func_hi`, slow) |
+| density decks | every rule but TM2.c | TM2.c only | TM2.c only (`make density` on the working checkout's GDS of the same database, 1,299 s at `-j 8`) |
+
+Open in release 1.7, and weaknesses found on the way:
+
+- One model hold arc, `ahb_hwdata[27]` in `scan_shift` at the slow corner,
+  lies 6.8 ps above the routed value although its earliest arrival already
+  meets the larger hold time, so the pairing does not explain it; its cause
+  was not found. It is within the 25 ps now allowed, and the model errs on
+  the safe side there.
+- The hold slack fell from +0.051 to +0.026 ns and the setup slack from
+  +0.799 to +0.634 ns with the new placement; both are met at every corner.
+- `hresetn_start` counts west samples taken, not `in_tready` itself, and
+  cannot see at the ports whether the core domain took its pending start and
+  configuration at the frame end where the rate does not change. Its cases
+  use B = 2 and G = 1, the first clear at pulse 4 and no stalls.
+- The bench's branch coverage by the twelve runs alone is 98.7%; six branch
+  points stay unreached by every run (listed in the record), among them the
+  refresh interval's reload underflow.
+- From release 1.6 and unchanged: `rate_switch` reaches no switch from full
+  to half rate and no tRCD, tRAS, tRC, tRRD or tWR across a switch; the SDRAM
+  model's lenient window at a configuration change; the Murphi models
+  without the counter hold (not run again); the bench's time against
+  sign-off's 40 s guide; the model generator's reduced load axis; reference
+  registers that differ between timing sessions.
+
+**Release 1.6** is **signed off**, and carries the run-enable fault F-3 that
+release 1.7 mends. It mends two functional faults of release
 1.5 in the RTL and is a new layout of the mended design, made by run r28
 ([record](runs/r28_release16.rst)): `SIGNOFF_RECORD=1 make signoff` on a
 fresh clone of commit 43effee with an empty `build/`, beside the locked
@@ -422,7 +510,9 @@ commit 73b0cf8, where its patches were folded into `rtl/`, `tb/` and
 | 1.2 | b2f115e | 5dbb72c | `make layout` | fd645b18d2b72d7b21441df340467038 | r18, `SIGNOFF_RECORD=1 make signoff` |
 | 1.3 | f75df6a | e0ccbdc | `make layout` | 49e1e67303b1f0b472b87d4f711abf1f | r20, `SIGNOFF_RECORD=1 make signoff` |
 | 1.4, not signed off | e8eb6f9 | 403ced6 | `make layout` | 0458b6d8d13bddd47cb22ec18b4efa52 | r22, `SIGNOFF_RECORD=1 make signoff` |
-| 1.5 | 3e6efe4 | this commit | `make layout` | 136a2f7ce3c44a8ff2995ee7c3424102 | r25, `SIGNOFF_RECORD=1 make signoff` |
+| 1.5 | 3e6efe4 | 82f5702 | `make layout` | 136a2f7ce3c44a8ff2995ee7c3424102 | r25, `SIGNOFF_RECORD=1 make signoff` |
+| 1.6 | 43effee | 5c8d6e6 | `make layout` | b69c16e7d6d64a6bdf6f2a6133de341f | r28, `SIGNOFF_RECORD=1 make signoff` |
+| 1.7 | 0893922 | the commit that adds this row | `make layout` | 7cf8a82145cde601e4818adb60c6bb60 | r29, `SIGNOFF_RECORD=1 make signoff` |
 
 The locked limits now hold release 1.1's testbench, which fails on release
 1.0's RTL, so the sign-off runs of both old releases pass only in a clone that
