@@ -512,7 +512,7 @@ commit 73b0cf8, where its patches were folded into `rtl/`, `tb/` and
 | 1.4, not signed off | e8eb6f9 | 403ced6 | `make layout` | 0458b6d8d13bddd47cb22ec18b4efa52 | r22, `SIGNOFF_RECORD=1 make signoff` |
 | 1.5 | 3e6efe4 | 82f5702 | `make layout` | 136a2f7ce3c44a8ff2995ee7c3424102 | r25, `SIGNOFF_RECORD=1 make signoff` |
 | 1.6 | 43effee | 5c8d6e6 | `make layout` | b69c16e7d6d64a6bdf6f2a6133de341f | r28, `SIGNOFF_RECORD=1 make signoff` |
-| 1.7 | 0893922 | the commit that adds this row | `make layout` | 7cf8a82145cde601e4818adb60c6bb60 | r29, `SIGNOFF_RECORD=1 make signoff` |
+| 1.7 | 0893922 | 25f3cbe | `make layout` | 7cf8a82145cde601e4818adb60c6bb60 | r29, `SIGNOFF_RECORD=1 make signoff` |
 
 The locked limits now hold release 1.1's testbench, which fails on release
 1.0's RTL, so the sign-off runs of both old releases pass only in a clone that
