@@ -237,14 +237,17 @@ around the constraint's load lie as far apart as the pin's own capacitance and
 arrival at a register's data pin with the larger of the register's setup
 times for rising and falling data, and its hold pairs the earliest arrival
 with the larger of the two hold times. On the kit's scan flip-flops at the
-slow corner either pair differs by up to 24 ps over the slews found at the
-registers (Liberty tables read at clock slews up to 0.122 ns and data slews
-up to 1.49 ns, release 1.7's layout in ``scan_shift``), so the model's setup
-and hold lie up to that much above the routed values and never below them.
-The tolerance is therefore 5 ps either way, with setup and hold allowed up to
-25 ps above the routed value. On release 1.7's layout the largest hold
-difference is +18.6 ps (``ahb_hwdata[17]`` in ``scan_shift`` at the slow
-corner, whose earliest arrival meets the smaller hold time). A wrong
+slow corner, read from the Liberty tables over the slews found at the
+registers of release 1.7's layout in ``scan_shift`` (clock slews up to
+0.122 ns, data slews up to 1.49 ns), the two hold times differ by up to
+24 ps, and the two setup times by up to 24.5 ps for data slews up to 0.5 ns
+and 31 ps at the largest. The model's setup and hold therefore lie above the
+routed values by up to these amounts, and never below them. The tolerance is
+5 ps either way, with setup and hold allowed up to 25 ps above the routed
+value, which a setup arc at a data slew beyond 0.5 ns could exceed. On
+release 1.7's layout the largest differences are +18.6 ps for hold
+(``ahb_hwdata[17]`` in ``scan_shift`` at the slow corner, whose earliest
+arrival meets the smaller hold time) and +10.0 ps for setup. A wrong
 corner's parasitics move clock-to-output by 76 ps and more, so the tolerance
 separates the two by a wide margin.
 

@@ -11,9 +11,10 @@ import sys
 # 0.18 pF. Setup pairs the latest arrival at a register's D pin with the
 # larger of its setup times for rising and falling data, and hold the earliest
 # arrival with the larger of its hold times. On the kit's scan flip-flops at
-# the slow corner either pair differs by up to 24 ps over the slews found at
-# the registers, so the model's setup and hold may lie that much above the
-# routed ones, within the 25 ps allowed, and never below them.
+# the slow corner the hold times differ by up to 24 ps over the slews found
+# at the registers, and the setup times by up to 24.5 ps for data slews up to
+# 0.5 ns, so the model's setup and hold may lie that much above the routed
+# ones and never below them.
 TOLERANCE_NS = 0.005
 PAIRING_NS = 0.020
 

@@ -58,8 +58,8 @@ What 1.7 changes against release 1.6:
 - **The model comparison's hold tolerance** follows its setup tolerance: the
   timing model pairs a data pin's earliest arrival with the larger of its
   hold times for rising and falling data, which differ by up to 24 ps on the
-  kit's scan flip-flops, so a model's hold may lie up to 25 ps above the
-  routed value (hand-off views document, Model comparison). On this layout the largest is
+  kit's scan flip-flops over this layout's slews, so a model's hold may lie
+  up to 25 ps above the routed value (hand-off views document, Model comparison). On this layout the largest is
   +18.6 ps (`ahb_hwdata[17]`, `scan_shift`, slow).
 - **The interface document** says from when a start is under way for
   hresetn (Resets).
@@ -93,6 +93,10 @@ Open in release 1.7, and weaknesses found on the way:
   meets the larger hold time, so the pairing does not explain it; its cause
   was not found. It is within the 25 ps now allowed, and the model errs on
   the safe side there.
+- The setup times for rising and falling data of the kit's scan flip-flops
+  differ by up to 31 ps at the largest data slew found (1.49 ns), beyond the
+  25 ps that the model comparison allows above the routed setup; the largest
+  setup difference on this layout is +10.0 ps.
 - The hold slack fell from +0.051 to +0.026 ns and the setup slack from
   +0.799 to +0.634 ns with the new placement; both are met at every corner.
 - `hresetn_start` counts west samples taken, not `in_tready` itself, and
