@@ -105,6 +105,16 @@ module exit_harness;
     mem_active = 1'b1;
   end
 
+  // end of the power-on resets, when all three pins have been released
+  realtime power_on_released = -1.0;
+
+  initial begin
+    @(negedge uvite_ctc_tb.hresetn);
+    @(posedge uvite_ctc_tb.hresetn);
+    wait (core_active && mem_active);
+    power_on_released = $realtime;
+  end
+
   // per clock: core, memory, register file
   wire [2:0] pads = {uvite_ctc_tb.hclk, uvite_ctc_tb.clk_mem, uvite_ctc_tb.clk_core};
   wire [1:0] domain_clks = {mem_clk, core_clk};
@@ -330,6 +340,7 @@ module exit_harness;
     $display("exit reset to bus ready: hresetn %.3f ns", reset_to_ready);
     $display("exit reset to stream ports closed: rst_core_n %.3f ns", reset_to_closed);
     $display("exit scan_clk: first rise %.3f ns, period %.3f ns", scan_rise, scan_period);
+    $display("exit power-on resets released at %.3f ns", power_on_released);
     $display("FIGURE exit_min_pulse_core_ns %.4f", narrowest(u_core_monitor.min_high, u_core_monitor.min_low));
     $display("FIGURE exit_min_pulse_mem_ns %.4f", narrowest(u_mem_monitor.min_high, u_mem_monitor.min_low));
     $display("FIGURE exit_steady_pulse_core_ns %.4f", steady_min[0]);
