@@ -65,10 +65,13 @@ mkdir -p "$out" || { echo "exit_run: FAIL cannot make $out"; exit 1; }
 # Violations of synchronizer first stages are expected. So are those of the
 # chain heads, whose scan data pin follows scan_in, which the bench toggles on
 # scan_clk with scan_en low; such a row must fall within 2 ns after a rising
-# scan_clk edge. Any other row is a failure.
+# scan_clk edge. Rows before the power-on resets are released are expected
+# too: the registers leave the simulator's unknown start state as the clears
+# reach them, and a register can see its data change from a neighbour's clear
+# just before its own arrives. Any other row is a failure.
 classify_checks() {
-  local report=$1 heads=$2 unit=$3 scan_rise=$4 scan_period=$5
-  awk -F'\t' -v unit="$unit" -v scan_rise="$scan_rise" -v scan_period="$scan_period" '
+  local report=$1 heads=$2 unit=$3 scan_rise=$4 scan_period=$5 released=$6
+  awk -F'\t' -v unit="$unit" -v scan_rise="$scan_rise" -v scan_period="$scan_period" -v released="$released" '
     FNR == NR {
       head[$1] = 1
       next
@@ -89,7 +92,9 @@ classify_checks() {
       sub(/^uvite_ctc_tb\.dut\./, "", name)
       phase = $6 * unit - scan_rise
       phase -= scan_period * int(phase / scan_period)
-      if (name ~ /sync_stage1/) {
+      if ($6 * unit < released) {
+        kind = "power_on"
+      } else if (name ~ /sync_stage1/) {
         kind = "synchronizer"
       } else if ((name in head) && scan_period > 0 && phase < 2.0) {
         kind = "scan_head"
@@ -107,7 +112,8 @@ classify_checks() {
     END {
       for (key in checks) print "kind " key " " checks[key]
       for (key in instances) print "instance " key " " instances[key]
-      printf "count synchronizer %d\ncount scan_head %d\ncount other %d\n", count["synchronizer"], count["scan_head"], count["other"]
+      printf "count power_on %d\ncount synchronizer %d\ncount scan_head %d\ncount other %d\n", count["power_on"], count["synchronizer"],
+        count["scan_head"], count["other"]
     }
   ' "$heads" "$report"
 }
@@ -467,11 +473,14 @@ simulate() {
     fi
     unit=$(sed -n 's/^\[tchk\] .*unit \([0-9]*\)\([pf]s\).*/\1 \2/p' "$log" | awk '{print $1 * ($2 == "ps" ? 1e-3 : 1e-6)}')
     read -r scan_rise scan_period < <(sed -n 's/^exit scan_clk: first rise \([0-9.]*\) ns, period \([0-9.]*\) ns$/\1 \2/p' "$log")
+    local released
+    released=$(sed -n 's/^exit power-on resets released at \([0-9][0-9.]*\) ns$/\1/p' "$log")
     grep '^\[tchk\]' "$log" | sed 's/^/  /' >> "$summary"
-    if [ -z "$unit" ] || [ ! -f "$dir/timing_checks.tsv" ] || [ -z "${scan_period:-}" ]; then
+    if [ -z "$unit" ] || [ ! -f "$dir/timing_checks.tsv" ] || [ -z "${scan_period:-}" ] || [ -z "$released" ]; then
       reasons+=("timing-check report missing or not understood")
     else
-      classify_checks "$dir/timing_checks.tsv" "$dir/chain_heads.txt" "$unit" "$scan_rise" "$scan_period" \
+      echo "  power-on resets released at $released ns" >> "$summary"
+      classify_checks "$dir/timing_checks.tsv" "$dir/chain_heads.txt" "$unit" "$scan_rise" "$scan_period" "$released" \
         > "$dir/timing_checks.txt"
       sort "$dir/timing_checks.txt" | sed 's/^/  /' >> "$summary"
       grep -q '^error' "$dir/timing_checks.txt" && reasons+=("timing-check report not understood")
