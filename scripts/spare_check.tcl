@@ -141,6 +141,7 @@ if {$bad eq "flop"} {
     error "spare_check: no spare flop or no SRAM for the bad database"
   }
   set box [$sram getBBox]
+  $moved setPlacementStatus PLACED
   $moved setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   puts "spare_check: bad database, [$moved getName] moved into [$sram getName]"
 }
