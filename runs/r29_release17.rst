@@ -188,6 +188,28 @@ design cell within 289.9 um of a complete group and every register within
 289.4 um of a spare flip-flop of its domain; each spare flip-flop has at
 least 6 registers of its domain within 90 um.
 
+After the run
+-------------
+
+``.ci/run`` on a fresh clone of 25f3cbe (the release documents) failed two of
+its bad-input steps, 23 passed:
+
+- ``spare-check-bad``: the bad database that moves a spare flip-flop into an
+  SRAM could not move it, because the flow now holds the flops FIRM
+  (``ODB-0359``). The bad case sets the flop PLACED first (996022c).
+- ``exit-run-sdf-bad``: in ``late_core_clear`` the held-back fall of
+  ``rst_core_n`` reached ``u_clock/core_rate_q``'s data 0.106 ns inside its
+  setup time, from the clear of the ingress unit's rate, during the power-on
+  reset. The harness now prints when the power-on resets are released, and
+  the exit run counts rows before that as a class of their own (dd193dc,
+  a70a7d8). ``late_core_clear`` then fails on the stream-port check alone,
+  as it must.
+
+Neither change touches the design, the flow or the layout. The timed exit
+runs of r29 (``slow_port``, ``fast_port``) had no row before the release, so
+their verdicts stand under the new rule; they were run again in the working
+checkout on the same database and passed.
+
 Not run
 -------
 

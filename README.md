@@ -63,6 +63,13 @@ What 1.7 changes against release 1.6:
   +18.6 ps (`ahb_hwdata[17]`, `scan_shift`, slow).
 - **The interface document** says from when a start is under way for
   hresetn (Resets).
+- **Two bad-input checks after the release run.** CI failed
+  `spare-check-bad`, whose bad database could not move a FIRM spare
+  flip-flop, and `exit-run-sdf-bad`, where the held-back fall of `rst_core_n`
+  gave one timing-check row during the power-on reset; the timed exit runs
+  now count rows before the power-on resets are released as a class of their
+  own (tb/exit; commits dd193dc, a70a7d8, 996022c, none of which touches the
+  design or the layout).
 
 | figure | target | release 1.6 (r28) | release 1.7 (r29) |
 |---|---|---|---|
@@ -103,6 +110,10 @@ Open in release 1.7, and weaknesses found on the way:
   cannot see at the ports whether the core domain took its pending start and
   configuration at the frame end where the rate does not change. Its cases
   use B = 2 and G = 1, the first clear at pulse 4 and no stalls.
+- The timed exit runs no longer fail on timing-check rows before the
+  power-on resets are released (one row in `late_core_clear`, none in the
+  runs of the release); a register that misses its timing then is cleared
+  by its own reset within the power-on reset.
 - The bench's branch coverage by the twelve runs alone is 98.7%; six branch
   points stay unreached by every run (listed in the record), among them the
   refresh interval's reload underflow.
