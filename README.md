@@ -112,8 +112,8 @@ Open in release 1.7, and weaknesses found on the way:
   use B = 2 and G = 1, the first clear at pulse 4 and no stalls.
 - The timed exit runs no longer fail on timing-check rows before the
   power-on resets are released (one row in `late_core_clear`, none in the
-  runs of the release); a register that misses its timing then is cleared
-  by its own reset within the power-on reset.
+  runs of the release). Whether each such register is cleared after the
+  row by its own reset is not checked.
 - The bench's branch coverage by the twelve runs alone is 98.7%; six branch
   points stay unreached by every run (listed in the record), among them the
   refresh interval's reload underflow.
