@@ -479,7 +479,6 @@ simulate() {
     if [ -z "$unit" ] || [ ! -f "$dir/timing_checks.tsv" ] || [ -z "${scan_period:-}" ] || [ -z "$released" ]; then
       reasons+=("timing-check report missing or not understood")
     else
-      echo "  power-on resets released at $released ns" >> "$summary"
       classify_checks "$dir/timing_checks.tsv" "$dir/chain_heads.txt" "$unit" "$scan_rise" "$scan_period" "$released" \
         > "$dir/timing_checks.txt"
       sort "$dir/timing_checks.txt" | sed 's/^/  /' >> "$summary"
